@@ -1,0 +1,538 @@
+Stockerau-ROB interface
+=======================
+
+This note specifies what is seen at the ports and registers of ``srob``. It is
+written to verify from. Cycle counts are in ``clk_core`` cycles unless a clock
+is named. A transfer on a valid/ready channel happens at a rising edge at which
+both are high. A credit is one cycle in which the credit input or output is high.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``clk_core``
+     - in
+     - core clock, 1.111 ns (900 MHz); 10 ns in scan shift
+   * - ``clk_axi``
+     - in
+     - AXI clock, 2.222 ns, divided from ``clk_core`` outside the block; its
+       rising edges coincide with rising edges of ``clk_core`` at the pins
+   * - ``tck``
+     - in
+     - test clock, 20 ns, asynchronous to both
+   * - ``rst_core_n``
+     - in
+     - core domain reset, active low, asynchronous assertion
+   * - ``rst_axi_n``
+     - in
+     - AXI domain reset, active low, asynchronous assertion
+   * - ``trst_n``
+     - in
+     - TAP reset, active low, asynchronous
+
+Each reset is released inside the block through a two-stage synchronizer in
+its own domain. Logic behind a reset sees the release two or three cycles after
+the pin rises. A reset must be held low for at least four cycles of its clock.
+
+Ingress (west edge)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``ing_valid``
+     - in
+     - flit valid
+   * - ``ing_data[255:0]``
+     - in
+     - flit
+   * - ``ing_ready``
+     - out
+     - block can take a flit in this cycle
+
+A store is three flits in this order: header, payload flit 0 (bytes 0 to 31),
+payload flit 1 (bytes 32 to 63). Byte ``i`` of a payload flit is
+``ing_data[8*i+7:8*i]``. The first flit transferred after the core reset ends
+is a header, and flits are counted in threes from there. Reserved header bits
+are ignored.
+
+.. list-table:: Header flit
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[45:0]``
+     - byte address; ``[45:6]`` is the line address, ``[5:0]`` is ignored
+   * - ``[47:46]``
+     - reserved
+   * - ``[56:48]``
+     - sequence number ``seq[8:0]``
+   * - ``[63:57]``
+     - reserved
+   * - ``[127:64]``
+     - byte enables, bit ``i`` for byte ``i`` of the line
+   * - ``[255:128]``
+     - reserved
+
+Window rule
+~~~~~~~~~~~
+
+The head is the oldest sequence number not yet released, 0 after a core reset.
+For each header the block computes ``d = (seq - head) mod 512``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - slot ``seq[6:0]``
+     - outcome
+   * - 0 to 127
+     - free
+     - taken; the slot fills with this store
+   * - 0 to 127
+     - not free, stored ``seq[7]`` differs
+     - stall: ``ing_ready`` stays low until the slot is free, then taken
+   * - 0 to 127
+     - not free, stored ``seq[7]`` equal
+     - duplicate: the store's three flits are taken and dropped, counted
+   * - 128 to 255
+     - any
+     - stall until ``d`` falls below 128, then as above
+   * - 256 to 511
+     - any
+     - replay: the three flits are taken and dropped, counted
+
+The link layer presents a store with sequence number ``n`` only after every
+store with a number up to ``n - 128`` has been presented, and replays a store
+only while it is at most 256 behind the newest store presented. With these two
+rules every stall ends, and a replay is never taken as new.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With no filter hit and no back-pressure, ``ing_ready`` stays high and the block
+takes one flit a cycle, so it sustains one store every three cycles. A store
+whose three flits have transferred, and whose predecessors have all been
+released, is released at once. Its write is on the egress (``egr_valid``
+sampled high) at most 8 edges after the edge at which its last flit transferred.
+The bench reports this count as ``head_to_egress_cycles``.
+
+``ing_ready`` is low during a core reset and until the filter clear after it
+ends, and while the ingress is stalled by the window rule or by a merge write.
+The block takes at most two flits after ``ing_ready`` has fallen (they are held
+in the skid buffer). A source must keep ``ing_valid`` and ``ing_data`` stable
+while ``ing_ready`` is low and ``ing_valid`` is high, as usual for valid/ready.
+
+Egress (east edge)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``egr_valid``
+     - out
+     - line write valid, one cycle a write
+   * - ``egr_addr[39:0]``
+     - out
+     - line address
+   * - ``egr_be[63:0]``
+     - out
+     - byte enables
+   * - ``egr_data[511:0]``
+     - out
+     - line data, byte ``i`` in ``[8*i+7:8*i]``
+   * - ``egr_credit``
+     - in
+     - one credit returned by the fabric
+   * - ``egr_active``
+     - out
+     - high while the core domain is out of reset and its filter clear is done
+
+The block holds a credit counter that is zero after a core reset. Each write
+spends one credit. The fabric returns credits only while ``egr_active`` is high.
+When ``egr_active`` falls, the fabric discards its credit state and the writes
+it has not accepted, and once it rises the fabric returns its full buffer depth.
+A credit returned while ``egr_active`` is low is ignored. The buffer depth must
+be at least four for the full rate, because a credit is out for at least ten
+cycles. Writes that left the egress are ordered by the fabric ahead of any
+device read of that line issued later.
+
+Device port (south edge)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``dev_inv_valid``
+     - out
+     - invalidation request
+   * - ``dev_inv_addr[39:0]``
+     - out
+     - line address
+   * - ``dev_inv_tag[3:0]``
+     - out
+     - pending-table entry number
+   * - ``dev_inv_credit``
+     - in
+     - one invalidation credit from the device
+   * - ``dev_ack_valid``
+     - in
+     - acknowledge
+   * - ``dev_ack_tag[3:0]``
+     - in
+     - tag of the invalidation acknowledged
+   * - ``dev_ack_ready``
+     - out
+     - block takes acknowledges
+   * - ``dev_ntc_valid``
+     - in
+     - notice
+   * - ``dev_ntc_evict``
+     - in
+     - 1 for evict, 0 for allocate
+   * - ``dev_ntc_way``
+     - in
+     - way of the device cache
+   * - ``dev_ntc_addr[39:0]``
+     - in
+     - line address
+   * - ``dev_ntc_credit``
+     - out
+     - one notice credit; also the completion of the oldest notice
+
+Every device pin is registered at the boundary.
+
+* Invalidations use credits granted by the device. The block sends at most one
+  invalidation for each credit received. The device grants credits only while
+  ``dev_ack_ready`` is high.
+* ``dev_ack_ready`` is low in a core reset and during the filter clear, and high
+  otherwise, so an acknowledge never waits behind a notice. An acknowledge for a
+  tag that is not waiting is counted and ignored.
+* The block grants four notice credits when the filter clear ends. It returns a
+  notice's credit when that notice has been written to the filter, in arrival
+  order. The device must not read a line before the credit of its allocate
+  notice has returned.
+
+The device must follow these rules, which the message model relies on:
+
+* It accepts invalidations and returns acknowledges whatever its notices are
+  doing. It acknowledges every invalidation, also one for a line it has
+  evicted. For a line with a fill outstanding it acknowledges only after the
+  fill returns, and drops that fill.
+* When ``dev_ack_ready`` falls in a core reset, the device drops its cache,
+  discards every acknowledge it has not yet sent, and zeroes its invalidation
+  and notice credit counts. It grants invalidation credits again only after
+  ``dev_ack_ready`` has risen. This keeps an acknowledge from before the reset
+  from releasing a store that reuses its tag.
+
+Snoop filter
+~~~~~~~~~~~~
+
+The filter has 1,024 sets of two ways in four banks. The bank is line address
+bits ``[1:0]``, the set bits ``[9:2]`` and the tag bits ``[39:10]``. A way is
+32 bits: tag in ``[29:0]``, valid in ``[30]``, parity in ``[31]`` chosen so that
+the 32 bits have even parity. Way 0 is bits ``[31:0]`` of the bank word and
+way 1 bits ``[63:32]``.
+
+.. list-table:: Notices and clears
+   :header-rows: 1
+
+   * - request
+     - state of the way
+     - outcome
+   * - allocate X into way w
+     - invalid
+     - way w holds X, valid
+   * - allocate X into way w
+     - valid
+     - counted as allocate over a valid way, overwritten with X
+   * - evict X from way w
+     - valid with X
+     - way w invalid
+   * - evict X from way w
+     - invalid
+     - ignored, not counted
+   * - evict X from way w
+     - valid with another line
+     - counted as evict mismatch, ignored
+   * - clear of way w with tag T
+     - valid with T
+     - way w invalid
+   * - clear of way w with tag T
+     - anything else
+     - ignored
+
+Lookups of released stores have priority on a bank. Notices and clears use the
+cycles that lookups leave, as a read and a later write, one at a time per bank
+and in arrival order, with one exception: a clear passes an allocate notice
+that is waiting for its line. An allocate notice for line X is written only
+while no store to X is between its lookup and its egress write, pending-table
+entries included. While an allocate waits, the release pipeline releases
+nothing new, and the notice's filter read starts only when its wait has ended,
+so that it sees every clear queued ahead of it. An entry commits only after its
+clear has been written.
+
+A lookup whose way has a parity error is taken as a hit on that way, and the
+parity error is counted. A stale hit only sends a spare invalidation.
+
+After a core reset the block writes every set of every bank invalid (256
+cycles). Ingress, acknowledges and notices take nothing until the clear ends.
+
+Pending table
+~~~~~~~~~~~~~
+
+A released store that hits the filter, and matches no entry, allocates an entry
+(``PENDING_ENTRIES`` entries, tags 0 up). The entry number is the tag of the
+invalidation. Later released stores to the same line merge into the entry: the
+store's enabled bytes overwrite the entry's bytes, and the entry's byte
+enables become the OR of both. The entry keeps matching until its commit read
+is granted. After the acknowledge and the filter clear, the entry's line is
+written to the egress with its merged byte enables.
+
+.. list-table:: Outcomes where requests meet
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two stores to one line released back to back
+     - the second merges into the first's entry if the first allocated, else
+       both pass in sequence order
+   * - store to line X released while entry E of X is acknowledged but not
+       yet committing
+     - merges into E
+   * - store to X released after E's commit read was granted
+     - looks up the filter; passes or allocates, and its write leaves after
+       E's write
+   * - acknowledge in the same cycle as a merge decision for its entry
+     - the merge lands; the commit reads after the merge write
+   * - two entries of one line
+     - commit in allocation order
+   * - acknowledge for a tag that is not waiting, or a duplicate acknowledge
+     - counted as unexpected, ignored
+   * - allocate notice for X while a store to X is in flight or pending
+     - waits; nothing new is released until it is written
+
+Writes on the egress for one line leave in sequence order of the stores they
+carry, and the data of a line write is that of the youngest store for each
+enabled byte.
+
+Configuration (AXI4-Lite, north edge)
+-------------------------------------
+
+AXI4-Lite slave on ``clk_axi``: ``axi_awvalid``, ``axi_awready``,
+``axi_awaddr[11:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``,
+``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``,
+``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``,
+``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``. One access of each
+kind is served at a time. A write needs both address and data; it completes
+with OKAY, or SLVERR at an unmapped address. A read of an unmapped address
+returns zero with SLVERR. Write strobes are ignored (registers are written
+whole). Address bits ``[1:0]`` are ignored.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5A0B_0100
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - bit 0 ``FREEZE``: counters and high-water marks hold. Bit 1 ``CLEAR``:
+       writing 1 clears every counter and high-water mark; reads 0
+   * - 0x008
+     - ``ERROR``
+     - RW1C
+     - sticky: bit 0 duplicate, bit 1 unexpected acknowledge, bit 2 evict
+       mismatch, bit 3 allocate over a valid way, bit 4 parity
+   * - 0x00C
+     - ``HIGH_WATER``
+     - RO
+     - ``[7:0]`` most slots in use, ``[20:16]`` most table entries in use
+   * - 0x010
+     - ``OCCUPANCY``
+     - RO
+     - ``[7:0]`` slots in use now, ``[20:16]`` table entries in use now
+   * - 0x100 + 4 n
+     - ``COUNT[n]``
+     - RO
+     - 32-bit event counters, wrapping, listed below
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - n
+     - counts
+   * - 0
+     - headers taken
+   * - 1
+     - stores released
+   * - 2
+     - stores merged
+   * - 3
+     - stores passed
+   * - 4
+     - invalidations sent
+   * - 5
+     - acknowledges taken (expected ones)
+   * - 6
+     - notices written
+   * - 7
+     - filter hits
+   * - 8
+     - cycles in which the head was ready but held for an egress credit or a
+       table entry
+   * - 9
+     - replays dropped
+   * - 10
+     - duplicates dropped
+   * - 11
+     - commits (egress writes of table entries)
+
+A slot is in use from its header until it is free again. An entry is in use from
+allocation until its commit write leaves. ``CLEAR`` and ``FREEZE`` act in the
+core domain within four core cycles of the write response. A clear in the same
+core cycle as an event wins, and that event is not counted. An error in the same
+cycle as a write of 1 to its ``ERROR`` bit stays set. Counters, high-water
+marks and ``ERROR`` reset with the core domain. ``CONTROL`` resets with the AXI
+domain. Nothing here changes how a store flows.
+
+Test access
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``tms``, ``tdi``
+     - in
+     - IEEE 1149.1 test mode select and data in, sampled on rising ``tck``
+   * - ``tdo``
+     - out
+     - test data out, changes on falling ``tck``
+   * - ``scan_in[15:0]``
+     - in
+     - scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - scan chain outputs
+   * - ``scan_en``
+     - in
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - scan test mode; bypasses reset synchronizers
+
+In functional use ``scan_en`` and ``scan_mode`` are low. The TAP is IEEE 1149.1
+with a 4-bit instruction register. Capture-IR loads ``0001``.
+
+.. list-table:: TAP instructions
+   :header-rows: 1
+
+   * - code
+     - name
+     - data register
+   * - ``0001``
+     - ``IDCODE`` (after reset)
+     - 32 bits, 0x15B0_B001
+   * - ``0010``
+     - ``WIR_ACCESS``
+     - 1500 wrapper instruction register, 3 bits
+   * - ``0011``
+     - ``WDR_ACCESS``
+     - wrapper data register that the WIR selects: WBY (1 bit) or WBR
+   * - ``0100``
+     - ``MBIST_CTRL``
+     - 2 bits: bit 0 run, bit 1 mask pass enable
+   * - ``0101``
+     - ``MBIST_STATUS``
+     - 16 bits, read only: bit 0 done, bit 1 fail, ``[15:2]`` fail of
+       macros 0 to 13
+   * - ``1111`` and all others
+     - ``BYPASS``
+     - 1 bit
+
+Data registers shift from ``tdi`` toward ``tdo``, least significant bit first
+out. Update-DR writes ``WIR_ACCESS`` and ``MBIST_CTRL``.
+
+.. list-table:: Wrapper instructions
+   :header-rows: 1
+
+   * - code
+     - name
+     - boundary cells
+   * - ``000``
+     - ``WS_BYPASS`` (after TAP reset)
+     - functional; WDR is WBY
+   * - ``001``
+     - ``WS_EXTEST``
+     - hold, except one clock for each Shift-DR or Capture-DR cycle of
+       ``WDR_ACCESS``; WDR is the WBR
+   * - ``010``
+     - ``WP_EXTEST``
+     - output cells launch from scan (scan enable ``scan_en | scan_mode``)
+   * - ``011``
+     - ``WP_INTEST``
+     - input cells launch from scan (scan enable ``scan_en | scan_mode``)
+
+The WBR is the boundary register of every ingress, egress and device port,
+in this order from ``tdi``: ``ing_valid``, ``ing_data[0]`` to ``[255]``,
+``ing_ready``, the device inputs, the device outputs, ``egr_credit``,
+``egr_valid``, ``egr_addr``, ``egr_be``, ``egr_data``, ``egr_active``. It
+shifts on ``clk_core``, one shift for each ``tck`` cycle in Shift-DR, so
+``clk_core`` must run at four times ``tck`` or more in serial access.
+
+Memory BIST runs March C- on all 14 macros in parallel on ``clk_core``, and a
+second pass with alternating write-mask bits on the ten 1R1W macros when bit 1
+of ``MBIST_CTRL`` is set. Writing bit 0 as 1 starts a run and writing it as 0
+stops it. ``done`` rises when the run ends and ``fail`` is the OR of the macro
+flags. The block must be idle, and a core reset must follow a run, because the
+run overwrites the slots and the filter. Macro numbers: 0 to 7 payload, 8 and 9
+header, 10 to 13 filter banks 0 to 3.
+
+Resets of one domain alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - inside the block
+     - what the neighbours must do
+   * - core
+     - every stored, pending and in-flight store is dropped; counters and the
+       error status clear; the filter clears; ``ing_ready``,
+       ``dev_ack_ready``, ``dev_ntc_credit`` and ``egr_active`` fall as the
+       reset asserts and stay low until the clear ends; egress and
+       invalidation credits restart at zero
+     - the link layer restarts its sequence numbers at 0; the device drops
+       its cache and unsent acknowledges and grants credits only after
+       ``dev_ack_ready`` rises; the fabric discards its credit state and
+       returns its full depth after ``egr_active`` rises
+   * - AXI
+     - the slave and ``CONTROL`` reset; an outstanding access is lost
+     - the master restarts its access; traffic goes on
+   * - TAP
+     - ``IDCODE`` and ``WS_BYPASS`` are selected; a running BIST stops
+     - a core reset must follow a stopped BIST
