@@ -112,7 +112,7 @@ For each header the block computes ``d = (seq - head) mod 512``:
 
 The link layer presents a store with sequence number ``n`` only after every
 store with a number up to ``n - 128`` has been presented, and replays a store
-only while it is at most 256 behind the newest store presented. With these two
+only while it is at most 255 behind the newest store presented. With these two
 rules every stall ends, and a replay is never taken as new.
 
 Throughput and latency
@@ -165,8 +165,8 @@ When ``egr_active`` falls, the fabric discards its credit state and the writes
 it has not accepted, and once it rises the fabric returns its full buffer depth.
 A credit returned while ``egr_active`` is low is ignored. The buffer depth must
 be at least four for the full rate, because a credit is out for at least ten
-cycles. Writes that left the egress are ordered by the fabric ahead of any
-device read of that line issued later.
+cycles, and at most 32, the size of the block's credit counter. Writes that left the egress are ordered by the fabric ahead of any
+device read of that line sent later.
 
 Device port (south edge)
 ------------------------
@@ -218,7 +218,7 @@ Every device pin is registered at the boundary.
 
 * Invalidations use credits granted by the device. The block sends at most one
   invalidation for each credit received. The device grants credits only while
-  ``dev_ack_ready`` is high.
+  ``dev_ack_ready`` is high, and at most 16 outstanding.
 * ``dev_ack_ready`` is low in a core reset and during the filter clear, and high
   otherwise, so an acknowledge never waits behind a notice. An acknowledge for a
   tag that is not waiting is counted and ignored.

@@ -1,0 +1,793 @@
+Stockerau-ROB specification
+===========================
+
+Stockerau-ROB (block ``srob``) is the receive store-reorder buffer and
+invalidation filter of one scale-up port. It takes stores from the link layer in
+any order, puts them back in sequence order, and checks each against a snoop
+filter of the lines that the local device caches. A store to a line that the
+device does not hold leaves at once as a 512-bit line write to the memory
+fabric. A store to a line that the device holds waits in the pending table until
+the device acknowledges an invalidation, and later stores to that line are
+merged into it. The accelerator carries eight of these blocks.
+
+The block is one flat hardened macro in ASAP7 at 900 MHz, with about 50,000
+cells and 14 SRAM macros. What is seen at the ports and registers is given in
+the Stockerau-ROB interface note, which this specification does not repeat.
+Figures marked as estimates rest on the cell-count estimate or on macro views
+that have a typical corner only. None of them comes from a run yet.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``srob``
+     - top level, ports, macro wrappers
+   * - ``srob_ingress``
+     - boundary registers, skid buffer, flit framing, header decode, window and
+       duplicate checks, slot writes
+   * - ``srob_slot_table``
+     - state of the 128 slots, head pointer, head-ready select
+   * - ``srob_release``
+     - release pipeline R0 to R7, egress credit and table entry reservation
+   * - ``srob_pending_table``
+     - ``PENDING_ENTRIES`` entries (16, with 10 to 16 accepted), compare,
+       merge or allocate, acknowledge, commit scheduling
+   * - ``srob_filter``
+     - four banks, lookup, notice and clear read-modify-write, clear after
+       reset, parity
+   * - ``srob_device_port``
+     - invalidation requests, acknowledges, allocate and evict notices
+   * - ``srob_egress``
+     - boundary registers, credit counter, ``egr_active``
+   * - ``srob_csr``
+     - AXI4-Lite slave, configuration, status and counters
+   * - ``srob_tap``
+     - IEEE 1149.1 TAP controller and its data registers
+   * - ``srob_wrapper_control``
+     - IEEE 1500 WIR and WBY, serial access to the WBR, boundary cell clock
+   * - ``srob_mbist``
+     - March controller for all 14 macros
+   * - ``srob_ram_1r1w_128x64``, ``srob_ram_sp_256x64``
+     - macro wrappers with the BIST multiplexers
+   * - ``srob_clock_gate``, ``srob_sync``, ``srob_reset_sync``,
+       ``srob_boundary_cell``
+     - cell wrappers
+
+Stores and slots
+----------------
+
+A store is a header flit and two payload flits. The slot of a store is
+``seq[6:0]`` of its 9-bit sequence number. The line address and byte enables go
+to the two header macros at the slot address. Payload flit 0 writes payload
+macros 0 to 3 and flit 1 writes macros 4 to 7, 64 bits each. Each slot has a
+state and a lap bit ``seq[7]``, both in flops.
+
+.. list-table:: Slot states
+   :header-rows: 1
+
+   * - state
+     - entered when
+     - left when
+   * - free
+     - reset, or the slot's payload has been read for a pass or a merge, or its
+       entry's commit has been read
+     - its header is taken
+   * - filling
+     - its header is taken
+     - its last payload flit is written
+   * - ready
+     - its last payload flit is written
+     - R0 releases it as the head
+   * - in flight
+     - released at R0
+     - the decision at R4
+   * - held
+     - it allocated a table entry at R4
+     - its entry commits
+
+The head is the oldest sequence number not yet released. The ingress decode
+stage compares each header with the head by the window rule of the interface
+note (section Window rule). The 9-bit number is needed because the link layer
+may present store ``head + 128`` while every slot is full and release has
+stopped. An 8-bit distance reads that store as a replay and drops it, and the
+head then waits for it forever. With 9 bits the block stalls headers at a
+distance of 128 to 255 and drops replays only at 256 to 511.
+
+A stalled header stays in the skid buffer and ``ing_ready`` falls. The skid
+buffer holds two flits, which covers the registered ready. The same buffer
+covers the cycle in which a merge write takes the payload write ports (see
+below).
+
+Release pipeline
+----------------
+
+The head slot is released when it is ready. One store can be released every
+cycle, so a backlog drains three times faster than it fills.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - R0
+     - head ready, reserve an egress credit and a table entry, read both
+       header macros
+   * - R1
+     - register the header
+   * - R2
+     - read the filter bank that line address bits ``[1:0]`` select
+   * - R3
+     - compare both ways, check parity, register hit and way
+   * - R4
+     - compare with the pending table and decide merge, allocate or pass, in
+       exactly one cycle
+   * - R5
+     - read the payload macros (the store's own slot, or a committing entry's
+       slot)
+   * - R6
+     - pass or commit: load the egress registers. Merge: register the payload
+       and mask
+   * - R7
+     - pass or commit: ``egr_valid`` is high. Merge: masked write into the
+       entry's slot
+
+The head-ready select counts a last flit that is written in the current cycle,
+so R0 can release a store in the cycle after its last flit was taken at the
+pin. The payload read at R5 comes five cycles after that write. The egress
+registers load at the end of R6, seven edges after the last flit, and the fabric
+samples ``egr_valid`` at the eighth edge. This meets the limit of eight cycles
+with no margin, so a stage added anywhere from the ingress register to the
+egress register breaks it.
+
+The decision at R4 has three outcomes:
+
+- pass (no table match, filter miss): the payload goes to the egress and the
+  slot becomes free after its read.
+- allocate (no table match, filter hit): an entry takes the line address, slot,
+  byte enables and way, the slot is held, an invalidation is queued with the
+  entry number as tag, and a clear of that way with the tag that hit is queued
+  on the bank.
+- merge (table match): the payload is written into the entry's slot with the
+  store's byte enables as the write mask, the entry's byte enables become the
+  OR of both, and the store's own slot becomes free after its read. The later
+  store's bytes win.
+
+Reservation rules
+~~~~~~~~~~~~~~~~~
+
+R0 releases a store only when at least one egress credit and one table entry
+are left after the reservations of the stores in R0 to R4 and of the waiting
+entries. A passing store spends its credit and returns its entry at R4. An
+allocating store keeps both until its commit leaves the egress. A merging
+store returns both at R4. R4 therefore never waits, and a commit never spends a
+credit that a released store counted on.
+
+A merge write takes the payload write ports in R7. The ingress write stage
+holds in that cycle and keeps its flit in the skid buffer. ``ing_ready`` falls
+from the merge decision at R4, early enough that the buffer cannot overflow.
+
+Commit rules
+~~~~~~~~~~~~
+
+- An acknowledge marks the entry ready to commit. The entry keeps matching, and
+  taking merges, until its commit read is granted.
+- R0 releases nothing while a commit waits. The grant falls in a cycle with no
+  store at R4 and no merge of that entry in R4 to R7, so the commit reads after
+  every merge write, and every later store to the line that does not merge reads
+  at R5 after the commit.
+- Two entries of one line (possible after a stale hit) commit in allocation
+  order.
+- An entry commits only after its filter clear has been written.
+- A commit uses the credit that its store reserved at R0.
+
+Snoop filter and device port
+----------------------------
+
+The filter holds 1,024 sets of two ways in four single-port banks, with the
+field layout of the interface note (section Snoop filter). Lookups of released
+stores have priority on a bank. Notices and clears use the cycles that lookups
+leave, each as a read, a modify and a write, one at a time on a bank and in
+arrival order. The one exception is that a clear passes an allocate notice that
+is waiting for its line. A clear writes only if the way still holds its tag,
+valid. After a core reset the filter writes every set invalid, 256 cycles with
+the four banks in parallel.
+
+A notice or clear waits for lookups at most while a backlog drains. A backlog
+holds at most 128 stores and shrinks by two stores every three cycles at the
+full arrival rate, so the wait is at most about 200 cycles.
+
+Allocate wait
+~~~~~~~~~~~~~
+
+An allocate notice for line X is written only while no store to X is between its
+lookup (R2) and its egress write, pending entries included. When it reaches its
+turn on the bank and finds such a store, it waits and R0 releases nothing new.
+Its own filter read starts only after the wait, so that it sees every clear that
+passed it.
+
+The pause is bounded because nothing that ends it depends on the notice
+channel. Released
+stores leave the pipeline in at most 8 cycles. Each entry of X needs its
+acknowledge, which the device sends whatever its notices are doing, and its
+clear, which passes the waiting notice and finds the bank free of lookups. The
+entries of X then commit back to back. For a device whose longest time from
+allocation at R4 to acknowledge at the pin is ``A`` cycles, credit waits
+included:
+
+``pause <= 8 + A + 3 * (Q + 1) + E + 3`` cycles
+
+where ``Q`` is the number of clears queued ahead of the last clear of X on that
+bank (``Q + 1`` is at most ``PENDING_ENTRIES``) and ``E`` the number of entries
+of X. A clear takes three bank cycles. With one entry and nothing queued the
+pause is at most ``A + 15`` cycles, and at most ``A + 75`` with 16 entries. The link layer sees no back-pressure from a pause while the
+slots last. An empty buffer fills in 384 cycles at the full rate.
+
+Credits at the device port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every device pin has a boundary register, so each channel's sender works from
+credits.
+
+- Invalidations. The loop of one credit is at least four cycles (our output
+  register, the device's return, our input register, the counter). With half the
+  stores hitting at the full rate an allocation comes every six cycles, so one
+  credit keeps up. A device that returns credits more slowly must grant more.
+- Notices. The block grants four credits when the filter clear ends and returns
+  each when its notice has been written, in arrival order. The loop is about six
+  cycles (input register, queue, read, modify, write, output register), so four
+  credits allow about two notices every three cycles while the bank is free.
+- Acknowledges use ``dev_ack_ready``, which is low only in a core reset and
+  during the filter clear.
+
+An acknowledge carries only the entry number, so after a core reset an old
+acknowledge could release a new store that reuses its tag. The device rule of
+the interface note (section Device port) closes this. When ``dev_ack_ready``
+falls the device discards every unsent acknowledge and zeroes its credit
+counts, and it grants invalidation credits again only after
+``dev_ack_ready`` rises.
+
+A parity error on lookup is taken as a hit, so it only sends a spare
+invalidation.
+
+Egress
+------
+
+The egress boundary registers hold ``egr_valid``, ``egr_addr``, ``egr_be`` and
+``egr_data``, loaded at the end of R6 from the payload read or a commit. The
+credit counter is zero after a core reset. A credit is reserved at R0 and can
+be reserved again no earlier than ten cycles later. R7 comes seven cycles after
+R0, the fabric returns the credit in the next cycle at the earliest, and the
+input register and the counter take one cycle each. At one store every three
+cycles that needs ``ceil(10 / 3) = 4`` credits, which is the minimum fabric
+depth.
+
+Because an allocating store keeps its credit until its commit leaves, every
+waiting entry holds one credit. A fabric depth of ``PENDING_ENTRIES + 4`` keeps
+passing stores at the full rate while every entry waits. A depth of 4 meets the
+rate only with no filter hits.
+
+``egr_active`` is registered and low from the assertion of the core reset until
+the filter clear ends. The fabric discards its credit state while it is low and
+returns its full depth after it rises. Without this output no egress signal
+shows a core reset, and credits granted during the clear would be lost.
+
+Configuration
+-------------
+
+The AXI4-Lite slave and the ``CONTROL`` register are on ``clk_axi``. Counters,
+high-water marks and the error status are in the core domain and reset with it.
+Transfers between the two domains have a register on both sides. Nothing that
+the slave configures changes how a store flows, so a reset of the AXI domain
+alone never disturbs traffic. The register map is in the interface note
+(section Configuration).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source and use
+   * - ``clk_core``
+     - 1.111 ns
+     - store paths, filter, table, BIST and boundary cells, 10 ns in shift
+   * - ``clk_axi``
+     - 2.222 ns
+     - AXI slave and ``CONTROL``, 10 ns in shift. Divided from ``clk_core``
+       outside the block, with rising edges aligned at the pins
+   * - ``tck``
+     - 20 ns
+     - TAP, WIR and the TAP data registers, asynchronous to both
+
+``clk_core`` and ``clk_axi`` are timed as synchronous. A path between them gets
+one core period. ``tck`` crossings use ``srob_sync`` and are bounded by a
+maximum delay, not cut. We plan no multicycle or false path inside a clock.
+
+Resets are ``rst_core_n``, ``rst_axi_n`` and ``trst_n``. Each asserts
+asynchronously and is released through a two-stage synchronizer in its own
+domain. Flops other than the synchronizers and the TAP use a synchronous reset,
+because ASAP7 has no scan flop with an asynchronous reset. The flops on ``tck``
+(TAP and WIR) use ``trst_n`` asynchronously and are not scanned.
+
+``ing_ready``, ``dev_ack_ready``, ``dev_ntc_credit`` and ``egr_active`` must fall
+as soon as the core reset asserts. A gate after the boundary register forces
+each of them low from ``rst_core_n``. This is the only logic between a
+boundary register and its pin, and it gives a pin-to-pin path from
+``rst_core_n`` that the constraints bound. What a reset of one domain alone
+does, and what the neighbours must do across it, is in the interface note
+(section Resets of one domain alone).
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``clk_core``
+     - ``clk_axi``
+     - ``tck``
+     - ``scan_en``
+     - ``scan_mode``
+     - what runs
+   * - ``func``
+     - 1.111 ns
+     - 2.222 ns
+     - 20 ns
+     - 0
+     - 0
+     - traffic, AXI access, TAP idle in ``WS_BYPASS``
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 20 ns
+     - 1
+     - 1
+     - all 16 chains shift, boundary cells included
+   * - ``capture``
+     - 1.111 ns
+     - 2.222 ns
+     - 20 ns
+     - 0
+     - 1
+     - launch and capture pulses at speed, WIR in ``WP_INTEST`` or
+       ``WP_EXTEST``
+   * - ``bist``
+     - 1.111 ns
+     - 2.222 ns
+     - 20 ns
+     - 0
+     - 0
+     - March test of all 14 macros, started and read through the TAP
+   * - ``tap``
+     - 1.111 ns
+     - 2.222 ns
+     - 20 ns
+     - 0
+     - 0
+     - TAP and wrapper serial access, boundary cell clock gated
+
+Every mode defines all three clocks. The reset pins are held inactive in
+``shift`` and ``capture``, where ``scan_mode`` bypasses the reset
+synchronizers.
+
+Test
+----
+
+The test structure follows Test Integration of Core-Based System-on-Chip
+Supporting Delay Test (chapter 2 for the wrapper, section 3.5 for at-speed test)
+and Design of parallel test controller applied to multiple clock domains
+(sections 1 and 2 for the TAP and the wrapper).
+
+TAP
+~~~
+
+The TAP is IEEE 1149.1 with a 4-bit instruction register and the instructions
+of the interface note (section Test access): ``IDCODE`` after reset, ``BYPASS``,
+WIR and WDR access to the wrapper, and the BIST control and status registers.
+The flops on ``tck`` stay out of the chains.
+
+Wrapper and boundary cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ingress, egress and device port has a boundary register with no logic
+between pin and flop. That register is also the WBR cell, so the wrapper adds
+no multiplexer to port paths that already spend 40 to 55% of the period. There
+are 973 cells (258 ingress, 619 egress, 96 device). The WIR holds
+``WS_BYPASS``, ``WS_EXTEST``, ``WP_EXTEST`` and ``WP_INTEST``.
+
+A combined cell loads its pin or the core in capture, because ``scan_en`` is low
+there. To launch a pattern in the parallel modes the cells take their own scan
+enables:
+
+- input cells: ``scan_en | (scan_mode & WP_INTEST)``
+- output cells: ``scan_en | (scan_mode & WP_EXTEST)``
+
+In serial access the WBR shifts on ``clk_core``, which runs about 18 times
+faster than ``tck``. An ungated cell would reload its pin or the core on every
+core edge between two shifts, and a ``WS_EXTEST`` pattern would last one core
+cycle. The boundary cells therefore hang below one clock gate
+(``srob_clock_gate``). It is open in every mode except serial access, where it
+passes exactly one ``clk_core`` pulse for each ``tck`` cycle in Shift-DR or
+Capture-DR. The pulse comes from a toggle on ``tck`` passed through
+``srob_sync``, so ``clk_core`` must run at four times ``tck`` or more. The gate
+takes ``scan_en`` on its test enable and is also forced open by ``scan_mode``.
+It is the root of the port-register branch of the tree, which keeps its cells
+inside the port skew bound.
+
+The cells have no update stage, so outputs follow the shifted bits during a
+``WS_EXTEST`` shift, and a neighbour must ignore them until the shift ends.
+
+Scan
+~~~~
+
+There are 16 chains with ports ``scan_in[15:0]`` and ``scan_out[15:0]``, lengths
+within one flop of each other, stitched in placement order after global
+placement. About 7,440 flops are scanned (the estimate less the flops on
+``tck``), so a chain holds about 465. The boundary cells take the first chains
+(the wrapper chains), ahead of any core flop in them, and core flops fill the
+rest.
+
+A lockup latch sits wherever a chain passes between ``clk_core`` and
+``clk_axi``. The ``clk_axi`` flops are kept together at the tail of as few
+chains as placement allows, so that each such chain has one crossing. Clock
+gates take ``scan_en`` on their test enable, and ``scan_mode`` bypasses the
+reset synchronizers. Shift runs at 100 MHz. Placement order makes neighbouring
+flops close, so hold at FF in shift needs buffers (about 2,000 cells, inside
+the cell estimate).
+
+Delay test is launch-on-capture. After shift, ``scan_en`` falls at shift speed
+and two functional clock pulses at speed launch and capture.
+
+Memory BIST
+~~~~~~~~~~~
+
+``srob_mbist`` runs March C- on all 14 macros in parallel at 900 MHz through the
+multiplexers in the macro wrappers. The ten 1R1W macros also run a pass with
+alternating write-mask bits. March C- takes ten operations a word, so the
+filter banks (256 words) set the run at about 2,560 cycles, 2.8 us. The run is
+started and read through the TAP, and a core reset must follow it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - count
+     - macro
+     - size (um)
+     - ports
+   * - payload
+     - 8
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1R1W, bit write mask
+   * - header
+     - 2
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1R1W, bit write mask
+   * - filter banks
+     - 4
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - single port
+
+Both macros have all signal pins on the left edge on M4 and obstruct M1 to M4.
+Both have a typical view only (read 218 ps after the clock, setup and hold
+50 ps), which is timed with a 10% derate, so a read takes 240 ps at every
+corner. The kit's models of these macros do not match their LEF pins, so the
+project has its own models of both.
+
+There are 1,736 macro inputs other than clocks (144 on each 1R1W macro, 74 on
+each bank). Each passes a BIST multiplexer, and most need one or two hold
+buffers at FF against the derated 50 ps hold (about 2,600 cells, an estimate
+inside the cell count).
+
+Size and floorplan
+------------------
+
+Area
+~~~~
+
+Utilization is cells, taps and macros over the core less the keep-out. The
+first estimate is about 7,500 flops and 42,000 other cells, 4,600 of them hold
+buffers.
+
+.. list-table:: Area (estimate)
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - cells
+     - 6,300
+   * - taps and end caps (about 7 a row in 477 rows, 0.029 um2 each)
+     - 100
+   * - macros (10 x 8.36 x 33.6 + 4 x 16.72 x 42.0 = 2,809 + 2,809)
+     - 5,618
+   * - total
+     - 12,018
+
+At 54% the core less the keep-out is 12,018 / 0.54 = 22,256 um2, and with the
+30 x 30 um keep-out 23,156 um2. With width 1.4 times height,
+H = sqrt(23,156 / 1.4) = 128.6 um, which rounds up to 477 rows of 0.27 um
+(128.79 um). W = 1.4 x 128.79 = 180.31 um (3,339 sites). The core is therefore
+about 180.3 x 128.8 um, at 53.8% utilization. The outline is fixed at RTL
+freeze from the area after scan insertion, with an allowance for hold buffers,
+and this derivation is then redone with that area.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros stay unrotated. A facing pair puts one macro mirrored about the y axis
+beside an unmirrored one, so that both pin edges face a common 14 um channel.
+Every macro lies flush with the core edge or at least 14 um from it, so that
+each row beside it is long enough for taps. Rows stop 1.08 um from every macro
+edge.
+
+- Payload: two rows of two facing pairs, 61.44 x 67.2 um (4 x 8.36 + 2 x 14 by
+  2 x 33.6), in the south-east below the keep-out, flush with the south edge,
+  with its east side 14 um from the east edge. That 14 um strip holds the
+  egress registers. The two channels hold the BIST multiplexers, hold buffers,
+  the merge register and the read fan-out toward the egress.
+- Filter: a 2 x 2 block, one facing pair wide and two macros high, 47.44 x 84 um
+  (2 x 16.72 + 14 by 2 x 42), flush with the south edge, beside the device port
+  logic.
+- Header: one facing pair, 30.72 x 33.6 um, flush with the west edge at mid
+  height (y 47.5 to 81.1). The ingress registers sit along the west edge above
+  and below it, and R0 and R1 sit east of it.
+- Logic: pending table, release and slot table in the centre above the filter.
+  CSR, TAP and BIST control under the north edge.
+- Keep-out: 30 x 30 um at the north-east corner, no cells. Signals may cross it
+  on M5 and above.
+
+The header pair must be flush with the west edge. Moved 14 um in, the row from
+west to east would need 14 + 30.72 + 14 + 47.44 + 61.44 + 14 = 181.6 um with no
+gap between filter and payload, more than the 180.3 um width.
+
+.. list-table:: Bands from west to east (x in um)
+   :header-rows: 1
+
+   * - band
+     - from
+     - width
+     - rows inside
+     - contents
+   * - header pair
+     - 0
+     - 30.72
+     - none (rows above and below it)
+     - header macros, y 47.5 to 81.1
+   * - channel
+     - 30.72
+     - 14.00
+     - 11.84
+     - ingress decode, R0 and R1, device port logic further south
+   * - filter block
+     - 44.72
+     - 47.44
+     - 11.84 in its channel
+     - four banks, y 0 to 84
+   * - channel
+     - 92.16
+     - 12.70
+     - 10.54
+     - cells and routes between the centre and the payload channels
+   * - payload block
+     - 104.86
+     - 61.44
+     - 11.84 in each channel
+     - eight macros, y 0 to 67.2
+   * - egress strip
+     - 166.30
+     - 14.00
+     - 12.92
+     - 620 egress registers
+   * - total
+     -
+     - 180.30
+     -
+     -
+
+The central logic has 44.8 um of height above the filter block. There are
+31.6 um between the payload block and the keep-out, and 47.7 um above the
+header pair. The egress strip has 12.92 x 98.8 = 1,276 um2 of rows
+for its registers, about 250 um2 of cells with the output inverters (20%). A
+payload channel has 11.84 x 67.2 = 796 um2 of rows for about 330 um2 of
+multiplexers, hold buffers and half of the merge register (about 40%). Both are
+estimates.
+
+Pins
+~~~~
+
+Pins go on M4 at the west and east edges and on M5 at the north and south
+edges, both at the 48 nm track pitch. No pin is placed in front of a macro that
+is flush with the edge.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - usable length (um)
+     - tracks
+     - tracks used
+   * - west
+     - ``ing_*``
+     - 258
+     - 128.79 - 35.76 (header and halos) = 93.03
+     - 1,938
+     - 13%
+   * - east, below the keep-out
+     - ``egr_*``
+     - 619
+     - 128.79 - 30 = 98.79
+     - 2,058
+     - 30%
+   * - south, west of the filter
+     - ``dev_*``
+     - 96
+     - 44.72 - 1.08 = 43.64
+     - 909
+     - 11%
+   * - north, west of the keep-out
+     - AXI, TAP, scan, clocks, resets
+     - 149
+     - 180.31 - 30 = 150.31
+     - 3,131
+     - 5%
+
+The north count is AXI 106 (17 ports), TAP 5 (``tck``, ``tms``, ``tdi``,
+``tdo``, ``trst_n``), scan 34, clocks 2 and resets 2. The east edge is the
+tightest, at one pin every 0.16 um.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters on the north edge near the centre, beside ``clk_axi`` and
+``tck``. Port registers sit on three edges (west, east and south) and must
+arrive within 55 ps of their mean (5% of the period), so the tree is balanced
+for them first. Macro clock pins hang on the register tree. The ``clk_axi``
+tree is matched to the insertion delay of ``clk_core`` at the crossing
+registers, because the two are timed with aligned edges.
+
+Timing budgets
+--------------
+
+Stages
+~~~~~~
+
+At SS (0.63 V, 100 C) a scan flop takes about 71 ps from clock to output at
+light load and needs about 36 ps of setup (library tables). With 30 ps of
+uncertainty and the 5% derate on the launch flop and the logic, a stage has
+``(1,111 - 30 - 36) / 1.05 - 71 = 924`` ps of logic. We plan stages to about
+850 ps, to leave room for derate on the clock tree and for wires that placement
+lengthens. A path that starts at a macro spends 240 ps before its first gate.
+
+.. list-table:: Planned stages at SS (estimate)
+   :header-rows: 1
+
+   * - stage
+     - logic (ps)
+     - content
+   * - R3
+     - 600
+     - bank read 240, bank select 60, parity over 32 bits 130, hit and way
+       60, wire from the filter channel 110
+   * - R4
+     - 550
+     - 16 compares of 40 bits, priority select, merge or allocate, entry
+       write enables
+   * - R6
+     - 400
+     - payload read 240, wire and buffers to the egress strip
+   * - others
+     - below 450
+     -
+
+R3 is the longest planned stage and is reported first. It rests on the
+typical-only macro view.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. Inside
+the block a path has the period less the outside delay, the uncertainty, the
+register's setup or clock-to-output, and 55 ps of port-register skew. We use
+55 ps on ``clk_axi`` too, tighter than the 5% of its period that the bound
+allows.
+
+.. list-table:: Port budgets inside the block (ps, estimate)
+   :header-rows: 1
+
+   * - ports
+     - period
+     - outside
+     - uncertainty
+     - register
+     - skew
+     - inside
+   * - ingress in
+     - 1,111
+     - 500
+     - 30
+     - 36
+     - 55
+     - 490
+   * - ``ing_ready``
+     - 1,111
+     - 500
+     - 30
+     - 80
+     - 55
+     - 446
+   * - device in
+     - 1,111
+     - 445
+     - 30
+     - 36
+     - 55
+     - 545
+   * - device out
+     - 1,111
+     - 445
+     - 30
+     - 80
+     - 55
+     - 501
+   * - ``egr_credit``
+     - 1,111
+     - 610
+     - 30
+     - 36
+     - 55
+     - 380
+   * - egress out
+     - 1,111
+     - 610
+     - 30
+     - 80
+     - 55
+     - 336
+   * - AXI in
+     - 2,222
+     - 1,100
+     - 30
+     - 36
+     - 55
+     - 1,001
+   * - AXI out
+     - 2,222
+     - 1,100
+     - 30
+     - 80
+     - 55
+     - 957
+
+The register column is setup for inputs and clock-to-output (with the
+boundary cell's output inverter) for outputs. The egress outputs are the
+tightest, which is why their registers sit in a strip on the east edge.
+
+Power and IR drop
+-----------------
+
+M1 and M2 follow the rows, M5 to M7 carry straps, and M8 and M9 carry the grid
+from bumps on a 50 um pitch, VDD and VSS alternating. Signals route on M7 and
+below.
+The macro supply pins are M4 stripes across each macro and are reached from the
+M5 straps above it.
+
+The limit is 3% per rail at 1.25 times the power of back-to-back stores with
+half of them hitting the filter. Static drop is linear in current, so at the
+workload's own power the drop must stay within 3% / 1.25 = 2.4%, about 17 mV
+of the 0.7 V typical supply. The macros add 10 x 3 mW + 4 x 2.5 mW = 40 mW to
+the workload power, and 24 mW of that sits in the payload block in the
+south-east corner, which is where we expect the largest drop. Cell power is
+known only once the workload runs on the netlist. The block is signed off as
+one flat level, so the 2.4% is not divided further inside it.
