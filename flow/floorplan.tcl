@@ -1,0 +1,236 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
+
+# DESIGN
+read_verilog $::env(FLOW_NETLIST)
+link_design $top
+read_constraints $sdc_file
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# SCAN FLOPS
+# The swap comes first, so the outline is sized with the scan flops in place.
+scan_swap_flops
+
+# OUTLINE
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite asap7sc7p5t] ne "NULL"} { set site [$lib findSite asap7sc7p5t] }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+lassign [hold_allowance] hold_buffers macro_inputs allowance_area
+set tap_master_db [[ord::get_db] findMaster $tap_master]
+set tap_area [expr {[$tap_master_db getWidth] * [$tap_master_db getHeight] / double($dbu) / $dbu}]
+
+# The core holds the cells with their growth at placement, the hold allowance, taps and macros at the
+# target share, plus the keep-out.
+# Taps come to about two row ends and one per tap distance in every row, so the size settles in a few passes.
+set core_width 0
+set core_height 0
+set taps 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set used [expr {$cell_area * (1.0 + $placement_growth) + $allowance_area + $macro_area + $taps * $tap_area}]
+  set core_area [expr {$used / $target_utilization + $keepout_size * $keepout_size}]
+  set ratio_term [expr {2.0 * $core_margin * ($aspect_ratio - 1.0)}]
+  set core_height [expr {(-$ratio_term + sqrt($ratio_term * $ratio_term + 4.0 * $aspect_ratio * $core_area)) / (2.0 * $aspect_ratio)}]
+  set core_width [expr {$core_area / $core_height}]
+  set rows [expr {int($core_height / $row_height)}]
+  set taps [expr {$rows * (2 + $core_width / $tap_distance)}]
+}
+set rows [expr {int(ceil($core_height / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {round($aspect_ratio * $die_height * 1000.0) / 1000.0}]
+set side_margin [expr {floor(($die_width - $core_width) / 2.0 / $site_width) * $site_width}]
+set core_width [expr {floor(($die_width - 2 * $side_margin) / $site_width) * $site_width}]
+puts [format "outline: cells %.1f, allowance %.1f for %d hold buffers (%d macro inputs), macros %.1f um2" \
+  $cell_area $allowance_area $hold_buffers $macro_inputs $macro_area]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $side_margin $core_margin [expr {$side_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# MACROS
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
+proc snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
+
+proc macros_like {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      regexp {(\d+)} [$inst getName] -> index
+      lappend found [list $index $inst]
+    }
+  }
+  set ordered {}
+  foreach pair [lsort -integer -index 0 $found] { lappend ordered [lindex $pair 1] }
+  return $ordered
+}
+
+set payload [macros_like *payload_ram*]
+set filter [macros_like *filter_ram*]
+set header [macros_like *header_ram*]
+if {[llength $payload] != 8 || [llength $filter] != 4 || [llength $header] != 2} {
+  error "expected 8 payload, 4 filter and 2 header macros, found [llength $payload], [llength $filter], [llength $header]"
+}
+
+set channel [snap_up $channel_width $site_width]
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# A facing pair puts the mirrored macro on the left, so both pin edges face the channel between them.
+proc place_pair {left right x y channel site_width} {
+  lassign [macro_size $left] width height
+  place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY -exact
+  set right_x [snap_up [expr {$x + $width + $channel}] $site_width]
+  place_macro -macro_name [$right getName] -location [list $right_x $y] -orientation R0 -exact
+  return [expr {$right_x + $width}]
+}
+
+lassign [macro_size [lindex $payload 0]] payload_width payload_height
+lassign [macro_size [lindex $filter 0]] filter_width filter_height
+lassign [macro_size [lindex $header 0]] header_width header_height
+set payload_pair [expr {[snap_up [expr {$payload_width + $channel}] $site_width] + $payload_width}]
+set filter_pair [expr {[snap_up [expr {$filter_width + $channel}] $site_width] + $filter_width}]
+set header_pair [expr {[snap_up [expr {$header_width + $channel}] $site_width] + $header_width}]
+
+# Payload pairs sit back to back with one egress channel to the east edge. The filter block goes one
+# channel west of them, and the header pair one channel in from the west edge. Where the south band is
+# too short for that, the filter block abuts the payload block and then the header moves to the edge,
+# since a gap under a channel would leave rows without taps.
+set payload_left [snap_down [expr {$core_right - $channel - 2 * $payload_pair}] $site_width]
+set layout ""
+foreach {filter_gap header_inset} [list $channel $channel 0 $channel $channel 0 0 0] {
+  set filter_left [snap_down [expr {$payload_left - $filter_gap - $filter_pair}] $site_width]
+  set header_left [expr {$core_left + $header_inset}]
+  if {$filter_left - ($header_left + $header_pair) >= $channel_width} {
+    set layout "filter gap $filter_gap um, header inset $header_inset um"
+    break
+  }
+}
+if {$layout eq ""} { error "the south band is too short for the filter block and the header pair" }
+puts "macro layout: $layout"
+
+foreach row {0 1} {
+  set y [expr {$core_bottom + $row * $payload_height}]
+  set x $payload_left
+  foreach pair {0 1} {
+    set first [expr {4 * $row + 2 * $pair}]
+    set x [place_pair [lindex $payload $first] [lindex $payload [expr {$first + 1}]] $x $y $channel $site_width]
+  }
+}
+set payload_top [expr {$core_bottom + 2 * $payload_height}]
+
+foreach row {0 1} {
+  set y [expr {$core_bottom + $row * $filter_height}]
+  place_pair [lindex $filter [expr {2 * $row}]] [lindex $filter [expr {2 * $row + 1}]] $filter_left $y $channel $site_width
+}
+
+set header_y [snap_down [expr {($core_bottom + $core_top - $header_height) / 2.0}] $row_height]
+place_pair [lindex $header 0] [lindex $header 1] $header_left $header_y $channel $site_width
+
+foreach inst [concat $payload $filter $header] { $inst setPlacementStatus FIRM }
+
+# KEEP-OUT
+set keepout [list [expr {$core_right - $keepout_size}] [expr {$core_top - $keepout_size}] $core_right $core_top]
+if {[lindex $keepout 1] - $payload_top < $channel_width} {
+  error "the payload macros reach within $channel_width um of the keep-out"
+}
+lassign [lmap value $keepout {expr {round($value * $dbu)}}] keep_x0 keep_y0 keep_x1 keep_y1
+
+# Rows are cut back from the keep-out, so neither cells, taps nor rails lie there.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $keep_y0 && [$box yMin] < $keep_y1 && [$box xMax] > $keep_x0} {
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    set row_site [$row getSite]
+    set spacing [$row getSpacing]
+    set sites [expr {($keep_x0 - [lindex $origin 0]) / $spacing}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $spacing
+  }
+}
+set blockage [odb::dbBlockage_create $block $keep_x0 $keep_y0 $keep_x1 $keep_y1]
+foreach layer_name {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] $keep_x0 $keep_y0 $keep_x1 $keep_y1
+}
+
+# TAPS
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+  -halo_width_x $row_halo -halo_width_y $row_halo
+
+# PINS
+# Ports sit on the edge that faces their neighbour. The north edge east of the keep-out's west side and
+# the east edge beside the keep-out stay empty.
+set west {}
+set east {}
+set south {}
+set north {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  switch -glob $name {
+    ing_* { lappend west $name }
+    egr_* { lappend east $name }
+    dev_* { lappend south $name }
+    default { lappend north $name }
+  }
+}
+set keepout_left [expr {[lindex $keepout 0] - $core_left + $side_margin}]
+set keepout_bottom [expr {[lindex $keepout 1]}]
+set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $east -region [format "right:0-%.3f" $keepout_bottom]
+set_io_pin_constraint -pin_names $south -region bottom:*
+set_io_pin_constraint -pin_names $north -region [format "top:0-%.3f" [lindex $keepout 0]]
+# No pin stands in front of a macro that is flush with the edge.
+set excluded [list -exclude [format "right:%.3f-%.3f" $keepout_bottom $die_height] \
+  -exclude [format "top:%.3f-%.3f" [lindex $keepout 0] $die_width]]
+foreach inst [concat $payload $filter $header] {
+  set box [$inst getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] x0 y0 x1 y1
+  if {abs($x0 - $core_left) < 0.01} {
+    lappend excluded -exclude [format "left:%.3f-%.3f" [expr {$y0 - $row_halo}] [expr {$y1 + $row_halo}]]
+  }
+  if {abs($y0 - $core_bottom) < 0.01} {
+    lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {$x0 - $row_halo}] [expr {$x1 + $row_halo}]]
+  }
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
+
+# POWER GRID
+source [file dirname [info script]]/pdn.tcl
+require_supplies floorplan
+
+# MACRO LEGALITY
+require_legal_macros
+
+# SAVE
+write_db $flow_dir/floorplan.odb
+write_def $flow_dir/floorplan.def

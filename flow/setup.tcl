@@ -1,0 +1,141 @@
+set flow_dir $::env(FLOW_DIR)
+set top $::env(FLOW_TOP)
+set platform $::env(PLATFORM_DIR)
+set sdc_file $::env(FLOW_SDC)
+
+# FLOORPLAN SETTINGS
+set target_utilization 0.54
+set aspect_ratio 1.4                 ;# core width over height
+set hold_buffers_per_macro_input 5   ;# 50 ps of hold at every corner on the kit's macro pins
+set hold_buffers_for_shift 2000
+set hold_buffer_master BUFx2_ASAP7_75t_R
+set placement_growth 0.07            ;# repair buffers and resizing at placement, as a share of cell area
+set channel_width 14.0               ;# between facing macros and from macros to the core edge
+set keepout_size 30.0                ;# north-east corner, no cells
+set keepout_open_layer M5            ;# lowest layer that may cross the keep-out
+set core_margin 1.08
+set row_halo 1.08                    ;# rows kept off macro edges
+set macro_grid_halo 0.27             ;# inside the row halo, so the straps reach the rails beside a macro
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# ROUTING SETTINGS
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_only_layers {M8 M9}
+
+# SCAN SETTINGS
+set scan_chain_count 16
+set scan_boundary_chains 4
+set scan_flop_map {DFFHQNx SDFHx DFFLQNx SDFLx}
+set scan_excluded {u_tap.* u_tap/* *sync_stage1*}
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_chain_file $flow_dir/scan_chains.txt
+
+# LIBRARIES
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $::env(FLOW_MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+foreach flavour {RVT LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]] 0]
+  }
+}
+foreach macro $::env(FLOW_MACROS) {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Constraints are read strictly: a name that matches nothing stops the flow.
+proc read_constraints {file} {
+  tee -variable ::sdc_messages [list read_sdc $file]
+  set misses [regexp -all -line -inline {^.*(?:not found|matched no|no objects).*$} $::sdc_messages]
+  if {[llength $misses] > 0} {
+    error "constraints name objects that do not exist:\n[join $misses \n]"
+  }
+}
+
+# An unconstrained endpoint or unclocked register stops the flow.
+proc require_constrained {} {
+  tee -variable ::setup_messages {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
+  if {[regexp -nocase {warning|unconstrained|unclocked} $::setup_messages]} {
+    error "check_setup found gaps:\n$::setup_messages"
+  }
+}
+
+# Every supply pin must be on its net, and both nets must be whole.
+proc require_supplies {stage} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} { puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+  if {$open > 0} { error "$open supply pins are unconnected" }
+  foreach net {VDD VSS} {
+    if {$stage eq "floorplan"} {
+      check_power_grid -net $net -floorplanning
+    } else {
+      check_power_grid -net $net
+    }
+  }
+}
+
+# The hold buffers that the outline leaves room for, from the macro inputs of the netlist
+proc hold_allowance {} {
+  global hold_buffers_per_macro_input hold_buffers_for_shift hold_buffer_master
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inputs 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { incr inputs }
+    }
+  }
+  set buffers [expr {$hold_buffers_per_macro_input * $inputs + $hold_buffers_for_shift}]
+  set master [[ord::get_db] findMaster $hold_buffer_master]
+  list $buffers $inputs [expr {$buffers * [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+
+# Macros lie inside the die, on the manufacturing grid, unrotated and apart.
+proc require_legal_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set die [$block getDieArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "macro [$inst getName] lies outside the die"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid != 0 || $y % $grid != 0} { error "macro [$inst getName] is off the manufacturing grid" }
+    if {[$inst getOrient] ni {R0 MX MY}} { error "macro [$inst getName] is rotated ([$inst getOrient])" }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        error "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+      }
+    }
+  }
+}
+
+# PARASITICS
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.15
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.15

@@ -1,0 +1,269 @@
+source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] .. flow scan.tcl]
+
+set def_file [expr {[info exists ::env(FLOW_CHECK_DEF)] ? $::env(FLOW_CHECK_DEF) : "$flow_dir/place.def"}]
+set chain_file [expr {[info exists ::env(FLOW_CHECK_CHAINS)] ? $::env(FLOW_CHECK_CHAINS) : $scan_chain_file}]
+read_def $def_file
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set misses 0
+
+proc miss {rule text} {
+  global misses
+  incr misses
+  puts "MISS $rule: $text"
+}
+proc pass {rule text} { puts "PASS $rule: $text" }
+proc um {value} { expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])} }
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+if {[$core dx] == 0 || [$core dy] == 0} {
+  miss outline "the layout has no core rows"
+  set core $die
+}
+
+# KEEP-OUT
+set keep_x0 [expr {[$core xMax] - round($keepout_size * $dbu)}]
+set keep_y0 [expr {[$core yMax] - round($keepout_size * $dbu)}]
+set keep_x1 [$core xMax]
+set keep_y1 [$core yMax]
+set blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= $keep_x0 && [$box yMin] <= $keep_y0 && [$box xMax] >= $keep_x1 && [$box yMax] >= $keep_y1} { set blocked 1 }
+}
+if {!$blocked} { miss keepout "no placement blockage covers the $keepout_size um square at the north-east corner" }
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= $keep_x0 && [$box yMin] <= $keep_y0 && [$box xMax] >= $keep_x1 && [$box yMax] >= $keep_y1} {
+    lappend obstructed [[$box getTechLayer] getName]
+  }
+}
+foreach layer_name {M1 M2 M3 M4} {
+  if {$layer_name ni $obstructed} { miss keepout "routing on $layer_name is not blocked over the keep-out" }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] > $keep_x0 && [$box xMin] < $keep_x1 && [$box yMax] > $keep_y0 && [$box yMin] < $keep_y1} {
+    incr intruders
+    if {$intruders <= 5} { miss keepout "[$inst getName] lies in the keep-out" }
+  }
+}
+if {$blocked && $intruders == 0} { pass keepout "no cell in the $keepout_size x $keepout_size um corner" }
+
+# UTILIZATION
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+lassign [hold_allowance] hold_buffers macro_inputs allowance_area
+set free_core [expr {[um [$core dx]] * [um [$core dy]] - $keepout_size * $keepout_size}]
+set placed [expr {100.0 * ($cell_area + $macro_area) / $free_core}]
+set planned [expr {100.0 * ($cell_area + $macro_area + $allowance_area) / $free_core}]
+set text [format "%.1f%% with room for %d hold buffers (%.1f%% as placed), target %.0f%% +-1" \
+  $planned $hold_buffers $placed [expr {100 * $target_utilization}]]
+if {abs($planned - 100 * $target_utilization) > 1.0} { miss utilization $text } else { pass utilization $text }
+
+# OUTLINE
+set ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($ratio - $aspect_ratio) > 0.01} {
+  miss outline [format "width over height is %.3f, not %.2f" $ratio $aspect_ratio]
+} else {
+  pass outline [format "%.3f x %.3f um, width over height %.3f" [um [$die dx]] [um [$die dy]] $ratio]
+}
+
+# MACROS
+set bad_macros 0
+foreach inst $macros {
+  if {[$inst getOrient] ni {R0 MX MY}} {
+    miss macros "[$inst getName] is rotated ([$inst getOrient])"
+    incr bad_macros
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    miss macros "[$inst getName] lies outside the die"
+    incr bad_macros
+  }
+}
+if {[llength $macros] != 14} {
+  miss macros "[llength $macros] macros placed, 14 expected"
+} elseif {$bad_macros == 0} {
+  pass macros "14 macros unrotated and inside the die"
+}
+
+# PINS
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set wrong_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set layer ""
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] { set layer [[$shape getTechLayer] getName] }
+  }
+  set side none
+  if {[$box xMin] <= [$die xMin]} { set side west }
+  if {[$box xMax] >= [$die xMax]} { set side east }
+  if {[$box yMin] <= [$die yMin]} { set side south }
+  if {[$box yMax] >= [$die yMax]} { set side north }
+  switch -glob $name {
+    ing_* { set wanted west }
+    egr_* { set wanted east }
+    dev_* { set wanted south }
+    default { set wanted north }
+  }
+  set fault ""
+  if {$side ne $wanted} {
+    set fault "on the $side edge, not $wanted"
+  } elseif {$wanted eq "east" && [$box yMax] > $keep_y0} {
+    set fault "beside the keep-out"
+  } elseif {$wanted eq "north" && [$box xMax] > $keep_x0} {
+    set fault "east of the keep-out's west side"
+  } elseif {$wanted in {west east} && $layer ne $pin_layer_horizontal} {
+    set fault "on $layer, not $pin_layer_horizontal"
+  } elseif {$wanted in {north south} && $layer ne $pin_layer_vertical} {
+    set fault "on $layer, not $pin_layer_vertical"
+  }
+  if {$fault ne ""} {
+    incr wrong_pins
+    if {$wrong_pins <= 10} { miss pins "$name $fault" }
+  }
+}
+if {$wrong_pins == 0} { pass pins "[llength [$block getBTerms]] ports on the edges of their neighbours" }
+
+# ROUTING LAYERS
+set top_signal [lindex [split $signal_layers -] end]
+set top_level [[$tech findLayer $top_signal] getRoutingLevel]
+if {$top_level > [[$tech findLayer M7] getRoutingLevel]} {
+  miss layers "signals may route up to $top_signal"
+}
+# Signal wiring is read from the NETS section of the DEF, since supplies stand in SPECIALNETS.
+set high_signals 0
+set handle [open $def_file]
+set text [read $handle]
+close $handle
+if {[regexp {\nNETS [0-9]+ ;(.*?)\nEND NETS} $text -> nets_section]} {
+  foreach layer_name $supply_only_layers {
+    set found [regexp -all "\[+ \]\\s*$layer_name\\s" $nets_section]
+    if {$found > 0} {
+      incr high_signals $found
+      miss layers "$found signal wire segments on $layer_name"
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[[$shape getTechLayer] getName] in $supply_only_layers} {
+        incr high_signals
+        miss layers "port [$bterm getName] is on [[$shape getTechLayer] getName]"
+      }
+    }
+  }
+}
+if {$high_signals == 0 && $top_level <= [[$tech findLayer M7] getRoutingLevel]} {
+  pass layers "signals on $signal_layers, [join $supply_only_layers " and "] for supplies"
+}
+
+# SCAN CHAINS
+set chains [dict create]
+if {![file exists $chain_file]} {
+  miss chains "no chain list at $chain_file"
+} else {
+  set handle [open $chain_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^chain (\d+) } $line -> current]} {
+      dict set chains $current {}
+    } elseif {[regexp {^  (\S+)} $line -> name]} {
+      dict lappend chains $current $name
+    }
+  }
+  close $handle
+}
+# Repair may put buffers or inverter pairs between the last cell and the port.
+proc drives_port {net port_name} {
+  set frontier [list $net]
+  for {set hop 0} {$hop < 6 && [llength $frontier] > 0} {incr hop} {
+    set next {}
+    foreach current $frontier {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq $port_name} { return 1 }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { continue }
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+set lengths {}
+set chain_misses $misses
+set listed [dict create]
+dict for {k members} $chains {
+  set flops 0
+  set broken ""
+  set port [$block findBTerm "scan_in\[$k\]"]
+  if {$port eq "NULL"} {
+    miss chains "chain $k: the layout has no port scan_in\[$k\]"
+    lappend lengths 0
+    continue
+  }
+  set source [$port getNet]
+  foreach name $members {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set broken "$name is not in the layout"; break }
+    dict set listed $name 1
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      if {[[$inst findITerm D] getNet] ne $source} { set broken "lockup $name is not fed by the cell before it"; break }
+      set source [[$inst findITerm Q] getNet]
+      continue
+    }
+    if {$inst ni [scan_si_reached $source 4]} { set broken "$name does not follow the cell before it"; break }
+    incr flops
+    set source [[$inst findITerm QN] getNet]
+  }
+  if {$broken eq "" && ![drives_port $source "scan_out\[$k\]"]} { set broken "the last cell does not drive scan_out\[$k\]" }
+  if {$broken eq "" && [string match *sync_stage1* [lindex $members end]]} { set broken "it ends on a synchronizer's first stage" }
+  if {$broken ne ""} { miss chains "chain $k: $broken" }
+  lappend lengths $flops
+}
+set unlisted 0
+foreach inst [$block getInsts] {
+  if {[scan_is_flop $inst] && ![dict exists $listed [$inst getName]]} { incr unlisted }
+}
+if {$unlisted > 0} { miss chains "$unlisted scan cells are in no chain" }
+if {$misses > $chain_misses} {
+  puts "chains: lengths $lengths"
+} elseif {[dict size $chains] != $scan_chain_count} {
+  miss chains "[dict size $chains] chains, $scan_chain_count wanted"
+} elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  miss chains "lengths differ by more than one flop: $lengths"
+} else {
+  pass chains "$scan_chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, traced in the layout"
+}
+
+if {$misses > 0} {
+  puts "floorplan check: $misses misses"
+  exit 1
+}
+puts "floorplan check: all targets met"
