@@ -232,7 +232,11 @@ The device must follow these rules, which the message model relies on:
 * It accepts invalidations and returns acknowledges whatever its notices are
   doing. It acknowledges every invalidation, also one for a line it has
   evicted. For a line with a fill outstanding it acknowledges only after the
-  fill returns, and drops that fill.
+  fill returns, and drops that fill. A fill is outstanding from the device's
+  read, which it sends only after its allocate notice's credit has returned.
+  An invalidation that arrives between an allocate notice and the return of
+  its credit is acknowledged at once, because holding it would wait on an
+  allocate that waits on this invalidation's entry.
 * When ``dev_ack_ready`` falls in a core reset, the device drops its cache,
   discards every acknowledge it has not yet sent, and zeroes its invalidation
   and notice credit counts. It grants invalidation credits again only after
@@ -277,14 +281,19 @@ way 1 bits ``[63:32]``.
      - ignored
 
 Lookups of released stores have priority on a bank. Notices and clears use the
-cycles that lookups leave, as a read and a later write, one at a time per bank
-and in arrival order, with one exception: a clear passes an allocate notice
-that is waiting for its line. An allocate notice for line X is written only
-while no store to X is between its lookup and its egress write, pending-table
-entries included. While an allocate waits, the release pipeline releases
-nothing new, and the notice's filter read starts only when its wait has ended,
-so that it sees every clear queued ahead of it. An entry commits only after its
-clear has been written.
+cycles that lookups leave, as a read and a later write, one at a time. Clears
+are served ahead of notices, and notices are served in arrival order. Because a
+clear writes only a way that still holds its tag, the order of a clear against
+a notice of another line changes no filter state. It shows only in the error
+counters when the device breaks its own rules (an allocate over a valid way, or
+an evict of a line that the way does not hold). An allocate notice for line X
+starts its filter read only when no store to X is between release (R0) and its
+egress write, pending-table entries included. While an allocate waits, and from
+its read until its write, the release pipeline releases nothing new. Stores
+already in R0 and R1 count, because their lookups would otherwise read the bank
+between the notice's read and its write and miss X. The notice's read starts
+only when its wait has ended, so that it sees every clear queued ahead of it.
+An entry commits only after its clear has been written.
 
 A lookup whose way has a parity error is taken as a hit on that way, and the
 parity error is counted. A stale hit only sends a spare invalidation.
@@ -491,22 +500,42 @@ out. Update-DR writes ``WIR_ACCESS`` and ``MBIST_CTRL``.
        ``WDR_ACCESS``; WDR is the WBR
    * - ``010``
      - ``WP_EXTEST``
-     - output cells launch from scan (scan enable ``scan_en | scan_mode``)
+     - output cells launch from scan (scan enable ``scan_en | scan_mode``);
+       WDR is WBY
    * - ``011``
      - ``WP_INTEST``
-     - input cells launch from scan (scan enable ``scan_en | scan_mode``)
+     - input cells launch from scan (scan enable ``scan_en | scan_mode``);
+       WDR is WBY
+   * - ``100`` to ``111``
+     - unused
+     - as ``WS_BYPASS``
 
 The WBR is the boundary register of every ingress, egress and device port,
 in this order from ``tdi``: ``ing_valid``, ``ing_data[0]`` to ``[255]``,
 ``ing_ready``, the device inputs, the device outputs, ``egr_credit``,
 ``egr_valid``, ``egr_addr``, ``egr_be``, ``egr_data``, ``egr_active``. It
 shifts on ``clk_core``, one shift for each ``tck`` cycle in Shift-DR, so
-``clk_core`` must run at four times ``tck`` or more in serial access.
+``clk_core`` must run at nine times ``tck`` or more in serial access. Each
+Shift-DR or Capture-DR step reaches the cells through a two-stage synchronizer
+and an edge detector, up to four ``clk_core`` cycles after the rising ``tck``
+edge, and ``tdo`` samples the last cell half a ``tck`` period after that edge.
+The core domain must be held in reset (``rst_core_n`` low) during a
+``WS_EXTEST`` access, because the core would otherwise take the shifted
+boundary values as inputs. The four ready and credit outputs then read low at
+the pins. In ``WS_EXTEST`` Capture-DR the egress output cells hold their value, because
+their clock is gated by the load enable of the egress register. ``trst_n`` must
+be asserted, or ``tms`` held high for five ``tck`` cycles, before the TAP is
+used, because an unknown WIR could close the boundary-cell clock.
 
 Memory BIST runs March C- on all 14 macros in parallel on ``clk_core``, and a
 second pass with alternating write-mask bits on the ten 1R1W macros when bit 1
-of ``MBIST_CTRL`` is set. Writing bit 0 as 1 starts a run and writing it as 0
-stops it. ``done`` rises when the run ends and ``fail`` is the OR of the macro
+of ``MBIST_CTRL`` is set. A run starts when bit 0 changes from 0 to 1, and
+writing it as 0 stops the run and hands the macros back to the function. A run
+bit left at 1 across a core reset does not start a new run. The macros stay
+with the BIST from the start until bit 0 is written 0, also after ``done``.
+The status bits cross into ``tck`` through a synchronizer, so bits of one read
+can be one ``tck`` cycle apart: read ``MBIST_STATUS`` again after ``done`` is
+first seen. ``done`` rises when the run ends and ``fail`` is the OR of the macro
 flags. The block must be idle, and a core reset must follow a run, because the
 run overwrites the slots and the filter. Macro numbers: 0 to 7 payload, 8 and 9
 header, 10 to 13 filter banks 0 to 3.

@@ -1,0 +1,63 @@
+MODEL_DIR := build/model
+MODEL_THREADS := 4
+MODEL_TIME_LIMIT := 300
+MODELS := srob_messages srob_pipeline
+
+# Each fault sets one switch of a model back to the faulty design and must
+# give an error trace: model:constant:value
+MODEL_FAULTS := \
+  srob_messages:FIX_WINDOW:false \
+  srob_messages:CLEAR_PASSING:0 \
+  srob_messages:FIX_MATCH_UNTIL_GRANT:false \
+  srob_messages:FIX_CLEAR_TAG:false \
+  srob_messages:FIX_NOTICE_CREDIT:false \
+  srob_messages:FIX_FILL_ACK:false \
+  srob_messages:FIX_ACK_INDEPENDENT:false \
+  srob_messages:DEFER_ACK_FROM_NOTICE:true \
+  srob_pipeline:FIX_MATCH_UNTIL_GRANT:false \
+  srob_pipeline:FIX_GRANT_AFTER_MERGE:false \
+  srob_pipeline:FIX_ENTRY_KEEPS_CREDIT:false \
+  srob_pipeline:FIX_RELEASE_PAUSE:false \
+  srob_pipeline:CLEAR_PASSING:0 \
+  srob_pipeline:CLEAR_PASSING:1 \
+  srob_pipeline:CHECK_AT_WRITE:false
+
+.PHONY: model model-faults
+
+model:
+	@mkdir -p $(MODEL_DIR)
+	@set -e; for name in $(MODELS); do \
+	  rumur --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$$name.c model/$$name.m; \
+	  cc -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread; \
+	  echo "model $$name"; \
+	  status=0; \
+	  /usr/bin/time -f "model $$name wall %e s" timeout $(MODEL_TIME_LIMIT) \
+	    $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1 || status=$$?; \
+	  tail -n 4 $(MODEL_DIR)/$$name.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_DIR)/$$name.log; then \
+	    echo "model $$name FAILED (exit $$status), see $(MODEL_DIR)/$$name.log"; exit 1; \
+	  fi; \
+	done
+
+# A fault run passes only when the checker reports an error. A time-out or a
+# switch that is missing from the model fails it.
+model-faults:
+	@mkdir -p $(MODEL_DIR)/faults
+	@missed=0; for fault in $(MODEL_FAULTS); do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; constant=$${rest%%:*}; value=$${rest#*:}; \
+	  variant=$(MODEL_DIR)/faults/$$name-$$constant-$$value; \
+	  sed -E "s/^(  $$constant : )[^;]*;/\1$$value;/" model/$$name.m > $$variant.m; \
+	  if ! grep -Eq "^  $$constant : $$value;" $$variant.m; then \
+	    echo "fault $$fault: switch not found"; missed=1; continue; \
+	  fi; \
+	  rumur --threads $(MODEL_THREADS) --output $$variant.c $$variant.m \
+	    && cc -O2 -mcx16 -o $$variant $$variant.c -lpthread || { missed=1; continue; }; \
+	  status=0; \
+	  timeout $(MODEL_TIME_LIMIT) $$variant > $$variant.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 124 ] || ! grep -q "error(s) found" $$variant.log; then \
+	    echo "fault $$fault: NO TRACE (exit $$status)"; missed=1; continue; \
+	  fi; \
+	  echo "fault $$fault: $$(grep -m1 -A2 'error trace for' $$variant.log | tail -n 1 | sed 's/^[[:space:]]*//')"; \
+	  grep -m1 "states, " $$variant.log; \
+	done; \
+	exit $$missed
