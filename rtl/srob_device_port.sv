@@ -187,22 +187,10 @@ module srob_device_port (
   assign dev_ntc_credit = cell_ntc_credit & rst_pin_n;
   assign wbr_so = cell_ntc_credit;
 
-  // INVALIDATION CREDITS
-  logic [4:0] inv_credits;    // the device holds at most 16 outstanding
-
-  assign inv_take = inv_request & (inv_credits != 5'd0);
-  assign inv_valid_next = inv_take & rst_n;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      inv_credits <= 5'd0;
-    else
-      inv_credits <= inv_credits + {4'd0, pin_inv_credit & active} - {4'd0, inv_take};
-  end
-
   // ACKNOWLEDGES
   // The pin register delays the acknowledge by one cycle, so the ready that
-  // applied to it is the one shown a cycle earlier.
+  // applied to it is the one shown a cycle earlier. Invalidation credits are
+  // qualified the same way.
   logic ack_ready_shown;
   logic ack_ready_seen;
 
@@ -218,6 +206,19 @@ module srob_device_port (
 
   assign ack_valid = pin_ack_valid & ack_ready_seen;
   assign ack_tag = pin_ack_tag;
+
+  // INVALIDATION CREDITS
+  logic [4:0] inv_credits;    // the device holds at most 16 outstanding
+
+  assign inv_take = inv_request & (inv_credits != 5'd0);
+  assign inv_valid_next = inv_take & rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      inv_credits <= 5'd0;
+    else
+      inv_credits <= inv_credits + {4'd0, pin_inv_credit & ack_ready_seen} - {4'd0, inv_take};
+  end
 
   // NOTICES
   assign notice_valid = pin_ntc_valid & active;

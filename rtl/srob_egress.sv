@@ -132,8 +132,22 @@ module srob_egress (
 
   // CREDIT COUNTER
   // Zero after reset. The fabric returns its depth, 32 at most, once
-  // egr_active is high.
+  // egr_active is high. A credit counts only if egr_active was high at the
+  // pin in the cycle the credit was there, which is two cycles back from the
+  // core value behind the output cell.
   logic [5:0] credits;
+  logic       active_shown;
+  logic       active_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_shown <= 1'b0;
+      active_seen <= 1'b0;
+    end else begin
+      active_shown <= active;
+      active_seen <= active_shown;
+    end
+  end
 
   assign credit_available = credits != 6'd0;
 
@@ -141,7 +155,7 @@ module srob_egress (
     if (!rst_n)
       credits <= 6'd0;
     else
-      credits <= credits + {5'd0, pin_credit & active} + {5'd0, credit_return} - {5'd0, credit_take};
+      credits <= credits + {5'd0, pin_credit & active_seen} + {5'd0, credit_return} - {5'd0, credit_take};
   end
 
   // INVARIANTS

@@ -58,17 +58,15 @@ module srob_slot_table (
   logic [6:0] head_after;
 
   assign head_ready = head_ready_bit | (fill_valid & (fill_slot == head[6:0]));
+  assign head_after = head[6:0] + 7'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       head_ready_bit <= 1'b0;
-      head_after <= 7'd1;
-    end else if (release_valid) begin
+    else if (release_valid)
       head_ready_bit <= ready[head_after] | (fill_valid & (fill_slot == head_after));
-      head_after <= head_after + 7'd1;
-    end else begin
+    else
       head_ready_bit <= head_ready;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -102,6 +100,5 @@ module srob_slot_table (
   assert property (@(posedge clk) disable iff (!rst_n) free_valid |-> busy[free_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> head_ready);
   assert property (@(posedge clk) disable iff (!rst_n) head_ready_bit == ready[head[6:0]]);
-  assert property (@(posedge clk) disable iff (!rst_n) head_after == head[6:0] + 7'd1);
 
 endmodule

@@ -40,6 +40,9 @@ package srob_ref_model_pkg;
     int unsigned  allocs_pending = 0;
     longint       first_disturb_edge = NEVER;
     bit           ever_allocated = 0;
+    longint       evict_sent_edge = -1;
+    longint       evict_done_edge = -1;
+    int unsigned  evicts_pending = 0;
   endclass
 
   class srob_ref_model;
@@ -276,11 +279,13 @@ package srob_ref_model_pkg;
         end
       end
 
-      if (count == 0) begin
+      if (count == 0)
         merge_group(record, 1, group_be, group_data);
-        fail($sformatf("egress write to line %h (%s) matches no run of its waiting stores: be %h, oldest store %0d has be %h%s",
-                       line, (tag >= 0) ? "commit" : "pass", be, record.waiting[0], group_be,
-                       data_matches(group_be, group_data, data) ? "" : ", data differs"));
+      assert (count != 0)
+      else fail($sformatf("egress write to line %h (%s) matches no run of its waiting stores: be %h, oldest store %0d has be %h%s",
+                          line, (tag >= 0) ? "commit" : "pass", be, record.waiting[0], group_be,
+                          data_matches(group_be, group_data, data) ? "" : ", data differs"));
+      if (count == 0) begin
         // drop the oldest store so that one fault gives one error
         record.waiting.delete(0);
         stores_written++;
@@ -289,8 +294,8 @@ package srob_ref_model_pkg;
 
       // release order: nothing may leave before every older store arrived
       last_id = record.waiting[count - 1];
-      if (last_id >= contiguous)
-        fail($sformatf("store %0d left the egress before store %0d arrived", last_id, contiguous));
+      assert (last_id < contiguous)
+      else fail($sformatf("store %0d left the egress before store %0d arrived", last_id, contiguous));
 
       result.matched = 1;
       result.first_id = record.waiting[0];
@@ -307,8 +312,8 @@ package srob_ref_model_pkg;
       end
       else begin
         passed++;
-        if (must_hit(record, record.waiting[0], edge_index))
-          fail($sformatf("store %0d to line %h passed without an invalidation although the filter held the line since edge %0d",
+        assert (!must_hit(record, record.waiting[0], edge_index))
+        else fail($sformatf("store %0d to line %h passed without an invalidation although the filter held the line since edge %0d",
                          record.waiting[0], line, record.alloc_done_edge));
       end
 
@@ -331,6 +336,13 @@ package srob_ref_model_pkg;
         fail($sformatf("invalidation for line %h, which the device never allocated", line));
       if (record.waiting.size() == 0)
         fail($sformatf("invalidation for line %h with no store of it waiting", line));
+
+      // after an evict is written, and with no allocate since, the line is not in the filter
+      else if (record.evict_done_edge >= 0 && record.evicts_pending == 0 &&
+               record.alloc_sent_edge < record.evict_sent_edge &&
+               accept_edge[record.waiting[0]] >= record.evict_done_edge)
+        fail($sformatf("invalidation for line %h, evicted at edge %0d, for store %0d that arrived after that",
+                       line, record.evict_done_edge, record.waiting[0]));
       invalidations[tag] = '{busy: 1, acked: 0, line: line, sent_edge: edge_index, ack_edge: 0};
       invalidations_sent++;
       entries_now++;
@@ -363,6 +375,8 @@ package srob_ref_model_pkg;
       if (evict) begin
         disturb(line, edge_index);
         owner_valid[slot] = 0;
+        record.evict_sent_edge = edge_index;
+        record.evicts_pending++;
       end
       else begin
         if (owner_valid[slot] && owner_line[slot] != line)
@@ -389,6 +403,10 @@ package srob_ref_model_pkg;
       notices_written++;
       slot = line_index(notice.line) * 2 + notice.way;
       if (notice.evict) begin
+        line_record record = record_of(notice.line);
+        record.evicts_pending--;
+        if (record.evicts_pending == 0)
+          record.evict_done_edge = edge_index;
         if (filter_valid[slot] && filter_line[slot] == notice.line)
           filter_valid[slot] = 0;
         else if (filter_valid[slot])

@@ -261,6 +261,8 @@ module srob_tb;
       end
       fabric.step(egr_active === 1'b1, egr_valid === 1'b1 && checking, edge_now);
 
+      if (trace && dev_inv_valid === 1'b1)
+        note($sformatf("invalidation line %h tag %0d", dev_inv_addr, dev_inv_tag));
       device.step(dev_inv_valid === 1'b1 && dev_ack_ready === 1'b1 && checking, dev_inv_addr, dev_inv_tag,
                   dev_ack_ready === 1'b1, dev_ntc_credit === 1'b1 && checking, edge_now);
       stores_new_before = link.stores_new;
@@ -543,6 +545,26 @@ module srob_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // The same scan with a stop of pause cycles in Pause-DR after split bits
+  task automatic tap_dr_paused(input int length, input int split, input logic [1199:0] data_in,
+                               output logic [1199:0] data_out, input int pause = 1);
+    logic unused;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < split; i++)
+      tap_step(i == split - 1, data_in[i], data_out[i]);
+    for (int i = 0; i < pause + 1; i++)
+      tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = split; i < length; i++)
+      tap_step(i == length - 1, data_in[i], data_out[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic tap_instruction(input logic [3:0] code);
     logic [3:0] captured;
     tap_ir(code, captured);
@@ -727,7 +749,7 @@ module srob_tb;
   endtask
 
   // COUNTERS AGAINST THE MODEL
-  task automatic check_counters(string label);
+  task automatic check_counters(string label, int error_override = -1);
     logic [31:0] count [12];
     logic [31:0] value;
     logic [4:0]  error_expected;
@@ -776,6 +798,8 @@ module srob_tb;
 
     error_expected = model.error_bits;
     error_expected[0] = model.error_bits[0] | (count[10] != 0);
+    if (error_override >= 0)
+      error_expected = error_override;
     csr_expect(12'h008, {27'b0, error_expected});
 
     csr_read(12'h00C, value);
@@ -799,7 +823,6 @@ module srob_tb;
   // TEST: WORKLOAD
   task automatic test_workload();
     logic [39:0] hot[$];
-    logic [31:0] value;
     real cycles_per_store;
 
     fabric.depth = 8;
@@ -852,7 +875,6 @@ module srob_tb;
     store_t swap;
     int unsigned pick;
     int unsigned head;
-    logic [31:0] value;
     logic [39:0] line_hot;
 
     fabric.depth = 8;
@@ -989,13 +1011,25 @@ module srob_tb;
       wait_link_idle();
       drain();
     end
-    // every table entry waits for an acknowledge, so the next hit holds the head
+    // fifteen entries wait for acknowledges and take merges, then the
+    // sixteenth fills the table and the next hit holds the head
     for (int i = 0; i < 18; i++)
       device.allocate(hot_line(20 + i));
     wait_device_idle();
     device.hold_acks = 1'b1;
     count = model.invalidations_sent;
-    for (int i = 0; i < 18; i++)
+    for (int i = 0; i < 15; i++)
+      push(hot_line(20 + i));
+
+    // one merge each, enabling a single byte, so that every other byte enable
+    // of the entry shows in its commit
+    for (int i = 0; i < 15; i++) begin
+      store_t store;
+      store = new_store(hot_line(20 + i));
+      store.be = 64'd1 << random.below(64);
+      link.push(store, random.below(2));
+    end
+    for (int i = 15; i < 18; i++)
       push(hot_line(20 + i));
     wait_link_idle();
     for (int waited = 0; waited < 2000 && model.invalidations_sent < count + 16; waited++)
@@ -1054,7 +1088,6 @@ module srob_tb;
     logic [39:0] line_z;
     logic [39:0] mix[$];
     int unsigned index;
-    bit stop;
 
     fabric.depth = 8;
     device.ack_delay_min = 3;
@@ -1111,6 +1144,34 @@ module srob_tb;
       wait_device_idle();
     end
 
+    // several notices queue on one busy bank, evicts behind allocates
+    note("notices queued on a busy bank");
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      logic [39:0] queued_lines[4];
+      logic [1:0] bank;
+      bank = random.below(4);
+      for (int k = 0; k < 4; k++)
+        queued_lines[k] = hot_line_at({random.below(256), bank}, 60 + 4 * iteration + k);
+      device.allocate(queued_lines[2]);
+      device.allocate(queued_lines[3]);
+      wait_device_idle();
+      bank_backlog(bank, cold_line_in_bank(bank), 0, 40);
+      wait_edges(4);
+      device.allocate(queued_lines[0]);
+      device.allocate(queued_lines[1]);
+      device.evict(queued_lines[2]);
+      device.evict(queued_lines[3]);
+      wait_link_idle();
+      drain();
+      for (int k = 0; k < 4; k++)
+        push(queued_lines[k], random.below(2));
+      wait_link_idle();
+      drain();
+      device.evict(queued_lines[0]);
+      device.evict(queued_lines[1]);
+      wait_device_idle();
+    end
+
     // invalidations while the fill is outstanding
     note("invalidations during fills");
     device.fill_delay_min = 30;
@@ -1153,7 +1214,6 @@ module srob_tb;
     wait_device_idle();
     for (int i = 0; i < 300; i++)
       push(random.chance(60) ? mix[random.below(mix.size())] : cold_line(), random.below(3));
-    stop = 0;
     for (int waited = 0; !link.idle() && waited < 20000; ) begin
       int pause;
       pause = random.range(3, 12);
@@ -1172,7 +1232,6 @@ module srob_tb;
   // TEST: REPLAYS AND DUPLICATES
   task automatic test_replays();
     int unsigned first;
-    logic [31:0] value;
 
     fabric.depth = 8;
     watch_latency = 1'b1;
@@ -1233,6 +1292,8 @@ module srob_tb;
     csr_write(12'h008, 32'h1F);
     wait_edges(10);
     csr_expect(12'h008, 32'h0);
+    model.error_bits = '0;
+    check_counters("ERROR writes", 0);
   endtask
 
   // TEST: ONE RESET AT A TIME IN MID-TRAFFIC
@@ -1251,7 +1312,6 @@ module srob_tb;
   task automatic test_resets();
     logic [31:0] value;
     logic [1:0] response;
-    logic [3:0] captured;
     logic [1199:0] data_out;
     int unsigned writes_before;
 
@@ -1314,8 +1374,19 @@ module srob_tb;
     if (writes_total == writes_before)
       fail("no egress write while the AXI domain was reset");
 
-    // WP_INTEST and WP_EXTEST leave the boundary cells functional while scan_mode is low
+    // the WIR changes only at Update-DR: WS_EXTEST sits in its shift register
+    // through a long pause while traffic runs
     tap_reset_by_tms();
+    writes_before = writes_total;
+    tap_instruction(4'b0010);
+    tap_dr_paused(6, 3, 6'b000_001, data_out, 20);
+    if (writes_total == writes_before)
+      fail("no egress write while WS_EXTEST waited in the WIR shift register");
+    tap_dr(3, 3'b000, data_out);
+    if (data_out[2:0] !== 3'b000)
+      fail($sformatf("WIR reads %b after a scan that ended in 000", data_out[2:0]));
+
+    // WP_INTEST and WP_EXTEST leave the boundary cells functional while scan_mode is low
     writes_before = writes_total;
     tap_instruction(4'b0010);
     tap_dr(3, 3'b011, data_out);
@@ -1447,21 +1518,63 @@ module srob_tb;
     next_id = 0;
   endtask
 
+  // March C- touches each of the 256 words of a filter macro 10 times, so no
+  // run can end in fewer than 2,560 core cycles
+  task automatic run_mbist(input bit mask_pass, output longint cycles);
+    logic [1199:0] data_out;
+    logic [15:0] status;
+    longint start;
+    int polls;
+    if (!mask_pass) begin
+      tap_instruction(4'b0101);
+      tap_dr(16, '0, data_out);
+      if (data_out[1:0] !== 2'b00)
+        fail($sformatf("MBIST status %h before the first run", data_out[15:0]));
+    end
+    tap_instruction(4'b0100);
+    tap_dr(2, {mask_pass, 1'b1}, data_out);
+    start = edge_now;
+    tap_instruction(4'b0101);
+    polls = 0;
+    status = '0;
+    while (polls < 400) begin
+      tap_dr(16, '0, data_out);
+      status = data_out[15:0];
+      polls++;
+      if (status[0] === 1'b1)
+        break;
+    end
+    cycles = edge_now - start;
+    note($sformatf("MBIST (mask pass %0d) status %h after %0d polls, %0d core cycles", mask_pass, status,
+                   polls, cycles));
+    if (status[0] !== 1'b1)
+      fail($sformatf("MBIST not done after %0d polls, status %h", polls, status));
+    else if (status[15:1] !== '0)
+      fail($sformatf("MBIST failed, status %h", status));
+    if (cycles < 2560)
+      fail($sformatf("MBIST done within %0d core cycles, less than one March C- pass over 256 words", cycles));
+    tap_instruction(4'b0100);
+    tap_dr(2, 2'b00, data_out);
+  endtask
+
   task automatic test_tap();
     logic [1199:0] data_out;
     logic [1199:0] pins;
     logic [1199:0] pattern;
     logic [1199:0] cells;
     logic [31:0] bypass_pattern;
-    logic [15:0] status;
-    int polls;
+    longint plain_cycles;
+    longint mask_cycles;
 
     fabric.depth = 8;
     power_up();
     tap_reset_by_tms();
 
-    // IDCODE after reset, BYPASS for 1111 and for an unused code
+    // IDCODE after reset, also read with a pause, BYPASS for 1111 and for an unused code
     expect_idcode("after the TAP reset");
+    tap_dr_paused(32, 13, '0, data_out);
+    if (data_out[31:0] !== 32'h15B0_B001)
+      fail($sformatf("IDCODE read with a stop in Pause-DR gave %h", data_out[31:0]));
     bypass_pattern = random.next();
     tap_instruction(4'b1111);
     tap_dr(33, {1167'b0, bypass_pattern, 1'b0}, data_out);
@@ -1527,28 +1640,12 @@ module srob_tb;
     wait_link_idle();
     drain();
 
-    // memory BIST with the mask pass, polled to done
-    tap_instruction(4'b0100);
-    tap_dr(2, 2'b11, data_out);
-    tap_instruction(4'b0101);
-    polls = 0;
-    status = '0;
-    while (polls < 400) begin
-      tap_dr(16, '0, data_out);
-      status = data_out[15:0];
-      polls++;
-      if (status[0] === 1'b1)
-        break;
-    end
-    note($sformatf("MBIST status %h after %0d polls", status, polls));
-    if (status[0] !== 1'b1)
-      fail($sformatf("MBIST not done after %0d polls, status %h", polls, status));
-    else if (status[15:1] !== '0)
-      fail($sformatf("MBIST failed, status %h", status));
-    tap_instruction(4'b0100);
-    tap_dr(2, 2'b00, data_out);
-    tap_instruction(4'b0101);
-    tap_dr(16, '0, data_out);
+    // memory BIST without and with the mask pass, polled to done
+    run_mbist(1'b0, plain_cycles);
+    run_mbist(1'b1, mask_cycles);
+    if (mask_cycles <= plain_cycles)
+      fail($sformatf("MBIST with the mask pass took %0d cycles, no longer than the %0d without it",
+                     mask_cycles, plain_cycles));
 
     // a core reset must follow the run
     core_reset(10);
@@ -1763,15 +1860,20 @@ module srob_tb;
     wait_device_idle();
     wait_edges(20);
     csr_expect(12'h008, 32'h0000_000E);
-    csr_write(12'h008, 32'h0000_0004);
+    csr_read(12'h100, value);
+    csr_write(12'h008, 32'h0000_0002);
     wait_edges(10);
-    csr_expect(12'h008, 32'h0000_000A);
+    csr_expect(12'h008, 32'h0000_000C);
     csr_write(12'h008, 32'h0);
     wait_edges(10);
-    csr_expect(12'h008, 32'h0000_000A);
+    csr_expect(12'h008, 32'h0000_000C);
+    csr_write(12'h008, 32'h0000_0004);
+    wait_edges(10);
+    csr_expect(12'h008, 32'h0000_0008);
     csr_write(12'h008, 32'h0000_001F);
     wait_edges(10);
     csr_expect(12'h008, 32'h0);
+    csr_expect(12'h100, value);
 
     // a core reset clears counters and ERROR, CONTROL stays until the AXI reset
     device.spurious_ack(3);
