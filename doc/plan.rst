@@ -190,10 +190,10 @@ Snoop filter and device port
 The filter holds 1,024 sets of two ways in four single-port banks, with the
 field layout of the interface note (section Snoop filter). Lookups of released
 stores have priority on a bank. Notices and clears use the cycles that lookups
-leave, each as a read, a modify and a write, one at a time on a bank and in
-arrival order. The one exception is that a clear passes an allocate notice that
-is waiting for its line. A clear writes only if the way still holds its tag,
-valid. After a core reset the filter writes every set invalid, 256 cycles with
+leave, each as a read, a modify and a write, one at a time. Clears are served
+ahead of notices, and notices in arrival order. A clear writes only if the way
+still holds its tag, valid, so serving it early changes no filter state for
+another line. After a core reset the filter writes every set invalid, 256 cycles with
 the four banks in parallel.
 
 A notice or clear waits for lookups at most while a backlog drains. A backlog
@@ -203,11 +203,13 @@ full arrival rate, so the wait is at most about 200 cycles.
 Allocate wait
 ~~~~~~~~~~~~~
 
-An allocate notice for line X is written only while no store to X is between its
-lookup (R2) and its egress write, pending entries included. When it reaches its
-turn on the bank and finds such a store, it waits and R0 releases nothing new.
-Its own filter read starts only after the wait, so that it sees every clear that
-passed it.
+An allocate notice for line X starts its filter read only while no store to X
+is between release (R0) and its egress write, pending entries included. When it
+reaches its turn and finds such a store, it waits and R0 releases nothing new.
+R0 also releases nothing from the notice's read to its write. Stores in R0 and
+R1 count, because their lookups would otherwise fall between the read and the
+write and miss X. The read starts only after the wait, so that it sees every
+clear that passed it.
 
 The pause is bounded because nothing that ends it depends on the notice
 channel. Released
@@ -252,6 +254,62 @@ counts, and it grants invalidation credits again only after
 
 A parity error on lookup is taken as a hit, so it only sends a spare
 invalidation.
+
+Protocol model check
+~~~~~~~~~~~~~~~~~~~~
+
+Two Murphi models (``make model``) check the protocol at the smallest size at
+which requests collide. The message model has two slots, a sequence range of
+eight, two lines in one set, two ways, two table entries and one byte per line.
+The pipeline model steps R0 to R7 cycle by cycle with the slot head, the table,
+one filter bank with its queued clears and notices, and the reservations at
+R0. Both check ownership (the device never holds a line the fabric has newer
+data for), data (the youngest bytes reach the fabric), order (no write to a
+line leaves ahead of an older pending store), that every unexpected message is
+an error, that R4 never waits for a credit or entry, and that every store and
+every allocate notice eventually completes.
+
+.. list-table:: Model runs (``make model``, four threads)
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - message model
+     - 5,857,133
+     - 27,210,340
+     - 141 s
+     - no error
+   * - pipeline model
+     - 300,375
+     - 1,268,343
+     - 24 s
+     - no error
+
+``make model-faults`` switches each fix back to the faulty design and passes
+only when the checker reports an error. R1, R2, R3, R4, R5, R10, R12, R13, R20
+and R21 of the design review each give their counterexample there. The models
+forced three decisions, now in the interface note:
+
+- An allocate notice holds release from its read to its write, and stores in R0
+  and R1 count against it. Without this, two stores at R0 and R1 missed the
+  filter and the device installed stale data.
+- A clear passes every notice queued behind a waiting allocate, not only the
+  allocate itself. With three notice credits the narrower rule deadlocks. The
+  RTL serves every clear ahead of every notice.
+- The device acknowledges at once an invalidation that arrives between its
+  allocate notice and the return of that notice's credit. Holding it until a
+  fill deadlocks, because the fill waits for the credit.
+
+The models leave out the core reset, parity errors, the AXI side, test modes,
+conflicts between banks and more than one byte per line (a two-byte run had
+reached 146 million states without error when it was stopped after 20
+minutes). The message model uses two notice credits and the pipeline model
+three, against four in the design. Liveness is checked as reachability of a
+good state from every state, so a livelock under a link that never pauses is
+not excluded. R5 is therefore also checked as an invariant.
 
 Egress
 ------
