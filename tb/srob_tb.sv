@@ -1545,6 +1545,12 @@ module srob_tb;
         break;
     end
     cycles = edge_now - start;
+
+    // the status bits cross into tck one by one, so fail is read once more
+    if (status[0] === 1'b1) begin
+      tap_dr(16, '0, data_out);
+      status = data_out[15:0];
+    end
     note($sformatf("MBIST (mask pass %0d) status %h after %0d polls, %0d core cycles", mask_pass, status,
                    polls, cycles));
     if (status[0] !== 1'b1)
@@ -1565,6 +1571,7 @@ module srob_tb;
     logic [31:0] bypass_pattern;
     longint plain_cycles;
     longint mask_cycles;
+    logic [2:0] previous_code;
 
     fabric.depth = 8;
     power_up();
@@ -1585,16 +1592,24 @@ module srob_tb;
     if (data_out[32:1] !== {bypass_pattern[30:0], 1'b0})
       fail("unused instruction 0111 is not BYPASS");
 
-    // WIR write and read back, WBY in WS_BYPASS
-    tap_instruction(4'b0010);
-    tap_dr(3, 3'b011, data_out);
-    tap_dr(3, 3'b000, data_out);
-    if (data_out[2:0] !== 3'b011)
-      fail($sformatf("WIR read back %b, expected 011", data_out[2:0]));
-    tap_instruction(4'b0011);
-    tap_dr(9, {1191'b0, bypass_pattern[7:0], 1'b0}, data_out);
-    if (data_out[8:1] !== {bypass_pattern[6:0], 1'b0})
-      fail($sformatf("WBY gave %h, expected a one-bit delay", data_out[8:0]));
+    // WIR write and read back, with WBY as the data register of every
+    // instruction but WS_EXTEST
+    previous_code = 3'b000;
+    for (int step = 0; step < 5; step++) begin
+      logic [2:0] code;
+      code = (step == 0) ? 3'b011 : (step == 1) ? 3'b010 : (step == 2) ? 3'b101 : 3'b000;
+      tap_instruction(4'b0010);
+      tap_dr(3, {1197'b0, code}, data_out);
+      if (data_out[2:0] !== previous_code)
+        fail($sformatf("WIR read back %b, expected %b", data_out[2:0], previous_code));
+      previous_code = code;
+      if (step == 4)
+        break;
+      tap_instruction(4'b0011);
+      tap_dr(9, {1191'b0, bypass_pattern[7:0], 1'b0}, data_out);
+      if (data_out[8:1] !== {bypass_pattern[6:0], 1'b0})
+        fail($sformatf("WBY with WIR %b gave %h, expected a one-bit delay", code, data_out[8:0]));
+    end
 
     // WS_EXTEST serial access: the agents stop, the bench drives the pins. The
     // core is held in reset, because the held input cells present requests that
