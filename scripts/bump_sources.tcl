@@ -11,31 +11,46 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# BUMP PADS
+# A 16 um pad is taken, smaller than usual at a 50 um pitch, so the drop is
+# not understated.
+set pad_width 16.0
+set pad_steps 4
+
+# M9 STRAPS
+set straps [dict create VDD {} VSS {}]
 foreach name {VDD VSS} {
-  set columns {}
-  set rows {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      set layer [[$box getTechLayer] getName]
-      set span [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {$layer eq "M9"} { lappend columns $span }
-      if {$layer eq "M8"} { lappend rows $span }
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      dict lappend straps $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+}
 
-  # A bump sits where an M8 and an M9 strap of its net cross.
-  set points {}
-  foreach column $columns {
-    lassign $column x0 y0 x1 y1
-    set x [expr {($x0 + $x1) / 2}]
-    foreach row $rows {
-      lassign $row rx0 ry0 rx1 ry1
-      set y [expr {($ry0 + $ry1) / 2}]
-      if {$x >= $rx0 && $x <= $rx1 && $y >= $y0 && $y <= $y1} {
-        lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $units}] [expr {double($y) / $units}]]
-      }
+# FEED POINTS
+# The flow lists one site for each bump. The pad joins the M9 strap of its
+# net along the pad width, so the feed points are spread over it.
+set points [dict create VDD {} VSS {}]
+set handle [open $::env(BUMPS)]
+foreach line [split [read $handle] "\n"] {
+  if {[llength $line] != 4} continue
+  lassign $line name layer x y
+  set x_units [expr {round($x * $units)}]
+  foreach strap [dict get $straps $name] {
+    lassign $strap x0 y0 x1 y1
+    if {$x_units < $x0 || $x_units > $x1} continue
+    for {set step -$pad_steps} {$step <= $pad_steps} {incr step} {
+      set along [expr {$y + $step * $pad_width / (2 * $pad_steps)}]
+      if {$along * $units < $y0 || $along * $units > $y1} continue
+      dict lappend points $name [list $x $along]
     }
   }
-  puts "sources.$name = \[[join [lsort -unique $points] {, }]\]"
+}
+close $handle
+
+foreach name {VDD VSS} {
+  set sorted [lsort -real -index 0 [lsort -real -index 1 [lsort -unique [dict get $points $name]]]]
+  set text [lmap point $sorted { format {["M9", %.3f, %.3f]} {*}$point }]
+  puts "sources.$name = \[[join $text {, }]\]"
 }
