@@ -86,7 +86,14 @@ set -e
 tail -15 run.log
 case $status in
   0) echo "equivalence: proved" ;;
-  1) echo "equivalence: NOT EQUIVALENT"; exit 1 ;;
+  1)
+    # Exit 1 counts as a proved difference only with the checker's own verdict line beside it.
+    if grep -q "Verdict: NOT-EQUIVALENT" run.log; then
+      echo "equivalence: NOT EQUIVALENT"
+      exit 1
+    fi
+    echo "equivalence: exit 1 without a verdict, counted as a failure of the job"
+    exit 3 ;;
   2) echo "equivalence: no answer, counted as a failure"; exit 2 ;;
   *) echo "equivalence: the checker refused or could not run (exit $status)"; exit $status ;;
 esac

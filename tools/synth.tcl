@@ -23,21 +23,9 @@ set_dont_use {DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set_layout_estimate -figures [list leak_price $::env(SYNTH_SLVT_PRICE)]
 
 # SOURCES
-set files {}
-if {[string match *.json $::env(FLOW_RTL_LIST)]} {
-  package require json
-  set handle [open $::env(FLOW_RTL_LIST)]
-  set design [json::json2dict [read $handle]]
-  close $handle
-  set files [dict get $design files]
-} else {
-  set handle [open $::env(FLOW_RTL_LIST)]
-  foreach line [split [read $handle] "\n"] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match "#*" $line]} { lappend files $line }
-  }
-  close $handle
-}
+# The make include passes the list it read from design.json or the list file, since the synthesis
+# shell has no JSON package.
+set files $::env(FLOW_RTL_FILES)
 # Behavioural macro models are for simulation. The Liberty views stand for them here.
 set sources {}
 foreach file $files {
