@@ -103,11 +103,50 @@ proc macro_size {inst} {
   list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
+# Macro pins lie on M4 at the macro's edge. A macro is moved up and right to the next position at
+# which its pins are centred on M4 tracks and their outer edge lies on an M5 track. With an M5 track
+# further inside the pin, the via into it and its area patch reach past the pin and break the spacing
+# to the macro's own supply stripes beside it. A macro on the core edge then stands a few nanometres
+# inside it.
+proc on_pin_tracks {inst x y orient} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set dbu [$tech getDbUnitsPerMicron]
+  set pin_layer [$tech findLayer $::pin_layer_horizontal]
+  set via_layer [$tech findLayer $::pin_layer_vertical]
+  set rows [[$block findTrackGrid $pin_layer] getGridY]
+  set columns [[$block findTrackGrid $via_layer] getGridX]
+  set pin ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} { continue }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$pin eq "" && [$box getTechLayer] eq $pin_layer} { set pin $box }
+      }
+    }
+  }
+  if {$pin eq ""} { error "[[$inst getMaster] getName] has no pin on $::pin_layer_horizontal" }
+  set pin_x [$pin xMin]
+  if {$orient eq "MY"} { set pin_x [expr {[[$inst getMaster] getWidth] - $pin_x}] }
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set result {}
+  foreach value [list $x $y] offset [list $pin_x $pin_y] tracks [list $columns $rows] {
+    set origin [lindex $tracks 0]
+    set step [expr {[lindex $tracks 1] - $origin}]
+    set position [expr {round($value * $dbu)}]
+    set miss [expr {($position + $offset - $origin) % $step}]
+    if {$miss != 0} { incr position [expr {$step - $miss}] }
+    lappend result [expr {$position / double($dbu)}]
+  }
+  return $result
+}
+
 # A facing pair puts the mirrored macro on the left, so both pin edges face the channel between them.
 proc place_pair {left right x y channel site_width} {
   lassign [macro_size $left] width height
+  lassign [on_pin_tracks $left $x $y MY] x y
   place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY -exact
-  set right_x [snap_up [expr {$x + $width + $channel}] $site_width]
+  lassign [on_pin_tracks $right [snap_up [expr {$x + $width + $channel}] $site_width] $y R0] right_x
   place_macro -macro_name [$right getName] -location [list $right_x $y] -orientation R0 -exact
   return [expr {$right_x + $width}]
 }
@@ -123,7 +162,8 @@ set header_pair [expr {[snap_up [expr {$header_width + $channel}] $site_width] +
 # channel west of them, and the header pair one channel in from the west edge. Where the south band is
 # too short for that, the filter block abuts the payload block and then the header moves to the edge,
 # since a gap under a channel would leave rows without taps.
-set payload_left [snap_down [expr {$core_right - $channel - 2 * $payload_pair}] $site_width]
+# Each macro of the row may move right by up to one track when it is put on the pin tracks.
+set payload_left [snap_down [expr {$core_right - $channel - 2 * $payload_pair - 4 * $track_pitch_slack}] $site_width]
 set layout ""
 foreach {filter_gap header_inset} [list $channel $channel 0 $channel $channel 0 0 0] {
   set filter_left [snap_down [expr {$payload_left - $filter_gap - $filter_pair}] $site_width]
@@ -136,18 +176,20 @@ foreach {filter_gap header_inset} [list $channel $channel 0 $channel $channel 0 
 if {$layout eq ""} { error "the south band is too short for the filter block and the header pair" }
 puts "macro layout: $layout"
 
+# Stacked macros stand one stack gap apart. The filter macro's supply stripes run to its top and bottom
+# edges, so two of them abutting would put VDD of one against VSS of the other.
 foreach row {0 1} {
-  set y [expr {$core_bottom + $row * $payload_height}]
+  set y [expr {$core_bottom + $row * ($payload_height + $macro_stack_gap)}]
   set x $payload_left
   foreach pair {0 1} {
     set first [expr {4 * $row + 2 * $pair}]
     set x [place_pair [lindex $payload $first] [lindex $payload [expr {$first + 1}]] $x $y $channel $site_width]
   }
 }
-set payload_top [expr {$core_bottom + 2 * $payload_height}]
+set payload_top [expr {$core_bottom + 2 * $payload_height + $macro_stack_gap}]
 
 foreach row {0 1} {
-  set y [expr {$core_bottom + $row * $filter_height}]
+  set y [expr {$core_bottom + $row * ($filter_height + $macro_stack_gap)}]
   place_pair [lindex $filter [expr {2 * $row}]] [lindex $filter [expr {2 * $row + 1}]] $filter_left $y $channel $site_width
 }
 
@@ -163,7 +205,9 @@ if {[lindex $keepout 1] - $payload_top < $channel_width} {
 }
 lassign [lmap value $keepout {expr {round($value * $dbu)}}] keep_x0 keep_y0 keep_x1 keep_y1
 
-# Rows are cut back from the keep-out, so neither cells, taps nor rails lie there.
+# Rows are cut back from the keep-out, so neither cells, taps nor rails lie there. They end a little
+# short of it, because a rail that ends right at the keep-out's obstruction breaks the M2 end-of-line
+# keep-out rule.
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] > $keep_y0 && [$box yMin] < $keep_y1 && [$box xMax] > $keep_x0} {
@@ -172,7 +216,7 @@ foreach row [$block getRows] {
     set orient [$row getOrient]
     set row_site [$row getSite]
     set spacing [$row getSpacing]
-    set sites [expr {($keep_x0 - [lindex $origin 0]) / $spacing}]
+    set sites [expr {($keep_x0 - round($keepout_row_gap * $dbu) - [lindex $origin 0]) / $spacing}]
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $row_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $spacing
   }
@@ -205,6 +249,15 @@ foreach bterm [$block getBTerms] {
 }
 set keepout_left [expr {[lindex $keepout 0] - $core_left + $side_margin}]
 set keepout_bottom [expr {[lindex $keepout 1]}]
+# The three clocks enter at the middle of the north edge, so the trunk reaches the port registers of
+# the west, south and east edges over about the same length.
+set clock_x [expr {$die_width / 2.0}]
+foreach {clock offset} {clk_core 0.0 clk_axi -2.0 tck 2.0} {
+  place_pin -pin_name $clock -layer $pin_layer_vertical -location [list [expr {$clock_x + $offset}] $die_height] \
+    -force_to_die_boundary
+  set north [lsearch -all -inline -not -exact $north $clock]
+}
+
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region [format "right:0-%.3f" $keepout_bottom]
 set_io_pin_constraint -pin_names $south -region bottom:*
@@ -218,7 +271,7 @@ foreach inst [concat $payload $filter $header] {
   if {abs($x0 - $core_left) < 0.01} {
     lappend excluded -exclude [format "left:%.3f-%.3f" [expr {$y0 - $row_halo}] [expr {$y1 + $row_halo}]]
   }
-  if {abs($y0 - $core_bottom) < 0.01} {
+  if {abs($y0 - $core_bottom) < 0.05} {
     lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {$x0 - $row_halo}] [expr {$x1 + $row_halo}]]
   }
 }

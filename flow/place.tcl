@@ -16,6 +16,33 @@ scan_stitch_chains
 global_connect
 require_constrained
 
+# PORT BUFFERS
+# Every port that switches meets a buffer or an inverter first. Where an input reaches other cells,
+# or an output leaves another cell, a buffer goes in beside the port and is kept out of later
+# repairs. Clock ports are left to the tree.
+set port_buffer_master BUFx4_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} { continue }
+  set bare 0
+  set clock 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK"} { set clock 1 }
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$direction && ![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare || $clock} { continue }
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_master \
+    -buffer_name port_buffer -net_name port_buffer_net]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
 # FINAL PLACEMENT
 global_placement -skip_io -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 estimate_parasitics -placement

@@ -11,6 +11,9 @@ set hold_buffers_for_shift 2000
 set hold_buffer_master BUFx2_ASAP7_75t_R
 set placement_growth 0.07            ;# repair buffers and resizing at placement, as a share of cell area
 set channel_width 14.0               ;# between facing macros and from macros to the core edge
+set track_pitch_slack 0.048          ;# largest move that puts a macro's pins on the M4 and M5 tracks
+set macro_stack_gap 0.096            ;# two M4 tracks between stacked macros, over the 0.072 wide-metal spacing
+set keepout_row_gap 0.108            ;# two sites between the row ends and the keep-out
 set keepout_size 30.0                ;# north-east corner, no cells
 set keepout_open_layer M5            ;# lowest layer that may cross the keep-out
 set core_margin 1.08
@@ -25,6 +28,11 @@ set pin_layer_vertical M5
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_only_layers {M8 M9}
+# Each threshold flavour sits in its own implant, so every flavour needs fillers of its own.
+set filler_masters {}
+foreach flavour {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # SCAN SETTINGS
 set scan_chain_count 16
@@ -35,6 +43,10 @@ set lockup_master DLLx1_ASAP7_75t_R
 set scan_chain_file $flow_dir/scan_chains.txt
 
 # LIBRARIES
+# Floorplan and placement time the slow corner alone. From the clock tree on, a stage sets corners to
+# {slow fast} before it sources this file, so repair sees hold at FF too. The macros have one view,
+# which serves every corner.
+if {![info exists corners]} { set corners {slow} }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -42,13 +54,19 @@ foreach flavour {R L SL} {
 foreach macro $::env(FLOW_MACROS) {
   read_lef $platform/lef/$macro.lef
 }
-foreach flavour {RVT LVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]] 0]
+set corner_option {}
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+  if {[llength $corners] > 1} { set corner_option [list -corner $corner] }
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  foreach flavour {RVT LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      read_liberty {*}$corner_option [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*.lib*]] 0]
+    }
   }
-}
-foreach macro $::env(FLOW_MACROS) {
-  read_liberty $platform/lib/NLDM/$macro.lib
+  foreach macro $::env(FLOW_MACROS) {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
 }
 
 # Constraints are read strictly: a name that matches nothing stops the flow.
@@ -58,6 +76,17 @@ proc read_constraints {file} {
   if {[llength $misses] > 0} {
     error "constraints name objects that do not exist:\n[join $misses \n]"
   }
+}
+
+# Behind the tree, port delays count from a register near the mean clock arrival, which the SDC
+# picks when it is read. So it is read once the wires are known, and the wires are taken again after
+# it, because the SDC also sets the port loads.
+proc read_constraints_on_wires {parasitics} {
+  {*}$parasitics
+  set ::clock_tree_built 1
+  read_constraints $::sdc_file
+  set_propagated_clock [all_clocks]
+  {*}$parasitics
 }
 
 # An unconstrained endpoint or unclocked register stops the flow.
@@ -136,6 +165,7 @@ proc require_legal_macros {} {
 }
 
 # PARASITICS
+# The platform gives M8 and M9 no resistance, and the supply straps there would then look ideal.
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.15
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.15
