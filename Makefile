@@ -3,25 +3,35 @@ SHELL := /bin/bash
 JOBS ?= 8
 
 include flow/flow.mk
+include flow/handoff.mk
 include tests/tests.mk
 -include model/model.mk
 
 SIGNOFF_CONFIG = signoff/srob.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: test function early signoff clean-signoff
+.PHONY: test function early signoff
 
 # CHECKS RUN IN CI
 test: function place check-floorplan check-floorplan-bad equiv-place early netlist-checks netlist-checks-bad
 
 # Bench, coverage and mutants on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed layout
 early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_DIR)/place.def --out $(SIGNOFF_OUT)/early
 
 # FULL SIGN-OFF
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full
+# The layout is rebuilt where its inputs changed, then judged whole; the project's own
+# netlist checks and the hand-off views follow on the final layout.
+FINAL_CHECKS = NETLIST=$(FLOW_FINAL).v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
+  LAYOUT_DEF=$(FLOW_FINAL).def LAYOUT_SPEF=$(FLOW_FINAL).spef FIGURES_STAGE=final
+
+signoff: signoff-layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) netlist-checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status

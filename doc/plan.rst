@@ -471,7 +471,10 @@ cycle. The boundary cells therefore hang below one clock gate
 (``srob_clock_gate``). It is open in every mode except serial access, where it
 passes exactly one ``clk_core`` pulse for each ``tck`` cycle in Shift-DR or
 Capture-DR. The pulse comes from a toggle on ``tck`` passed through
-``srob_sync``, so ``clk_core`` must run at four times ``tck`` or more. The gate
+``srob_sync`` and an edge detector, up to four ``clk_core`` cycles after the
+rising ``tck`` edge, and ``tdo`` samples the last cell half a ``tck`` period
+after that edge, so ``clk_core`` must run at nine times ``tck`` or more. The
+core domain is held in reset during a ``WS_EXTEST`` access. The gate
 takes ``scan_en`` on its test enable and is also forced open by ``scan_mode``.
 It is the root of the port-register branch of the tree, which keeps its cells
 inside the port skew bound.
