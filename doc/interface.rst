@@ -515,7 +515,14 @@ in this order from ``tdi``: ``ing_valid``, ``ing_data[0]`` to ``[255]``,
 ``ing_ready``, the device inputs, the device outputs, ``egr_credit``,
 ``egr_valid``, ``egr_addr``, ``egr_be``, ``egr_data``, ``egr_active``. It
 shifts on ``clk_core``, one shift for each ``tck`` cycle in Shift-DR, so
-``clk_core`` must run at nine times ``tck`` or more in serial access. Each
+``clk_core`` must run at nine times ``tck`` or more in serial access.
+
+With ``scan_mode`` high the WBR is cut into four scan segments, each headed by a
+scan input: ``scan_in[0]`` the ingress cells, ``scan_in[1]`` the device cells,
+``scan_in[2]`` the egress cells from ``egr_credit`` to ``egr_data[203]`` and
+``scan_in[3]`` the remaining egress cells. Core flops follow each segment
+before ``scan_out[0]`` to ``[3]``. The chain lists of the hand-off give the
+order. Each
 Shift-DR or Capture-DR step reaches the cells through a two-stage synchronizer
 and an edge detector, up to four ``clk_core`` cycles after the rising ``tck``
 edge, and ``tdo`` samples the last cell half a ``tck`` period after that edge.

@@ -546,6 +546,9 @@ module srob_tb;
   endtask
 
   // The same scan with a stop of pause cycles in Pause-DR after split bits
+  int unsigned writes_at_pause = 0;
+  int unsigned writes_in_pause = 0;   // egress writes seen while in Pause-DR
+
   task automatic tap_dr_paused(input int length, input int split, input logic [1199:0] data_in,
                                output logic [1199:0] data_out, input int pause = 1);
     logic unused;
@@ -555,8 +558,11 @@ module srob_tb;
     tap_step(1'b0, 1'b0, unused);
     for (int i = 0; i < split; i++)
       tap_step(i == split - 1, data_in[i], data_out[i]);
-    for (int i = 0; i < pause + 1; i++)
+    tap_step(1'b0, 1'b0, unused);
+    writes_at_pause = writes_total;
+    for (int i = 0; i < pause; i++)
       tap_step(1'b0, 1'b0, unused);
+    writes_in_pause = writes_total - writes_at_pause;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     for (int i = split; i < length; i++)
@@ -1382,6 +1388,8 @@ module srob_tb;
     tap_dr_paused(6, 3, 6'b000_001, data_out, 20);
     if (writes_total == writes_before)
       fail("no egress write while WS_EXTEST waited in the WIR shift register");
+    if (writes_in_pause == 0)
+      fail("no egress write in 20 tck of Pause-DR with WS_EXTEST in the WIR shift register only");
     tap_dr(3, 3'b000, data_out);
     if (data_out[2:0] !== 3'b000)
       fail($sformatf("WIR reads %b after a scan that ended in 000", data_out[2:0]));
@@ -1499,6 +1507,74 @@ module srob_tb;
     end
   endtask
 
+  // PARALLEL WRAPPER MODES
+  // One clk_core edge with the scan enable, the egress chain input and the
+  // egr_credit pin set, then the egr_valid pin as it stands after that edge.
+  // It is called at a falling edge of clk_core.
+  task automatic wrapper_edge(input bit enable, input bit serial, input bit pin, output logic valid_pin);
+    scan_en = enable;
+    scan_in[2] = serial;
+    egr_credit = pin;
+    @(negedge clk_core);
+    valid_pin = egr_valid;
+  endtask
+
+  // A launch-on-capture window with scan_mode high and the core held in
+  // reset. The egr_credit cell heads the egress chain and feeds the egr_valid
+  // cell, so egr_valid shows what the input cell held one edge before when
+  // the output cells shift. The pin and the chain input always differ.
+  task automatic wrapper_capture(input logic [2:0] code, input bit pin, input string label);
+    logic [1199:0] data_out;
+    logic valid_pin;
+    bit serial;
+    serial = !pin;
+
+    tap_instruction(4'b0010);
+    tap_dr(3, {1197'b0, code}, data_out);
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+
+    // fill
+    for (int i = 0; i < 3; i++)
+      wrapper_edge(1'b1, (code == 3'b011) ? pin : serial, pin, valid_pin);
+    if (valid_pin !== ((code == 3'b011) ? pin : serial))
+      fail($sformatf("%s: egr_valid is %b after a shift of three ones or zeros", label, valid_pin));
+
+    // capture, two edges with scan_en low
+    wrapper_edge(1'b0, serial, pin, valid_pin);
+    if (code == 3'b010 && valid_pin !== serial)
+      fail($sformatf("%s: egr_valid is %b after the first capture edge, the chain held %b", label, valid_pin, serial));
+    wrapper_edge(1'b0, serial, pin, valid_pin);
+    case (code)
+      3'b010:
+        if (valid_pin !== pin)
+          fail($sformatf("%s: egr_valid is %b after the capture, so the egr_credit cell did not load its pin %b",
+                         label, valid_pin, pin));
+      default:
+        if (valid_pin !== 1'b0)
+          fail($sformatf("%s: egr_valid is %b in capture with the core in reset, its cell did not load the core",
+                         label, valid_pin));
+    endcase
+
+    // one shift brings the egr_credit cell to egr_valid
+    wrapper_edge(1'b1, serial, pin, valid_pin);
+    case (code)
+      3'b011:
+        if (valid_pin !== serial)
+          fail($sformatf("%s: egr_credit cell held %b after the capture, expected the chain input %b",
+                         label, valid_pin, serial));
+      3'b000:
+        if (valid_pin !== pin)
+          fail($sformatf("%s: egr_credit cell held %b after the capture, expected its pin %b", label, valid_pin, pin));
+      default: ;
+    endcase
+
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in[2] = 1'b0;
+    egr_credit = 1'b0;
+  endtask
+
   function automatic logic [1199:0] random_bits();
     logic [1199:0] value;
     for (int i = 0; i < 1200; i += 32)
@@ -1611,6 +1687,15 @@ module srob_tb;
         fail($sformatf("WBY with WIR %b gave %h, expected a one-bit delay", code, data_out[8:0]));
     end
 
+    // a TAP reset through tms alone selects WS_BYPASS
+    tap_instruction(4'b0010);
+    tap_dr(3, 3'b011, data_out);
+    tap_reset_by_tms();
+    tap_instruction(4'b0010);
+    tap_dr(3, 3'b000, data_out);
+    if (data_out[2:0] !== 3'b000)
+      fail($sformatf("WIR reads %b after five tck with tms high, expected WS_BYPASS", data_out[2:0]));
+
     // WS_EXTEST serial access: the agents stop, the bench drives the pins. The
     // core is held in reset, because the held input cells present requests that
     // break the channel rules (a notice with no credit, for example).
@@ -1633,6 +1718,13 @@ module srob_tb;
     drive_input_pattern(pins);
     pattern = random_bits();
     wbr_scan(pins, pattern, 24, "second WS_EXTEST scan");
+
+    // launch-on-capture in the parallel modes, core still in reset
+    for (int value = 0; value < 2; value++) begin
+      wrapper_capture(3'b011, value, "WP_INTEST");
+      wrapper_capture(3'b010, value, "WP_EXTEST");
+      wrapper_capture(3'b000, value, "WS_BYPASS");
+    end
 
     // back to functional use through a core reset
     tap_instruction(4'b0010);

@@ -1,0 +1,165 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Timing is the
+flow's own at the stage named (SS setup, FF hold from clock tree on), or the
+sign-off command's where the row says so. Area is standard-cell area without
+macros (5,618 um2). Runs marked "tree" were made from the working tree before
+the commit named, which holds the change they led to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - synth-1
+     - tree, 7d595cb
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,606
+     - 24,529
+   * - place-1
+     - tree, 7d595cb
+     - placement, no setup repair
+     - -140.7
+     - -21,674.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - place-2
+     - tree, 7d595cb
+     - placement with setup repair
+     - 0 (worst +110.6)
+     - 0
+     - -5.1 (ideal clocks)
+     - n/a
+     - n/a
+     - 4,034
+     - 25,520
+   * - cts-1
+     - tree, c096dd9
+     - clock tree
+     - met
+     - 0
+     - -349.9
+     - n/a
+     - n/a
+     - 10,393 (with 5,941 hold buffers)
+     - n/a
+   * - cts-2
+     - tree, c096dd9
+     - clock tree
+     - +53.5
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 9,998 (with 1,843 hold buffers)
+     - n/a
+   * - route-1
+     - tree, c096dd9
+     - detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 1,920 pins without access
+     - n/a
+     - n/a
+   * - route-2
+     - tree, c096dd9
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 2,071
+     - n/a
+     - n/a
+   * - route-3
+     - tree, c096dd9
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 3,700
+     - n/a
+     - n/a
+   * - route-4
+     - tree, c096dd9
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 2
+     - n/a
+     - n/a
+   * - route-5
+     - tree, c096dd9
+     - GDS
+     - +103.7
+     - 0
+     - +4.8
+     - 3 to 8 edges over adjusted capacity, none over real
+     - 0
+     - n/a
+     - n/a
+   * - signoff-quick-1
+     - tree, c096dd9
+     - sign-off slack, clocks, electrical on route-5
+     - +36.5 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-full-1
+     - tree, c096dd9
+     - whole sign-off, all modes and corners
+     - +88.0 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - none
+     - 0 (router), 0 (deck)
+     - 4,284
+     - 27,499 placed
+   * - ir-1
+     - tree, see record
+     - sign-off ir on a denser M8/M9 mesh
+     - +64.1 (flow)
+     - 0
+     - +6.2 (flow)
+     - none
+     - 0
+     - n/a
+     - n/a
+   * - ci-dry-1
+     - c096dd9
+     - CI in a clean clone: bench, mutants, placement, checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
+``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``.
