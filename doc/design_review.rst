@@ -10,8 +10,10 @@ specification and the Stockerau-ROB interface note, and sections named below
 are theirs.
 
 Severity is one of: blocks (function or sign-off fails), degrades (a target is
-missed) or minor. A covering test marked planned has not run yet, and the
-column is updated when its run is recorded.
+missed) or minor. The state column gives the result of the covering runs as
+recorded in ``runs/`` and ``doc/verification.rst``. The models are the two
+Murphi models of ``make model``, and each counterexample named there is shown by
+``make model-faults`` with that fix switched off.
 
 .. list-table::
    :header-rows: 1
@@ -31,26 +33,26 @@ column is updated when its run is recorded.
      - An entry matches until its commit read is granted, R0 holds releases
        for a waiting commit, and entries of one line commit in allocation
        order (specification, Commit rules).
-     - ``test=order``, pipeline model
-     - planned
+     - ``test=merge`` (acknowledge during a hot-line backlog); both models (counterexample with the fix off)
+     - passes
    * - R2
      - The acknowledge arrived in the cycle in which a store to the same line
        merged at R4. The commit read the slot before the merge write landed,
        and the store's bytes were lost.
      - blocks
      - The commit read is granted only with no merge of its entry in R4 to R7.
-     - ``test=merge``, pipeline model
-     - planned
+     - ``test=merge`` (acknowledge in the merge cycle, merges in R5 to R7); pipeline model
+     - passes
    * - R3
      - A clear queued for way 0 ran after the device had evicted X and
        allocated Z into way 0. It wiped Z, and the next store to Z passed with
        no invalidation.
      - blocks
      - A clear carries its tag and writes only if the way still holds it,
-       valid. A bank serves notices and clears in arrival order, an entry
+       valid. Clears are served ahead of notices, notices in arrival order, an entry
        commits after its clear, and an evict of an invalid way is ignored.
-     - ``test=notices``, message model
-     - planned
+     - ``test=notices`` (clear against evict and allocate, both orders); message model
+     - passes
    * - R4
      - With one egress credit left, a store reserved it at R0 and a commit then
        spent it, so the store reached R4 with no credit.
@@ -58,32 +60,32 @@ column is updated when its run is recorded.
      - An allocating store keeps its reserved credit until its commit leaves,
        and a merge returns its credit at R4 (specification, Reservation
        rules).
-     - ``test=credits1``, ``test=credits2``
-     - planned
+     - ``test=credits1``, ``test=credits2``, ``test=credits4``; pipeline model
+     - passes
    * - R5
      - A polled flag kept a store to X in flight every cycle, so the allocate
        notice for X never went in and every notice behind it waited forever.
      - blocks
      - R0 releases nothing while an allocate notice waits, and the pause is
        bounded (specification, Allocate wait).
-     - liveness in both models, ``test=notices`` with a hot line
-     - planned
+     - ``test=notices`` (hot line while its allocate waits); pipeline model, as liveness and as an invariant
+     - passes
    * - R6
      - A flit taken at the ingress was due at the payload macros in the cycle
        of a merge write, which needs the same write ports.
      - blocks
      - The ingress write stage holds in the merge's R7 and the skid buffer
        keeps the flit. ``ing_ready`` falls from the decision at R4.
-     - ``test=merge`` with a merge in every flit phase
-     - planned
+     - ``test=merge`` (merge writes in every flit phase)
+     - passes
    * - R7
      - A replay of a released store landed in its free slot and was released
        again after store 129, over newer data.
      - blocks
      - Headers outside the window are dropped and counted as replays
        (interface, Window rule, now 9 bits as in R20).
-     - ``test=replay``
-     - planned
+     - ``test=replays`` (replay of a freed slot, counters read over AXI)
+     - passes
    * - R8
      - In a core reset alone the fabric returned credits and acknowledges were
        taken while the logic was in reset. Ready outputs from synchronous-reset
@@ -92,8 +94,8 @@ column is updated when its run is recorded.
      - Every inbound channel has a ready or receiver-granted credits. Ready
        and credit outputs are forced low as the reset asserts, and the
        neighbours' duties are stated (interface, Resets of one domain alone).
-     - ``test=resets``
-     - planned
+     - ``test=resets`` (each reset alone in mid-traffic, access in the first cycle after); netlist X run (outputs low during a core reset)
+     - passes
    * - R9
      - In capture ``scan_en`` is low, so an input boundary cell loaded its pin
        instead of the launch value in ``WP_INTEST``. Output cells did the same
@@ -102,25 +104,24 @@ column is updated when its run is recorded.
      - Input cells take ``scan_en | (scan_mode & WP_INTEST)`` as scan enable
        and output cells ``scan_en | (scan_mode & WP_EXTEST)``, with no
        multiplexer in the port paths.
-     - netlist simulation of a launch-on-capture pattern in both wrapper modes
-     - not built
+     - ``test=tap`` at RTL (both wrapper modes with ``scan_mode`` high in a capture window); a launch-on-capture simulation of the netlist is not built
+     - RTL passes, netlist open
    * - R10
      - The device acknowledged an invalidation for X while its fill of X was
        outstanding. The store committed and the fill then installed old data.
      - blocks
      - Device rule: with a fill outstanding it acknowledges only after the
        fill returns, and drops that fill (interface, Device port).
-     - message model, bench device model with fill latency in
-       ``test=random``
-     - planned
+     - ``test=notices`` (invalidations while fills are outstanding); message model
+     - passes
    * - R11
      - With a registered ready the block learned of an invalidation transfer a
        cycle late and sent tag 3 twice. The second acknowledge committed a
        reallocated entry early.
      - blocks
      - The invalidation channel uses credits granted by the device.
-     - ``test=random`` with credits returned at random, one transfer per tag
-     - planned
+     - every run checks at most one invalidation for each credit; ``test=random`` grants 1 to 4 credits
+     - passes
    * - R12
      - A notice taken at the boundary could be overtaken by a lookup of its line
        before it reached the bank, so the device could read X before the filter
@@ -129,59 +130,59 @@ column is updated when its run is recorded.
      - The notice channel uses credits. A notice's credit returns only once it
        is written with its line's window clear, and the device reads X only
        after that.
-     - ``test=notices``, pipeline model
-     - planned
+     - ``test=notices``; message model
+     - passes
    * - R13
      - The device held its acknowledges until its allocate completed, while the
        allocate waited for an entry that needed one of them.
      - blocks
      - Device rule: invalidations and acknowledges never wait for notices.
-     - message model
-     - planned
+     - message model (deadlock with the fix off); the bench device acknowledges whatever its notices do
+     - passes
    * - R14
      - Rate and latency measured in the power run, with half the stores
        hitting, would have measured the bench's device model.
      - degrades
      - The workload run prints both figures from a phase with no hits, then runs
        the half-hit phase between two figure lines for power.
-     - ``test=workload``
-     - planned
+     - ``test=workload`` (no-hit phase figures, then the half-hit power window)
+     - passes, 3.0 cycles per store and 8 cycles
    * - R15
      - Filter pairs in one row beside the payload pairs and the egress strip
        needed 170.3 um of 174 um, and 188 um with row halos.
      - degrades
      - Filter banks as a 2 x 2 block in the south-centre, payload in the
        south-east, bands derived with halos (specification, Macro placement).
-     - floorplan check, first placement run
-     - planned
+     - floorplan check in CI; run place-2
+     - passes with filter and payload blocks abutted
    * - R16
      - Flop and hold-buffer counts were low, so the outline would have been too
        small.
      - minor
      - Estimates raised. The outline is fixed at RTL freeze from the area after
        scan insertion with a hold allowance.
-     - first synthesis and placement runs
-     - planned
+     - runs synth-1 and cts-2
+     - measured: 23,978 cells, 1,843 hold buffers
    * - R17
      - The port budgets left out setup and port-register skew.
      - minor
      - Budgets recomputed (specification, Ports).
-     - ``signoff run --early``, placed timing
-     - planned
+     - early sign-off run in CI; run signoff-full-1 (port skew 14.6 ps)
+     - passes
    * - R18
      - R4 was named the longest stage, but R3 (macro read, bank select, parity,
        hit) is longer, at about 600 ps at SS.
      - minor
      - R3 is budgeted and reported first (specification, Stages).
-     - placed timing at SS
-     - planned
+     - run signoff-full-1 (setup +88 ps at SS in every mode)
+     - timing met; the R3 stage is not reported on its own
    * - R19
      - A credit is out for at least ten cycles, so fewer than four fabric
        credits cannot carry one store every three cycles.
      - minor
      - The minimum depth of four is stated (interface, Egress).
-     - ``test=credits4``
-     - planned
+     - ``test=credits4``; ``test=workload`` at full rate
+     - passes
    * - R20
      - With release stopped at store 0 and all slots full, the link may present
        store 128. An 8-bit distance of 128 reads as a replay, the store is
@@ -189,9 +190,8 @@ column is updated when its run is recorded.
      - blocks
      - 9-bit sequence numbers. Distance 0 to 127 is taken, 128 to 255 stalls
        and 256 to 511 is a replay (interface, Window rule).
-     - ``test=replay`` with release stopped and the buffer full, reference
-       model
-     - planned
+     - ``test=order`` (all slots full, head + 128 stalls); message model
+     - passes
    * - R21
      - Evict X and allocate X were queued on one bank. A store to X hit before
        the evict was written and queued its clear behind the allocate, which
@@ -199,8 +199,8 @@ column is updated when its run is recorded.
      - blocks
      - Clears pass a waiting allocate notice on their bank, and the notice's
        filter read starts only after its wait (specification, Allocate wait).
-     - ``test=notices``, message and pipeline models
-     - planned
+     - ``test=notices`` (evict and allocate of X on a busy bank with a hit on X); both models
+     - passes
    * - R22
      - After a core reset alone, an acknowledge held back by a slow fill
        arrived with tag 3 while a new entry 3 waited, and committed that store
@@ -209,8 +209,8 @@ column is updated when its run is recorded.
      - Device rule: when ``dev_ack_ready`` falls it discards unsent
        acknowledges and zeroes its credits, and it grants invalidation credits
        only after ``dev_ack_ready`` rises (interface, Device port).
-     - ``test=resets`` with a fill outstanding at the reset
-     - planned
+     - ``test=resets`` with the device rule after a core reset; a rule on the device, which the block cannot check
+     - rule stated, bench device keeps it
    * - R23
      - After a core reset alone no egress signal showed the reset or the end of
        the filter clear, so the fabric could not tell when to grant its full
@@ -219,8 +219,8 @@ column is updated when its run is recorded.
      - Registered output ``egr_active``, low from the reset until the clear
        ends. The fabric discards its credit state while it is low
        (interface, Egress).
-     - ``test=resets``
-     - planned
+     - ``test=resets`` (``egr_active`` low through reset and clear, fabric grants its depth after)
+     - passes
    * - R24
      - In serial access a boundary cell saw about 18 core edges for each
        ``tck`` cycle but only one shift, so it reloaded its pin or the core
@@ -229,8 +229,9 @@ column is updated when its run is recorded.
      - Boundary cells are clocked through a gate that is open in functional,
        scan and at-speed modes and passes one pulse for each ``tck`` shift or
        capture in serial access (specification, Wrapper and boundary cells).
-     - ``test=tap`` on RTL, netlist simulation of ``WS_EXTEST``
-     - ``test=tap`` planned, netlist run not built
+     - ``test=tap`` (973 boundary cells hold between shifts); a netlist WS_EXTEST run is not built
+     - RTL passes, netlist open
 
-No finding was left without a fix. The stage and port figures behind R17 and
-R18 are estimates until placed timing reports them.
+No finding was left without a fix. Two coverings are open: the netlist
+launch-on-capture run of R9 and the netlist ``WS_EXTEST`` run of R24 are not
+built, so both rest on the RTL runs alone.
