@@ -1,9 +1,10 @@
 # GRID SETTINGS
 set bump_pitch 50.0                  ;# between bumps of one net
-set strap_pitch [expr {$bump_pitch / 9}] ;# between M8 or M9 straps of one net
-set strap_width 1.75                 ;# below 1.805 um, from which M8 and M9 want two cuts a via, and
-                                     ;# leaving the 1.0 um that wide M8 and M9 need between straps
-set vdd_bump_origin {11.0 36.0}      ;# first VDD bump, at the VDD crossing nearest to it; 8 VDD and 9 VSS bumps
+set strap_pitch [expr {$bump_pitch / 9}]
+# M8 and M9 want two cuts a via from 1.805 um of width, and 1.0 um between wide straps.
+set strap_width 1.75
+# The VDD crossing nearest this point takes the first VDD bump, which gives 8 VDD and 9 VSS bumps.
+set vdd_bump_origin {11.0 36.0}
 
 # NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
