@@ -1,0 +1,176 @@
+Stockerau-ROB verification
+==========================
+
+The design is checked at four levels: two protocol models before the RTL, a
+self-checking testbench on the RTL and on the netlists, the sign-off command's
+mutants, coverage and gate simulation, and the project's own netlist runs for
+scan, unknowns and memory BIST.
+
+Testbench
+---------
+
+The testbench (top ``srob_tb``) was written from the interface note and the
+specification, not from the RTL. Every run resets all three domains, waits for
+the filter clear, and compares every egress write, invalidation, acknowledge
+and notice credit with the reference model as it happens. At the end of a run
+every counter, ``ERROR``, ``HIGH_WATER``, ``OCCUPANCY`` and ``ID`` is read over
+AXI and compared with the model. The latency bound of 8 edges and the order
+rules are assertions. The link agent presents stores out of order within the
+window, the device model keeps a cache with fill latency and obeys the device
+rules of the interface note, and the fabric model grants credits only while
+``egr_active`` is high.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - run
+     - what it does
+     - review findings
+
+   * - ``workload``
+     - 600 back-to-back stores with no hit and no back-pressure (ing_ready must stay high, every store at most 8 edges head to egress, FIGURE cycles_per_store and head_to_egress_cycles, COUNT[8] = 0), then 600 stores with every second one hitting one of 300 device lines, between FIGURE power_window_start_ns and power_window_end_ns
+     - R14, R19
+
+   * - ``order``
+     - 1,152 stores in shuffled blocks of 64 with idle gaps, past two wraps of the 9-bit sequence number; stores that arrive after all older ones left must reach the egress within 8 edges; head held for an egress credit while 128 stores fill every slot (OCCUPANCY 128), then head + 128 must stall with at most two flits taken and leave after release, COUNT[9] = 0, HIGH_WATER 128; a store held in a table entry (acknowledge withheld) stalls the store 128 later on its slot (OCCUPANCY one slot and one entry)
+     - R20, window rule
+
+   * - ``merge``
+     - bursts of 2 to 9 stores to a device line with 0 to 2 idle cycles between stores (merge writes in every flit phase), acknowledge delays swept 3 to 19; backlogs of 24 stores to one line draining one a cycle while the acknowledge lands (delays 3 to 10); with the acknowledges withheld and a fabric depth of 20, 15 hits take entries and 30 more stores merge into them, then 3 more hits fill the sixteenth entry and hold the head (OCCUPANCY 16 entries and 18 slots, COUNT[8] > 0)
+     - R1, R2, R6
+
+   * - ``credits1, credits2, credits4``
+     - fabric depth 1, 2 and 4, half of 360 stores hitting 32 device lines that the device fetches again after each invalidation; no write without a credit, COUNT[8] > 0 at depths 1 and 2
+     - R4, R19
+
+   * - ``notices``
+     - clear of X queued on a busy bank against evict X and allocate Z into the same way (both orders, random offset), evict X then allocate X on a busy bank while a store to X hits, two allocates and two evicts queued on one bank behind a 40-store backlog (evicted lines must then miss, allocated ones hit), invalidations while fills are outstanding (fill latency 30 to 60), a hot line streaming while its allocate waits, random notices on four sets while stores hit them
+     - R3, R5, R10, R12, R13, R21
+
+   * - ``replays``
+     - replay of store 2 after stores 0 to 3 left (slot free), replays up to 150 behind among new stores, duplicates while the head waits for a credit (OCCUPANCY 20 slots), unexpected acknowledges; COUNT[9], COUNT[10] and ERROR exact, ERROR write-one-to-clear
+     - R7
+
+   * - ``resets``
+     - core reset in mid-traffic with entries waiting and fills outstanding (fabric pulses credits while egr_active is low, a header waits at the ingress through reset and clear); AXI reset with a read outstanding, AXI outputs low in reset, and a read in the first cycle after; a WIR scan that holds WS_EXTEST in its shift register through 20 tck in Pause-DR while traffic runs (the WIR changes only at Update-DR); WP_INTEST and WP_EXTEST loaded during traffic with scan_mode low; TAP reset with BYPASS and WP_EXTEST loaded and an IDCODE scan right after; traffic checked throughout
+     - R8, R22, R23
+
+   * - ``tap``
+     - IDCODE (also read with a stop in Pause-DR), Capture-IR 0001, BYPASS (1111 and an unused code), WIR write and read back, WBY, WS_EXTEST serial access of the 973-cell WBR with rst_core_n held low (input capture of both polarities, a pattern shifted through whole, output pins holding the shifted values over 216 core cycles in Run-Test/Idle), MBIST without and with the mask pass polled to done with fail 0 (each run at least 2,560 core cycles, the mask pass longer), core reset and traffic after
+     - R24
+
+   * - ``random``
+     - random fabric depth 4 to 8, invalidation credits 1 to 4, acknowledge delays, ingress bubbles, shuffled blocks of 16, 40% device lines on six sets with random evicts and allocates, random re-sends
+     - all rules together
+
+   * - ``csr``
+     - ID, address bits [1:0] ignored, SLVERR and zero on unmapped addresses, write to ID ignored, CONTROL with strobes ignored and address before or after data, a read and a write at once, FREEZE holds every counter, CLEAR idle and among stores, ERROR bits from evict mismatch, allocate over a valid way and an unexpected acknowledge, write-one-to-clear of one bit at a time with the others staying set and the counters unchanged, core reset clears counters and ERROR but not CONTROL, AXI reset clears CONTROL
+     - registers
+
+The reference model and the bench check these rules in every run:
+
+- Each egress write of a line carries the next run of that line's stores in
+  sequence order, with the OR of their byte enables and the youngest byte for
+  each enabled byte. A run of more than one store must be a commit, following
+  the acknowledge of an invalidation of that line.
+- No write leaves before every older store has arrived.
+- A store to a line whose allocate completed before the store arrived, with no
+  evict, overwrite or invalidation since, must be invalidated. A store to a
+  line whose evict completed before it arrived, with no allocate since, must
+  not be. An invalidation names only a line that the device allocated.
+- The device never keeps a copy read before a write of that line left the
+  egress. At most one invalidation is sent per credit, and notice credits come
+  four at the end of the clear and then one per notice, in order.
+- No egress write is sent without a credit, and no credit is used before
+  ``egr_active`` rises.
+- Ready and credit outputs are low while ``rst_core_n`` is low, ``egr_active``
+  and ``dev_ack_ready`` are high from the end of the clear until the next
+  reset, and no control output is unknown once reset has acted.
+
+These are not reached from the pins by any run: ``ERROR`` bit 4 and a parity
+error taken as a hit (the filter is written only with correct parity and is
+cleared after every core reset), a failing BIST run (no memory fault can be
+planted from the ports; the netlist BIST run covers it), and a ``CLEAR`` or an
+``ERROR`` write landing in the exact cycle of an event.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures coverage over all twelve runs and draws 30
+mutants over all modules and 20 more in control logic (run bench-1 in
+``runs/``, ``--out build/signoff/mutants-tb``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - bar
+   * - lines covered
+     - 99.7% (761 of 763)
+     - 90%
+   * - branches covered
+     - 97.6% (407 of 417)
+     - 90%
+   * - mutants caught, all modules
+     - 28 of 30
+     - 26
+   * - mutants caught, control logic
+     - 20 of 20 (2 more proved equivalent)
+     - 14
+
+The two uncovered lines are the Pause-IR and Exit2-IR states of the TAP. Two
+mutants survive, and both were argued from the RTL with no proof run:
+
+- A parity error taken as a hit (``u_filter``). Every word written to the filter
+  has even parity (the clear after each core reset, allocations with their
+  parity bit, invalidations, and the all-zero or all-one BIST words), so no run
+  can reach it from the pins.
+- An inverted clock at entry 4's field clock gate (``u_pending_table``). The
+  fields are then written half a cycle early while the entry is still invalid,
+  and every reader is qualified by the valid bit or by a merge write. It would
+  show only with ``scan_en`` high, for which no functional behaviour is
+  specified.
+
+Gate simulation (all twelve runs on the synthesized and the final netlist, from
+three random starts and from all ones) is part of the whole sign-off.
+
+Netlist runs of our own
+-----------------------
+
+The sign-off command does not trace scan chains or run the BIST on a netlist,
+so these runs stand beside it (``tests/tests.mk``). Each has a bad input that it
+must fail, which ``make netlist-checks-bad`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - bad input that must fail
+   * - ``scan-shift``
+     - all 16 chains flushed from ``scan_in`` to ``scan_out`` with a pattern
+       and its complement, lengths against the chain list
+     - a chain list one flop long, and a stuck scan input
+   * - ``xprop``
+     - four-state run from power-up: no unknown control output after each
+       reset has acted, ready and credit outputs low during a core reset
+     - an open data pin on ``egr_valid``, a core reset pin held high, stuck
+       test outputs
+   * - ``bist-netlist``
+     - March C- and the mask pass at 900 MHz on all 14 macros, started and
+       polled through the TAP, passing
+     - a stuck bit in one payload macro and one filter bank, which must flag
+       exactly that macro
+   * - ``layout-figures``
+     - utilization less the keep-out, SLVT share (at most 35%), clock skew and
+       insertion delay
+     - a small layout that breaks all three
+
+In CI they run on the placed netlist. ``make signoff`` runs them on the final
+netlist. They are zero-delay runs, so the 900 MHz BIST and the shift hold margin
+rest on static timing. Not built: a launch-on-capture simulation of the netlist
+in ``WP_INTEST`` and ``WP_EXTEST`` (review finding R9) and a netlist
+``WS_EXTEST`` serial access (R24). Both are covered at RTL by the ``tap`` run
+only.
