@@ -141,7 +141,7 @@ the commit named, which holds the change they led to.
      - 4,284
      - 27,499 placed
    * - ir-1
-     - tree, see record
+     - tree, ec011b2
      - sign-off ir on a denser M8/M9 mesh
      - +64.1 (flow)
      - 0
@@ -150,6 +150,16 @@ the commit named, which holds the change they led to.
      - 0
      - n/a
      - n/a
+   * - ir-1 quick
+     - tree, ec011b2
+     - sign-off slack, electrical, clocks, drc, routing, grid on ir-1
+     - +114.3 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 1 to 3 edges over adjusted capacity, none over real
+     - 0 (router), 0 (deck, 47 of 234 windows)
+     - 10,027 with macros
+     - 27,589
    * - ci-dry-1
      - c096dd9
      - CI in a clean clone: bench, mutants, placement, checks
