@@ -10,7 +10,6 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # SCAN FLOPS
-# The swap comes first, so the outline is sized with the scan flops in place.
 scan_swap_flops
 
 # OUTLINE
@@ -20,45 +19,22 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
+# The outline was fixed at RTL freeze from run S-full-1, whose final layout held 10,017 um2 of cells,
+# taps and macros. At 54% that needs 18,550 um2 of core beside the keep-out, so 19,450 um2 of core with
+# the die at width 1.4 times height. The height is rounded to whole rows and the width to whole sites.
+set core_height 117.720              ;# 436 rows
+set core_width 165.456               ;# 3064 sites
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+  error "the fixed core of $core_width x $core_height um is off the row and site grid"
 }
-lassign [hold_allowance] hold_buffers macro_inputs allowance_area
-set tap_master_db [[ord::get_db] findMaster $tap_master]
-set tap_area [expr {[$tap_master_db getWidth] * [$tap_master_db getHeight] / double($dbu) / $dbu}]
-
-# The core holds the cells with their growth at placement, the hold allowance, taps and macros at the
-# target share, plus the keep-out.
-# Taps come to about two row ends and one per tap distance in every row, so the size settles in a few passes.
-set core_width 0
-set core_height 0
-set taps 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set used [expr {$cell_area * (1.0 + $placement_growth) + $allowance_area + $macro_area + $taps * $tap_area}]
-  set core_area [expr {$used / $target_utilization + $keepout_size * $keepout_size}]
-  set ratio_term [expr {2.0 * $core_margin * ($aspect_ratio - 1.0)}]
-  set core_height [expr {(-$ratio_term + sqrt($ratio_term * $ratio_term + 4.0 * $aspect_ratio * $core_area)) / (2.0 * $aspect_ratio)}]
-  set core_width [expr {$core_area / $core_height}]
-  set rows [expr {int($core_height / $row_height)}]
-  set taps [expr {$rows * (2 + $core_width / $tap_distance)}]
-}
-set rows [expr {int(ceil($core_height / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set die_width [expr {round($aspect_ratio * $die_height * 1000.0) / 1000.0}]
-set side_margin [expr {floor(($die_width - $core_width) / 2.0 / $site_width) * $site_width}]
-set core_width [expr {floor(($die_width - 2 * $side_margin) / $site_width) * $site_width}]
-puts [format "outline: cells %.1f, allowance %.1f for %d hold buffers (%d macro inputs), macros %.1f um2" \
-  $cell_area $allowance_area $hold_buffers $macro_inputs $macro_area]
+set side_margin [expr {($die_width - $core_width) / 2.0}]
+if {abs($side_margin / $site_width - round($side_margin / $site_width)) > 1e-6} {
+  error "the side margin of $side_margin um is not a whole number of sites"
+}
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -161,15 +137,20 @@ set header_pair [expr {[snap_up [expr {$header_width + $channel}] $site_width] +
 # Payload pairs sit back to back with one egress channel to the east edge. The filter block goes one
 # channel west of them, and the header pair one channel in from the west edge. Where the south band is
 # too short for that, the filter block abuts the payload block and then the header moves to the edge,
-# since a gap under a channel would leave rows without taps.
+# since a gap under a channel would leave rows without taps. On the frozen outline even that leaves
+# less than a full channel between the header pair and the filter block. No macro pin faces that
+# channel, so it may shrink to the narrower width, which still holds rows with a tap at each end.
 # Each macro of the row may move right by up to one track when it is put on the pin tracks.
 set payload_left [snap_down [expr {$core_right - $channel - 2 * $payload_pair - 4 * $track_pitch_slack}] $site_width]
 set layout ""
-foreach {filter_gap header_inset} [list $channel $channel 0 $channel $channel 0 0 0] {
-  set filter_left [snap_down [expr {$payload_left - $filter_gap - $filter_pair}] $site_width]
+foreach {filter_gap header_inset least_gap} [list $channel $channel $channel_width 0 $channel $channel_width \
+    $channel 0 $channel_width 0 0 $channel_width 0 0 $pinless_channel_width] {
+  set filter_left [snap_down [expr {$payload_left - $filter_gap - $filter_pair - 2 * $track_pitch_slack}] $site_width]
   set header_left [expr {$core_left + $header_inset}]
-  if {$filter_left - ($header_left + $header_pair) >= $channel_width} {
-    set layout "filter gap $filter_gap um, header inset $header_inset um"
+  set header_gap [expr {$filter_left - ($header_left + $header_pair)}]
+  if {$header_gap >= $least_gap} {
+    set layout [format "filter gap %g um, header inset %g um, %.3f um from header to filter" \
+      $filter_gap $header_inset $header_gap]
     break
   }
 }

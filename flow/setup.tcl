@@ -5,12 +5,9 @@ set sdc_file $::env(FLOW_SDC)
 
 # FLOORPLAN SETTINGS
 set target_utilization 0.54
-set aspect_ratio 1.4                 ;# core width over height
-set hold_buffers_per_macro_input 5   ;# 50 ps of hold at every corner on the kit's macro pins
-set hold_buffers_for_shift 2000
-set hold_buffer_master BUFx2_ASAP7_75t_R
-set placement_growth 0.07            ;# repair buffers and resizing at placement, as a share of cell area
+set aspect_ratio 1.4                 ;# die width over height
 set channel_width 14.0               ;# between facing macros and from macros to the core edge
+set pinless_channel_width 10.0       ;# between macro edges without pins
 set track_pitch_slack 0.048          ;# largest move that puts a macro's pins on the M4 and M5 tracks
 set macro_stack_gap 0.096            ;# two M4 tracks between stacked macros, over the 0.072 wide-metal spacing
 set keepout_row_gap 0.108            ;# two sites between the row ends and the keep-out
@@ -117,22 +114,6 @@ proc require_supplies {stage} {
       check_power_grid -net $net
     }
   }
-}
-
-# The hold buffers that the outline leaves room for, from the macro inputs of the netlist
-proc hold_allowance {} {
-  global hold_buffers_per_macro_input hold_buffers_for_shift hold_buffer_master
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set inputs 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} { continue }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { incr inputs }
-    }
-  }
-  set buffers [expr {$hold_buffers_per_macro_input * $inputs + $hold_buffers_for_shift}]
-  set master [[ord::get_db] findMaster $hold_buffer_master]
-  list $buffers $inputs [expr {$buffers * [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
 
 # Macros lie inside the die, on the manufacturing grid, unrotated and apart.

@@ -29,28 +29,38 @@ foreach name {VDD VSS} {
 }
 
 # FEED POINTS
-# The flow lists one site for each bump. The pad joins the M9 strap of its
-# net along the pad width, so the feed points are spread over it.
+# The flow lists one site for each bump. The pad lies over every M9 strap of
+# its net that it crosses (three at the present pitch), so the feed points are
+# spread along each of them over the pad width.
 set points [dict create VDD {} VSS {}]
 set handle [open $::env(BUMPS)]
 foreach line [split [read $handle] "\n"] {
   if {[llength $line] != 4} continue
   lassign $line name layer x y
-  set x_units [expr {round($x * $units)}]
+  set pad_left [expr {round(($x - $pad_width / 2) * $units)}]
+  set pad_right [expr {round(($x + $pad_width / 2) * $units)}]
+  set covered 0
   foreach strap [dict get $straps $name] {
     lassign $strap x0 y0 x1 y1
-    if {$x_units < $x0 || $x_units > $x1} continue
+    if {$x1 < $pad_left || $x0 > $pad_right} continue
+    incr covered
+    set centre [expr {($x0 + $x1) / 2.0 / $units}]
     for {set step -$pad_steps} {$step <= $pad_steps} {incr step} {
       set along [expr {$y + $step * $pad_width / (2 * $pad_steps)}]
       if {$along * $units < $y0 || $along * $units > $y1} continue
-      dict lappend points $name [list $x $along]
+      dict lappend points $name [list $centre $along]
     }
   }
+  if {$covered == 0} { error "the $name bump at ($x, $y) covers no M9 strap of its net" }
 }
 close $handle
 
+# The lines go to a file, because the console breaks lines longer than 4096 characters.
+set handle [open $::env(SOURCES) w]
 foreach name {VDD VSS} {
   set sorted [lsort -real -index 0 [lsort -real -index 1 [lsort -unique [dict get $points $name]]]]
   set text [lmap point $sorted { format {["M9", %.3f, %.3f]} {*}$point }]
-  puts "sources.$name = \[[join $text {, }]\]"
+  puts $handle "sources.$name = \[[join $text {, }]\]"
+  puts "sources.$name: [llength $sorted] points"
 }
+close $handle

@@ -56,26 +56,38 @@ foreach inst [$block getInsts] {
 if {$blocked && $intruders == 0} { pass keepout "no cell in the $keepout_size x $keepout_size um corner" }
 
 # UTILIZATION
+# Taps count as cells and fillers do not. A routed layout is filled, and only that one is held to the
+# target, within one point. A placed layout lacks the clock tree and the hold buffers, so it may lie up
+# to four points under the target, but never more than one over it.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+set filled 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {![$master isFiller]} {
+  } elseif {[$master isFiller]} {
+    set filled 1
+  } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-lassign [hold_allowance] hold_buffers macro_inputs allowance_area
 set free_core [expr {[um [$core dx]] * [um [$core dy]] - $keepout_size * $keepout_size}]
-set placed [expr {100.0 * ($cell_area + $macro_area) / $free_core}]
-set planned [expr {100.0 * ($cell_area + $macro_area + $allowance_area) / $free_core}]
-set text [format "%.1f%% with room for %d hold buffers (%.1f%% as placed), target %.0f%% +-1" \
-  $planned $hold_buffers $placed [expr {100 * $target_utilization}]]
-if {abs($planned - 100 * $target_utilization) > 1.0} { miss utilization $text } else { pass utilization $text }
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_core}]
+set target [expr {100.0 * $target_utilization}]
+if {$filled} {
+  set stage routed
+  set lowest [expr {$target - 1.0}]
+} else {
+  set stage placed
+  set lowest [expr {$target - 4.0}]
+}
+set text [format "%.1f%% of %.1f um2 (core less keep-out) as %s, %.0f%% to %.0f%% allowed" \
+  $utilization $free_core $stage $lowest [expr {$target + 1.0}]]
+if {$utilization < $lowest || $utilization > $target + 1.0} { miss utilization $text } else { pass utilization $text }
 
 # OUTLINE
 set ratio [expr {double([$die dx]) / [$die dy]}]

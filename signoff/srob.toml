@@ -169,5 +169,5 @@ mode = "func"
 workload = "test=workload"
 from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"
-sources.VDD = [["M9", 11.242, 28.080], ["M9", 11.242, 30.080], ["M9", 11.242, 32.080], ["M9", 11.242, 34.080], ["M9", 11.242, 36.080], ["M9", 11.242, 38.080], ["M9", 11.242, 40.080], ["M9", 11.242, 42.080], ["M9", 11.242, 44.080], ["M9", 11.242, 78.080], ["M9", 11.242, 80.080], ["M9", 11.242, 82.080], ["M9", 11.242, 84.080], ["M9", 11.242, 86.080], ["M9", 11.242, 88.080], ["M9", 11.242, 90.080], ["M9", 11.242, 92.080], ["M9", 11.242, 94.080], ["M9", 61.242, 28.080], ["M9", 61.242, 30.080], ["M9", 61.242, 32.080], ["M9", 61.242, 34.080], ["M9", 61.242, 36.080], ["M9", 61.242, 38.080], ["M9", 61.242, 40.080], ["M9", 61.242, 42.080], ["M9", 61.242, 44.080], ["M9", 61.242, 78.080], ["M9", 61.242, 80.080], ["M9", 61.242, 82.080], ["M9", 61.242, 84.080], ["M9", 61.242, 86.080], ["M9", 61.242, 88.080], ["M9", 61.242, 90.080], ["M9", 61.242, 92.080], ["M9", 61.242, 94.080], ["M9", 111.242, 28.080], ["M9", 111.242, 30.080], ["M9", 111.242, 32.080], ["M9", 111.242, 34.080], ["M9", 111.242, 36.080], ["M9", 111.242, 38.080], ["M9", 111.242, 40.080], ["M9", 111.242, 42.080], ["M9", 111.242, 44.080], ["M9", 111.242, 78.080], ["M9", 111.242, 80.080], ["M9", 111.242, 82.080], ["M9", 111.242, 84.080], ["M9", 111.242, 86.080], ["M9", 111.242, 88.080], ["M9", 111.242, 90.080], ["M9", 111.242, 92.080], ["M9", 111.242, 94.080], ["M9", 161.242, 28.080], ["M9", 161.242, 30.080], ["M9", 161.242, 32.080], ["M9", 161.242, 34.080], ["M9", 161.242, 36.080], ["M9", 161.242, 38.080], ["M9", 161.242, 40.080], ["M9", 161.242, 42.080], ["M9", 161.242, 44.080], ["M9", 161.242, 78.080], ["M9", 161.242, 80.080], ["M9", 161.242, 82.080], ["M9", 161.242, 84.080], ["M9", 161.242, 86.080], ["M9", 161.242, 88.080], ["M9", 161.242, 90.080], ["M9", 161.242, 92.080], ["M9", 161.242, 94.080]]
-sources.VSS = [["M9", 36.242, 3.080], ["M9", 36.242, 5.080], ["M9", 36.242, 7.080], ["M9", 36.242, 9.080], ["M9", 36.242, 11.080], ["M9", 36.242, 13.080], ["M9", 36.242, 15.080], ["M9", 36.242, 17.080], ["M9", 36.242, 19.080], ["M9", 36.242, 53.080], ["M9", 36.242, 55.080], ["M9", 36.242, 57.080], ["M9", 36.242, 59.080], ["M9", 36.242, 61.080], ["M9", 36.242, 63.080], ["M9", 36.242, 65.080], ["M9", 36.242, 67.080], ["M9", 36.242, 69.080], ["M9", 36.242, 103.080], ["M9", 36.242, 105.080], ["M9", 36.242, 107.080], ["M9", 36.242, 109.080], ["M9", 36.242, 111.080], ["M9", 36.242, 113.080], ["M9", 36.242, 115.080], ["M9", 36.242, 117.080], ["M9", 36.242, 119.080], ["M9", 86.242, 3.080], ["M9", 86.242, 5.080], ["M9", 86.242, 7.080], ["M9", 86.242, 9.080], ["M9", 86.242, 11.080], ["M9", 86.242, 13.080], ["M9", 86.242, 15.080], ["M9", 86.242, 17.080], ["M9", 86.242, 19.080], ["M9", 86.242, 53.080], ["M9", 86.242, 55.080], ["M9", 86.242, 57.080], ["M9", 86.242, 59.080], ["M9", 86.242, 61.080], ["M9", 86.242, 63.080], ["M9", 86.242, 65.080], ["M9", 86.242, 67.080], ["M9", 86.242, 69.080], ["M9", 86.242, 103.080], ["M9", 86.242, 105.080], ["M9", 86.242, 107.080], ["M9", 86.242, 109.080], ["M9", 86.242, 111.080], ["M9", 86.242, 113.080], ["M9", 86.242, 115.080], ["M9", 86.242, 117.080], ["M9", 86.242, 119.080], ["M9", 136.242, 3.080], ["M9", 136.242, 5.080], ["M9", 136.242, 7.080], ["M9", 136.242, 9.080], ["M9", 136.242, 11.080], ["M9", 136.242, 13.080], ["M9", 136.242, 15.080], ["M9", 136.242, 17.080], ["M9", 136.242, 19.080], ["M9", 136.242, 53.080], ["M9", 136.242, 55.080], ["M9", 136.242, 57.080], ["M9", 136.242, 59.080], ["M9", 136.242, 61.080], ["M9", 136.242, 63.080], ["M9", 136.242, 65.080], ["M9", 136.242, 67.080], ["M9", 136.242, 69.080], ["M9", 136.242, 103.080], ["M9", 136.242, 105.080], ["M9", 136.242, 107.080], ["M9", 136.242, 109.080], ["M9", 136.242, 111.080], ["M9", 136.242, 113.080], ["M9", 136.242, 115.080], ["M9", 136.242, 117.080], ["M9", 136.242, 119.080]]
+sources.VDD = [["M9", 4.966, 30.194], ["M9", 4.966, 32.194], ["M9", 4.966, 34.194], ["M9", 4.966, 36.194], ["M9", 4.966, 38.194], ["M9", 4.966, 40.194], ["M9", 4.966, 42.194], ["M9", 4.966, 44.194], ["M9", 4.966, 46.194], ["M9", 4.966, 80.198], ["M9", 4.966, 82.198], ["M9", 4.966, 84.198], ["M9", 4.966, 86.198], ["M9", 4.966, 88.198], ["M9", 4.966, 90.198], ["M9", 4.966, 92.198], ["M9", 4.966, 94.198], ["M9", 4.966, 96.198], ["M9", 10.522, 30.194], ["M9", 10.522, 32.194], ["M9", 10.522, 34.194], ["M9", 10.522, 36.194], ["M9", 10.522, 38.194], ["M9", 10.522, 40.194], ["M9", 10.522, 42.194], ["M9", 10.522, 44.194], ["M9", 10.522, 46.194], ["M9", 10.522, 80.198], ["M9", 10.522, 82.198], ["M9", 10.522, 84.198], ["M9", 10.522, 86.198], ["M9", 10.522, 88.198], ["M9", 10.522, 90.198], ["M9", 10.522, 92.198], ["M9", 10.522, 94.198], ["M9", 10.522, 96.198], ["M9", 16.078, 30.194], ["M9", 16.078, 32.194], ["M9", 16.078, 34.194], ["M9", 16.078, 36.194], ["M9", 16.078, 38.194], ["M9", 16.078, 40.194], ["M9", 16.078, 42.194], ["M9", 16.078, 44.194], ["M9", 16.078, 46.194], ["M9", 16.078, 80.198], ["M9", 16.078, 82.198], ["M9", 16.078, 84.198], ["M9", 16.078, 86.198], ["M9", 16.078, 88.198], ["M9", 16.078, 90.198], ["M9", 16.078, 92.198], ["M9", 16.078, 94.198], ["M9", 16.078, 96.198], ["M9", 54.970, 30.194], ["M9", 54.970, 32.194], ["M9", 54.970, 34.194], ["M9", 54.970, 36.194], ["M9", 54.970, 38.194], ["M9", 54.970, 40.194], ["M9", 54.970, 42.194], ["M9", 54.970, 44.194], ["M9", 54.970, 46.194], ["M9", 54.970, 80.198], ["M9", 54.970, 82.198], ["M9", 54.970, 84.198], ["M9", 54.970, 86.198], ["M9", 54.970, 88.198], ["M9", 54.970, 90.198], ["M9", 54.970, 92.198], ["M9", 54.970, 94.198], ["M9", 54.970, 96.198], ["M9", 60.526, 30.194], ["M9", 60.526, 32.194], ["M9", 60.526, 34.194], ["M9", 60.526, 36.194], ["M9", 60.526, 38.194], ["M9", 60.526, 40.194], ["M9", 60.526, 42.194], ["M9", 60.526, 44.194], ["M9", 60.526, 46.194], ["M9", 60.526, 80.198], ["M9", 60.526, 82.198], ["M9", 60.526, 84.198], ["M9", 60.526, 86.198], ["M9", 60.526, 88.198], ["M9", 60.526, 90.198], ["M9", 60.526, 92.198], ["M9", 60.526, 94.198], ["M9", 60.526, 96.198], ["M9", 66.082, 30.194], ["M9", 66.082, 32.194], ["M9", 66.082, 34.194], ["M9", 66.082, 36.194], ["M9", 66.082, 38.194], ["M9", 66.082, 40.194], ["M9", 66.082, 42.194], ["M9", 66.082, 44.194], ["M9", 66.082, 46.194], ["M9", 66.082, 80.198], ["M9", 66.082, 82.198], ["M9", 66.082, 84.198], ["M9", 66.082, 86.198], ["M9", 66.082, 88.198], ["M9", 66.082, 90.198], ["M9", 66.082, 92.198], ["M9", 66.082, 94.198], ["M9", 66.082, 96.198], ["M9", 104.974, 30.194], ["M9", 104.974, 32.194], ["M9", 104.974, 34.194], ["M9", 104.974, 36.194], ["M9", 104.974, 38.194], ["M9", 104.974, 40.194], ["M9", 104.974, 42.194], ["M9", 104.974, 44.194], ["M9", 104.974, 46.194], ["M9", 104.974, 80.198], ["M9", 104.974, 82.198], ["M9", 104.974, 84.198], ["M9", 104.974, 86.198], ["M9", 104.974, 88.198], ["M9", 104.974, 90.198], ["M9", 104.974, 92.198], ["M9", 104.974, 94.198], ["M9", 104.974, 96.198], ["M9", 110.530, 30.194], ["M9", 110.530, 32.194], ["M9", 110.530, 34.194], ["M9", 110.530, 36.194], ["M9", 110.530, 38.194], ["M9", 110.530, 40.194], ["M9", 110.530, 42.194], ["M9", 110.530, 44.194], ["M9", 110.530, 46.194], ["M9", 110.530, 80.198], ["M9", 110.530, 82.198], ["M9", 110.530, 84.198], ["M9", 110.530, 86.198], ["M9", 110.530, 88.198], ["M9", 110.530, 90.198], ["M9", 110.530, 92.198], ["M9", 110.530, 94.198], ["M9", 110.530, 96.198], ["M9", 116.086, 30.194], ["M9", 116.086, 32.194], ["M9", 116.086, 34.194], ["M9", 116.086, 36.194], ["M9", 116.086, 38.194], ["M9", 116.086, 40.194], ["M9", 116.086, 42.194], ["M9", 116.086, 44.194], ["M9", 116.086, 46.194], ["M9", 116.086, 80.198], ["M9", 116.086, 82.198], ["M9", 116.086, 84.198], ["M9", 116.086, 86.198], ["M9", 116.086, 88.198], ["M9", 116.086, 90.198], ["M9", 116.086, 92.198], ["M9", 116.086, 94.198], ["M9", 116.086, 96.198], ["M9", 154.978, 30.194], ["M9", 154.978, 32.194], ["M9", 154.978, 34.194], ["M9", 154.978, 36.194], ["M9", 154.978, 38.194], ["M9", 154.978, 40.194], ["M9", 154.978, 42.194], ["M9", 154.978, 44.194], ["M9", 154.978, 46.194], ["M9", 154.978, 80.198], ["M9", 154.978, 82.198], ["M9", 154.978, 84.198], ["M9", 154.978, 86.198], ["M9", 154.978, 88.198], ["M9", 154.978, 90.198], ["M9", 154.978, 92.198], ["M9", 154.978, 94.198], ["M9", 154.978, 96.198], ["M9", 160.534, 30.194], ["M9", 160.534, 32.194], ["M9", 160.534, 34.194], ["M9", 160.534, 36.194], ["M9", 160.534, 38.194], ["M9", 160.534, 40.194], ["M9", 160.534, 42.194], ["M9", 160.534, 44.194], ["M9", 160.534, 46.194], ["M9", 160.534, 80.198], ["M9", 160.534, 82.198], ["M9", 160.534, 84.198], ["M9", 160.534, 86.198], ["M9", 160.534, 88.198], ["M9", 160.534, 90.198], ["M9", 160.534, 92.198], ["M9", 160.534, 94.198], ["M9", 160.534, 96.198], ["M9", 166.090, 30.194], ["M9", 166.090, 32.194], ["M9", 166.090, 34.194], ["M9", 166.090, 36.194], ["M9", 166.090, 38.194], ["M9", 166.090, 40.194], ["M9", 166.090, 42.194], ["M9", 166.090, 44.194], ["M9", 166.090, 46.194], ["M9", 166.090, 80.198], ["M9", 166.090, 82.198], ["M9", 166.090, 84.198], ["M9", 166.090, 86.198], ["M9", 166.090, 88.198], ["M9", 166.090, 90.198], ["M9", 166.090, 92.198], ["M9", 166.090, 94.198], ["M9", 166.090, 96.198]]
+sources.VSS = [["M9", 29.968, 5.192], ["M9", 29.968, 7.192], ["M9", 29.968, 9.192], ["M9", 29.968, 11.192], ["M9", 29.968, 13.192], ["M9", 29.968, 15.192], ["M9", 29.968, 17.192], ["M9", 29.968, 19.192], ["M9", 29.968, 21.192], ["M9", 29.968, 55.196], ["M9", 29.968, 57.196], ["M9", 29.968, 59.196], ["M9", 29.968, 61.196], ["M9", 29.968, 63.196], ["M9", 29.968, 65.196], ["M9", 29.968, 67.196], ["M9", 29.968, 69.196], ["M9", 29.968, 71.196], ["M9", 29.968, 105.200], ["M9", 29.968, 107.200], ["M9", 29.968, 109.200], ["M9", 29.968, 111.200], ["M9", 29.968, 113.200], ["M9", 29.968, 115.200], ["M9", 29.968, 117.200], ["M9", 29.968, 119.200], ["M9", 35.524, 5.192], ["M9", 35.524, 7.192], ["M9", 35.524, 9.192], ["M9", 35.524, 11.192], ["M9", 35.524, 13.192], ["M9", 35.524, 15.192], ["M9", 35.524, 17.192], ["M9", 35.524, 19.192], ["M9", 35.524, 21.192], ["M9", 35.524, 55.196], ["M9", 35.524, 57.196], ["M9", 35.524, 59.196], ["M9", 35.524, 61.196], ["M9", 35.524, 63.196], ["M9", 35.524, 65.196], ["M9", 35.524, 67.196], ["M9", 35.524, 69.196], ["M9", 35.524, 71.196], ["M9", 35.524, 105.200], ["M9", 35.524, 107.200], ["M9", 35.524, 109.200], ["M9", 35.524, 111.200], ["M9", 35.524, 113.200], ["M9", 35.524, 115.200], ["M9", 35.524, 117.200], ["M9", 35.524, 119.200], ["M9", 41.080, 5.192], ["M9", 41.080, 7.192], ["M9", 41.080, 9.192], ["M9", 41.080, 11.192], ["M9", 41.080, 13.192], ["M9", 41.080, 15.192], ["M9", 41.080, 17.192], ["M9", 41.080, 19.192], ["M9", 41.080, 21.192], ["M9", 41.080, 55.196], ["M9", 41.080, 57.196], ["M9", 41.080, 59.196], ["M9", 41.080, 61.196], ["M9", 41.080, 63.196], ["M9", 41.080, 65.196], ["M9", 41.080, 67.196], ["M9", 41.080, 69.196], ["M9", 41.080, 71.196], ["M9", 41.080, 105.200], ["M9", 41.080, 107.200], ["M9", 41.080, 109.200], ["M9", 41.080, 111.200], ["M9", 41.080, 113.200], ["M9", 41.080, 115.200], ["M9", 41.080, 117.200], ["M9", 41.080, 119.200], ["M9", 79.972, 5.192], ["M9", 79.972, 7.192], ["M9", 79.972, 9.192], ["M9", 79.972, 11.192], ["M9", 79.972, 13.192], ["M9", 79.972, 15.192], ["M9", 79.972, 17.192], ["M9", 79.972, 19.192], ["M9", 79.972, 21.192], ["M9", 79.972, 55.196], ["M9", 79.972, 57.196], ["M9", 79.972, 59.196], ["M9", 79.972, 61.196], ["M9", 79.972, 63.196], ["M9", 79.972, 65.196], ["M9", 79.972, 67.196], ["M9", 79.972, 69.196], ["M9", 79.972, 71.196], ["M9", 79.972, 105.200], ["M9", 79.972, 107.200], ["M9", 79.972, 109.200], ["M9", 79.972, 111.200], ["M9", 79.972, 113.200], ["M9", 79.972, 115.200], ["M9", 79.972, 117.200], ["M9", 79.972, 119.200], ["M9", 85.528, 5.192], ["M9", 85.528, 7.192], ["M9", 85.528, 9.192], ["M9", 85.528, 11.192], ["M9", 85.528, 13.192], ["M9", 85.528, 15.192], ["M9", 85.528, 17.192], ["M9", 85.528, 19.192], ["M9", 85.528, 21.192], ["M9", 85.528, 55.196], ["M9", 85.528, 57.196], ["M9", 85.528, 59.196], ["M9", 85.528, 61.196], ["M9", 85.528, 63.196], ["M9", 85.528, 65.196], ["M9", 85.528, 67.196], ["M9", 85.528, 69.196], ["M9", 85.528, 71.196], ["M9", 85.528, 105.200], ["M9", 85.528, 107.200], ["M9", 85.528, 109.200], ["M9", 85.528, 111.200], ["M9", 85.528, 113.200], ["M9", 85.528, 115.200], ["M9", 85.528, 117.200], ["M9", 85.528, 119.200], ["M9", 91.084, 5.192], ["M9", 91.084, 7.192], ["M9", 91.084, 9.192], ["M9", 91.084, 11.192], ["M9", 91.084, 13.192], ["M9", 91.084, 15.192], ["M9", 91.084, 17.192], ["M9", 91.084, 19.192], ["M9", 91.084, 21.192], ["M9", 91.084, 55.196], ["M9", 91.084, 57.196], ["M9", 91.084, 59.196], ["M9", 91.084, 61.196], ["M9", 91.084, 63.196], ["M9", 91.084, 65.196], ["M9", 91.084, 67.196], ["M9", 91.084, 69.196], ["M9", 91.084, 71.196], ["M9", 91.084, 105.200], ["M9", 91.084, 107.200], ["M9", 91.084, 109.200], ["M9", 91.084, 111.200], ["M9", 91.084, 113.200], ["M9", 91.084, 115.200], ["M9", 91.084, 117.200], ["M9", 91.084, 119.200], ["M9", 129.976, 5.192], ["M9", 129.976, 7.192], ["M9", 129.976, 9.192], ["M9", 129.976, 11.192], ["M9", 129.976, 13.192], ["M9", 129.976, 15.192], ["M9", 129.976, 17.192], ["M9", 129.976, 19.192], ["M9", 129.976, 21.192], ["M9", 129.976, 55.196], ["M9", 129.976, 57.196], ["M9", 129.976, 59.196], ["M9", 129.976, 61.196], ["M9", 129.976, 63.196], ["M9", 129.976, 65.196], ["M9", 129.976, 67.196], ["M9", 129.976, 69.196], ["M9", 129.976, 71.196], ["M9", 129.976, 105.200], ["M9", 129.976, 107.200], ["M9", 129.976, 109.200], ["M9", 129.976, 111.200], ["M9", 129.976, 113.200], ["M9", 129.976, 115.200], ["M9", 129.976, 117.200], ["M9", 129.976, 119.200], ["M9", 135.532, 5.192], ["M9", 135.532, 7.192], ["M9", 135.532, 9.192], ["M9", 135.532, 11.192], ["M9", 135.532, 13.192], ["M9", 135.532, 15.192], ["M9", 135.532, 17.192], ["M9", 135.532, 19.192], ["M9", 135.532, 21.192], ["M9", 135.532, 55.196], ["M9", 135.532, 57.196], ["M9", 135.532, 59.196], ["M9", 135.532, 61.196], ["M9", 135.532, 63.196], ["M9", 135.532, 65.196], ["M9", 135.532, 67.196], ["M9", 135.532, 69.196], ["M9", 135.532, 71.196], ["M9", 135.532, 105.200], ["M9", 135.532, 107.200], ["M9", 135.532, 109.200], ["M9", 135.532, 111.200], ["M9", 135.532, 113.200], ["M9", 135.532, 115.200], ["M9", 135.532, 117.200], ["M9", 135.532, 119.200], ["M9", 141.088, 5.192], ["M9", 141.088, 7.192], ["M9", 141.088, 9.192], ["M9", 141.088, 11.192], ["M9", 141.088, 13.192], ["M9", 141.088, 15.192], ["M9", 141.088, 17.192], ["M9", 141.088, 19.192], ["M9", 141.088, 21.192], ["M9", 141.088, 55.196], ["M9", 141.088, 57.196], ["M9", 141.088, 59.196], ["M9", 141.088, 61.196], ["M9", 141.088, 63.196], ["M9", 141.088, 65.196], ["M9", 141.088, 67.196], ["M9", 141.088, 69.196], ["M9", 141.088, 71.196], ["M9", 141.088, 105.200], ["M9", 141.088, 107.200], ["M9", 141.088, 109.200], ["M9", 141.088, 111.200], ["M9", 141.088, 113.200], ["M9", 141.088, 115.200], ["M9", 141.088, 117.200], ["M9", 141.088, 119.200]]

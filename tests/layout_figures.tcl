@@ -47,8 +47,8 @@ foreach inst [$block getInsts] {
 puts [format "cells %d (%.1f um2), taps %.1f um2, macros %d (%.1f um2)" $cells $cell_area $tap_area $macros $macro_area]
 
 # UTILIZATION
-# The outline was sized for the target with room for the hold buffers that the clock tree stage adds,
-# so a placed layout is expected to sit below it and only a final one is held to it.
+# A placed layout lacks the clock tree and the hold buffers, so it is expected to sit below the target
+# and only a final one is held to it.
 set core [$block getCoreArea]
 set free_core [expr {[$core dx] * [$core dy] / double($dbu) / $dbu - $keepout_size * $keepout_size}]
 if {$free_core <= 0} {
