@@ -517,6 +517,10 @@ in this order from ``tdi``: ``ing_valid``, ``ing_data[0]`` to ``[255]``,
 shifts on ``clk_core``, one shift for each ``tck`` cycle in Shift-DR, so
 ``clk_core`` must run at nine times ``tck`` or more in serial access.
 
+A scan test shifts through every core and AXI flop, so the outputs carry no
+function while ``scan_mode`` is high, and the core and AXI domains must be reset
+before functional use afterwards.
+
 With ``scan_mode`` high the WBR is cut into four scan segments, each headed by a
 scan input: ``scan_in[0]`` the ingress cells, ``scan_in[1]`` the device cells,
 ``scan_in[2]`` the egress cells from ``egr_credit`` to ``egr_data[203]`` and

@@ -44,6 +44,7 @@ module srob_wrapper_control (
   logic       shift_pulse;
   logic       capture_pulse;
   logic       wbr_clock_enable;
+  logic       serial_shift;
 
   // WIR
   always_ff @(posedge tck or negedge trst_n) begin
@@ -159,7 +160,10 @@ module srob_wrapper_control (
   // BOUNDARY CELL SCAN ENABLES
   // wp_extest and wp_intest come from the WIR on tck. They only count while
   // scan_mode is high, and tck is then stopped, so they are static there.
-  assign wbr_se_in  = scan_en || (scan_mode && wp_intest) || shift_pulse;
-  assign wbr_se_out = scan_en || (scan_mode && wp_extest) || shift_pulse;
+  // The serial shift is blocked in scan mode, because the flops behind it sit
+  // on the scan chains and hold pattern data there.
+  assign serial_shift = shift_pulse && !scan_mode;
+  assign wbr_se_in    = scan_en || (scan_mode && wp_intest) || serial_shift;
+  assign wbr_se_out   = scan_en || (scan_mode && wp_extest) || serial_shift;
 
 endmodule

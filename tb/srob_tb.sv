@@ -1720,11 +1720,23 @@ module srob_tb;
     wbr_scan(pins, pattern, 24, "second WS_EXTEST scan");
 
     // launch-on-capture in the parallel modes, core still in reset
+    // In a scan-inserted netlist the chains pass through every core and AXI
+    // flop, so the AXI domain is held in reset and unchecked for the scan
+    // window and reset again after it, as a scan test requires.
+    axi_checking = 1'b0;
+    @(posedge clk_axi);
+    #(period_ns * 0.3);
+    rst_axi_n = 1'b0;
     for (int value = 0; value < 2; value++) begin
       wrapper_capture(3'b011, value, "WP_INTEST");
       wrapper_capture(3'b010, value, "WP_EXTEST");
       wrapper_capture(3'b000, value, "WS_BYPASS");
     end
+    repeat (4) @(posedge clk_axi);
+    #(period_ns * 0.3);
+    rst_axi_n = 1'b1;
+    repeat (4) @(posedge clk_axi);
+    axi_checking = 1'b1;
 
     // back to functional use through a core reset
     tap_instruction(4'b0010);
