@@ -582,6 +582,37 @@ about 180.3 x 128.8 um, at 53.8% utilization. The outline is fixed at RTL
 freeze from the area after scan insertion, with an allowance for hold buffers,
 and this derivation is then redone with that area.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The design came out at about half the estimate (runs synth-1 and
+signoff-full-1 in ``runs/``), so the derivation was redone with the measured
+area of the first routed layout, scan, tree and hold buffers included.
+
+.. list-table:: Area (measured, run signoff-full-1)
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - cells, with 1,843 hold buffers and 381 port buffers
+     - 4,284
+   * - taps
+     - about 115
+   * - macros
+     - 5,618
+   * - total
+     - 10,017
+
+At 54% the core less the keep-out is 10,017 / 0.54 = 18,550 um2, and with the
+keep-out 19,450 um2. H = sqrt(19,450 / 1.4) = 117.9 um, which rounds to 436
+rows (117.72 um), and W = 165.456 um (3,064 sites). The core is fixed at
+165.456 x 117.720 um and the die at 167.832 x 119.880 um (20,120 um2), width
+1.4 times height. The macro band needs 30.72 + 14 + 47.44 + 61.44 + 14 =
+167.6 um with a channel between the filter and payload blocks, so those two
+blocks abut and the header pair stands flush with the west edge, which leaves
+153.6 um of the 165.5 um. The figures of the layout on this outline are in
+``runs/``.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
