@@ -131,6 +131,12 @@ to = ["u_tap.u_status_sync*"]
 reason = "the BIST status passes u_tap.u_status_sync into tck"
 
 [[crossing]]
+scheme = "static"
+from = ["u_wrapper_control.wsi_hold"]
+modes = ["shift", "capture"]
+reason = "tck is stopped while scan_mode is high, so the held tdi bit cannot change during a scan test, and scan_mode blocks the serial shift that would take it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_wrapper_control.wsi_hold"]
 reason = "tdi is held for the whole tck cycle, and the boundary cells take it only on the clock pulse that follows the synchronized shift step"
