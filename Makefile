@@ -35,3 +35,10 @@ signoff: signoff-layout
 	$(MAKE) netlist-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# README PICTURE
+# doc/layout.png is generated from the flow's layout picture and committed.
+doc-image: $(FLOW_DIR)/layout.png
+	convert $(FLOW_DIR)/layout.png -resize 600x -colors 32 PNG8:doc/layout.png
+
+.PHONY: doc-image

@@ -160,6 +160,46 @@ the commit named, which holds the change they led to.
      - 0 (router), 0 (deck, 47 of 234 windows)
      - 10,027 with macros
      - 27,589
+   * - outline-1
+     - tree, 6756c0f
+     - GDS on the fixed outline
+     - +39.7 (flow)
+     - 0
+     - +4.8 (flow)
+     - 2 edges over adjusted capacity, none over real
+     - 0
+     - 4,300
+     - 27,889
+   * - signoff-full-2
+     - tree, 6756c0f
+     - whole sign-off on outline-1
+     - +45.6 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - none
+     - 0 (router), 0 (deck)
+     - 4,300
+     - 27,889
+   * - outline-2
+     - 3d8f066
+     - GDS, RTL with the serial shift blocked in scan mode
+     - +60.1 (flow)
+     - 0
+     - +8.5 (flow)
+     - none over real capacity
+     - 0
+     - 4,292
+     - 27,719
+   * - signoff-full-3
+     - 3d8f066
+     - whole sign-off on outline-2, then netlist checks and hand-off
+     - +86.9 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - none
+     - 0 (router), 0 (deck)
+     - 4,292
+     - 27,719
    * - ci-dry-1
      - c096dd9
      - CI in a clean clone: bench, mutants, placement, checks
@@ -171,5 +211,18 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
 
+   * - ci-dry-2
+     - aeca179
+     - CI in a clean clone, with coverage (10 min 43 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
-``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``.
+``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
+``signoff-final.rst``. ``signoff.csv`` holds the figures that the last whole
+sign-off recorded.
