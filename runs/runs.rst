@@ -200,6 +200,16 @@ the commit named, which holds the change they led to.
      - 0 (router), 0 (deck)
      - 4,292
      - 27,719
+   * - signoff-final
+     - 3d8f066 layout, 95e64a8 configuration
+     - whole sign-off on outline-2, SIGNOFF PASS
+     - +86.9 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - none
+     - 0 (router), 0 (deck)
+     - 4,292
+     - 27,719
    * - ci-dry-1
      - c096dd9
      - CI in a clean clone: bench, mutants, placement, checks
