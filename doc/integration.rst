@@ -1,7 +1,7 @@
 Stockerau-ROB integration
 =========================
 
-``srob`` is delivered as one flat hardened block in ASAP7, 172.746 x 123.390 um,
+``srob`` is delivered as one flat hardened block in ASAP7, 167.832 x 119.880 um,
 with its 14 SRAM macros inside. The accelerator places eight copies, one per
 scale-up port. Ingress pins are on the west edge, egress on the east edge below
 the 30 x 30 um keep-out, the device port on the south edge, and AXI4-Lite, TAP,
@@ -10,9 +10,10 @@ M9 straps. What is seen at the ports and registers is given in the
 Stockerau-ROB interface note, and this note only adds what a top needs to place,
 time, connect and test the block.
 
-Every figure below comes from the final layout of commit ``c096dd9`` (ECO
-stage: setup 64.1 ps and hold 6.2 ps at SS and FF, 0 router markers), read by
-the runs named beside it.
+Every figure below comes from the final layout of the frozen design, commit
+``3d8f066``, which the whole sign-off passed (run signoff-final in ``runs/``:
+setup +86.9 ps, hold +9.5 ps, static drop 1.58%, 0 DRC), read by the runs named
+beside it.
 
 Hand-off files
 --------------
@@ -196,14 +197,14 @@ nothing across the block and joins the supplies only through the bumps.
      - bump x (um)
      - bump y (um)
    * - ``VDD``
-     - 30 M9 straps
+     - 31 M9 straps
      - 8
-     - 10.576, 60.580, 110.584, 160.588
+     - 10.522, 60.526, 110.530, 160.534
      - 38.194, 88.198
    * - ``VSS``
      - 31 M9 straps
      - 9
-     - 35.578, 85.582, 135.586
+     - 35.524, 85.528, 135.532
      - 13.192, 63.196, 113.200
 
 Each net's bumps stand 50 um apart, and the ``VSS`` sites are offset from the
@@ -354,15 +355,15 @@ The block relies on these rules of the interface note, which a top must keep:
 What was not checked
 --------------------
 
-- The sign-off command has not yet been run on this layout, so the timing,
-  power-grid, DRC and LVS figures of the block are not given here.
+- The sign-off figures of this layout are in ``runs/signoff-final.rst``. The
+  timing models and the abstract were written from it and read back, not
+  judged by the sign-off command.
 - The timing models were read back for pins and clocks only. No top was timed
   with them, and they were not compared with flat timing of the block.
 - The abstract was not used to place or route a top, and the bump sites were
   not checked against a package.
-- The netlist check times the block at SS only. Its 64.0 ps setup slack
-  matches the ECO stage's 64.1 ps.
-- Of the 51 outputs without parasitics, 35 are unused full-adder carry outputs
-  and 16 are ``BUFx2`` cells (``_39691_`` to ``_39706_``) whose outputs are
-  left open. Neither carries a load, so the check passes them, but the 16
-  buffers serve no function.
+- The netlist check times the block at SS only, with 59.9 ps of setup slack
+  on the hand-off SDC and SPEF.
+- The netlist check counted 61 outputs that drive no load. On the earlier
+  layout these were unused carry outputs of adder cells and 16 buffers with
+  open outputs; on this layout they were not itemized.
