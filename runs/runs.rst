@@ -1,6 +1,11 @@
 Runs
 ====
 
+RTL freeze is at commit 3d8f066. The outline was fixed then from the area
+measured in signoff-full-1 at 54% utilization with width 1.4 times height: die
+167.832 x 119.880 um (20,120 um2), core 165.456 x 117.720 um. The whole
+sign-off on that design passed (signoff-final).
+
 One row for each run that reached a stage and decided something. Timing is the
 flow's own at the stage named (SS setup, FF hold from clock tree on), or the
 sign-off command's where the row says so. Area is standard-cell area without
