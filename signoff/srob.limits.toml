@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.4
@@ -75,3 +75,13 @@ max = 3.0
 [[goal]]
 figure = "bench_head_to_egress_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 20120
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.395
+max = 1.405
