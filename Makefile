@@ -13,7 +13,7 @@ SIGNOFF_OUT = build/signoff
 .PHONY: test function early signoff
 
 # CHECKS RUN IN CI
-test: function place check-floorplan check-floorplan-bad equiv-place early netlist-checks netlist-checks-bad
+test: function place check-floorplan check-floorplan-bad check-floorplan-swap equiv-place early netlist-checks netlist-checks-bad
 
 # Bench, coverage and mutants on the RTL
 function:

@@ -120,7 +120,7 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	$(ROUTER_RUN) scripts/check_floorplan.tcl
 
 # The check must fail on a floorplan that breaks each of its targets.
-FLOORPLAN_RULES = keepout utilization outline macros pins layers chains
+FLOORPLAN_RULES = keepout utilization outline macros pins order layers chains
 
 check-floorplan-bad:
 	@mkdir -p $(FLOW_DIR)
@@ -131,6 +131,16 @@ check-floorplan-bad:
 	  grep -q "^MISS $$rule:" $(FLOW_DIR)/check_floorplan_bad.log || { echo "bad floorplan: no miss of $$rule"; exit 1; }; \
 	done
 	@echo "check_floorplan failed the bad floorplan on every rule: $(FLOORPLAN_RULES)"
+
+# The order rule must also fail on the placed layout with two neighbouring egress pins swapped.
+check-floorplan-swap: $(FLOW_DIR)/place.odb
+	awk -f tests/cases/floorplan_swap_pins.awk $(FLOW_DIR)/place.def $(FLOW_DIR)/place.def > $(FLOW_DIR)/place_swapped.def
+	@if FLOW_CHECK_DEF=$(FLOW_DIR)/place_swapped.def $(ROUTER_RUN) scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/check_floorplan_swap.log 2>&1; then echo "check_floorplan passed two swapped pins"; exit 1; fi
+	@grep -F 'MISS order: east edge: egr_data[9] stands where the plan puts egr_data[8]' $(FLOW_DIR)/check_floorplan_swap.log || \
+	  { grep MISS $(FLOW_DIR)/check_floorplan_swap.log; echo "swapped pins: no miss of the order"; exit 1; }
+
+.PHONY: check-floorplan-swap
 
 # CLOCK TREES AND REPAIR AT SS AND FF
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(FLOW_DIR)/cts.stamp

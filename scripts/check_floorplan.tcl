@@ -35,15 +35,18 @@ foreach blockage [$block getBlockages] {
   if {[$box xMin] <= $keep_x0 && [$box yMin] <= $keep_y0 && [$box xMax] >= $keep_x1 && [$box yMax] >= $keep_y1} { set blocked 1 }
 }
 if {!$blocked} { miss keepout "no placement blockage covers the $keepout_size um square at the north-east corner" }
+# M1 to M4 are blocked from the keep-out to the north and east die edges, which the top uses to reach it.
 set obstructed {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box xMin] <= $keep_x0 && [$box yMin] <= $keep_y0 && [$box xMax] >= $keep_x1 && [$box yMax] >= $keep_y1} {
+  if {[$box xMin] <= $keep_x0 && [$box yMin] <= $keep_y0 && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
     lappend obstructed [[$box getTechLayer] getName]
   }
 }
 foreach layer_name {M1 M2 M3 M4} {
-  if {$layer_name ni $obstructed} { miss keepout "routing on $layer_name is not blocked over the keep-out" }
+  if {$layer_name ni $obstructed} {
+    miss keepout "routing on $layer_name is not blocked from the keep-out to the north and east die edges"
+  }
 }
 set intruders 0
 foreach inst [$block getInsts] {
@@ -156,6 +159,67 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$wrong_pins == 0} { pass pins "[llength [$block getBTerms]] ports on the edges of their neighbours" }
+
+# PIN ORDER
+# The pins of each edge must stand in the order of the pin plan, and the pins of a group at its pitch.
+source [file join [file dirname [info script]] .. flow pins.tcl]
+proc pin_position {bterm edge} {
+  set box [$bterm getBBox]
+  if {$edge in {west east}} { return [expr {([$box yMin] + [$box yMax]) / 2}] }
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc pin_edge {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  return north
+}
+if {[catch {pin_plan_groups} plan] || [catch {pin_plan_complete $plan} planned_count]} {
+  miss order "no pin plan for this layout: [expr {[info exists planned_count] ? $planned_count : $plan}]"
+} else {
+  set order_misses 0
+  set pitch_units [expr {round($pin_pitch * $dbu)}]
+  dict for {edge groups} $plan {
+    set planned {}
+    set group_of [dict create]
+    foreach {group names} $groups {
+      lappend planned {*}$names
+      foreach name $names { dict set group_of $name $group }
+    }
+    set placed {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND} || [pin_edge $bterm] ne $edge} { continue }
+      lappend placed [list [pin_position $bterm $edge] [$bterm getName]]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set found [lmap pair $placed {lindex $pair 1}]
+    if {$found ne $planned} {
+      incr order_misses
+      for {set index 0} {$index < [llength $planned]} {incr index} {
+        if {[lindex $found $index] ne [lindex $planned $index]} { break }
+      }
+      miss order [format "%s edge: %s stands where the plan puts %s (pin %d of %d planned, %d found)" $edge \
+        [lindex $found $index] [lindex $planned $index] [expr {$index + 1}] [llength $planned] [llength $found]]
+      continue
+    }
+    for {set index 1} {$index < [llength $placed]} {incr index} {
+      lassign [lindex $placed [expr {$index - 1}]] previous_position previous_name
+      lassign [lindex $placed $index] position name
+      set group [dict get $group_of $name]
+      if {$group eq [dict get $group_of $previous_name] && $group ne "clocks" && $position - $previous_position != $pitch_units} {
+        incr order_misses
+        miss order [format "%s edge: %s stands %.3f um after %s, not %.3f um" $edge $name \
+          [um [expr {$position - $previous_position}]] $previous_name $pin_pitch]
+        break
+      }
+    }
+  }
+  if {$order_misses == 0} {
+    pass order [format "%d ports in the planned order, groups at %.3f um pitch" $planned_count $pin_pitch]
+  }
+}
 
 # ROUTING LAYERS
 set top_signal [lindex [split $signal_layers -] end]
