@@ -1,0 +1,495 @@
+import hashlib
+import os
+import re
+import struct
+import sys
+import zlib
+
+import pya
+
+# Variables come from klayout -rd: def_file, image, platform, macros, label.
+MACRO_LEFS = macros.split()
+LABEL = globals().get("label", "") or os.path.basename(def_file)
+
+SCALE = 5.0                          # pixels per um
+IMAGE_WIDTH = 900
+MARGIN = 6.0                         # um from the image edge to the die, pin marks inside it
+PIN_LENGTH = 2.4
+PIN_WIDTH = 0.3
+FAN_OUT_LIMIT = 64                   # wider nets (clocks, resets, scan enable) carry no unit
+
+UNITS = [
+    ("u_ingress", "ingress", 0x1f77b4),
+    ("u_slot_table", "slot table", 0x17becf),
+    ("u_release", "release", 0x2ca02c),
+    ("u_pending_table", "pending table", 0xd62728),
+    ("u_filter", "filter", 0x9467bd),
+    ("u_device_port", "device port", 0x8c564b),
+    ("u_egress", "egress", 0xe377c2),
+    ("u_csr", "CSR", 0xbcbd22),
+    ("u_tap", "TAP", 0xff7f0e),
+    ("u_wrapper_control", "wrapper control", 0x393b79),
+    ("u_mbist", "BIST", 0xe7ba52),
+]
+EXTRA_UNITS = [
+    ("reset", "reset synchronizers", 0x00a087),
+    ("wrapper", "macro wrappers", 0xad494a),
+]
+RESET_UNITS = ("u_core_reset_sync", "u_axi_reset_sync")
+
+KINDS = [
+    ("clock", "clock tree", 0x202020),
+    ("hold", "hold buffers", 0x6e6e6e),
+    ("repair", "other repair cells", 0x9c9c9c),
+    ("tap", "taps and end caps", 0xbcbcbc),
+    ("decap", "decaps", 0xd2d2d2),
+    ("fill", "fill", 0xe8e8e8),
+]
+KIND_NAMES = [
+    ("clock", r"clkbuf|clkload|clknet|macro_clock_buffer"),
+    ("hold", r"hold\d"),
+    ("repair", r"rebuffer|load_slew|port_buffer|remap|split|wire\d|max_length|fanout|input\d|output\d|scan_lockup|ANTENNA"),
+]
+KIND_MASTERS = [("fill", "FILLER"), ("decap", "DECAP"), ("tap", "TAPCELL")]
+
+PIN_GROUPS = [
+    ("ing_", "ingress (west)", 0x1f77b4),
+    ("egr_", "egress (east)", 0xe377c2),
+    ("dev_", "device (south)", 0x8c564b),
+    ("axi_", "AXI (north)", 0xbcbd22),
+    ("test", "TAP, scan (north)", 0xff7f0e),
+    ("clock", "clocks, resets (north)", 0x000000),
+]
+TEST_PORTS = ("tck", "tms", "tdi", "tdo", "trst_n", "scan_")
+
+MACRO_NAMES = {"payload": "PAYLOAD", "filter": "FILTER", "header": "HEADER"}
+
+
+def fail(message):
+    print(f"placement_image: {message}")
+    sys.exit(1)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# LEF SIZES AND PIN DIRECTIONS
+def read_lef(path, sizes, outputs, blocks):
+    macro = pin = None
+    skipping = False
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "PROPERTYDEFINITIONS":
+                macro = pin = None
+                skipping = True
+            elif skipping:
+                skipping = words != ["END", "PROPERTYDEFINITIONS"]
+            elif words[0] in ("MACRO", "SITE") and macro is None:
+                macro = words[1]
+                outputs.setdefault(macro, set())
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[:2] == ["CLASS", "BLOCK"]:
+                blocks.add(macro)
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs[macro].add(pin)
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = pin = None
+
+
+lef_dir = os.path.join(platform, "lef")
+cell_lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
+sizes, outputs, blocks = {}, {}, set()
+for path in cell_lefs + [os.path.join(lef_dir, f"{macro}.lef") for macro in MACRO_LEFS]:
+    if not os.path.isfile(path):
+        fail(f"no LEF at {path}")
+    read_lef(path, sizes, outputs, blocks)
+
+# DEF
+components = []                      # name, master, x, y, orientation
+pins = []                            # name, x, y
+nets = []                            # list of (instance, pin)
+blockages = []
+rows = []
+die = None
+units_per_um = None
+section = None
+connecting = False
+pending = ""
+digest = hashlib.sha256()
+with open(def_file, "rb") as stream:
+    for block in iter(lambda: stream.read(1 << 20), b""):
+        digest.update(block)
+source = f"{LABEL}, DEF sha256 {digest.hexdigest()[:12]}"
+with open(def_file) as stream:
+    for line in stream:
+        words = line.split()
+        if not words:
+            continue
+        head = words[0]
+        if section is None:
+            if head == "UNITS":
+                units_per_um = float(words[3])
+            elif head == "DIEAREA":
+                numbers = [float(word) for word in re.findall(r"-?\d+", line)]
+                die = (numbers[0], numbers[1], numbers[2], numbers[3])
+            elif head == "ROW":
+                x, y = float(words[3]), float(words[4])
+                count, step = int(words[7]), float(words[11])
+                rows.append((words[2], x, y, count, step))
+            elif head in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
+                section = head
+            continue
+        if head == "END" and len(words) > 1 and words[1] == section:
+            section = None
+            connecting = False
+            continue
+        if section == "COMPONENTS":
+            pending += line
+            if ";" not in line:
+                continue
+            record, pending = pending, ""
+            placed = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", record)
+            fields = record.split()
+            if placed is None:
+                fail(f"component {fields[1]} is not placed")
+            components.append((fields[1], fields[2], float(placed.group(2)), float(placed.group(3)), placed.group(4)))
+        elif section == "PINS":
+            pending += line
+            if ";" not in line:
+                continue
+            record, pending = pending, ""
+            if "USE POWER" in record or "USE GROUND" in record:
+                continue
+            placed = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", record)
+            if placed is None:
+                fail(f"pin {record.split()[1]} is not placed")
+            pins.append((record.split()[1], float(placed.group(2)), float(placed.group(3))))
+        elif section == "BLOCKAGES" and "PLACEMENT" in line:
+            corners = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if len(corners) != 2:
+                fail(f"placement blockage not read: {line.strip()}")
+            blockages.append(tuple(float(value) for corner in corners for value in corner))
+        elif section == "NETS":
+            if head == "-":
+                nets.append([])
+                connecting = True
+                text = line.split(None, 2)[2] if len(words) > 2 else ""
+            elif connecting:
+                text = line
+            else:
+                continue
+            before = text.split("+")[0].split(";")[0]
+            nets[-1].extend(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", before))
+            if "+" in text or ";" in text:
+                connecting = False
+
+if units_per_um is None or die is None:
+    fail(f"{def_file} has no UNITS or DIEAREA")
+if not components:
+    fail(f"{def_file} has no components")
+if not pins:
+    fail(f"{def_file} has no signal pins")
+if not rows:
+    fail(f"{def_file} has no rows")
+if not blockages:
+    fail(f"{def_file} has no placement blockage")
+die = tuple(value / units_per_um for value in die)
+
+# CELL KINDS
+unit_of = {}
+kind_of = {}
+unit_names = [unit for unit, _, _ in UNITS]
+unknown = set()
+for name, master, *_ in components:
+    if master not in sizes:
+        fail(f"master {master} of {name} is in no LEF that was read")
+    bare = unescape(name)
+    kind = next((kind for kind, prefix in KIND_MASTERS if master.startswith(prefix)), None)
+    if kind:
+        kind_of[name] = kind
+        continue
+    if master in blocks:
+        kind_of[name] = "macro"
+        continue
+    first = re.split(r"[./]", bare)[0]
+    if first in unit_names:
+        unit_of[name] = first
+    elif first in RESET_UNITS:
+        unit_of[name] = "reset"
+    elif re.fullmatch(r"_\d+_", bare):
+        pass
+    else:
+        kind = next((kind for kind, pattern in KIND_NAMES if re.match(pattern, bare)), None)
+        if kind is None:
+            unknown.add(re.sub(r"\d.*", "", first))
+            continue
+        kind_of[name] = kind
+if unknown:
+    fail("cells of no known unit or kind: " + ", ".join(sorted(unknown)))
+
+missing = [unit for unit in unit_names + ["reset"] if unit not in unit_of.values()]
+if missing:
+    fail("no cells of " + ", ".join(missing))
+named_count = len(unit_of)
+
+# UNITS OF GENERATED NAMES
+# A cell with a generated name takes the unit that most of its loads have, or failing that, most of
+# its drivers. The cells that drive macro pins are the macro wrappers' BIST multiplexers.
+master_of = {name: master for name, master, *_ in components}
+for name, kind in kind_of.items():
+    if kind == "macro":
+        unit_of[name] = "wrapper"
+loads_of, drivers_of = {}, {}
+for connections in nets:
+    for instance, pin in connections:
+        if instance != "PIN" and instance not in master_of:
+            fail(f"a net connects {instance}, which is no component")
+    cells = [(instance, pin) for instance, pin in connections
+             if instance != "PIN" and kind_of.get(instance) not in ("clock", "fill", "decap", "tap")]
+    drivers = [instance for instance, pin in cells if pin in outputs[master_of[instance]]]
+    loads = [instance for instance, pin in cells if pin not in outputs[master_of[instance]]]
+    if len(drivers) != 1 or not loads or len(loads) > FAN_OUT_LIMIT:
+        continue
+    loads_of.setdefault(drivers[0], []).extend(loads)
+    for load in loads:
+        drivers_of.setdefault(load, []).append(drivers[0])
+
+open_cells = [name for name, master, *_ in components
+              if name not in unit_of and kind_of.get(name) in (None, "hold", "repair")]
+
+
+def vote(neighbours):
+    votes = {}
+    for cell in neighbours:
+        unit = unit_of.get(cell)
+        if unit:
+            votes[unit] = votes.get(unit, 0) + 1
+    if votes:
+        return max(sorted(votes), key=votes.get)
+
+
+changed = True
+while changed:
+    changed = False
+    for graph in (loads_of, drivers_of):
+        while True:
+            found = {}
+            for cell in open_cells:
+                unit = vote(graph.get(cell, ()))
+                if unit:
+                    found[cell] = unit
+            if not found:
+                break
+            changed = True
+            unit_of.update(found)
+            open_cells = [cell for cell in open_cells if cell not in unit_of]
+print(f"placement_image: {named_count} cells named by unit, {len(unit_of) - named_count} placed in a unit "
+      f"by their nets, {len(open_cells)} left without a unit")
+for cell in open_cells:
+    unit_of[cell] = "top"
+
+# SHAPES
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("placement")
+styles = []                          # layer, fill, frame, frame width, hollow, in the order they are drawn
+
+
+def layer(fill, frame=None, width=1, hollow=False):
+    index = layout.layer(len(styles) + 1, 0)
+    styles.append((index, fill, frame if frame is not None else fill, width, hollow))
+    return index
+
+
+KIND_COLOURS = dict((kind, colour) for kind, _, colour in KINDS)
+UNIT_COLOURS = dict((unit, colour) for unit, _, colour in UNITS + EXTRA_UNITS)
+UNIT_COLOURS["top"] = 0x4d4d4d
+cell_layers = {}
+for kind in ("fill", "decap", "tap", "repair", "hold"):
+    cell_layers[kind] = layer(KIND_COLOURS[kind])
+for unit, colour in UNIT_COLOURS.items():
+    cell_layers[unit] = layer(colour)
+cell_layers["clock"] = layer(KIND_COLOURS["clock"])
+macro_layer = layer(0xf4f4f4, 0x000000, 2)
+core_layer = layer(0, 0x606060, 1, True)
+die_layer = layer(0, 0x000000, 2, True)
+keepout_layer = layer(0, 0xc00000, 2, True)
+pin_layers = {group: layer(colour) for group, _, colour in PIN_GROUPS}
+text_layer = layer(0x000000)
+# The view marks the origin of every text with a dot in the frame colour of its layer, so plain texts
+# sit on a layer framed in the background colour.
+note_layer = layer(0xffffff)
+
+counts = {}
+macro_boxes = []
+for name, master, x, y, orientation in components:
+    width, height = sizes[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    box = pya.DBox(x / units_per_um, y / units_per_um, x / units_per_um + width, y / units_per_um + height)
+    kind = kind_of.get(name)
+    if kind == "macro":
+        top.shapes(macro_layer).insert(box)
+        macro_boxes.append((unescape(name), box))
+        continue
+    if kind in ("hold", "repair", "fill", "decap", "tap", "clock"):
+        key = kind
+    else:
+        key = unit_of[name]
+    counts[key] = counts.get(key, 0) + 1
+    top.shapes(cell_layers[key]).insert(box)
+
+core = pya.DBox()
+for site, x, y, count, step in rows:
+    if site not in sizes:
+        fail(f"site {site} is in no LEF that was read")
+    core += pya.DBox(x / units_per_um, y / units_per_um, (x + count * step) / units_per_um,
+                     y / units_per_um + sizes[site][1])
+top.shapes(core_layer).insert(core)
+die_box = pya.DBox(*die)
+top.shapes(die_layer).insert(die_box)
+
+# PINS
+for name, x, y in pins:
+    bare = unescape(name)
+    group = next((prefix for prefix, _, _ in PIN_GROUPS[:4] if bare.startswith(prefix)), None)
+    if group is None:
+        group = "test" if bare.startswith(TEST_PORTS) else "clock"
+    x, y = x / units_per_um, y / units_per_um
+    side = min((x - die_box.left, "west"), (die_box.right - x, "east"),
+               (y - die_box.bottom, "south"), (die_box.top - y, "north"))[1]
+    if side == "west":
+        mark = pya.DBox(die_box.left - PIN_LENGTH, y - PIN_WIDTH / 2, die_box.left, y + PIN_WIDTH / 2)
+    elif side == "east":
+        mark = pya.DBox(die_box.right, y - PIN_WIDTH / 2, die_box.right + PIN_LENGTH, y + PIN_WIDTH / 2)
+    elif side == "south":
+        mark = pya.DBox(x - PIN_WIDTH / 2, die_box.bottom - PIN_LENGTH, x + PIN_WIDTH / 2, die_box.bottom)
+    else:
+        mark = pya.DBox(x - PIN_WIDTH / 2, die_box.top, x + PIN_WIDTH / 2, die_box.top + PIN_LENGTH)
+    top.shapes(pin_layers[group]).insert(mark)
+
+# LABELS
+pixel = 1 / SCALE
+font = pya.TextGenerator.default_generator()
+
+
+def label(text, x, y, centred=False):
+    shape = pya.DText(text, pya.DTrans(pya.DVector(x, y)))
+    if centred:
+        shape.halign = pya.HAlign.HAlignCenter
+    shape.valign = pya.VAlign.VAlignCenter
+    top.shapes(note_layer).insert(shape)
+
+
+def polygon_label(text, box, height):
+    region = font.text(text, layout.dbu, height / font.dheight())
+    if region.bbox().width() * layout.dbu > box.width() - 4 * pixel:
+        region.transform(pya.Trans.R90)
+    centre = box.center()
+    shift = pya.Vector(round(centre.x / layout.dbu) - region.bbox().center().x,
+                       round(centre.y / layout.dbu) - region.bbox().center().y)
+    top.shapes(text_layer).insert(region.moved(shift))
+
+
+for name, box in macro_boxes:
+    words = re.match(r"u_(\w+?)_ram_(\d+)", name)
+    text = f"{MACRO_NAMES.get(words.group(1), words.group(1).upper())} {words.group(2)}" if words else name
+    polygon_label(text, box, 11 * pixel)
+
+for blockage in blockages:
+    box = pya.DBox(*(value / units_per_um for value in blockage))
+    top.shapes(keepout_layer).insert(box)
+    centre = box.center()
+    label("keep-out", centre.x, centre.y + 8 * pixel, True)
+    label(f"{box.width():.0f} x {box.height():.0f} um", centre.x, centre.y - 8 * pixel, True)
+
+# LEGEND
+canvas_width = IMAGE_WIDTH * pixel
+left = die_box.center().x - canvas_width / 2
+row_pitch = 18 * pixel
+swatch = 12 * pixel
+columns = [
+    [(cell_layers[unit], text) for unit, text, _ in UNITS[:7]],
+    [(cell_layers[unit], text) for unit, text, _ in UNITS[7:] + EXTRA_UNITS] +
+    ([(cell_layers["top"], "top level, no unit")] if counts.get("top") else []),
+    [(cell_layers[kind], text) for kind, text, _ in KINDS if counts.get(kind)] +
+    [(die_layer, "die outline"), (core_layer, "core (row area)")],
+    [(pin_layers[group], text) for group, text, _ in PIN_GROUPS],
+]
+title_y = die_box.bottom - PIN_LENGTH - 18 * pixel
+label(f"Placement of srob from {source}", left + 10 * pixel, title_y)
+heading_y = title_y - 24 * pixel
+first_row = heading_y - 20 * pixel
+for column, heading in ((0, "Cells by unit"), (2, "Other cells"), (3, "Pins by port group")):
+    label(heading, left + (10 + 218 * column) * pixel, heading_y)
+for column, entries in enumerate(columns):
+    x = left + (10 + 218 * column) * pixel
+    for row, (index, text) in enumerate(entries):
+        y = first_row - row * row_pitch
+        top.shapes(index).insert(pya.DBox(x, y - swatch / 2, x + swatch, y + swatch / 2))
+        label(text, x + swatch + 6 * pixel, y)
+note_y = first_row - max(len(entries) for entries in columns) * row_pitch - 4 * pixel
+label("Cells with generated names take the unit of most of their loads, else of their drivers.",
+      left + 10 * pixel, note_y)
+bottom = note_y - 14 * pixel
+canvas = pya.DBox(left, bottom, left + canvas_width, die_box.top + MARGIN)
+image_height = round(canvas.height() * SCALE)
+
+# RENDER
+view = pya.LayoutView()
+view.show_layout(layout, False)
+view.clear_layers()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-font", "0")
+view.set_config("default-font-size", "1")
+view.set_config("text-color", "#000000")
+for index, fill, frame, width, hollow in styles:
+    node = pya.LayerPropertiesNode()
+    node.source = f"{layout.get_info(index).layer}/0@1"
+    node.fill_color = fill
+    node.frame_color = frame
+    node.width = width
+    node.dither_pattern = 1 if hollow else 0
+    view.insert_layer(view.end_layers(), node)
+view.max_hier()
+pixels = view.get_pixels_with_options(IMAGE_WIDTH, image_height, 0, 1, 0.0, canvas)
+
+# PALETTE PNG
+palette = {}
+lines = []
+for y in range(pixels.height()):
+    line = bytearray(1)
+    for x in range(pixels.width()):
+        colour = pixels.pixel(x, y) & 0xffffff
+        if colour not in palette:
+            palette[colour] = len(palette)
+        line.append(palette[colour])
+    lines.append(bytes(line))
+if len(palette) > 256:
+    fail(f"{len(palette)} colours do not fit a palette")
+
+
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
+
+
+colours = b"".join(struct.pack(">I", colour)[1:] for colour in palette)
+notes = [("Software", "scripts/placement_image.py"), ("Source", f"{source} ({def_file})")]
+with open(image, "wb") as png:
+    png.write(b"\x89PNG\r\n\x1a\n")
+    png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", pixels.width(), pixels.height(), 8, 3, 0, 0, 0)))
+    png.write(chunk(b"PLTE", colours))
+    for key, value in notes:
+        png.write(chunk(b"tEXt", key.encode() + b"\0" + value.encode("latin-1", "replace")))
+    png.write(chunk(b"IDAT", zlib.compress(b"".join(lines), 9)))
+    png.write(chunk(b"IEND", b""))
+summary = ", ".join(f"{key} {count}" for key, count in sorted(counts.items()))
+print(f"placement_image: wrote {image}, {pixels.width()} x {pixels.height()} pixels, {len(palette)} colours ({summary})")
