@@ -101,22 +101,28 @@ xprop-bad: netlist-present $(CELL_MODELS)/cells.f
 	  { echo "xprop_bad_values: the stuck tdo was not seen"; exit 1; }
 
 # MEMORY BIST
+# The bench replays mbist.svf of the tester's procedures (tests/tap.mk).
 BIST_BENCH = tests/netlist/bist_tb.sv
+BIST_VECTORS = $(TEST_DIR)/vectors/mbist.vec
 
-bist-netlist: netlist-present $(CELL_MODELS)/cells.f
-	$(call run_passes,bist_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(BIST_BENCH),bist_netlist,^memory BIST: all 14 macros passed)
+bist-netlist: netlist-present $(CELL_MODELS)/cells.f procedures-check $(BIST_VECTORS)
+	$(call run_passes,bist_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(BIST_BENCH) +svf=$(BIST_VECTORS),\
+	  bist_netlist,^memory BIST: all 14 macros passed)
 
 # A payload macro with a cell stuck at 0, then a filter bank with a cell stuck at 1. Each run must fail
-# with the flag of its own macro and no other.
+# at the SVF compare of its own macro's status bit, and flag no other macro.
 define bist_fails
-	$(call run_fails,bist_tb $(NETLIST_SOURCES) $(1) $(BIST_BENCH) +stuck_macro=$(2).,$(4),^BIST MISS macro $(3) \($(2)\) failed)
+	$(call run_fails,bist_tb $(NETLIST_SOURCES) $(1) $(BIST_BENCH) +svf=$(BIST_VECTORS) +stuck_macro=$(2).,$(4),\
+	  ^SVF MISS mbist.svf line [0-9]+ bit $(5)$(comma) macro $(3) \($(2)\) failed)
+	@test $$(grep -cE '^SVF MISS .*, macro [0-9]+ ' $(TEST_DIR)/$(4).log) -eq 1 || \
+	  { grep '^SVF MISS' $(TEST_DIR)/$(4).log; echo "$(4): other macros flagged too"; exit 1; }
 	@test $$(grep -c '^BIST MISS macro' $(TEST_DIR)/$(4).log) -eq 1 || \
 	  { grep '^BIST MISS' $(TEST_DIR)/$(4).log; echo "$(4): other macros flagged too"; exit 1; }
 endef
 
-bist-netlist-bad: netlist-present $(CELL_MODELS)/cells.f
-	$(call bist_fails,rtl/models/fakeram_256x64.v tests/cases/fakeregfile_128x64_stuck.sv,u_payload_ram_5,5,bist_netlist_bad_payload)
-	$(call bist_fails,tests/cases/fakeram_256x64_stuck.sv rtl/models/fakeregfile_128x64.v,u_filter_ram_2,12,bist_netlist_bad_filter)
+bist-netlist-bad: netlist-present $(CELL_MODELS)/cells.f procedures-check $(BIST_VECTORS)
+	$(call bist_fails,rtl/models/fakeram_256x64.v tests/cases/fakeregfile_128x64_stuck.sv,u_payload_ram_5,5,bist_netlist_bad_payload,7)
+	$(call bist_fails,tests/cases/fakeram_256x64_stuck.sv rtl/models/fakeregfile_128x64.v,u_filter_ram_2,12,bist_netlist_bad_filter,14)
 
 # LAYOUT FIGURES
 layout-figures: THREADS = 4
@@ -142,3 +148,5 @@ layout-figures-bad:
 	    { cat $(TEST_DIR)/layout_figures_bad.log; echo "bad layout: no miss of $$rule"; exit 1; }; \
 	done
 	@echo "layout figures failed the bad layout on utilization, SLVT share and clocks"
+
+include tests/tap.mk

@@ -1,12 +1,11 @@
-// Memory BIST of the srob netlist, started and read through the TAP.
+// Memory BIST of the srob netlist, replayed from the tester's SVF procedure.
 `timescale 1ns/1ps
 
 module bist_tb;
 
   localparam int MACROS = 14;
-  localparam logic [3:0] MBIST_CTRL = 4'b0100;
-  localparam logic [3:0] MBIST_STATUS = 4'b0101;
-  localparam int POLL_LIMIT = 200;   // status reads of 0.5 us
+  localparam int MBIST_STATUS = 4'b0101;
+  localparam real TCK_PERIOD_NS = 20.0;
 
   `include "srob_ports.svh"
 
@@ -20,9 +19,9 @@ module bist_tb;
     #0.555 clk_core = 1'b0;
   end
 
-  always #10 tck = !tck;
+  always #(TCK_PERIOD_NS / 2) tck = !tck;
 
-  `include "tap_tasks.svh"
+  `include "svf_player.svh"
 
   string macro_name [MACROS] = '{"u_payload_ram_0", "u_payload_ram_1", "u_payload_ram_2", "u_payload_ram_3",
                                  "u_payload_ram_4", "u_payload_ram_5", "u_payload_ram_6", "u_payload_ram_7",
@@ -32,20 +31,51 @@ module bist_tb;
   longint core_cycles = 0;
   always @(posedge clk_core) core_cycles++;
 
+  // SVF HOOKS
+  logic [15:0] status = 'x;
+  int          status_reads = 0;
+
+  function automatic string svf_bit_name(input string kind, input int ordinal, input int length, input int ir,
+                                         input int bit_index);
+    if (kind != "sdr" || ir != MBIST_STATUS || length != 16) begin
+      return "";
+    end
+    if (bit_index == 0) begin
+      return "done";
+    end
+    if (bit_index == 1) begin
+      return "fail";
+    end
+    return $sformatf("macro %0d (%s) failed", bit_index - 2, macro_name[bit_index - 2]);
+  endfunction
+
+  task automatic svf_scan_start(input string kind, input int ordinal, input int length, input int ir);
+  endtask
+
+  task automatic svf_scan_end(input string kind, input int ordinal, input int length, input int ir,
+                              input int source_line);
+    if (kind == "sdr" && ir == MBIST_STATUS && length == 16) begin
+      for (int i = 0; i < 16; i++) begin
+        status[i] = svf_shifted[i];
+      end
+      status_reads++;
+      $display("MBIST_STATUS %04h read at %s line %0d, core cycle %0d", status, svf_file, source_line, core_cycles);
+    end
+  endtask
+
   initial begin
-    logic [31:0] status;
-    logic [31:0] unused;
-    longint started;
-    int polls;
+    string vectors;
     int misses;
+
+    if (!$value$plusargs("svf=%s", vectors)) begin
+      $fatal(1, "no SVF vectors given (+svf=FILE)");
+    end
 
     // RESETS
     // The block must be idle, so the run starts after the filter clear.
     repeat (16) @(negedge clk_core);
     rst_core_n = 1'b1;
     rst_axi_n = 1'b1;
-    @(negedge tck);
-    trst_n = 1'b1;
     while (egr_active !== 1'b1) begin
       @(negedge clk_core);
       if (core_cycles > 2000) begin
@@ -53,36 +83,17 @@ module bist_tb;
       end
     end
 
-    // START
-    // run = 1 and the write-mask pass enabled
-    tap_idle(2);
-    tap_instruction(MBIST_CTRL);
-    tap_data(2, 32'b11, unused);
-    started = core_cycles;
-    $display("MBIST_CTRL written with run and mask pass at core cycle %0d", started);
+    // REPLAY
+    svf_play(vectors, TCK_PERIOD_NS);
 
-    // POLL
-    tap_instruction(MBIST_STATUS);
-    polls = 0;
-    do begin
-      tap_data(16, 32'h0, status);
-      polls++;
-      if ($isunknown(status[15:0])) begin
-        $fatal(1, "BIST MISS MBIST_STATUS read %b", status[15:0]);
-      end
-    end while (!status[0] && polls < POLL_LIMIT);
-    if (!status[0]) begin
-      $fatal(1, "BIST MISS done not seen in %0d reads of MBIST_STATUS", polls);
+    // The SVF compares every status bit. The last read is checked here again by macro.
+    misses = svf_misses;
+    if (status_reads < 2) begin
+      $display("BIST MISS MBIST_STATUS was read %0d times, the procedure reads it after done and again", status_reads);
+      misses++;
     end
-    $display("done seen after %0d reads, %0d core cycles after the start", polls, core_cycles - started);
-
-    // Bits of one read can be a tck cycle apart, so the result is read again.
-    tap_data(16, 32'h0, status);
-    $display("MBIST_STATUS %04h", status[15:0]);
-
-    misses = 0;
     if (status[0] !== 1'b1) begin
-      $display("BIST MISS done fell on the second read");
+      $display("BIST MISS done is %b in the last read", status[0]);
       misses++;
     end
     for (int i = 0; i < MACROS; i++) begin
@@ -95,10 +106,6 @@ module bist_tb;
       $display("BIST MISS fail is %b while the macro flags are %b", status[1], status[15:2]);
       misses++;
     end
-
-    // Hand the macros back to the function.
-    tap_instruction(MBIST_CTRL);
-    tap_data(2, 32'b00, unused);
 
     if (misses > 0) begin
       $fatal(1, "memory BIST: %0d misses", misses);

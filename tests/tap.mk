@@ -1,0 +1,97 @@
+# TAP PROCEDURES AND THEIR NETLIST RUNS
+# procedures/ holds the generated SVF files for the tester. The benches replay them
+# through vectors that scripts/svf_vectors.py writes at build time.
+
+PROCEDURES_DIR ?= procedures
+TEST_PROCEDURES_DIR ?= $(FLOW_DIR)/handoff/test
+VECTORS_DIR = $(TEST_DIR)/vectors
+TAP_PROCEDURES = idcode bypass wir_ws_bypass wir_ws_extest wir_wp_extest wir_wp_intest
+WS_EXTEST_BENCH = tests/netlist/ws_extest_tb.sv
+WS_EXTEST_RUN = $(NETLIST_SOURCES) $(MACRO_MODELS) $(WS_EXTEST_BENCH) +svf=$(VECTORS_DIR)/ws_extest.vec \
+  +pins=$(PROCEDURES_DIR)/ws_extest_pins.txt
+
+.PHONY: procedures-check procedures-check-bad tap-netlist tap-netlist-bad ws-extest-netlist ws-extest-netlist-bad \
+  test-procedures test-procedures-bad
+
+# GENERATED FILES AGAINST THE COMMITTED ONES
+procedures-check:
+	@mkdir -p $(TEST_DIR)
+	rm -rf $(TEST_DIR)/procedures
+	$(PYTHON) scripts/tap_procedures.py svf $(TEST_DIR)/procedures
+	@diff -r $(PROCEDURES_DIR) $(TEST_DIR)/procedures > $(TEST_DIR)/procedures.diff || \
+	  { head -20 $(TEST_DIR)/procedures.diff; echo "$(PROCEDURES_DIR) differs from what the generator writes now"; exit 1; }
+	@echo "procedures: $(PROCEDURES_DIR) matches the generator"
+
+# An interface note with another IDCODE, and a committed copy with one bit of ws_extest.svf changed
+procedures-check-bad:
+	@mkdir -p $(TEST_DIR)
+	sed 's/0x15B0_B001/0x15B0_B003/' doc/interface.rst > $(TEST_DIR)/interface_bad.rst
+	@if $(PYTHON) scripts/tap_procedures.py svf --interface $(TEST_DIR)/interface_bad.rst $(TEST_DIR)/procedures_bad \
+	    > $(TEST_DIR)/procedures_bad.log 2>&1; then echo "the generator took an IDCODE that the RTL does not have"; exit 1; fi
+	@grep 'IDCODE: RTL 15B0B001, interface note 15B0B003' $(TEST_DIR)/procedures_bad.log || \
+	  { cat $(TEST_DIR)/procedures_bad.log; echo "the generator failed without naming the IDCODE"; exit 1; }
+	rm -rf $(TEST_DIR)/procedures_stale
+	cp -r $(PROCEDURES_DIR) $(TEST_DIR)/procedures_stale
+	sed -i '0,/TDO (0AAA/s//TDO (0AAB/' $(TEST_DIR)/procedures_stale/ws_extest.svf
+	@if $(MAKE) --no-print-directory procedures-check PROCEDURES_DIR=$(TEST_DIR)/procedures_stale \
+	    > $(TEST_DIR)/procedures_stale.log 2>&1; then echo "procedures-check passed a changed file"; exit 1; fi
+	@grep 'differs from what the generator writes now' $(TEST_DIR)/procedures_stale.log
+	@echo "procedures-check failed on a wrong IDCODE and on a changed file"
+
+# SVF TO VECTORS
+$(VECTORS_DIR)/%.vec: $(PROCEDURES_DIR)/%.svf scripts/svf_vectors.py
+	@mkdir -p $(VECTORS_DIR)
+	$(PYTHON) scripts/svf_vectors.py -o $@ $<
+
+$(VECTORS_DIR)/tap.vec: $(TAP_PROCEDURES:%=$(PROCEDURES_DIR)/%.svf) scripts/svf_vectors.py
+	@mkdir -p $(VECTORS_DIR)
+	$(PYTHON) scripts/svf_vectors.py -o $@ $(filter %.svf,$^)
+
+# IDCODE, BYPASS AND THE WIR LOADS
+# The WS_EXTEST bench runs them with the core in reset and no pin file.
+tap-netlist: netlist-present $(CELL_MODELS)/cells.f procedures-check $(VECTORS_DIR)/tap.vec
+	$(call run_passes,ws_extest_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(WS_EXTEST_BENCH) +svf=$(VECTORS_DIR)/tap.vec,\
+	  tap_netlist,^SVF replay passed)
+
+# idcode.svf expecting bit 1 of the IDCODE set
+tap-netlist-bad: netlist-present $(CELL_MODELS)/cells.f
+	@mkdir -p $(TEST_DIR)/idcode_bad
+	sed 's/TDO (15B0B001)/TDO (15B0B003)/' $(PROCEDURES_DIR)/idcode.svf > $(TEST_DIR)/idcode_bad/idcode.svf
+	$(PYTHON) scripts/svf_vectors.py -o $(TEST_DIR)/idcode_bad/idcode.vec $(TEST_DIR)/idcode_bad/idcode.svf
+	$(call run_fails,ws_extest_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(WS_EXTEST_BENCH) \
+	  +svf=$(TEST_DIR)/idcode_bad/idcode.vec,tap_netlist_bad,^SVF MISS idcode.svf line [0-9]+ bit 1: tdo 0$(comma) expected 1)
+
+# WS_EXTEST
+ws-extest-netlist: netlist-present $(CELL_MODELS)/cells.f procedures-check $(VECTORS_DIR)/ws_extest.vec
+	$(call run_passes,ws_extest_tb $(WS_EXTEST_RUN),ws_extest_netlist,^WS_EXTEST: 973 cells)
+	@grep -E '^SVF replay' $(TEST_DIR)/ws_extest_netlist.log
+
+# The capture input of one input cell held at 0 must fail that cell's tdo bit alone. The stored value of
+# one output cell held at 0 must show first at its own pin, counted from tdi.
+ws-extest-netlist-bad: netlist-present $(CELL_MODELS)/cells.f procedures-check $(VECTORS_DIR)/ws_extest.vec
+	$(call run_fails,ws_extest_tb$(comma)ws_extest_stuck_capture $(WS_EXTEST_RUN) tests/cases/ws_extest_stuck_capture.sv,\
+	  ws_extest_netlist_bad_capture,^SVF MISS ws_extest.svf line [0-9]+ bit 688$(comma) WBR cell 284 dev_ntc_addr\[17\])
+	@test $$(grep -c '^SVF MISS' $(TEST_DIR)/ws_extest_netlist_bad_capture.log) -eq 1 || \
+	  { grep '^SVF MISS' $(TEST_DIR)/ws_extest_netlist_bad_capture.log; echo "ws_extest_netlist_bad_capture: other bits failed too"; exit 1; }
+	$(call run_fails,ws_extest_tb$(comma)ws_extest_stuck_output $(WS_EXTEST_RUN) tests/cases/ws_extest_stuck_output.sv,\
+	  ws_extest_netlist_bad_output,^WS_EXTEST MISS pin egr_data\[300\] \(WBR cell 760\))
+	@grep -m 1 '^WS_EXTEST MISS pin' $(TEST_DIR)/ws_extest_netlist_bad_output.log | grep -q 'egr_data\[300\]' || \
+	  { echo "ws_extest_netlist_bad_output: the first failing pin is not the broken cell"; exit 1; }
+
+# FILES FOR THE TESTER
+test-procedures: procedures-check
+	@test -f $(SCAN_CHAINS) || { echo "no chain list at $(SCAN_CHAINS)"; exit 1; }
+	@mkdir -p $(TEST_PROCEDURES_DIR)
+	$(PYTHON) scripts/tap_procedures.py scan $(SCAN_CHAINS) $(TEST_PROCEDURES_DIR)/srob_scan.stil
+	cp $(PROCEDURES_DIR)/*.svf $(PROCEDURES_DIR)/ws_extest_pins.txt $(TEST_PROCEDURES_DIR)/
+	@ls $(TEST_PROCEDURES_DIR)
+
+# A chain list that states one flop too many for chain 5
+test-procedures-bad:
+	@test -f $(SCAN_CHAINS) || { echo "no chain list at $(SCAN_CHAINS)"; exit 1; }
+	@mkdir -p $(TEST_DIR)
+	awk -f tests/cases/scan_chains_bad.awk $(SCAN_CHAINS) > $(TEST_DIR)/scan_chains_bad.txt
+	@if $(PYTHON) scripts/tap_procedures.py scan $(TEST_DIR)/scan_chains_bad.txt $(TEST_DIR)/srob_scan_bad.stil \
+	    > $(TEST_DIR)/test_procedures_bad.log 2>&1; then echo "the scan procedure took a wrong chain length"; exit 1; fi
+	@grep 'chain 5 gives length' $(TEST_DIR)/test_procedures_bad.log || \
+	  { cat $(TEST_DIR)/test_procedures_bad.log; echo "the scan procedure failed without naming chain 5"; exit 1; }
