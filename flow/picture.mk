@@ -50,3 +50,28 @@ placement-image-bad: $(PLACEMENT_DEF)
 	    { tail -5 $(PLACEMENT_BAD_DIR)/$$name.log; echo "$$name: failed without the expected message"; exit 1; }; \
 	done
 	@echo "placement picture refused both bad DEFs"
+
+# TIMING PATH EXCERPT OF A SIGN-OFF RUN
+# SIGNOFF_PATHS_TITLE says in the excerpt which run and layout it comes from.
+SIGNOFF_RUN_DIR ?= build/signoff/full
+SIGNOFF_PATHS ?= $(FLOW_DIR)/signoff_paths.txt
+SIGNOFF_PATHS_TITLE ?=
+SIGNOFF_PATHS_BAD_DIR = $(FLOW_DIR)/signoff_paths_bad
+
+signoff-paths:
+	@test -f $(SIGNOFF_RUN_DIR)/report.json || { echo "no sign-off run in $(SIGNOFF_RUN_DIR)"; exit 1; }
+	$(PYTHON) scripts/signoff_paths.py $(SIGNOFF_RUN_DIR) $(SIGNOFF_PATHS) --title "$(SIGNOFF_PATHS_TITLE)"
+
+# The excerpt must refuse a run with one report missing, one cut short, and one without its worst path.
+signoff-paths-bad:
+	@mkdir -p $(SIGNOFF_PATHS_BAD_DIR)
+	$(PYTHON) tests/cases/signoff_paths_damage.py $(SIGNOFF_RUN_DIR) $(SIGNOFF_PATHS_BAD_DIR)
+	@for case in missing:'missing report' truncated:'no data arrival time' dropped:'but report.json gives'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if $(PYTHON) scripts/signoff_paths.py $(SIGNOFF_PATHS_BAD_DIR)/$$name $(SIGNOFF_PATHS_BAD_DIR)/$$name.txt \
+	      > $(SIGNOFF_PATHS_BAD_DIR)/$$name.log 2>&1; then \
+	    echo "the excerpt was written from the $$name run"; exit 1; fi; \
+	  grep -m 1 "$$message" $(SIGNOFF_PATHS_BAD_DIR)/$$name.log || \
+	    { cat $(SIGNOFF_PATHS_BAD_DIR)/$$name.log; echo "$$name: failed without the expected message"; exit 1; }; \
+	done
+	@echo "the excerpt refused all three damaged runs"
