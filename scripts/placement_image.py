@@ -62,8 +62,6 @@ PIN_GROUPS = [
 ]
 TEST_PORTS = ("tck", "tms", "tdi", "tdo", "trst_n", "scan_")
 
-MACRO_NAMES = {"payload": "PAYLOAD", "filter": "FILTER", "header": "HEADER"}
-
 
 def fail(message):
     print(f"placement_image: {message}")
@@ -400,8 +398,9 @@ def polygon_label(text, box, height):
 
 for name, box in macro_boxes:
     words = re.match(r"u_(\w+?)_ram_(\d+)", name)
-    text = f"{MACRO_NAMES.get(words.group(1), words.group(1).upper())} {words.group(2)}" if words else name
-    polygon_label(text, box, 11 * pixel)
+    # The outline font has capitals only.
+    text = f"{words.group(1)} {words.group(2)}" if words else name
+    polygon_label(text.upper(), box, 11 * pixel)
 
 for blockage in blockages:
     box = pya.DBox(*(value / units_per_um for value in blockage))
