@@ -158,8 +158,10 @@ def read_path(lines, where, expected_type):
     for item in ("data arrival time", "data required time", "slack"):
         if item not in summary:
             fail(f"{where}: no {item} (report cut short?)")
-    if abs(summary["data required time"] - summary["data arrival time"] - summary["slack"]) > 0.00015 and \
-            abs(summary["data arrival time"] - summary["data required time"] - summary["slack"]) > 0.00015:
+    margin = summary["data required time"] - summary["data arrival time"]
+    if expected_type == "min":
+        margin = -margin
+    if abs(margin - summary["slack"]) > 0.00015:
         fail(f"{where}: slack {summary['slack']} does not follow from arrival and required time")
 
     first = next((number for number, row in enumerate(rows) if row["text"] == "input external delay"), None)
