@@ -82,9 +82,9 @@ SEGMENTS = (("srob_ingress.sv", "u_ingress"), ("srob_device_port.sv", "u_device_
 
 def read_boundary_register():
     top = rtl_text("srob.sv")
-    for wiring in ("ingress_si = scan_mode ? scan_in[0] : wsi", "device_si = scan_mode ? scan_in[1] : ingress_so",
-                   "egress_si = scan_mode ? scan_in[2] : device_so", ".wbr_so           (wso)"):
-        need(wiring in top, "srob.sv: the boundary register segments are not joined as expected (%s)" % wiring)
+    for wiring in (r"ingress_si = scan_mode \? scan_in\[0\] : wsi;", r"device_si = scan_mode \? scan_in\[1\] : ingress_so;",
+                   r"egress_si = scan_mode \? scan_in\[2\] : device_so;", r"\.wbr_so\s+\(wso\)"):
+        need(re.search(wiring, top), "srob.sv: the boundary register segments are not joined as expected (%s)" % wiring)
 
     cells = []
     for file_name, instance in SEGMENTS:
@@ -146,7 +146,7 @@ def read_mbist():
     need("assign mbist_status = {mbist_fail_flags, mbist_fail, mbist_done};" in top,
          "srob.sv: MBIST status bits are not {flags, fail, done}")
     macros = {}
-    for kind, name, port, index in re.findall(
+    for _, name, port, index in re.findall(
             r"srob_ram_(1r1w_128x64|sp_256x64) (\w+) \((?:[^;]*?)\.rd_data\s+\((rf|sp)_rd_data\[(\d+)\]\)", top, re.S):
         number = int(index) + (10 if port == "sp" else 0)
         macros[number] = name
@@ -268,6 +268,7 @@ def check_against_interface(tap, wrapper, cells, note):
     need(note["lengths"].get("WIR_ACCESS") == wrapper["wir_length"],
          "WIR: RTL %d bits, interface note %s" % (wrapper["wir_length"], note["lengths"].get("WIR_ACCESS")))
     need(note["lengths"].get("BYPASS") == 1, "BYPASS register is not one bit in the interface note")
+    need(note["wby_length"] == 1, "WBY is one flop in the RTL, %d bits in the interface note" % note["wby_length"])
     for name, code in wrapper["codes"].items():
         need(note["wrapper"].get(name) == code,
              "wrapper instruction %s: RTL %s, interface note %s" % (name, format(code, "03b"), note["wrapper"].get(name)))
