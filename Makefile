@@ -4,6 +4,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 include flow/handoff.mk
+include flow/picture.mk
 include tests/tests.mk
 -include model/model.mk
 

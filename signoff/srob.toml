@@ -2,10 +2,14 @@ include = "signoff/srob.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
+# A layout built in another folder of the flow is judged with -D layout=FOLDER.
+[vars]
+layout = "build/srob"
+
 [files]
-synth = "build/srob/synth/srob.v"
-def = "build/srob/final/srob.def"
-gds = "build/srob/final/srob.gds"
+synth = "$layout/synth/srob.v"
+def = "$layout/final/srob.def"
+gds = "$layout/final/srob.gds"
 
 # MODES
 [[mode]]
