@@ -533,8 +533,10 @@ edge, and ``tdo`` samples the last cell half a ``tck`` period after that edge.
 The core domain must be held in reset (``rst_core_n`` low) during a
 ``WS_EXTEST`` access, because the core would otherwise take the shifted
 boundary values as inputs. The four ready and credit outputs then read low at
-the pins. In ``WS_EXTEST`` Capture-DR the egress output cells hold their value, because
-their clock is gated by the load enable of the egress register. ``trst_n`` must
+the pins. In ``WS_EXTEST`` Capture-DR the ``egr_addr``, ``egr_be`` and ``egr_data``
+cells hold their value, because their clock is gated by the load enable of the
+egress register. The ``egr_valid`` and ``egr_active`` cells capture the core's
+values, which are low while the core is in reset. ``trst_n`` must
 be asserted, or ``tms`` held high for five ``tck`` cycles, before the TAP is
 used, because an unknown WIR could close the boundary-cell clock.
 
