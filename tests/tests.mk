@@ -150,3 +150,4 @@ layout-figures-bad:
 	@echo "layout figures failed the bad layout on utilization, SLVT share and clocks"
 
 include tests/tap.mk
+include tests/loc.mk
