@@ -79,7 +79,7 @@
    "+test=resets",
    "+test=tap",
    "+test=random +seed=1",
-   "+test=csr"
+   "+test=csr +filter_fault_index=677 +filter_fault_bit=37"
   ],
   "seconds": 20
  },

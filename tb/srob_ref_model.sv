@@ -63,6 +63,8 @@ package srob_ref_model_pkg;
     bit            filter_valid[2048];
     logic [39:0]   owner_line[2048];   // what the device last put in each way
     bit            owner_valid[2048];
+    bit            parity_fault[1024]; // a way of this set reads with a parity error
+    int unsigned   spare_invalidations;
 
     // EXPECTED COUNTS SINCE THE LAST CORE RESET
     int unsigned headers_new;
@@ -128,6 +130,7 @@ package srob_ref_model_pkg;
       acks_unexpected = 0;
       notices_sent = 0;
       notices_written = 0;
+      spare_invalidations = 0;
       error_bits = '0;
     endfunction
 
@@ -236,6 +239,11 @@ package srob_ref_model_pkg;
       return 1;
     endfunction
 
+    // Every lookup of a set with a parity error hits, held line or not
+    function void set_parity_fault(int unsigned index);
+      parity_fault[index] = 1;
+    endfunction
+
     function void disturb(logic [39:0] line, longint edge_index);
       line_record record = record_of(line);
       if (record.first_disturb_edge == NEVER)
@@ -312,6 +320,9 @@ package srob_ref_model_pkg;
       end
       else begin
         passed++;
+        if (parity_fault[line_index(line)])
+          fail($sformatf("store %0d to line %h passed with no invalidation, although its set has a parity error",
+                         record.waiting[0], line));
         assert (!must_hit(record, record.waiting[0], edge_index))
         else fail($sformatf("store %0d to line %h passed without an invalidation although the filter held the line since edge %0d",
                          record.waiting[0], line, record.alloc_done_edge));
@@ -332,7 +343,12 @@ package srob_ref_model_pkg;
       if (invalidations[tag].busy)
         fail($sformatf("invalidation tag %0d reused while its entry (line %h) is still pending",
                        tag, invalidations[tag].line));
-      if (!record.ever_allocated || record.alloc_sent_edge >= edge_index)
+      if (parity_fault[line_index(line)]) begin
+        error_bits[4] = 1;
+        if (!filter_holds(line))
+          spare_invalidations++;
+      end
+      else if (!record.ever_allocated || record.alloc_sent_edge >= edge_index)
         fail($sformatf("invalidation for line %h, which the device never allocated", line));
       if (record.waiting.size() == 0)
         fail($sformatf("invalidation for line %h with no store of it waiting", line));

@@ -194,6 +194,10 @@ module srob_tb;
   int unsigned watched_stores = 0;
   int unsigned stores_new_before = 0;
 
+  // filter set with a parity error, from +filter_fault_index and +filter_fault_bit
+  int          fault_index = -1;
+  int          fault_bit = -1;
+
   // expectations that a test may tighten
   int          expect_stalls_min = 0;
   int          expect_stalls_max = -1;
@@ -597,12 +601,17 @@ module srob_tb;
     return store;
   endfunction
 
-  // Lines the device never allocates have tag bit 29 low
+  // Lines the device never allocates have tag bit 29 low. They keep out of a
+  // set with a parity error, where every store hits.
   function automatic logic [39:0] cold_line();
     logic [29:0] tag;
+    logic [39:0] line;
     tag = random.next();
     tag[29] = 1'b0;
-    return make_line(tag, random.below(1024));
+    line = make_line(tag, random.below(1024));
+    if (fault_index >= 0 && line_index(line) == fault_index)
+      line[2] = !line[2];
+    return line;
   endfunction
 
   function automatic logic [39:0] cold_line_in_bank(logic [1:0] bank);
@@ -2020,6 +2029,75 @@ module srob_tb;
     wait_link_idle();
     drain();
     check_counters("CSR run");
+
+    parity_error();
+  endtask
+
+  // PARITY ERROR IN A FILTER WAY
+  // The filter macro's fault hook holds one stored bit of the set at 1, so the
+  // set reads with a parity error from the first clear on. No pin can write
+  // such a word.
+  task automatic parity_store(logic [39:0] line, int count, string label);
+    int unsigned spares;
+    int unsigned commits;
+    int unsigned merges;
+    spares = model.spare_invalidations;
+    commits = commit_writes;
+    merges = model.merged;
+    for (int i = 0; i < count; i++)
+      push(line);
+    wait_link_idle();
+    drain();
+    if (model.spare_invalidations != spares + 1)
+      fail($sformatf("%s: %0d invalidations for line %h, expected one", label,
+                     model.spare_invalidations - spares, line));
+    if (commit_writes != commits + 1)
+      fail($sformatf("%s: %0d commit writes for line %h, expected one", label, commit_writes - commits, line));
+    if (model.merged != merges + count - 1)
+      fail($sformatf("%s: %0d of %0d stores merged, expected %0d", label, model.merged - merges, count, count - 1));
+  endtask
+
+  task automatic parity_error();
+    logic [39:0] line_y;
+    logic [39:0] line_z;
+    logic [39:0] line_near;
+    logic [31:0] hits;
+
+    if (fault_index < 0 || fault_bit < 0) begin
+      fail("no parity fault: the csr run needs +filter_fault_index and +filter_fault_bit");
+      return;
+    end
+    note($sformatf("parity error in bit %0d of bank %0d word %0d", fault_bit, fault_index % 4, fault_index / 4));
+    csr_expect(12'h008, 32'h0);
+
+    // a store to a line the device never held hits, sends a spare
+    // invalidation and commits after its acknowledge
+    line_y = make_line(30'h0ABC_0123, fault_index);
+    csr_read(12'h11C, hits);
+    parity_store(line_y, 1, "lone store");
+    csr_expect(12'h008, 32'h0000_0010);
+    csr_expect(12'h11C, hits + 1);
+
+    // two stores to one line merge into one entry, and the error stays
+    csr_write(12'h008, 32'h0000_0010);
+    wait_edges(10);
+    csr_expect(12'h008, 32'h0);
+    line_z = make_line(30'h0ABC_0456, fault_index);
+    parity_store(line_z, 2, "merged pair");
+    csr_expect(12'h008, 32'h0000_0010);
+
+    // the next set of the same bank has no error
+    csr_write(12'h008, 32'h0000_0010);
+    wait_edges(10);
+    line_near = make_line(30'h0ABC_0789, fault_index ^ 4);
+    csr_read(12'h11C, hits);
+    push(line_near);
+    wait_link_idle();
+    drain();
+    csr_expect(12'h11C, hits);
+    csr_expect(12'h008, 32'h0);
+    model.error_bits[4] = 1'b0;
+    check_counters("parity error");
   endtask
 
   // MAIN
@@ -2030,6 +2108,10 @@ module srob_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("filter_fault_index=%d", fault_index))
+      fault_index = -1;
+    if (!$value$plusargs("filter_fault_bit=%d", fault_bit))
+      fault_bit = -1;
     name_hash = 0;
     for (int i = 0; i < test_name.len(); i++)
       name_hash = name_hash * 31 + test_name[i];
@@ -2038,6 +2120,8 @@ module srob_tb;
     device = new(model, random);
     fabric = new(random);
     link = new(model, random);
+    if (fault_index >= 0)
+      model.set_parity_fault(fault_index);
     $display("srob_tb: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
