@@ -5,6 +5,7 @@ JOBS ?= 8
 include flow/flow.mk
 include flow/handoff.mk
 include flow/picture.mk
+include flow/decap.mk
 include tests/tests.mk
 -include model/model.mk
 
@@ -14,7 +15,7 @@ SIGNOFF_OUT = build/signoff
 .PHONY: test function early signoff
 
 # CHECKS RUN IN CI
-test: function place check-floorplan check-floorplan-bad check-floorplan-swap equiv-place early netlist-checks netlist-checks-bad
+test: function decap-capacitance decap-capacitance-bad place check-floorplan check-floorplan-bad check-floorplan-swap equiv-place early netlist-checks netlist-checks-bad
 
 # Bench, coverage and mutants on the RTL
 function:
