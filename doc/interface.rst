@@ -295,8 +295,18 @@ between the notice's read and its write and miss X. The notice's read starts
 only when its wait has ended, so that it sees every clear queued ahead of it.
 An entry commits only after its clear has been written.
 
-A lookup whose way has a parity error is taken as a hit on that way, and the
-parity error is counted. A stale hit only sends a spare invalidation.
+A lookup that reads a way with a parity error (odd parity over its 32 bits)
+takes it as a hit, whatever its valid bit and tag. A way that holds the line
+still wins, and otherwise the hit is on the way with the error, way 0 first.
+The lookup sets ``ERROR`` bit 4 and counts as a filter hit (``COUNT[7]``), and
+the store then allocates or merges as on any hit. The invalidation names the
+store's line, so where the device does not hold that line it is only a spare
+invalidation, which the device acknowledges, and the entry commits as usual.
+The clear that follows invalidates the way, and removes the error, only if the
+way reads valid with the entry's tag. Otherwise the way keeps its error, and
+every later lookup of that set hits again until an allocate into that way or
+the clear after a core reset rewrites it. Notices do not check parity and act on
+the way as it reads.
 
 After a core reset the block writes every set of every bank invalid (256
 cycles). Ingress, acknowledges and notices take nothing until the clear ends.
