@@ -52,8 +52,8 @@ foreach {name type} {VDD POWER VSS GROUND} {
 if {[dict size $supplies] != 2} { miss supply "supply pins [dict keys $supplies]" }
 
 # TIMING MODELS
-foreach process {ss tt ff} {
-  set library ${top}_$process
+# One model for each mode that the top times and each corner, named like srob_func_ss
+foreach library $::env(HANDOFF_MODELS) {
   set lib_file $handoff_dir/$library.lib
   read_liberty $lib_file
   if {[llength [get_lib_cells -quiet $library/$top]] != 1} {
@@ -131,4 +131,4 @@ dict for {name edge} $listed { dict incr per_edge $edge }
 puts "order: [dict size $listed] pins ([join [lmap {edge count} $per_edge { list $edge $count }] {, }])"
 
 if {$misses > 0} { error "$misses misses in the hand-off views" }
-puts "PASS views: LEF, three timing models and the pin order agree"
+puts "PASS views: LEF, [llength $::env(HANDOFF_MODELS)] timing models and the pin order agree"
