@@ -620,124 +620,141 @@ Macros stay unrotated. A facing pair puts one macro mirrored about the y axis
 beside an unmirrored one, so that both pin edges face a common 14 um channel.
 Every macro lies flush with the core edge or at least 14 um from it, so that
 each row beside it is long enough for taps. Rows stop 1.08 um from every macro
-edge.
+edge. The positions below are those of the frozen outline (core x from 1.188
+to 166.644 um, y from 1.08 to 118.8 um).
 
-- Payload: two rows of two facing pairs, 61.44 x 67.2 um (4 x 8.36 + 2 x 14 by
-  2 x 33.6), in the south-east below the keep-out, flush with the south edge,
-  with its east side 14 um from the east edge. That 14 um strip holds the
-  egress registers. The two channels hold the BIST multiplexers, hold buffers,
-  the merge register and the read fan-out toward the egress.
-- Filter: a 2 x 2 block, one facing pair wide and two macros high, 47.44 x 84 um
-  (2 x 16.72 + 14 by 2 x 42), flush with the south edge, beside the device port
-  logic.
-- Header: one facing pair, 30.72 x 33.6 um, flush with the west edge at mid
-  height (y 47.5 to 81.1). The ingress registers sit along the west edge above
-  and below it, and R0 and R1 sit east of it.
+- Payload: two rows of two facing pairs, 61.65 x 67.3 um, in the south-east
+  below the keep-out, flush with the south edge, with its east side 14.1 um
+  from the core edge. That strip holds the egress registers. The two pair
+  channels (14 um) hold the BIST multiplexers, hold buffers, the merge register
+  and the read fan-out toward the egress.
+- Filter: a 2 x 2 block, one facing pair wide and two macros high,
+  47.55 x 84.1 um, flush with the south edge and abutting the payload block on
+  its west side, beside the device port logic.
+- Header: one facing pair, 30.83 x 33.6 um, flush with the west edge at
+  y 43.0 to 76.6. The ingress registers sit along the west edge below it, and
+  R0 and R1 sit east of it.
 - Logic: pending table, release and slot table in the centre above the filter.
   CSR, TAP and BIST control under the north edge.
-- Keep-out: 30 x 30 um at the north-east corner, no cells. Signals may cross it
-  on M5 and above.
+- Keep-out: 30 x 30 um at the north-east corner of the core, no cells. M1 to M4
+  stay free of the block's wires from the keep-out to the north and east die
+  edges, so that the top can reach the sensor there. Signals may cross it on
+  M5 and above.
 
-The header pair must be flush with the west edge. Moved 14 um in, the row from
-west to east would need 14 + 30.72 + 14 + 47.44 + 61.44 + 14 = 181.6 um with no
-gap between filter and payload, more than the 180.3 um width.
-
-.. list-table:: Bands from west to east (x in um)
+.. list-table:: Bands from west to east on the frozen outline (x in um)
    :header-rows: 1
 
    * - band
      - from
      - width
-     - rows inside
      - contents
    * - header pair
-     - 0
-     - 30.72
-     - none (rows above and below it)
-     - header macros, y 47.5 to 81.1
+     - 1.20
+     - 30.83
+     - header macros, y 43.0 to 76.6, rows above and below
    * - channel
-     - 30.72
-     - 14.00
-     - 11.84
+     - 32.04
+     - 11.21
      - ingress decode, R0 and R1, device port logic further south
    * - filter block
-     - 44.72
-     - 47.44
-     - 11.84 in its channel
-     - four banks, y 0 to 84
-   * - channel
-     - 92.16
-     - 12.70
-     - 10.54
-     - cells and routes between the centre and the payload channels
+     - 43.24
+     - 47.55
+     - four banks, y 1.1 to 85.2, a 14.1 um channel between the pairs
    * - payload block
-     - 104.86
-     - 61.44
-     - 11.84 in each channel
-     - eight macros, y 0 to 67.2
+     - 90.87
+     - 61.65
+     - eight macros, y 1.1 to 68.4, two 14.1 um channels
    * - egress strip
-     - 166.30
-     - 14.00
-     - 12.92
-     - 620 egress registers
-   * - total
-     -
-     - 180.30
-     -
-     -
+     - 152.52
+     - 14.13
+     - egress registers
 
-The central logic has 44.8 um of height above the filter block. There are
-31.6 um between the payload block and the keep-out, and 47.7 um above the
-header pair. The egress strip has 12.92 x 98.8 = 1,276 um2 of rows
-for its registers, about 250 um2 of cells with the output inverters (20%). A
-payload channel has 11.84 x 67.2 = 796 um2 of rows for about 330 um2 of
-multiplexers, hold buffers and half of the merge register (about 40%). Both are
-estimates.
+The header pair must be flush with the west edge, and the filter block must
+abut the payload block, because the band from west to east needs
+30.72 + 14 + 47.44 + 14 + 61.44 + 14 = 181.6 um with every channel, and the
+core is 165.5 um wide.
+
+The channel between the header pair and the filter block is 11.21 um, not
+14 um. The 14 um rule is for channels that macro pins face, where the pin
+escapes, hold buffers and BIST multiplexers need rows. No pin faces this
+channel: the header pair's pins face their own channel, and the west filter
+pair's pins face the filter channel. The routed layout bears this out. In run
+route-pins-1 the channel used at most 32.8% of the tracks of any layer (M5),
+against 25.7% in a payload channel and 28.7% in the filter channel, with no
+global-route overflow and no router markers anywhere
+(``scripts/channel_usage.tcl``, wire length against track length in the
+channel's box, power straps counted as free tracks). We therefore keep the
+channel at 11.21 um.
 
 Pins
 ~~~~
 
-Pins go on M4 at the west and east edges and on M5 at the north and south
-edges, both at the 48 nm track pitch. No pin is placed in front of a macro that
-is flush with the edge.
+Every port is placed by the pin plan (``flow/pins.tcl``), which finds the
+ports by name and places them in bit order, group after group, in the order of
+the data flow. West and east edges are listed from south to north, north and
+south edges from west to east. Pins go on M4 at the west and east edges and on
+M5 at the north and south edges. No pin stands in front of a macro that is
+flush with the edge, nor beside the keep-out.
 
-.. list-table:: Pins per edge
+The pitch is two tracks (0.096 um) on every edge, one track for the pin and
+one free beside it. The east edge sets it. Its 619 pins must stay below the
+keep-out, in 87.7 um, which allows 0.142 um a pin, and three tracks
+(0.144 um) do not fit. One pitch on every edge gives the top a single rule for
+the abutting link layer, fabric and device port. Groups stand 0.96 um apart.
+The clock pins stand 2 um apart at the middle of the north edge.
+
+.. list-table:: Pin plan
    :header-rows: 1
 
    * - edge
-     - ports
+     - group, in order
      - pins
-     - usable length (um)
-     - tracks
-     - tracks used
+     - place (um)
    * - west
-     - ``ing_*``
+     - ``ing_valid``, ``ing_ready``, ``ing_data[0]`` to ``[255]``
      - 258
-     - 128.79 - 35.76 (header and halos) = 93.03
-     - 1,938
-     - 13%
-   * - east, below the keep-out
-     - ``egr_*``
-     - 619
-     - 128.79 - 30 = 98.79
-     - 2,058
-     - 30%
-   * - south, west of the filter
-     - ``dev_*``
-     - 96
-     - 44.72 - 1.08 = 43.64
-     - 909
-     - 11%
-   * - north, west of the keep-out
-     - AXI, TAP, scan, clocks, resets
-     - 149
-     - 180.31 - 30 = 150.31
-     - 3,131
-     - 5%
+     - y 9.1 to 33.8, centred below the header pair
+   * - east
+     - bytes 0 to 31: ``egr_be[k]`` then ``egr_data[8k]`` to ``[8k+7]``
+     - 288
+     - y 4.1 to 31.7, centred on payload macros 0 to 3, which hold them
+   * - east
+     - bytes 32 to 63, as above
+     - 288
+     - y 37.8 to 65.4, centred on payload macros 4 to 7
+   * - east
+     - ``egr_addr[0]`` to ``[39]``, ``egr_valid``, ``egr_credit``, ``egr_active``
+     - 43
+     - y 66.3 to 70.4
+   * - south
+     - acknowledges: ``dev_ack_valid``, ``dev_ack_tag``, ``dev_ack_ready``
+     - 6
+     - x 16.3 onwards, centred west of the filter block
+   * - south
+     - invalidations: ``dev_inv_valid``, ``dev_inv_addr``, ``dev_inv_tag``, ``dev_inv_credit``
+     - 46
+     -
+   * - south
+     - notices: ``dev_ntc_valid``, ``dev_ntc_evict``, ``dev_ntc_way``, ``dev_ntc_addr``, ``dev_ntc_credit``
+     - 44
+     - up to x 27.1, nearest the filter
+   * - north
+     - AXI write (AW, W, B), AXI read (AR, R), each valid and ready before its bus, then ``rst_axi_n``
+     - 107
+     - x 69.1 to 80.9
+   * - north
+     - ``clk_axi``, ``clk_core``, ``tck``
+     - 3
+     - x 81.9, 83.9 and 85.9
+   * - north
+     - ``rst_core_n``, TAP (``trst_n``, ``tms``, ``tdi``, ``tdo``), ``scan_mode``,
+       ``scan_en``, then ``scan_in[k]`` beside ``scan_out[k]`` for k = 0 to 15
+     - 39
+     - x 86.9 to 92.3
 
-The north count is AXI 106 (17 ports), TAP 5 (``tck``, ``tms``, ``tdi``,
-``tdo``, ``trst_n``), scan 34, clocks 2 and resets 2. The east edge is the
-tightest, at one pin every 0.16 um.
+The floorplan check in CI holds every edge to this order and pitch, and fails
+on the placed layout with two egress pins swapped. The hand-off pin order file
+lists the result.
 
 Clock tree
 ~~~~~~~~~~
@@ -883,3 +900,33 @@ the workload power, and 24 mW of that sits in the payload block in the
 south-east corner, which is where we expect the largest drop. Cell power is
 known only once the workload runs on the netlist. The block is signed off as
 one flat level, so the 2.4% is not divided further inside it.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+At the workload the standard cells draw 8.3 mW of dynamic power at TT
+(sign-off run pins-1, power by instance), so they switch
+8.3 mW / (0.7 V squared x 900 MHz) = 18.8 pF a cycle and take 13.2 pC from
+the rails each cycle. The macros draw the rest of the workload power through
+their own supply pins. If the on-die capacitance alone supplied one cycle's
+charge, the rails would droop by 18.8 pF / C of the supply, so 10% would need
+188 pF. The cells' own capacitance between the rails is about 45 pF (about
+10 fF/um2 over 4,470 um2 of cells, taken from an inverter with its input low),
+which leaves 143 pF for decap cells.
+
+The kit's decap cells were measured in the simulator from the kit's extracted
+netlists (``make decap-capacitance``). At TT an R-flavour DECAPx10 gives
+5.36 fF in 0.32 um2 (16.7 fF/um2), DECAPx6 3.25 fF, DECAPx4 2.19 fF, DECAPx2
+1.13 fF and DECAPx1 0.56 fF. SS gives 13% less. The L and SL flavours add 1 to
+2% and leak 1.4 and 1.8 times as much, so we use R cells only.
+
+At 54% the core less the keep-out has about 8,500 um2 of free sites, which
+hold at most 140 pF of decap. We fill three quarters of them, 110 pF, and
+leave a quarter for the buffers of the ECO stage and for fillers. The decap
+cells are placed after global routing and before detailed routing, where the
+flow's drop map of the cells is deepest, so they gather beside the payload and
+filter channels, the egress strip and the clock buffers. With the cells' own
+45 pF the block then carries about 155 pF between the rails, and one cycle's
+charge with no help from the grid would pull the rails down by about 12%.
+The grid and the bumps supply most of that charge within the cycle, so the
+real droop is smaller. No dynamic drop analysis was run.

@@ -10,8 +10,8 @@ set clock_max_skew 35              ;# ps, well inside the 55 ps that port regist
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lift 2             ;# levels above the register leaves at which the macro clock buffers are fed
-set setup_margin 10
-set hold_margin 10
+set setup_margin 85
+set hold_margin 15
 
 # DESIGN
 read_db $flow_dir/place.odb

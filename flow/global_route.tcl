@@ -2,8 +2,8 @@ set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 
 # GLOBAL ROUTE SETTINGS
-set setup_margin 10
-set hold_margin 10
+set setup_margin 85
+set hold_margin 15
 set setup_gate -20                 ;# ps of setup slack below which detailed routing is not worth starting
 set hold_gate -5
 

@@ -11,6 +11,40 @@ read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# DECAP
+# Decap cells take free sites before detailed routing, so that the router routes round them. They go
+# where the drop map of the workload's cells is deepest, fed from the bump sites that the grid stage
+# listed. The cell capacitances are the kit's cells measured at TT.
+set decap_target_ff 110000.0
+set decap_cells {DECAPx10_ASAP7_75t_R 5.36 DECAPx6_ASAP7_75t_R 3.248 DECAPx4_ASAP7_75t_R 2.191 DECAPx2_ASAP7_75t_R 1.134 DECAPx1_ASAP7_75t_R 0.56}
+set bump_size 16.0
+set supply_voltage 0.63              ;# SS, the corner of the map
+set source_file $flow_dir/route_vdd_sources.csv
+set handle [open $flow_dir/bumps.txt]
+set sources [open $source_file w]
+foreach line [split [read $handle] "\n"] {
+  lassign $line net layer x y
+  if {$net eq "VDD"} { puts $sources "$x,$y,$bump_size,$supply_voltage" }
+}
+close $handle
+close $sources
+analyze_power_grid -net VDD -corner slow -vsrc $source_file
+insert_decap -target_cap $decap_target_ff -cells $decap_cells -net VDD
+global_connect
+set decap_count 0
+set decap_ff 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach {pattern value} $decap_cells {
+    if {[string match $pattern $master]} {
+      incr decap_count
+      set decap_ff [expr {$decap_ff + $value}]
+    }
+  }
+}
+puts [format "decap: %d cells, %.1f pF placed of %.1f pF wanted" $decap_count [expr {$decap_ff / 1000.0}] \
+  [expr {$decap_target_ff / 1000.0}]]
+
 # DETAILED ROUTE
 # M1 carries only the cells' own pins and rails, and M8 and M9 only the supply grid.
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $flow_dir/route_drc.rpt -verbose 1
