@@ -6,20 +6,27 @@ with its 14 SRAM macros inside. The accelerator places eight copies, one per
 scale-up port. Ingress pins are on the west edge, egress on the east edge below
 the 30 x 30 um keep-out, the device port on the south edge, and AXI4-Lite, TAP,
 scan, clocks and resets on the north edge. The supplies come from bumps on the
-M9 straps. What is seen at the ports and registers is given in the
+M9 straps. The top places its process monitor and thermal sensor in the
+keep-out. What is seen at the ports and registers is given in the
 Stockerau-ROB interface note, and this note only adds what a top needs to place,
 time, connect and test the block.
 
-Every figure below comes from the final layout of the frozen design, commit
-``3d8f066``, which the whole sign-off passed (run signoff-final in ``runs/``:
-setup +86.9 ps, hold +9.5 ps, static drop 1.58%, 0 DRC), read by the runs named
-beside it.
+The layout is the final layout of the frozen design, commit ``3d8f066``, which
+the whole sign-off passed (run record signoff-final: setup +86.9 ps, hold
++9.5 ps, static drop 1.58%, 0 DRC). The hand-off figures below come from
+``make handoff`` and ``make handoff-check-bad`` on a copy of that layout, with
+the hand-off scripts of commit ``284b5f2``, which this note calls run
+handoff-keepout. Other figures name their own run.
 
 Hand-off files
 --------------
 
-``make handoff`` writes the files below into ``build/srob/handoff/`` from the
-final layout in ``build/srob/final/`` and reads each one back. The tool
+``make handoff`` writes the files below into ``build/srob/handoff/`` and reads
+each one back. It takes the layout from make variables, which default to the
+flow's final layout: ``HANDOFF_NETLIST``, ``HANDOFF_DEF``, ``HANDOFF_SPEF``,
+``HANDOFF_ODB``, ``HANDOFF_GDS``, ``HANDOFF_LAYOUT_SDC`` and
+``HANDOFF_SCAN_CHAINS``. It never rebuilds the layout, so a copy of a layout in
+another folder is handed off with ``make handoff FLOW_DIR=DIR``. The tool
 commands behind the router steps are in ``tools/``.
 
 .. list-table::
@@ -32,13 +39,19 @@ commands behind the router steps are in ``tools/``.
      - layout with cells and macros merged
      - copy of the GDS stage's output
    * - ``srob.lef``
-     - abstract: size, 1,122 signal pins, ``VDD`` and ``VSS`` on M9,
-       M1 to M9 closed over the die
-     - ``write_abstract_lef -bloat_occupied_layers`` in a router session,
-       ``scripts/handoff_lef.tcl``
-   * - ``srob_ss.lib``, ``srob_tt.lib``, ``srob_ff.lib``
-     - timing model of the block, one corner each
-     - ``write_timing_model``, one router session a corner,
+     - abstract: size, 1,122 signal pins, ``VDD`` and ``VSS`` on M9, OBS as in
+       section Keep-out
+     - the router's abstract (``scripts/handoff_lef.tcl``) with its OBS written
+       anew by ``scripts/handoff_abstract.py``
+   * - ``srob_func.sdc``, ``srob_shift.sdc``, ``srob_capture.sdc``,
+       ``srob_bist.sdc``, ``srob_tap.sdc``
+     - constraints of each mode, flat and standalone
+     - each mode's SDC read on the final layout in a router session and written
+       by ``write_sdc``, ``scripts/handoff_sdc.tcl``
+   * - ``srob_func_ss.lib``, ``srob_func_tt.lib``, ``srob_func_ff.lib``,
+       ``srob_shift_ss.lib``, ``srob_shift_tt.lib``, ``srob_shift_ff.lib``
+     - timing models of the functional and the scan shift mode, one corner each
+     - ``write_timing_model``, one router session a model,
        ``scripts/handoff_timing.tcl``
    * - ``srob.v``
      - final netlist
@@ -47,7 +60,8 @@ commands behind the router steps are in ``tools/``.
      - parasitics of the final layout
      - copy of the ECO stage's output
    * - ``srob.sdc``
-     - constraints of the final layout, written flat
+     - the layout flow's own constraints, with ``scan_en`` and ``scan_mode``
+       free, written flat
      - copy of the ECO stage's output
    * - ``srob_pins.csv``
      - pin order: port, direction, edge, layer, x and y of the pin centre
@@ -57,67 +71,363 @@ commands behind the router steps are in ``tools/``.
      - the 16 scan chains in shift order from ``scan_in`` to ``scan_out``
      - written by placement when it stitches the chains
 
-The read-back runs in OpenROAD and KLayout, as a top's flow would read the
-files:
+A top times the block with the mode files and the models. ``srob.sdc`` is kept
+because the netlist read-back times the block with it.
 
-- the LEF and the three Liberty files load, and each model has exactly the
-  LEF's signal pins with the same directions, with ``clk_core``, ``clk_axi``
-  and ``tck`` as clock pins;
+Read-back
+---------
+
+The read-back runs in OpenROAD, KLayout and plain parsers, as a top's flow
+would read the files:
+
+- the LEF and the six Liberty files load, and each model has exactly the LEF's
+  signal pins with the same directions, with ``clk_core``, ``clk_axi`` and
+  ``tck`` as clock pins;
+- the abstract, parsed against the keep-out read from the final DEF, has no
+  OBS and no pin below M5 in the open region, M1 to M4 closed everywhere else
+  and M5 to M9 closed over the whole die;
+- the GDS has one top cell of the LEF's size with both macros, no layer that
+  the kit's layer map lacks, and no shape below M5 in the open region (layers
+  from the platform's ``asap7.lyp`` and ``asap7.lyt``: M1 to M4, V0 to V3,
+  the device and implant layers and the cell boundary);
+- each mode's SDC holds SDC commands only, reads on the final netlist and SPEF
+  in a fresh session with no warning, defines the three clocks and leaves no
+  endpoint unconstrained (section Constraints of each mode);
+- each model has clock tree paths on the three clocks, and every port check or
+  clock-to-output arc that a model leaves out has no path in the flat timing
+  of its mode either;
 - every row of the pin order names a LEF pin once, and its point lies on that
   pin's shape and layer;
-- the netlist links against the kit's cells and macros, the SDC reads with no
-  missing object, and every driver with a load has parasitics in the SPEF;
+- the netlist links against the kit's cells and macros, the layout flow's SDC
+  reads with no missing object, and every driver with a load has parasitics in
+  the SPEF;
 - every entry of the chain list is a scan flop or lockup latch of the netlist,
-  and each chain holds the length that it states;
-- the GDS has one top cell of the LEF's size, with both macros.
+  and each chain holds the length that it states.
 
-``make handoff-check-bad`` runs the same checks on an abstract without ``tdo``
-and ``VSS``, on a chain list that gives chain 5 one flop too many, and with a
-GDS size that is wrong, and passes only when each of them fails.
+``make handoff-check-bad`` runs the same checks on broken views and passes only
+when each of them fails with the expected miss. On run handoff-keepout each
+one failed:
+
+::
+
+    MISS supply: no VSS pin in the abstract
+    MISS pins: srob_func_ss has 1 pins not in the LEF: tdo
+    MISS order: tdo is not a LEF pin
+    MISS chains: chain 5 lists 374 flops and states 375
+    MISS gds: the layout spans 167.832 x 119.880 um, the LEF 100.000 x 100.000 um
+    MISS open: M2 OBS (165.832 117.880 166.832 118.880) um overlaps the open region
+    MISS closed: M7 is open over 20119.700 um2 over the die, first at (0.000 0.000 167.832 119.880) um
+    MISS gds: M2 (20/0) (151.144,103.55;152.144,104.05) in the open region, from srob
+    MISS read: [WARNING STA-0366] port 'egr_spare' not found.
+    MISS clocks: the mode defines {clk_axi clk_core}, expected {clk_axi clk_core tck}
+    MISS model: the model has no setup arc on scan_in[0], but the flat timing has a path from it
+    MISS model: the model has no setup arc on egr_active, but the flat timing has a path to it
+
+The broken views are an abstract without ``tdo`` and ``VSS``, a chain list
+that gives chain 5 one flop too many, a wrong GDS size, an abstract with an M2
+obstruction in the open region and one without its M7 obstruction, a copy of
+the GDS with an M2 box in the keep-out (``tests/cases/handoff_gds_bad.py``),
+a func SDC with an input delay on a port that the block lacks and one without
+the definition of ``tck``, and a func model without the setup arc of
+``scan_in[0]`` and the clock-to-output arc of ``egr_active``.
+
+Keep-out
+--------
+
+The keep-out is the hard placement blockage of the final layout, 30 x 30 um at
+the north-east corner of the core. No row reaches into it (the rows end at
+x 136.512 um) and it holds no cell, tap or rail. The core margin lies between
+it and the die edge. The top uses the open region, which is the keep-out
+together with the margin beside it up to the north and east die edges.
+
+.. list-table:: Keep-out and open region (run handoff-keepout, read from the final DEF)
+   :header-rows: 1
+
+   * - item
+     - x0, y0 (um)
+     - x1, y1 (um)
+   * - die
+     - 0, 0
+     - 167.832, 119.880
+   * - core
+     - 1.188, 1.080
+     - 166.644, 118.800
+   * - keep-out
+     - 136.644, 88.800
+     - 166.644, 118.800
+   * - open region
+     - 136.644, 88.800
+     - 167.832, 119.880
+
+The margin is 1.080 um wide at the north edge and 1.188 um at the east edge.
+The abstract allows the following:
+
+- M1 to M4 have no OBS over the open region, so the top places the process
+  monitor and the thermal sensor inside the keep-out and routes to their pins
+  on M1 to M4 across the north die edge (x 136.644 to 167.832 um) and the east
+  die edge (y 88.800 to 119.880 um). The implant layers of the abstract are
+  open there too.
+- M1 to M4 are closed over the rest of the die, and M5 to M9 over the whole
+  die, so nothing of the top crosses the block above the keep-out.
+- The block's M5 to M8 grid over the keep-out has no pins, and vias down from
+  the M9 straps would cross the closed M5 to M8. The sensors therefore take
+  their supply from the top's own grid, on M1 to M4 through the open edges.
+  They cannot tap the block's grid.
+
+With the 16 um pad that the drop analysis assumes, the ``VSS`` bump at
+(135.532, 113.200) and the ``VDD`` bump at (160.534, 88.198) partly cover the
+keep-out. The pads are on the top metal, above every layer that the open region
+leaves open.
+
+On this layout both read-backs of the open region fail, on one wire and one
+stray layer:
+
+- The route of ``egr_addr[3]`` from its pin at the east edge (M4, y 88.608 to
+  88.632 um) climbs into the east margin just above the keep-out's south edge.
+  The router wrote these shapes there:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - layer
+       - box (um)
+       - from
+     * - M4
+       - 167.520, 88.800, 167.781, 88.824
+       - wire
+     * - M3
+       - 167.760, 88.611, 167.778, 88.821
+       - wire
+     * - M3 and M4
+       - 167.749, 88.795, 167.789, 88.829
+       - via VIA34
+     * - M4 (and M5)
+       - 167.509, 88.789, 167.555, 88.835
+       - via VIA45
+
+  The GDS check finds the same shapes on M3, V3 and M4. The floorplan blocks
+  M1 to M4 over the keep-out only, not over the margin beside it, so the
+  router was free to use it. The abstract closes M3 and M4 over these boxes,
+  so a top cannot short to them, and the LEF check reports each of those OBS
+  boxes as a miss. No M1 or M2 rail, tap cell, grid stripe below M5 or pin lies
+  in the open region.
+- The GDS carries the DEF's placement blockage as a 30 x 30 um box
+  (136.644, 88.800 to 166.644, 118.800) on layer 31/0, which the kit's layer
+  map does not name. KLayout gives that number to the layer PLACEMENT_BLK when
+  the GDS stage reads the DEF with placement blockages turned on.
+
+Both are left to the floorplan and the GDS stage. Until then ``make handoff``
+fails on them, and a top must keep clear of the closed boxes above, at the
+south end of the east margin.
+
+Constraints of each mode
+------------------------
+
+Each mode's SDC of the constraints folder (``mode_func.sdc`` and the others) is
+read on the final layout in a router session with the clock tree built, so that
+every port delay takes its reference register, and written by ``write_sdc``.
+The written file sources no project Tcl and no installed file, and names no
+procedure or variable. The driving cells lose the name of the slow corner's
+library, so that a session at another corner finds the same cell in its own
+library.
+
+Each file is then read in a fresh OpenROAD session on the hand-off netlist and
+SPEF at SS. An unconstrained endpoint is an output port or a data pin of a
+register, clock gate or macro that no clock times for setup, where the mode's
+case analysis does not hold it constant. Recovery and removal pins are not
+counted. The resets have no input delay, because they change at any time, and
+each of them must carry one ``set_max_delay`` instead.
+
+.. list-table:: Flat constraints read back at SS (run handoff-keepout)
+   :header-rows: 1
+
+   * - mode
+     - commands
+     - unconstrained as read
+     - unconstrained
+     - setup slack (ps)
+     - hold slack (ps)
+   * - func
+     - 3,387
+     - 0
+     - 0
+     - 82.2
+     - 30.1
+   * - shift
+     - 3,386
+     - 1,895
+     - 0
+     - 242.7
+     - 30.1
+   * - capture
+     - 3,387
+     - 1,895
+     - 0
+     - 82.2
+     - 30.1
+   * - bist
+     - 3,388
+     - 0
+     - 0
+     - 82.2
+     - 30.1
+   * - tap
+     - 3,387
+     - 0
+     - 0
+     - 82.2
+     - 30.1
+
+In shift and capture ``scan_mode`` holds the enable of the boundary cell clock
+gate ``u_wrapper_control.u_wbr_clock_gate.u_cell`` at 1. OpenSTA as installed
+passes no rising edge through a clock gate with a constant enable, so the 973
+boundary cells, the 256 ``u_ingress.skid_data_1`` registers that they feed and
+the 666 outputs that they drive have no timed path there. The hardware passes
+every edge through that gate. The read-back therefore takes each clock gate
+enable that a mode holds at 1 as unknown (``set_logic_dc``) and counts again.
+Only the second count must be 0. The router's timer passes the edge and times
+these paths, as the timing models show. The slacks include the driving cells
+of the SDC, so the hold slack is higher than in the model sessions.
 
 Timing models
 -------------
 
-.. list-table::
+There is one model for each corner of the functional mode, which the top uses
+in function, launch-on-capture and BIST, and one for each corner of the scan
+shift mode, in which the top times ``scan_in``, ``scan_en`` and ``scan_out``
+against the 10 ns shift clock. ``scan_mode`` is a constant in both and has no
+arcs, so the top holds it static. The ``tck`` ports have their arcs in both.
+
+.. list-table:: Sessions that wrote the models (run handoff-keepout)
    :header-rows: 1
 
-   * - file
-     - corner
-     - worst setup slack (ps)
-     - worst hold slack (ps)
-   * - ``srob_ss.lib``
-     - SS, 0.63 V, 100 C
-     - 74.4
-     - -11.3
-   * - ``srob_tt.lib``
-     - TT, 0.70 V, 25 C
-     - 191.5
-     - -9.1
-   * - ``srob_ff.lib``
-     - FF, 0.77 V, 0 C
-     - 258.0
-     - -11.6
+   * - corner
+     - func setup slack (ps)
+     - func hold slack (ps)
+     - shift setup slack (ps)
+     - shift hold slack (ps)
+   * - SS, 0.63 V, 100 C
+     - 76.7
+     - -16.6
+     - 247.7
+     - -16.6
+   * - TT, 0.70 V, 25 C
+     - 302.5
+     - -12.6
+     - 323.8
+     - -12.6
+   * - FF, 0.77 V, 0 C
+     - 347.6
+     - -11.4
+     - 366.4
+     - -11.4
 
-The slacks are those of the session that wrote each model (run:
-``make handoff``). The models are written from the final SDC with its
-``set_driving_cell`` lines removed (``build/srob/handoff_views.sdc``), because
-a driving cell on the clock port would be counted into every arc of the model,
-and each corner is written in a session of its own, because a model takes its
-clock-to-output from every corner that is loaded. Without the driving cells the
-inputs switch with an ideal edge, so the hold slack of the session is lower
-than the ECO stage's 6.2 ps. Its worst path runs from ``scan_in[7]`` through a
-port buffer to a scan flop. The model carries that hold requirement on
-``scan_in[7]``, and the top must meet it.
+The models are written from the mode's flat SDC less its ``set_driving_cell``
+lines, because a driving cell on the clock port would be counted into every
+arc of the model. Each model is written in a session of its own, because a
+model takes its clock-to-output from every corner that is loaded. Without the
+driving cells the inputs switch with an ideal edge, so the session's hold slack
+is negative. The models carry those hold requirements at the ports, and the top
+must meet them.
+
+Every data port has a setup and a hold check or a clock-to-output arc in each
+model, except the ports that the flat timing of the mode does not time either
+(83 port checks in func, 75 in shift): the 35 inputs that reach no cell
+(``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_wdata[31:5]``,
+``axi_wstrb``), the hold checks of the three resets, ``scan_en`` and
+``scan_mode`` in func, ``scan_mode`` in shift, and ``scan_in[3:1]`` in func,
+which the func constants cut off.
+
+The figures below are the first entry of each table, that is with ideal clock
+and data edges and the lightest load. The requirements grow with the clock's
+transition at the pin.
+
+.. list-table:: Hold requirements at the ports, FF models (run handoff-keepout)
+   :header-rows: 1
+
+   * - ports
+     - hold (ps)
+     - worst port
+     - model
+   * - ``ing_*``
+     - 109.7
+     - ``ing_data[222]``
+     - func
+   * - ``egr_*``
+     - 103.8
+     - ``egr_credit``
+     - func
+   * - ``dev_*``
+     - 102.0
+     - ``dev_ack_tag[1]``
+     - func
+   * - ``axi_*``
+     - 13.5
+     - ``axi_rready``
+     - func
+   * - ``scan_in``
+     - 118.2
+     - ``scan_in[7]``
+     - func and shift
+   * - ``scan_en``
+     - 72.7
+     - ``scan_en``
+     - shift
+   * - ``tms``, ``tdi``
+     - 24.4
+     - ``tms``
+     - func and shift
+
+At SS the same requirements are 171.0 ps (``ing_*``), 171.3 ps (``egr_*``),
+168.3 ps (``dev_*``), 16.6 ps (``axi_*``) and 196.0 ps (``scan_in``). They are
+that large because they count from the clock pin, ahead of the block's clock
+tree.
+
+.. list-table:: Clock tree and clock-to-output in the func models (run handoff-keepout)
+   :header-rows: 1
+
+   * - figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core`` clock tree, shortest to longest
+     - 176.1 to 228.5
+     - 129.3 to 172.0
+     - 102.5 to 139.9
+   * - ``clk_axi`` clock tree
+     - 39.8 to 47.9
+     - 30.6 to 36.6
+     - 25.3 to 30.3
+   * - ``tck`` clock tree
+     - 69.4 to 74.3
+     - 50.8 to 54.8
+     - 41.2 to 44.7
+   * - ``egr_valid`` clock-to-output, early and late
+     - 334.6, 348.2
+     - 234.5, 243.8
+     - 178.3, 185.0
+   * - ``tdo`` from the falling edge of ``tck``, early and late
+     - 193.2, 202.9
+     - 131.2, 138.0
+     - 97.6, 102.6
+
+The shift models give the same clock trees and the same clock-to-output
+figures.
 
 Note the following when the models are used:
 
+- The clock tree of each clock is in the model as ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` on its pin. The top must balance its own tree to it,
+  so that ``clk_core`` reaches the block's registers when it reaches the top's
+  registers that talk to the block. A tree builder that reads these groups
+  does so. Otherwise the pin's insertion delay must be set to the range in the
+  table above. The sign-off command read 216 ps of ``clk_core`` latency at SS
+  on the same layout (run record signoff-final).
 - Times are in ps and capacitances in fF. A top that reads the macros' Liberty
   (in ns) must read a cell library first, because the first Liberty read sets
   the time unit.
-- The SDC is the flow's own mode, in which ``scan_en`` and ``scan_mode`` are
-  free, so the models also carry the scan paths timed at the functional period.
-- All three models use the one SPEF of the final layout, which was extracted
-  at a single RC corner.
+- All models use the one SPEF of the final layout, which was extracted at a
+  single RC corner.
 - The router warns that path exceptions with ``-through`` or ``-to`` are left
   out of the model, so the model can be tighter than the block.
 - The macro views have a typical corner only, so every path through a macro is
@@ -130,7 +440,7 @@ Pins sit on the 48 nm track pitch, on M4 at the west and east edges and on M5
 at the north and south edges. The pin order file lists them clockwise from
 the north-west corner, along each edge.
 
-.. list-table:: Pins as built (run: ``make handoff``)
+.. list-table:: Pins as built (run handoff-keepout)
    :header-rows: 1
 
    * - edge
@@ -185,10 +495,10 @@ Power
 
 The block has one supply pair. M8 and M9 carry a mesh with a strap of each net
 every ninth of the bump pitch, and the M9 straps are the block's supply pins.
-The abstract closes every layer from M1 to M9 over the die, so the top routes
-nothing across the block and joins the supplies only through the bumps.
+The top joins the block's supplies at these M9 pins, through the bumps. The
+abstract closes M5 to M9 over the die, so no other layer reaches them.
 
-.. list-table:: Supply pins and bump sites (run: ``make handoff``; sites from the floorplan stage)
+.. list-table:: Supply pins and bump sites (run handoff-keepout; sites from the floorplan stage)
    :header-rows: 1
 
    * - net
@@ -197,20 +507,27 @@ nothing across the block and joins the supplies only through the bumps.
      - bump x (um)
      - bump y (um)
    * - ``VDD``
-     - 31 M9 straps
+     - 30 M9 straps
      - 8
      - 10.522, 60.526, 110.530, 160.534
      - 38.194, 88.198
    * - ``VSS``
-     - 31 M9 straps
+     - 30 M9 straps
      - 9
      - 35.524, 85.528, 135.532
      - 13.192, 63.196, 113.200
 
 Each net's bumps stand 50 um apart, and the ``VSS`` sites are offset from the
-``VDD`` sites by 25 um in x and y. The static IR-drop limit of the
-specification is held by the block alone. A top that adds its own drop must
-share out the limit between the levels.
+``VDD`` sites by 25 um in x and y. The drop analysis takes each bump as a 16 um pad that
+feeds every M9 strap of its net under it, at points 2 um apart along each
+strap (``scripts/bump_sources.tcl``). The pad size is our assumption.
+
+The specification allows 2.4% of static drop at the workload power. The block
+takes 1.58% (11.1 mV on ``VDD``, run record signoff-final), measured from ideal
+sources at the bump sites. That leaves 0.82%, about 5.7 mV of the 0.7 V supply,
+for all drop ahead of the bump sites: the package, the bumps and any grid of
+the top that feeds them. The ``VSS`` drop of this layout is not in the
+signoff-final record.
 
 Scan chains
 -----------
@@ -355,15 +672,22 @@ The block relies on these rules of the interface note, which a top must keep:
 What was not checked
 --------------------
 
-- The sign-off figures of this layout are in ``runs/signoff-final.rst``. The
-  timing models and the abstract were written from it and read back, not
-  judged by the sign-off command.
-- The timing models were read back for pins and clocks only. No top was timed
-  with them, and they were not compared with flat timing of the block.
-- The abstract was not used to place or route a top, and the bump sites were
-  not checked against a package.
+- ``make handoff`` fails on this layout, on the wire of ``egr_addr[3]`` and the
+  layer 31/0 in the open region (section Keep-out). Every other read-back
+  passed on run handoff-keepout.
+- The sign-off figures of this layout are in the run record signoff-final. The
+  timing models, the mode constraints and the abstract were written from it and
+  read back, not judged by the sign-off command.
+- No top was timed with the models, and they were compared with the flat
+  timing only for the ports that they leave out, not arc by arc.
+- The constraint read-back times at SS only, and it takes the boundary cell
+  clock gate as open in shift and capture (section Constraints of each mode).
+- The abstract was not used to place or route a top, no sensor was placed in
+  the keep-out, and the bump sites were not checked against a package.
+- The LEF check knows the open region from the DEF alone. It does not compare
+  the OBS with the block's shapes, which is left to the GDS check.
 - The netlist check times the block at SS only, with 59.9 ps of setup slack
-  on the hand-off SDC and SPEF.
-- The netlist check counted 61 outputs that drive no load. On the earlier
+  on the layout flow's SDC and SPEF.
+- The netlist check counted 61 outputs that drive no load. On an earlier
   layout these were unused carry outputs of adder cells and 16 buffers with
   open outputs; on this layout they were not itemized.
