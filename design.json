@@ -79,7 +79,7 @@
    "+test=resets",
    "+test=tap",
    "+test=random +seed=1",
-   "+test=csr +filter_fault_index=677 +filter_fault_bit=37"
+   "+test=csr +filter_fault_index=677 +filter_fault_bit=37 +filter_fault_index2=402 +filter_fault_bit2=5"
   ],
   "seconds": 20
  },

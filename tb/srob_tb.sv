@@ -194,9 +194,10 @@ module srob_tb;
   int unsigned watched_stores = 0;
   int unsigned stores_new_before = 0;
 
-  // filter set with a parity error, from +filter_fault_index and +filter_fault_bit
-  int          fault_index = -1;
-  int          fault_bit = -1;
+  // filter sets with a parity error, from +filter_fault_index, +filter_fault_bit,
+  // +filter_fault_index2 and +filter_fault_bit2
+  int          fault_index[2] = '{-1, -1};
+  int          fault_bit[2] = '{-1, -1};
 
   // expectations that a test may tighten
   int          expect_stalls_min = 0;
@@ -601,15 +602,15 @@ module srob_tb;
     return store;
   endfunction
 
-  // Lines the device never allocates have tag bit 29 low. They keep out of a
-  // set with a parity error, where every store hits.
+  // Lines the device never allocates have tag bit 29 low. They keep out of the
+  // sets with a parity error, where every store hits.
   function automatic logic [39:0] cold_line();
     logic [29:0] tag;
     logic [39:0] line;
     tag = random.next();
     tag[29] = 1'b0;
     line = make_line(tag, random.below(1024));
-    if (fault_index >= 0 && line_index(line) == fault_index)
+    if (line_index(line) == fault_index[0] || line_index(line) == fault_index[1])
       line[2] = !line[2];
     return line;
   endfunction
@@ -2058,38 +2059,42 @@ module srob_tb;
   endtask
 
   task automatic parity_error();
-    logic [39:0] line_y;
-    logic [39:0] line_z;
     logic [39:0] line_near;
     logic [31:0] hits;
 
-    if (fault_index < 0 || fault_bit < 0) begin
-      fail("no parity fault: the csr run needs +filter_fault_index and +filter_fault_bit");
+    // one fault in each way, so that both ways' checks are exercised
+    if (fault_index[0] < 0 || fault_bit[0] < 0 || fault_index[1] < 0 || fault_bit[1] < 0) begin
+      fail("no parity faults: the csr run needs +filter_fault_index, +filter_fault_bit, +filter_fault_index2 and +filter_fault_bit2");
       return;
     end
-    note($sformatf("parity error in bit %0d of bank %0d word %0d", fault_bit, fault_index % 4, fault_index / 4));
+    if (fault_bit[0] / 32 == fault_bit[1] / 32 || fault_index[0] == fault_index[1])
+      fail($sformatf("parity faults at bits %0d and %0d of sets %0d and %0d: they must be in two sets and two ways",
+                     fault_bit[0], fault_bit[1], fault_index[0], fault_index[1]));
+    foreach (fault_index[f])
+      note($sformatf("parity error in bit %0d (way %0d) of bank %0d word %0d", fault_bit[f], fault_bit[f] / 32,
+                     fault_index[f] % 4, fault_index[f] / 4));
     csr_expect(12'h008, 32'h0);
 
     // a store to a line the device never held hits, sends a spare
     // invalidation and commits after its acknowledge
-    line_y = make_line(30'h0ABC_0123, fault_index);
-    csr_read(12'h11C, hits);
-    parity_store(line_y, 1, "lone store");
-    csr_expect(12'h008, 32'h0000_0010);
-    csr_expect(12'h11C, hits + 1);
+    foreach (fault_index[f]) begin
+      csr_read(12'h11C, hits);
+      parity_store(make_line(30'h0ABC_0100 + f, fault_index[f]), 1, $sformatf("lone store, fault %0d", f));
+      csr_expect(12'h008, 32'h0000_0010);
+      csr_expect(12'h11C, hits + 1);
+      csr_write(12'h008, 32'h0000_0010);
+      wait_edges(10);
+      csr_expect(12'h008, 32'h0);
+    end
 
     // two stores to one line merge into one entry, and the error stays
+    parity_store(make_line(30'h0ABC_0456, fault_index[0]), 2, "merged pair");
+    csr_expect(12'h008, 32'h0000_0010);
     csr_write(12'h008, 32'h0000_0010);
     wait_edges(10);
-    csr_expect(12'h008, 32'h0);
-    line_z = make_line(30'h0ABC_0456, fault_index);
-    parity_store(line_z, 2, "merged pair");
-    csr_expect(12'h008, 32'h0000_0010);
 
     // the next set of the same bank has no error
-    csr_write(12'h008, 32'h0000_0010);
-    wait_edges(10);
-    line_near = make_line(30'h0ABC_0789, fault_index ^ 4);
+    line_near = make_line(30'h0ABC_0789, fault_index[0] ^ 4);
     csr_read(12'h11C, hits);
     push(line_near);
     wait_link_idle();
@@ -2108,10 +2113,14 @@ module srob_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
-    if (!$value$plusargs("filter_fault_index=%d", fault_index))
-      fault_index = -1;
-    if (!$value$plusargs("filter_fault_bit=%d", fault_bit))
-      fault_bit = -1;
+    if (!$value$plusargs("filter_fault_index=%d", fault_index[0]))
+      fault_index[0] = -1;
+    if (!$value$plusargs("filter_fault_bit=%d", fault_bit[0]))
+      fault_bit[0] = -1;
+    if (!$value$plusargs("filter_fault_index2=%d", fault_index[1]))
+      fault_index[1] = -1;
+    if (!$value$plusargs("filter_fault_bit2=%d", fault_bit[1]))
+      fault_bit[1] = -1;
     name_hash = 0;
     for (int i = 0; i < test_name.len(); i++)
       name_hash = name_hash * 31 + test_name[i];
@@ -2120,8 +2129,9 @@ module srob_tb;
     device = new(model, random);
     fabric = new(random);
     link = new(model, random);
-    if (fault_index >= 0)
-      model.set_parity_fault(fault_index);
+    foreach (fault_index[f])
+      if (fault_index[f] >= 0)
+        model.set_parity_fault(fault_index[f]);
     $display("srob_tb: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
