@@ -150,9 +150,11 @@ handoff-check-sdc-%: $(HANDOFF_DIR)/$(FLOW_TOP)_%.sdc $(HANDOFF_DIR)/$(FLOW_TOP)
 # FAILURES ON BROKEN VIEWS
 # Each read-back must fail on a broken view: an abstract without tdo and VSS, a chain list whose
 # chain 5 states one flop too many, a size that the GDS does not have, an abstract with an M2
-# obstruction in the open region and one without its M7 obstruction, a GDS with an M2 box in the
-# keep-out, a func SDC with a port that the block lacks and one without tck, and a func model
-# without the setup arc of scan_in[0] and the clock-to-output arc of egr_active.
+# obstruction and a pin shape in the open region and one without its M7 obstruction, a GDS with an
+# M2 box in the keep-out, func SDCs with a port that the block lacks, without tck, and with a
+# sourced file, a computed load, a corner's library and no bound on rst_axi_n, and a func model
+# without the setup arc of scan_in[0], the clock-to-output arc of egr_active and a clock tree path
+# of tck, beside a good TT model.
 HANDOFF_BAD = $(FLOW_DIR)/handoff_bad
 
 handoff-check-bad: $(HANDOFF_FILES)
@@ -178,7 +180,9 @@ handoff-check-bad: $(HANDOFF_FILES)
 	    $(HANDOFF_DIR)/$(FLOW_TOP).lef > $(HANDOFF_BAD)/$$fault.lef; \
 	  if $(PYTHON) scripts/handoff_check_lef.py $(HANDOFF_BAD)/$$fault.lef $(HANDOFF_DEF) $(FLOW_TOP) \
 	      > $(HANDOFF_BAD)/lef_$$fault.log 2>&1; then echo "the LEF check passed the $$fault fault"; exit 1; fi; \
-	  grep -F -f $(HANDOFF_BAD)/$$fault.expect $(HANDOFF_BAD)/lef_$$fault.log || { echo "bad abstract ($$fault): no miss"; exit 1; }; \
+	  while IFS= read -r miss; do \
+	    grep -F -- "$$miss" $(HANDOFF_BAD)/lef_$$fault.log || { echo "bad abstract ($$fault): no '$$miss'"; exit 1; }; \
+	  done < $(HANDOFF_BAD)/$$fault.expect; \
 	done
 	$(KLAYOUT) -zz -r tests/cases/handoff_gds_bad.py -rd gds=$(HANDOFF_DIR)/$(FLOW_TOP).gds -rd bad_gds=$(HANDOFF_BAD)/keepout.gds \
 	  -rd def_file=$(HANDOFF_DEF) -rd expect=$(HANDOFF_BAD)/gds.expect
@@ -187,7 +191,7 @@ handoff-check-bad: $(HANDOFF_FILES)
 	    -rd size="$$(awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(HANDOFF_DIR)/$(FLOW_TOP).lef)" \
 	    > $(HANDOFF_BAD)/gds.log 2>&1; then echo "the GDS check passed a box in the keep-out"; exit 1; fi
 	@grep -F -f $(HANDOFF_BAD)/gds.expect $(HANDOFF_BAD)/gds.log || { echo "bad GDS: no miss of the added box"; exit 1; }
-	@for fault in port clock; do \
+	@for fault in port clock rules; do \
 	  awk -v fault=$$fault -f tests/cases/handoff_sdc_bad.awk $(HANDOFF_DIR)/$(FLOW_TOP)_func.sdc > $(HANDOFF_BAD)/$$fault.sdc; \
 	  if HANDOFF_MODE=func HANDOFF_MODE_SDC=$(HANDOFF_BAD)/$$fault.sdc $(OPENROAD) -threads 2 -no_init -exit \
 	      scripts/handoff_check_sdc.tcl > $(HANDOFF_BAD)/sdc_$$fault.log 2>&1; then \
@@ -197,8 +201,19 @@ handoff-check-bad: $(HANDOFF_FILES)
 	  { echo "bad SDC (port): no miss"; exit 1; }
 	@grep -F "MISS clocks: the mode defines {clk_axi clk_core}, expected {clk_axi clk_core tck}" $(HANDOFF_BAD)/sdc_clock.log || \
 	  { echo "bad SDC (clock): no miss"; exit 1; }
+	@for miss in 'MISS text: source is no SDC command' 'MISS text: a variable, file or call: set_load [expr' \
+	    'MISS text: a driving cell names a library of one corner' \
+	    'MISS gaps: as read: reset rst_axi_n has neither an input delay nor one bound'; do \
+	  grep -F "$$miss" $(HANDOFF_BAD)/sdc_rules.log || { echo "bad SDC (rules): no '$$miss'"; exit 1; }; \
+	done
 	$(PYTHON) tests/cases/handoff_model_bad.py $(HANDOFF_DIR)/$(FLOW_TOP)_func_ss.lib $(HANDOFF_BAD)/$(FLOW_TOP)_func_ss.lib
-	$(PYTHON) scripts/handoff_check_models.py $(HANDOFF_BAD) $(FLOW_TOP) $(HANDOFF_BAD) func ss > $(HANDOFF_BAD)/models.log
+	cp $(HANDOFF_DIR)/$(FLOW_TOP)_func_tt.lib $(HANDOFF_BAD)/
+	@if $(PYTHON) scripts/handoff_check_models.py $(HANDOFF_BAD) $(FLOW_TOP) $(HANDOFF_BAD) func "ss tt" \
+	    > $(HANDOFF_BAD)/models.log 2>&1; then echo "the models check passed a model without a clock tree path"; exit 1; fi
+	@for miss in 'MISS arcs: $(FLOW_TOP)_func_ss: clock tck has no clock tree path' \
+	    'MISS arcs: the func models leave out different ports at ss and tt'; do \
+	  grep -F "$$miss" $(HANDOFF_BAD)/models.log || { echo "bad model: no '$$miss'"; exit 1; }; \
+	done
 	@if HANDOFF_MODE=func HANDOFF_MODE_SDC=$(HANDOFF_DIR)/$(FLOW_TOP)_func.sdc \
 	    HANDOFF_WITHOUT_ARCS=$(HANDOFF_BAD)/handoff_without_arcs_func.txt $(OPENROAD) -threads 2 -no_init -exit \
 	    scripts/handoff_check_sdc.tcl > $(HANDOFF_BAD)/sdc_model.log 2>&1; then \
