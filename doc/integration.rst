@@ -105,8 +105,8 @@ would read the files:
   and each chain holds the length that it states.
 
 ``make handoff-check-bad`` runs the same checks on broken views and passes only
-when each of them fails with the expected miss. On run handoff-keepout each
-one failed:
+when each of them fails with the expected miss. It failed each of them (run
+handoff-keepout, with the make file and test cases of commit ``fb9ea1a``):
 
 ::
 
@@ -115,21 +115,30 @@ one failed:
     MISS order: tdo is not a LEF pin
     MISS chains: chain 5 lists 374 flops and states 375
     MISS gds: the layout spans 167.832 x 119.880 um, the LEF 100.000 x 100.000 um
+    MISS open: pin tdo on M3 (163.832 115.880 164.332 116.380) um lies in the open region
     MISS open: M2 OBS (165.832 117.880 166.832 118.880) um overlaps the open region
     MISS closed: M7 is open over 20119.700 um2 over the die, first at (0.000 0.000 167.832 119.880) um
     MISS gds: M2 (20/0) (151.144,103.55;152.144,104.05) in the open region, from srob
     MISS read: [WARNING STA-0366] port 'egr_spare' not found.
     MISS clocks: the mode defines {clk_axi clk_core}, expected {clk_axi clk_core tck}
+    MISS text: source is no SDC command: source /opt/signoff/sdc.tcl
+    MISS text: a variable, file or call: set_load [expr {2 * 2.5}] [get_ports {egr_valid}]
+    MISS text: a driving cell names a library of one corner: set_driving_cell -library ...
+    MISS gaps: as read: reset rst_axi_n has neither an input delay nor one bound
+    MISS arcs: srob_func_ss: clock tck has no clock tree path
+    MISS arcs: the func models leave out different ports at ss and tt
     MISS model: the model has no setup arc on scan_in[0], but the flat timing has a path from it
     MISS model: the model has no setup arc on egr_active, but the flat timing has a path to it
 
-The broken views are an abstract without ``tdo`` and ``VSS``, a chain list
-that gives chain 5 one flop too many, a wrong GDS size, an abstract with an M2
-obstruction in the open region and one without its M7 obstruction, a copy of
-the GDS with an M2 box in the keep-out (``tests/cases/handoff_gds_bad.py``),
-a func SDC with an input delay on a port that the block lacks and one without
-the definition of ``tck``, and a func model without the setup arc of
-``scan_in[0]`` and the clock-to-output arc of ``egr_active``.
+The broken views are made in ``tests/cases/``: an abstract without ``tdo`` and
+``VSS``, a chain list that gives chain 5 one flop too many, a wrong GDS size,
+an abstract with an M2 obstruction and a ``tdo`` shape in the open region and
+one without its M7 obstruction, a copy of the GDS with an M2 box in the
+keep-out, three func SDCs (an input delay on a port that the block lacks, no
+``tck``, and a sourced file, a computed load, a corner's library and no bound
+on ``rst_axi_n``), and a func SS model without the setup arc of ``scan_in[0]``,
+the clock-to-output arc of ``egr_active`` and the shortest clock tree path of
+``tck``, read beside the good TT model.
 
 Keep-out
 --------
