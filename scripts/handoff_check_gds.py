@@ -73,7 +73,12 @@ for index in layout.layer_indexes():
 # OPEN REGION
 # No shape of the block below M5 may lie in the open region. Shapes that only touch its edge count
 # as outside.
-layout_facts = open_region(def_file)
+# KLayout ends with 0 on a SystemExit with a message, so a layout that cannot be read is a miss.
+try:
+    layout_facts = open_region(def_file)
+except SystemExit as error:
+    print(f"MISS gds: {error}")
+    sys.exit(1)
 units = layout_facts["units"]
 region = pya.DBox(*(value / units for value in layout_facts["region"]))
 print(f"gds: open region {region} um")

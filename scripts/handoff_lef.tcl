@@ -20,16 +20,19 @@ foreach name {VDD VSS} {
 }
 
 # KEEP-OUT
-# The keep-out is the one hard placement blockage, at the north-east corner of the core, and the
-# open region runs from it to the north and east die edges.
+# The keep-out is the hard placement blockage at the north-east corner of the core, and the open
+# region runs from it to the north and east die edges.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
-if {[llength $blockages] != 1} { error "[llength $blockages] placement blockages, expected the keep-out alone" }
-set keepout [lindex $blockages 0]
-if {[$keepout xMax] != [$core xMax] || [$keepout yMax] != [$core yMax]} {
-  error "the keep-out does not end at the north-east corner of the core"
+set corner {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]} { lappend corner $box }
 }
+if {[llength $corner] != 1} {
+  error "[llength $corner] hard placement blockages end at the north-east corner of the core, expected the keep-out alone"
+}
+set keepout [lindex $corner 0]
 set region [list [$keepout xMin] [$keepout yMin] [$die xMax] [$die yMax]]
 lassign $region region_x0 region_y0 region_x1 region_y1
 

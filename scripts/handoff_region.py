@@ -30,10 +30,13 @@ def read_layout(def_file):
         elif words[0] == "END" and len(words) > 1 and words[1] == "BLOCKAGES":
             break
         elif section == "blockages" and words[:2] == ["-", "PLACEMENT"]:
-            values = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+            if "RECT" not in words:
+                raise SystemExit(f"{def_file} line {number}: cannot read the placement blockage")
+            values = [int(word) for word in words[words.index("RECT"):] if re.fullmatch(r"-?\d+", word)]
             if len(values) != 4:
                 raise SystemExit(f"{def_file} line {number}: cannot read the placement blockage")
-            blockages.append(tuple(values))
+            hard = "SOFT" not in words and "PARTIAL" not in words
+            blockages.append((tuple(values), hard))
         elif words[0] == "NETS":
             break
     if units is None or die is None or not rows:
@@ -43,16 +46,16 @@ def read_layout(def_file):
 
 def open_region(def_file):
     units, die, rows, blockages = read_layout(def_file)
-    if len(blockages) != 1:
-        raise SystemExit(f"{def_file}: {len(blockages)} placement blockages, expected the keep-out alone")
-    keepout = blockages[0]
 
     # Rows are bottom edges here, so the core's top is the top row's edge plus one row height.
     heights = sorted({y for _, y, _, _ in rows})
     height = min(b - a for a, b in zip(heights, heights[1:]))
     core = (min(r[0] for r in rows), heights[0], max(r[2] for r in rows), heights[-1] + height)
-    if keepout[2] != core[2] or keepout[3] != core[3]:
-        raise SystemExit(f"{def_file}: the keep-out {keepout} does not end at the core's north-east corner {core[2:]}")
+    corner = [box for box, hard in blockages if hard and box[2:] == core[2:]]
+    if len(corner) != 1:
+        raise SystemExit(f"{def_file}: {len(corner)} hard placement blockages end at the core's north-east corner "
+                         f"{core[2:]}, expected the keep-out alone")
+    keepout = corner[0]
     for x0, y, x1, _ in rows:
         if y + height > keepout[1] and y < keepout[3] and x1 > keepout[0]:
             raise SystemExit(f"{def_file}: the row at y {y / units} reaches into the keep-out")

@@ -10,7 +10,11 @@ from handoff_region import open_region  # noqa: E402
 layout = pya.Layout()
 layout.read(gds)
 top = layout.top_cell()
-facts = open_region(def_file)
+try:
+    facts = open_region(def_file)
+except SystemExit as error:
+    print(f"handoff_gds_bad: {error}")
+    sys.exit(1)
 x0, y0, x1, y1 = (value / facts["units"] for value in facts["keepout"])
 box = pya.DBox((x0 + x1) / 2 - 0.5, (y0 + y1) / 2 - 0.25, (x0 + x1) / 2 + 0.5, (y0 + y1) / 2 + 0.25)
 top.shapes(layout.layer(20, 0)).insert(box)
