@@ -5,7 +5,7 @@ module loc_netlist_tb;
 
   import loc_chains_pkg::*;
 
-  localparam int SHOWN = 20;        // misses printed in each mode; all are counted
+  localparam int SHOWN = 20;        // misses printed, all are counted
   localparam int FLUSH_MARGIN = 16;
 
   `include "srob_ports.svh"
