@@ -148,7 +148,7 @@ if {[llength $unconstrained] > 0} {
 # on these outputs. The flat timing must have no such path either, or the model hides it.
 if {[info exists ::env(HANDOFF_WITHOUT_ARCS)]} {
   set handle [open $::env(HANDOFF_WITHOUT_ARCS)]
-  set left_out [split [string trim [read $handle]] \n]
+  set left_out [lsearch -all -inline -not -exact [split [read $handle] \n] {}]
   close $handle
   foreach entry $left_out {
     if {![regexp {^(input|output) (\S+) (min|max)$} $entry -> direction name side]} {
