@@ -15,8 +15,8 @@ The layout is the final layout of the frozen design, commit ``3d8f066``, which
 the whole sign-off passed (run record signoff-final: setup +86.9 ps, hold
 +9.5 ps, static drop 1.58%, 0 DRC). The hand-off figures below come from
 ``make handoff`` and ``make handoff-check-bad`` on a copy of that layout, with
-the hand-off scripts of commit ``284b5f2``, which this note calls run
-handoff-keepout. Other figures name their own run.
+the hand-off scripts and test cases of commit ``98d961c``, which this note
+calls run handoff-keepout. Other figures name their own run.
 
 Hand-off files
 --------------
@@ -105,8 +105,8 @@ would read the files:
   and each chain holds the length that it states.
 
 ``make handoff-check-bad`` runs the same checks on broken views and passes only
-when each of them fails with the expected miss. It failed each of them (run
-handoff-keepout, with the make file and test cases of commit ``fb9ea1a``):
+when each of them fails with the expected miss. It failed each of them on run
+handoff-keepout:
 
 ::
 
