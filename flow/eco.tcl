@@ -38,7 +38,10 @@ if {$repaired} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
-  remove_fillers
+  # Only the plain fillers go, since the decap cells are fillers to the placer too.
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+  }
   global_route -start_incremental
 
   # Each repair runs only for its own kind of violation, since a repair of met paths resizes

@@ -26,6 +26,8 @@ config = options.lefdef_config
 cell_lefs = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
 macro_lefs = [os.path.join(platform, "lef", name + ".lef") for name in macro_names]
 config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + cell_lefs + macro_lefs
+# The keep-out's placement blockage is no drawn shape, and the kit's layer map has no layer for it.
+config.produce_placement_blockages = False
 options.lefdef_config = config
 layout = pya.Layout()
 layout.read(def_file, options)

@@ -56,8 +56,7 @@ set antenna_violations [check_antennas -report_file $flow_dir/route_antenna.rpt]
 if {$antenna_violations > 0} { error "$antenna_violations nets break the antenna rules after routing" }
 
 # FILL
-# Plain fillers close every row. Decap cells are left out because after routing they can break
-# spacing to the wires.
+# Plain fillers close the rows that the decap cells left.
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
