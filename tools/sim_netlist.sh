@@ -1,5 +1,7 @@
 #!/bin/bash
 # Arguments: the bench's top modules separated by commas, then sources and plusargs.
+# With SIM_SDF set (scope=file), the netlist runs on the delays of that SDF file, with timing checks,
+# in place of the cell models' specify blocks being ignored.
 set -euo pipefail
 tops=$1
 shift
@@ -8,4 +10,8 @@ for top in ${tops//,/ }; do
   top_options+=(--top "$top")
 done
 threads=${SIM_THREADS:-4}
-exec poppy sim --threads "$threads" --build-threads "$threads" --timescale 1ns/1ps -nospecify "$@" "${top_options[@]}"
+delay_options=(-nospecify)
+if [ -n "${SIM_SDF:-}" ]; then
+  delay_options=(-sdf "max:$SIM_SDF")
+fi
+exec poppy sim --threads "$threads" --build-threads "$threads" --timescale 1ns/1ps "${delay_options[@]}" "$@" "${top_options[@]}"
