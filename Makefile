@@ -35,8 +35,16 @@ signoff: signoff-layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) netlist-checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# Launch-on-capture on the final layout's delays, at SS and at FF, each in a folder of its own
+loc-netlist-layout-ss loc-netlist-layout-ff: loc-netlist-layout-%:
+	$(MAKE) loc-netlist-layout LOC_CORNER=$(if $(filter ss,$*),slow,fast) TEST_DIR=$(TEST_DIR)/loc_$* \
+	  NETLIST=$(NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF)
+
+.PHONY: loc-netlist-layout-ss loc-netlist-layout-ff
 
 # README PICTURE
 # doc/layout.png is generated from the flow's layout picture and committed.

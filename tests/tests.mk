@@ -17,8 +17,8 @@ comma := ,
 .PHONY: netlist-checks netlist-checks-bad scan-shift scan-shift-bad xprop xprop-bad bist-netlist bist-netlist-bad \
   layout-figures layout-figures-bad
 
-netlist-checks: scan-shift xprop bist-netlist tap-netlist ws-extest-netlist layout-figures
-netlist-checks-bad: scan-shift-bad xprop-bad bist-netlist-bad tap-netlist-bad ws-extest-netlist-bad procedures-check-bad test-procedures-bad layout-figures-bad
+netlist-checks: scan-shift xprop bist-netlist tap-netlist ws-extest-netlist loc-netlist layout-figures
+netlist-checks-bad: scan-shift-bad xprop-bad bist-netlist-bad tap-netlist-bad ws-extest-netlist-bad loc-netlist-bad procedures-check-bad test-procedures-bad layout-figures-bad
 
 # CELL MODELS
 # The kit models only the RVT cells, so the LVT and SLVT names are made from them. Flop and latch
