@@ -36,7 +36,7 @@ signoff: signoff-layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) netlist-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(FINAL_CHECKS) || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff test-procedures $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
 # Launch-on-capture on the final layout's delays, at SS and at FF, each in a folder of its own
