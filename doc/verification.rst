@@ -159,18 +159,58 @@ must fail, which ``make netlist-checks-bad`` runs.
      - an open data pin on ``egr_valid``, a core reset pin held high, stuck
        test outputs
    * - ``bist-netlist``
-     - March C- and the mask pass at 900 MHz on all 14 macros, started and
-       polled through the TAP, passing
-     - a stuck bit in one payload macro and one filter bank, which must flag
-       exactly that macro
+     - March C- and the mask pass at 900 MHz on all 14 macros, started,
+       polled and read through the TAP by replaying ``procedures/mbist.svf``
+     - a stuck bit in one payload macro and one filter bank, which must fail
+       the SVF compare of exactly that macro's status bit
+   * - ``tap-netlist``
+     - ``idcode.svf``, ``bypass.svf`` (``BYPASS`` and the ten unused codes)
+       and the four WIR loads, 566 ``tdo`` bits
+     - a wrong ``IDCODE`` in the SVF file
+   * - ``ws-extest-netlist``
+     - ``ws_extest.svf``: three scans of the 973-cell boundary register (the
+       last a 1,946-bit flush), 3,178 ``tdo`` bits compared, all 666 output
+       pins checked after each Update-DR
+     - a capture input of the ``dev_ntc_addr[17]`` cell held at 0, and the
+       ``egr_data[300]`` output cell held at 0
+   * - ``loc-netlist``
+     - launch-on-capture in ``WP_INTEST`` and ``WP_EXTEST``: 16 random
+       patterns a mode loaded at 100 MHz, two ``clk_core`` edges 1.111 ns
+       apart, every scan flop unloaded and every output pin compared with
+       the RTL loaded by name from the chain list and stepped two cycles
+       (191,488 flop bits and 45,248 output bits)
+     - the data pin of ``u_release.r4_line[17]`` held at 0, which must fail
+       at that flop's chain and bit
    * - ``layout-figures``
      - utilization less the keep-out, SLVT share (at most 35%), clock skew and
        insertion delay
      - a small layout that breaks all three
 
-In CI they run on the placed netlist. ``make signoff`` runs them on the final
-netlist. They are zero-delay runs, so the 900 MHz BIST and the shift hold margin
-rest on static timing. Not built: a launch-on-capture simulation of the netlist
-in ``WP_INTEST`` and ``WP_EXTEST`` (review finding R9) and a netlist
-``WS_EXTEST`` serial access (R24). Both are covered at RTL by the ``tap`` run
-only.
+In CI they run on the placed netlist, zero-delay with 10 ps on flop outputs.
+``make signoff`` runs them on the final netlist, and runs ``loc-netlist`` again
+on the final layout's delays (``loc-netlist-layout-ss`` and ``-ff``: SDF written
+from the final SPEF at SS and at FF, with the simulator's timing checks). The
+BIST, TAP and ``WS_EXTEST`` runs stay zero-delay, so their speed rests on static
+timing.
+
+The launch-on-capture expected values come from the RTL. Both runs start from
+the same state: the same words in all 14 macros and their read registers, the
+TAP and wrapper reset by ``trst_n`` and set by the same TAP sequence, the first
+synchronizer stages held by static ``tck``-domain values, and the reset pins
+high with ``scan_mode`` bypassing the reset synchronizers. Any unknown bit at
+unload counts as a miss. Known limits of the run:
+
+- The shift path's polarity is read from the netlist after a flush, so an
+  inversion added on the shift path would not be seen (``scan-shift`` covers
+  the chains).
+- ``clk_axi`` rises once, with the capture edge, so AXI-to-AXI paths are not
+  tested at speed.
+- The patterns are random, not ATPG, and no fault coverage is measured.
+- The RTL run switches off the design's own assertions, which random loaded
+  states break.
+
+In ``WS_EXTEST`` the 40 ``dev_inv_addr`` cells capture an unreset pending-table
+line and are masked in the SVF compare, as are the 616 egress line cells in
+the first scan. The four ready and credit outputs read low at the pins during
+the access, because the core is held in reset, so their cells are seen at
+``tdo`` only.
