@@ -4,7 +4,10 @@ source [file dirname [info script]]/setup.tcl
 # ECO SETTINGS
 set extraction_rules $platform/rcx_patterns.rules
 set setup_margin 5
-set hold_margin 5
+set hold_margin 12
+# Routing takes a few ps of hold from the global route's 15 ps, and the scan inputs came out of routing
+# with 6 ps, so hold below 10 ps is repaired here too.
+set hold_floor 10
 set final_dir $flow_dir/final
 
 # DESIGN
@@ -28,7 +31,7 @@ set handle [open $flow_dir/route_drc_check.rpt]
 set route_markers [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
 puts "eco: the router's check left $route_markers markers"
-set repaired [expr {$setup_slack < 0 || $hold_slack < 0 || $limit_violations > 0 || $route_markers > 0}]
+set repaired [expr {$setup_slack < 0 || $hold_slack < $hold_floor || $limit_violations > 0 || $route_markers > 0}]
 
 # REPAIR
 # Cells that the repair adds, resizes or moves lose the wires of all their nets, and the router
@@ -48,7 +51,7 @@ if {$repaired} {
   # thousands of cells for area and would send their nets back to the router.
   if {$limit_violations > 0} { repair_design }
   if {$setup_slack < 0} { repair_timing -setup -setup_margin $setup_margin }
-  if {$hold_slack < 0} { repair_timing -hold -hold_margin $hold_margin }
+  if {$hold_slack < $hold_floor} { repair_timing -hold -hold_margin $hold_margin }
   detailed_placement
 
   set touched [dict create]
