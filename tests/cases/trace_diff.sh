@@ -1,8 +1,7 @@
 #!/bin/bash
-# Usage: tests/cases/trace_diff.sh PATCH FOLDER
 set -euo pipefail
-patch_file=$1
-work=$2
+patch_file=${1:?give a patch of rtl/ and a work folder}
+work=${2:?give a patch of rtl/ and a work folder}
 platform_dir=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 
 # SOURCES
