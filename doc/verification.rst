@@ -65,8 +65,8 @@ rules of the interface note, and the fabric model grants credits only while
      - all rules together
 
    * - ``csr``
-     - ID, address bits [1:0] ignored, SLVERR and zero on unmapped addresses, write to ID ignored, CONTROL with strobes ignored and address before or after data, a read and a write at once, FREEZE holds every counter, CLEAR idle and among stores, ERROR bits from evict mismatch, allocate over a valid way and an unexpected acknowledge, write-one-to-clear of one bit at a time with the others staying set and the counters unchanged, core reset clears counters and ERROR but not CONTROL, AXI reset clears CONTROL
-     - registers
+     - ID, address bits [1:0] ignored, SLVERR and zero on unmapped addresses, write to ID ignored, CONTROL with strobes ignored and address before or after data, a read and a write at once, FREEZE holds every counter, CLEAR idle and among stores, ERROR bits from evict mismatch, allocate over a valid way and an unexpected acknowledge, write-one-to-clear of one bit at a time with the others staying set and the counters unchanged, core reset clears counters and ERROR but not CONTROL, AXI reset clears CONTROL; then filter parity errors from the macro model's fault hook in way 1 of bank 1 set 169 and way 0 of bank 2 set 100: a lone store to each set must hit, send one spare invalidation of its line and commit after the acknowledge, with COUNT[7] one up and ERROR exactly bit 4; two stores to one line of the first set merge into one entry and set bit 4 again after the clear; a store to the next set of that bank must pass with no hit
+     - registers, filter parity
 
 The reference model and the bench check these rules in every run:
 
@@ -88,9 +88,16 @@ The reference model and the bench check these rules in every run:
   and ``dev_ack_ready`` are high from the end of the clear until the next
   reset, and no control output is unknown once reset has acted.
 
-These are not reached from the pins by any run: ``ERROR`` bit 4 and a parity
-error taken as a hit (the filter is written only with correct parity and is
-cleared after every core reset), a failing BIST run (no memory fault can be
+No pin can write a filter word with odd parity, so the ``csr`` run plants the
+parity errors with a hook in the behavioural model of the filter macro. It is
+off unless the run gives ``+filter_fault_index`` and ``+filter_fault_bit`` (and
+``+filter_fault_index2``, ``+filter_fault_bit2`` for a second fault). The model
+instance whose path names the bank then sets that bit again half a cycle after
+every write of the word, as a cell stuck at 1 would. The path is searched
+because instance names differ between the RTL and the flat netlists. The hook
+acts in the RTL, in both netlists and in both simulators.
+
+These are not reached by any run: a failing BIST run (no memory fault can be
 planted from the ports; the netlist BIST run covers it), and a ``CLEAR`` or an
 ``ERROR`` write landing in the exact cycle of an event.
 
@@ -98,8 +105,10 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures coverage over all twelve runs and draws 30
-mutants over all modules and 20 more in control logic (run bench-1 in
-``runs/``, ``--out build/signoff/mutants-tb``).
+mutants over all modules and 20 more in control logic. The figures below are
+from ``signoff run signoff/srob.toml -j 4 --only design,bench,coverage,mutants
+--out /var/cache/srob-mutants/function``, run on the bench with both parity
+faults.
 
 .. list-table::
    :header-rows: 1
@@ -114,27 +123,56 @@ mutants over all modules and 20 more in control logic (run bench-1 in
      - 97.6% (407 of 417)
      - 90%
    * - mutants caught, all modules
-     - 28 of 30
+     - 29 of 30
      - 26
    * - mutants caught, control logic
      - 20 of 20 (2 more proved equivalent)
      - 14
 
-The two uncovered lines are the Pause-IR and Exit2-IR states of the TAP. Two
-mutants survive, and both were argued from the RTL with no proof run:
+The two uncovered lines are the Pause-IR and Exit2-IR states of the TAP.
 
-- A parity error taken as a hit (``u_filter``). Every word written to the filter
-  has even parity (the clear after each core reset, allocations with their
-  parity bit, invalidations, and the all-zero or all-one BIST words), so no run
-  can reach it from the pins.
-- An inverted clock at entry 4's field clock gate (``u_pending_table``). The
-  fields are then written half a cycle early while the entry is still invalid,
-  and every reader is qualified by the valid bit or by a merge write. It would
-  show only with ``scan_en`` high, for which no functional behaviour is
-  specified.
+The parity error taken as a hit (``u_filter``, the way 0 term of ``way_hit``
+stuck at 0) is now caught by the ``csr`` run. A first run with one fault, in
+way 1 only, left this mutant alive (``--out
+/var/cache/srob-mutants/function-first``, 28 of 30), which is why the run
+plants one fault in each way.
+
+One mutant survives, an inverted clock at entry 4's field clock gate
+(``u_pending_table``). The entry's line, slot and way are then written at the
+falling edge of the cycle that allocates the entry, half a cycle early, while
+the entry is still invalid. Every reader that samples these fields at the next
+rising edge is qualified by the valid bit (the match and allocate compares, the
+invalidation and clear selects) or is used only for a commit or a merge write
+(``view_line``, and ``view_slot`` through ``r6_target``). The interface note
+gives no reader that sees a field in the cycle it is written, so no test can
+catch it at the pins.
+
+We compared the outputs instead. ``tests/cases/trace_diff.sh`` runs every bench
+run on the RTL and on a copy with ``tests/cases/pending_table_entry4_clock.patch``
+applied, writes every output pin at each falling edge of ``clk_core`` and at
+each change (``tests/cases/output_trace.sv``), and compares the two traces. The
+traces are identical in all twelve runs. A probe of the same runs
+(``tests/cases/entry4_probe.sv``, a second top beside the bench) counted 48
+allocations of entry 4 (46 in ``workload``, one each in ``merge`` and
+``resets``), 42 of them with ``view_index`` at 4, so the early write reached the
+unqualified ``r6_target`` register 42 times. The other nine runs never allocate
+entry 4 and add nothing to this comparison. It shows equivalence over these runs
+only, not for every input, and the sign-off command still counts the mutant as a
+survivor. By reasoning, not by a run: with ``scan_en`` high while the core runs,
+which is not a functional mode, every entry loads in every cycle, and entry 4
+would present its fields a cycle early on ``dev_inv_addr``. No run holds
+``scan_en`` high outside a core reset.
+
+The comparison fails on a bad input. With the enable of entry 4's field gate
+tied high (``tests/cases/pending_table_entry4_enable.patch``) the traces differ
+in ``workload``, ``merge`` and ``resets``, and the script exits 1.
 
 Gate simulation (all twelve runs on the synthesized and the final netlist, from
-three random starts and from all ones) is part of the whole sign-off.
+three random starts and from all ones) is part of the whole sign-off. With the
+parity faults in the ``csr`` run it passed all 24 items on the layout in
+``build/srob`` (``--only gatesim --out /var/cache/srob-mutants/gatesim``). The
+``csr`` run also passed in the simulator, four-state from unknown, from three
+random starts and from all ones, on both netlists of that layout.
 
 Netlist runs of our own
 -----------------------
