@@ -106,9 +106,9 @@ Coverage and mutants
 
 The sign-off command measures coverage over all twelve runs and draws 30
 mutants over all modules and 20 more in control logic. The figures below are
-from ``signoff run signoff/srob.toml -j 4 --only design,bench,coverage,mutants
---out /var/cache/srob-mutants/function``, run on the bench with both parity
-faults.
+from run bench-2 in ``runs/`` (``--only design,bench,coverage,mutants``), on the
+bench with both parity faults. The whole sign-off runs of ``runs/`` repeat
+them.
 
 .. list-table::
    :header-rows: 1
@@ -133,9 +133,8 @@ The two uncovered lines are the Pause-IR and Exit2-IR states of the TAP.
 
 The parity error taken as a hit (``u_filter``, the way 0 term of ``way_hit``
 stuck at 0) is now caught by the ``csr`` run. A first run with one fault, in
-way 1 only, left this mutant alive (``--out
-/var/cache/srob-mutants/function-first``, 28 of 30), which is why the run
-plants one fault in each way.
+way 1 only, left this mutant alive (run bench-2a, 28 of 30), which is why the
+run plants one fault in each way.
 
 One mutant survives, an inverted clock at entry 4's field clock gate
 (``u_pending_table``). The entry's line, slot and way are then written at the
@@ -169,8 +168,8 @@ in ``workload``, ``merge`` and ``resets``, and the script exits 1.
 
 Gate simulation (all twelve runs on the synthesized and the final netlist, from
 three random starts and from all ones) is part of the whole sign-off. With the
-parity faults in the ``csr`` run it passed all 24 items on the layout in
-``build/srob`` (``--only gatesim --out /var/cache/srob-mutants/gatesim``). The
+parity faults in the ``csr`` run it passed all 24 items on the frozen layout
+(run bench-2, ``--only gatesim``). The
 ``csr`` run also passed in the simulator, four-state from unknown, from three
 random starts and from all ones, on both netlists of that layout.
 
