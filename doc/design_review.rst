@@ -104,8 +104,8 @@ Murphi models of ``make model``, and each counterexample named there is shown by
      - Input cells take ``scan_en | (scan_mode & WP_INTEST)`` as scan enable
        and output cells ``scan_en | (scan_mode & WP_EXTEST)``, with no
        multiplexer in the port paths.
-     - ``test=tap`` at RTL (both wrapper modes with ``scan_mode`` high in a capture window); a launch-on-capture simulation of the netlist is not built
-     - RTL passes, netlist open
+     - ``test=tap`` at RTL (both wrapper modes with ``scan_mode`` high in a capture window); ``loc-netlist`` on the final netlist, zero-delay and on the layout's delays at SS and FF (release-1.0)
+     - passes
    * - R10
      - The device acknowledged an invalidation for X while its fill of X was
        outstanding. The store committed and the fill then installed old data.
@@ -229,9 +229,14 @@ Murphi models of ``make model``, and each counterexample named there is shown by
      - Boundary cells are clocked through a gate that is open in functional,
        scan and at-speed modes and passes one pulse for each ``tck`` shift or
        capture in serial access (specification, Wrapper and boundary cells).
-     - ``test=tap`` (973 boundary cells hold between shifts); a netlist WS_EXTEST run is not built
-     - RTL passes, netlist open
+     - ``test=tap`` (973 boundary cells hold between shifts); ``ws-extest-netlist`` on the final netlist, replaying ``procedures/ws_extest.svf`` (release-1.0)
+     - passes
 
-No finding was left without a fix. Two coverings are open: the netlist
-launch-on-capture run of R9 and the netlist ``WS_EXTEST`` run of R24 are not
-built, so both rest on the RTL runs alone.
+No finding was left without a fix, and every covering run passes. The
+launch-on-capture run of R9 loads 16 random patterns a mode in ``WP_INTEST``
+and ``WP_EXTEST``, gives two ``clk_core`` edges 1.111 ns apart and compares
+every scan flop and output pin with the RTL loaded by name from the chain
+list. The ``WS_EXTEST`` run of R24 shifts three patterns through all 973
+boundary cells through the TAP and checks 3,178 ``tdo`` bits and every output
+pin after each Update-DR. Both fail on a net of the netlist held at a constant
+(``doc/verification.rst``, Netlist runs of our own).
