@@ -3,16 +3,17 @@ srob,bench_cycles_per_store,3
 srob,bench_head_to_egress_cycles,8
 srob,bench_power_window_end_ns,7243.7
 srob,bench_power_window_start_ns,4812.9
-srob,cell_area_um2,4291.8
+srob,cell_area_um2,4369.84
 srob,core_area_um2,19477.5
 srob,die_area_um2,20119.7
+srob,die_aspect_ratio,1.4
 srob,excepted_endpoints,9028
 srob,exceptions,14
-srob,hold_slack_ns,0.00953
+srob,hold_slack_ns,0.012378
 srob,max_delays_ns,13.333
 srob,period_ns,1.111
-srob,power_mw,108.651
-srob,setup_slack_ns,0.086868
+srob,power_mw,108.722
+srob,setup_slack_ns,0.109464
 srob,synth_cells,23279
 srob,timed_endpoints,83071
-srob,wire_length_um,275043
+srob,wire_length_um,271136
