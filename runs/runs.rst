@@ -4,7 +4,11 @@ Runs
 RTL freeze is at commit 3d8f066. The outline was fixed then from the area
 measured in signoff-full-1 at 54% utilization with width 1.4 times height: die
 167.832 x 119.880 um (20,120 um2), core 165.456 x 117.720 um. The whole
-sign-off on that design passed (signoff-final).
+sign-off on that design passed (signoff-final). The outline is now a sign-off
+goal of the specification's limits (die area at most 20,120 um2, width over
+height from 1.395 to 1.405), which the sign-off command's goals check holds.
+The layout then took a pin plan, decap cells and an ECO hold floor on the same
+outline (closure-1), and the whole sign-off passed again (signoff-closure).
 
 One row for each run that reached a stage and decided something. Timing is the
 flow's own at the stage named (SS setup, FF hold from clock tree on), or the
@@ -237,7 +241,80 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
 
+   * - bench-2a
+     - 0c6ea75
+     - bench, coverage and mutants, one parity fault
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - bench-2
+     - 2ce5cc9
+     - bench, coverage and mutants, a parity fault in each way
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - route-pins-1
+     - tree, a9daa89
+     - pin plan, 10 pF decap; sign-off slack, electrical, IR
+     - +37.3 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
+   * - pins-full-1
+     - tree, 8c2b87a
+     - repair margins, 110 pF decap; whole sign-off
+     - +109.5 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,354
+     - n/a
+   * - pins2-1
+     - 08bacdb
+     - ECO hold floor; sign-off slack, electrical, DRC, routing
+     - +109.5 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - n/a
+     - n/a
+   * - signoff-closure
+     - 08bacdb (layout of pins2-1)
+     - whole sign-off with ``--record``: SIGNOFF PASS
+     - +109.5 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,370
+     - 28,495
+   * - ci-dry-3
+     - 06cb22d
+     - CI in a clean clone, with the new netlist runs (11 min 34 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
-``signoff-final.rst``. ``signoff.csv`` holds the figures that the last whole
-sign-off recorded.
+``signoff-final.rst``, ``bench-2.rst``, ``closure-1.rst``. ``signoff.csv`` holds
+the figures that the last whole sign-off recorded (signoff-closure).
+``signoff-baseline-paths.txt`` holds the worst paths of the frozen layout
+before the closure runs.
