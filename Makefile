@@ -47,8 +47,7 @@ loc-netlist-layout-ss loc-netlist-layout-ff: loc-netlist-layout-%:
 .PHONY: loc-netlist-layout-ss loc-netlist-layout-ff
 
 # README PICTURE
-# doc/layout.png is generated from the flow's layout picture and committed.
-doc-image: $(FLOW_DIR)/layout.png
-	convert $(FLOW_DIR)/layout.png -resize 600x -colors 32 PNG8:doc/layout.png
+# doc/placement.png is drawn from the final DEF by scripts/placement_image.py and committed.
+doc-image: doc-placement-image
 
 .PHONY: doc-image
