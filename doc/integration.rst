@@ -11,12 +11,17 @@ keep-out. What is seen at the ports and registers is given in the
 Stockerau-ROB interface note, and this note only adds what a top needs to place,
 time, connect and test the block.
 
-The layout is the final layout of the frozen design, commit ``3d8f066``, which
-the whole sign-off passed (run record signoff-final: setup +86.9 ps, hold
-+9.5 ps, static drop 1.58%, 0 DRC). The hand-off figures below come from
-``make handoff`` and ``make handoff-check-bad`` on a copy of that layout, with
-the hand-off scripts and test cases of commit ``98d961c``, which this note
-calls run handoff-keepout. Other figures name their own run.
+The layout is the final layout (release 1.0, commit ``2450ba9``). It keeps the
+outline of the frozen design (commit ``3d8f066``) and adds the scripted pin
+plan, routing blockages on M1 to M4 from the keep-out to the north and east
+die edges, 110 pF of decap cells and an ECO hold floor (run record closure-1).
+The whole sign-off passed on it (run signoff-closure: setup +109.5 ps, hold
++12.4 ps, static drop 1.58% on ``VDD`` and 1.26% on ``VSS``, 0 DRC). Run
+release-1.0 rebuilt the layout from the RTL with ``make signoff``, which ends
+with ``make handoff`` and the netlist runs, and the hand-off figures below are
+those of release-1.0. The netlist, DEF, SPEF and chain list of release-1.0
+are identical, byte for byte, to those of the layout that signoff-closure
+judged (run pins2-1). Other figures name their own run.
 
 Hand-off files
 --------------
@@ -54,7 +59,7 @@ commands behind the router steps are in ``tools/``.
      - ``write_timing_model``, one router session a model,
        ``scripts/handoff_timing.tcl``
    * - ``srob.v``
-     - final netlist
+     - final netlist, with the decap, filler and tap cells
      - copy of the ECO stage's output
    * - ``srob.spef``
      - parasitics of the final layout
@@ -70,6 +75,10 @@ commands behind the router steps are in ``tools/``.
    * - ``scan_chains.txt``
      - the 16 scan chains in shift order from ``scan_in`` to ``scan_out``
      - written by placement when it stitches the chains
+   * - ``test/srob_scan.stil``, ``test/*.svf``, ``test/ws_extest_pins.txt``
+     - the tester's scan procedure and TAP procedures
+     - ``make test-procedures``, from the chain list and the committed SVF
+       files (section TAP procedures)
 
 A top times the block with the mode files and the models. ``srob.sdc`` is kept
 because the netlist read-back times the block with it.
@@ -104,9 +113,24 @@ would read the files:
 - every entry of the chain list is a scan flop or lockup latch of the netlist,
   and each chain holds the length that it states.
 
+Every read-back passed on run release-1.0:
+
+::
+
+    PASS views: LEF, 6 timing models and the pin order agree
+    PASS netlist: netlist, SDC, SPEF and chain list read back
+    PASS lef: M1 to M4 open over the keep-out and the margin beside it, closed elsewhere; M5 to M9 closed
+    PASS gds: one top cell of the abstract's size, with the macros, no unmapped layer, nothing below M5 in the open region
+    PASS models: 6 models read, with clock tree paths on every clock
+    PASS sdc func: standalone, every name found, no unconstrained endpoint
+
+and the same ``PASS sdc`` line for shift, capture, bist and tap.
+
 ``make handoff-check-bad`` runs the same checks on broken views and passes only
-when each of them fails with the expected miss. It failed each of them on run
-handoff-keepout:
+when each of them fails with the expected miss. It is not part of
+``make signoff`` and was last run on the hand-off of the frozen layout, with
+the hand-off scripts and test cases of commit ``98d961c``, which have not
+changed since (run handoff-keepout). It failed each of them there:
 
 ::
 
@@ -147,9 +171,11 @@ The keep-out is the hard placement blockage of the final layout, 30 x 30 um at
 the north-east corner of the core. No row reaches into it (the rows end at
 x 136.512 um) and it holds no cell, tap or rail. The core margin lies between
 it and the die edge. The top uses the open region, which is the keep-out
-together with the margin beside it up to the north and east die edges.
+together with the margin beside it up to the north and east die edges. The
+floorplan puts routing blockages on M1 to M4 over the whole open region, so
+the router leaves it empty below M5.
 
-.. list-table:: Keep-out and open region (run handoff-keepout, read from the final DEF)
+.. list-table:: Keep-out and open region (run release-1.0, read from the final DEF)
    :header-rows: 1
 
    * - item
@@ -169,7 +195,9 @@ together with the margin beside it up to the north and east die edges.
      - 167.832, 119.880
 
 The margin is 1.080 um wide at the north edge and 1.188 um at the east edge.
-The abstract allows the following:
+No signal pin stands beside the open region, because the east edge pins end at
+y 70.380 um and the north edge pins at x 92.268 um (section Pins). The abstract
+allows the following:
 
 - M1 to M4 have no OBS over the open region, so the top places the process
   monitor and the thermal sensor inside the keep-out and routes to their pins
@@ -188,46 +216,13 @@ With the 16 um pad that the drop analysis assumes, the ``VSS`` bump at
 keep-out. The pads are on the top metal, above every layer that the open region
 leaves open.
 
-On this layout both read-backs of the open region fail, on one wire and one
-stray layer:
-
-- The route of ``egr_addr[3]`` from its pin at the east edge (M4, y 88.608 to
-  88.632 um) climbs into the east margin just above the keep-out's south edge.
-  The router wrote these shapes there:
-
-  .. list-table::
-     :header-rows: 1
-
-     * - layer
-       - box (um)
-       - from
-     * - M4
-       - 167.520, 88.800, 167.781, 88.824
-       - wire
-     * - M3
-       - 167.760, 88.611, 167.778, 88.821
-       - wire
-     * - M3 and M4
-       - 167.749, 88.795, 167.789, 88.829
-       - via VIA34
-     * - M4 (and M5)
-       - 167.509, 88.789, 167.555, 88.835
-       - via VIA45
-
-  The GDS check finds the same shapes on M3, V3 and M4. The floorplan blocks
-  M1 to M4 over the keep-out only, not over the margin beside it, so the
-  router was free to use it. The abstract closes M3 and M4 over these boxes,
-  so a top cannot short to them, and the LEF check reports each of those OBS
-  boxes as a miss. No M1 or M2 rail, tap cell, grid stripe below M5 or pin lies
-  in the open region.
-- The GDS carries the DEF's placement blockage as a 30 x 30 um box
-  (136.644, 88.800 to 166.644, 118.800) on layer 31/0, which the kit's layer
-  map does not name. KLayout gives that number to the layer PLACEMENT_BLK when
-  the GDS stage reads the DEF with placement blockages turned on.
-
-Both are left to the floorplan and the GDS stage. Until then ``make handoff``
-fails on them, and a top must keep clear of the closed boxes above, at the
-south end of the east margin.
+Both read-backs of the open region pass on this layout (run release-1.0). The
+abstract has no OBS and no pin on M1 to M4 over the open region, and the GDS
+has no shape below M5 there and no layer that the kit's layer map lacks. On
+the frozen layout they had failed on a wire of ``egr_addr[3]`` on M3 and M4 in
+the east margin and on the placement blockage streamed into the GDS as layer
+31/0, and the closure runs removed both with routing blockages up to the die
+edges and a GDS stage that streams no blockage (run record closure-1).
 
 Constraints of each mode
 ------------------------
@@ -247,7 +242,7 @@ case analysis does not hold it constant. Recovery and removal pins are not
 counted. The resets have no input delay, because they change at any time, and
 each of them must carry one ``set_max_delay`` instead.
 
-.. list-table:: Flat constraints read back at SS (run handoff-keepout)
+.. list-table:: Flat constraints read back at SS (run release-1.0)
    :header-rows: 1
 
    * - mode
@@ -260,32 +255,32 @@ each of them must carry one ``set_max_delay`` instead.
      - 3,387
      - 0
      - 0
-     - 82.2
-     - 30.1
+     - 104.3
+     - 35.1
    * - shift
      - 3,386
      - 1,895
      - 0
-     - 242.7
-     - 30.1
+     - 258.5
+     - 35.1
    * - capture
      - 3,387
      - 1,895
      - 0
-     - 82.2
-     - 30.1
+     - 104.3
+     - 35.1
    * - bist
      - 3,388
      - 0
      - 0
-     - 82.2
-     - 30.1
+     - 104.3
+     - 35.1
    * - tap
      - 3,387
      - 0
      - 0
-     - 82.2
-     - 30.1
+     - 104.3
+     - 35.1
 
 In shift and capture ``scan_mode`` holds the enable of the boundary cell clock
 gate ``u_wrapper_control.u_wbr_clock_gate.u_cell`` at 1. OpenSTA as installed
@@ -307,7 +302,7 @@ shift mode, in which the top times ``scan_in``, ``scan_en`` and ``scan_out``
 against the 10 ns shift clock. ``scan_mode`` is a constant in both and has no
 arcs, so the top holds it static. The ``tck`` ports have their arcs in both.
 
-.. list-table:: Sessions that wrote the models (run handoff-keepout)
+.. list-table:: Sessions that wrote the models (run release-1.0)
    :header-rows: 1
 
    * - corner
@@ -316,20 +311,20 @@ arcs, so the top holds it static. The ``tck`` ports have their arcs in both.
      - shift setup slack (ps)
      - shift hold slack (ps)
    * - SS, 0.63 V, 100 C
-     - 76.7
-     - -16.6
-     - 247.7
-     - -16.6
+     - 104.1
+     - -8.3
+     - 264.4
+     - -8.3
    * - TT, 0.70 V, 25 C
-     - 302.5
-     - -12.6
-     - 323.8
-     - -12.6
+     - 297.6
+     - -4.1
+     - 341.5
+     - -4.1
    * - FF, 0.77 V, 0 C
-     - 347.6
-     - -11.4
-     - 366.4
-     - -11.4
+     - 352.6
+     - -3.7
+     - 384.2
+     - -3.7
 
 The models are written from the mode's flat SDC less its ``set_driving_cell``
 lines, because a driving cell on the clock port would be counted into every
@@ -351,7 +346,7 @@ The figures below are the first entry of each table, that is with ideal clock
 and data edges and the lightest load. The requirements grow with the clock's
 transition at the pin.
 
-.. list-table:: Hold requirements at the ports, FF models (run handoff-keepout)
+.. list-table:: Hold requirements at the ports, FF models (run release-1.0)
    :header-rows: 1
 
    * - ports
@@ -359,40 +354,42 @@ transition at the pin.
      - worst port
      - model
    * - ``ing_*``
-     - 109.7
-     - ``ing_data[222]``
+     - 108.6
+     - ``ing_data[182]``
      - func
    * - ``egr_*``
-     - 103.8
+     - 85.5
      - ``egr_credit``
      - func
    * - ``dev_*``
-     - 102.0
-     - ``dev_ack_tag[1]``
+     - 106.5
+     - ``dev_inv_credit``
      - func
    * - ``axi_*``
-     - 13.5
-     - ``axi_rready``
+     - 4.1
+     - ``axi_wdata[1]``
      - func
    * - ``scan_in``
-     - 118.2
-     - ``scan_in[7]``
+     - 108.0
+     - ``scan_in[13]``
      - func and shift
    * - ``scan_en``
-     - 72.7
+     - 58.5
      - ``scan_en``
      - shift
    * - ``tms``, ``tdi``
-     - 24.4
-     - ``tms``
+     - 23.3
+     - ``tdi``
      - func and shift
 
-At SS the same requirements are 171.0 ps (``ing_*``), 171.3 ps (``egr_*``),
-168.3 ps (``dev_*``), 16.6 ps (``axi_*``) and 196.0 ps (``scan_in``). They are
+At SS the same requirements are 184.3 ps (``ing_*``), 115.1 ps (``egr_*``),
+172.5 ps (``dev_*``), 165.2 ps (``scan_in``), 91.5 ps (``scan_en``) and
+20.9 ps (``tms``, ``tdi``). The ``axi_*`` ports need no hold time at SS, where
+the largest requirement is -9.0 ps (``axi_araddr[3]``). The requirements are
 that large because they count from the clock pin, ahead of the block's clock
 tree.
 
-.. list-table:: Clock tree and clock-to-output in the func models (run handoff-keepout)
+.. list-table:: Clock tree and clock-to-output in the func models (run release-1.0)
    :header-rows: 1
 
    * - figure
@@ -400,25 +397,25 @@ tree.
      - TT (ps)
      - FF (ps)
    * - ``clk_core`` clock tree, shortest to longest
-     - 176.1 to 228.5
-     - 129.3 to 172.0
-     - 102.5 to 139.9
+     - 164.8 to 234.1
+     - 120.8 to 177.6
+     - 95.6 to 147.1
    * - ``clk_axi`` clock tree
-     - 39.8 to 47.9
-     - 30.6 to 36.6
-     - 25.3 to 30.3
+     - 41.2 to 46.5
+     - 31.5 to 35.4
+     - 26.1 to 29.1
    * - ``tck`` clock tree
-     - 69.4 to 74.3
-     - 50.8 to 54.8
-     - 41.2 to 44.7
+     - 86.9 to 93.0
+     - 65.5 to 70.6
+     - 53.9 to 58.3
    * - ``egr_valid`` clock-to-output, early and late
-     - 334.6, 348.2
-     - 234.5, 243.8
-     - 178.3, 185.0
+     - 307.1, 319.9
+     - 226.3, 235.8
+     - 179.9, 187.8
    * - ``tdo`` from the falling edge of ``tck``, early and late
-     - 193.2, 202.9
-     - 131.2, 138.0
-     - 97.6, 102.6
+     - 259.8, 269.2
+     - 178.7, 185.3
+     - 133.6, 138.8
 
 The shift models give the same clock trees and the same clock-to-output
 figures.
@@ -430,8 +427,9 @@ Note the following when the models are used:
   so that ``clk_core`` reaches the block's registers when it reaches the top's
   registers that talk to the block. A tree builder that reads these groups
   does so. Otherwise the pin's insertion delay must be set to the range in the
-  table above. The sign-off command read 216 ps of ``clk_core`` latency at SS
-  on the same layout (run record signoff-final).
+  table above. The sign-off command put the mean ``clk_core`` arrival at the
+  1,000 port registers at 213.1 ps at SS, each of them within 13.1 ps of that
+  mean (run signoff-closure).
 - Times are in ps and capacitances in fF. A top that reads the macros' Liberty
   (in ns) must read a cell library first, because the first Liberty read sets
   the time unit.
@@ -445,34 +443,105 @@ Note the following when the models are used:
 Pins
 ----
 
-Pins sit on the 48 nm track pitch, on M4 at the west and east edges and on M5
-at the north and south edges. The pin order file lists them clockwise from
-the north-west corner, along each edge.
+Every port is placed by the pin plan, in bit order, group after group, in the
+order of the data flow (the Stockerau-ROB specification, section Pins). Pins
+sit on M4 at the west and east edges and on M5 at the north and south edges.
+Within a group they stand two tracks (0.096 um) apart, the groups stand
+0.96 um apart and the three clock pins 2.016 um apart. The link layer, fabric
+and device port that abut the block can therefore use one pitch on every edge.
+No pin stands beside the keep-out or in front of a macro that is flush with the
+edge. The pin order file lists the pins clockwise from the north-west corner,
+along each edge, with the centre of each pin. The table below lists the west
+and east edges from south to north and the north and south edges from west to
+east, as the specification does.
 
-.. list-table:: Pins as built (run handoff-keepout)
+.. list-table:: Pins as built (run release-1.0, from the pin order file)
    :header-rows: 1
 
    * - edge
      - layer
      - pins
-     - ports
-   * - north, west of the keep-out
-     - M5
-     - 149
-     - AXI4-Lite, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,
-       ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``, clocks, resets
-   * - east, below the keep-out
-     - M4
-     - 619
-     - ``egr_*``
-   * - south, west of the filter
-     - M5
-     - 96
-     - ``dev_*``
+     - centres (um)
+     - ports, in order
    * - west
      - M4
      - 258
-     - ``ing_*``
+     - y 9.132 to 33.804
+     - ``ing_valid``, ``ing_ready``, ``ing_data[0]`` to ``[255]``
+   * - east
+     - M4
+     - 288
+     - y 4.140 to 31.692
+     - bytes 0 to 31, each ``egr_be[k]`` then ``egr_data[8k]`` to ``[8k+7]``
+   * - east
+     - M4
+     - 288
+     - y 37.836 to 65.388
+     - bytes 32 to 63, as above
+   * - east
+     - M4
+     - 43
+     - y 66.348 to 70.380
+     - ``egr_addr[0]`` to ``[39]``, ``egr_valid``, ``egr_credit``,
+       ``egr_active``
+   * - south
+     - M5
+     - 6
+     - x 16.236 to 16.716
+     - ``dev_ack_valid``, ``dev_ack_tag``, ``dev_ack_ready``
+   * - south
+     - M5
+     - 46
+     - x 17.676 to 21.996
+     - ``dev_inv_valid``, ``dev_inv_addr``, ``dev_inv_tag``,
+       ``dev_inv_credit``
+   * - south
+     - M5
+     - 44
+     - x 22.956 to 27.084
+     - ``dev_ntc_valid``, ``dev_ntc_evict``, ``dev_ntc_way``,
+       ``dev_ntc_addr``, ``dev_ntc_credit``
+   * - north
+     - M5
+     - 56
+     - x 69.036 to 74.316
+     - AXI write (AW, W, B)
+   * - north
+     - M5
+     - 50
+     - x 75.276 to 79.980
+     - AXI read (AR, R)
+   * - north
+     - M5
+     - 1
+     - x 80.940
+     - ``rst_axi_n``
+   * - north
+     - M5
+     - 3
+     - x 81.900, 83.916, 85.932
+     - ``clk_axi``, ``clk_core``, ``tck``
+   * - north
+     - M5
+     - 1
+     - x 86.892
+     - ``rst_core_n``
+   * - north
+     - M5
+     - 4
+     - x 87.852 to 88.140
+     - ``trst_n``, ``tms``, ``tdi``, ``tdo``
+   * - north
+     - M5
+     - 34
+     - x 89.100 to 92.268
+     - ``scan_mode``, ``scan_en``, then ``scan_in[k]`` beside
+       ``scan_out[k]`` for k = 0 to 15
+
+That is 149 pins on the north edge, 619 on the east, 96 on the south and 258 on
+the west, 1,122 in all. The two byte groups of the east edge stand 6.144 um
+apart, each centred on the four payload macros that hold its bytes. The pin
+centres lie 0.042 um inside the die edge.
 
 Clocks and resets
 -----------------
@@ -507,7 +576,7 @@ every ninth of the bump pitch, and the M9 straps are the block's supply pins.
 The top joins the block's supplies at these M9 pins, through the bumps. The
 abstract closes M5 to M9 over the die, so no other layer reaches them.
 
-.. list-table:: Supply pins and bump sites (run handoff-keepout; sites from the floorplan stage)
+.. list-table:: Supply pins and bump sites (run release-1.0; sites from the floorplan stage)
    :header-rows: 1
 
    * - net
@@ -527,16 +596,37 @@ abstract closes M5 to M9 over the die, so no other layer reaches them.
      - 13.192, 63.196, 113.200
 
 Each net's bumps stand 50 um apart, and the ``VSS`` sites are offset from the
-``VDD`` sites by 25 um in x and y. The drop analysis takes each bump as a 16 um pad that
-feeds every M9 strap of its net under it, at points 2 um apart along each
-strap (``scripts/bump_sources.tcl``). The pad size is our assumption.
+``VDD`` sites by 25 um in x and y. The drop analysis takes each bump as a 16 um
+pad that feeds every M9 strap of its net under it, at points 2 um apart along
+each strap (``scripts/bump_sources.tcl``). The pad size is our assumption.
 
-The specification allows 2.4% of static drop at the workload power. The block
-takes 1.58% (11.1 mV on ``VDD``, run record signoff-final), measured from ideal
-sources at the bump sites. That leaves 0.82%, about 5.7 mV of the 0.7 V supply,
-for all drop ahead of the bump sites: the package, the bumps and any grid of
-the top that feeds them. The ``VSS`` drop of this layout is not in the
-signoff-final record.
+The layout holds 30,558 decap cells of the R flavour (counted in the netlist of
+run release-1.0), about 110 pF at TT as the Stockerau-ROB specification derives
+in section Decoupling capacitance. They are in the netlist and the DEF and
+have no Liberty view.
+
+The specification allows 2.4% of static drop on each rail at the workload
+power. The block takes 1.58% on ``VDD`` (11.1 mV, worst at
+``u_payload_ram_2``) and 1.26% on ``VSS`` (8.84 mV, worst at
+``u_header_ram_0``), measured from ideal sources at the bump sites, 216 points
+on ``VDD`` and 234 on ``VSS`` (run signoff-closure). That leaves the following
+for all drop ahead of the bump sites, that is the package, the bumps and any
+grid of the top that feeds them:
+
+.. list-table:: Static drop share (run signoff-closure)
+   :header-rows: 1
+
+   * - rail
+     - block
+     - left to the top
+   * - ``VDD``
+     - 1.58%, 11.1 mV
+     - 0.82%, about 5.7 mV
+   * - ``VSS``
+     - 1.26%, 8.84 mV
+     - 1.14%, about 8.0 mV
+
+No dynamic drop analysis was run.
 
 Scan chains
 -----------
@@ -545,8 +635,9 @@ There are 16 chains of 374 scan flops each, 5,984 in all, stitched in
 placement order. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
 first four chains begin with the boundary cells of the wrapper, ahead of any
 core flop. The table is read from the chain list that ``make handoff`` checks
-against the final netlist. The clock of each flop was traced once in a router
-session on the final layout, which no make target repeats.
+against the final netlist (run release-1.0). The clock of each flop was traced
+once in an OpenSTA session on the final netlist with the hand-off's shift
+constraints (run chain-clocks-1), which no make target repeats.
 
 .. list-table::
    :header-rows: 1
@@ -571,22 +662,23 @@ session on the final layout, which no make target repeats.
      - 374
      - 309 egress boundary cells
      - 65 core flops
-   * - 4 to 8, 10 to 15
+   * - 4
+     - 374
+     - 74 ``clk_axi`` flops of ``u_csr``, then the lockup latch
+       ``scan_lockup_4_0``
+     - 300 core flops on ``clk_core``
+   * - 5 to 15
      - 374
      - core flops on ``clk_core``
      -
-   * - 9
-     - 374
-     - 74 ``clk_axi`` flops of ``u_csr``, then the lockup latch
-       ``scan_lockup_9_0``
-     - 300 core flops on ``clk_core``
 
 The lockup latch is the only one and is not counted in the length. Shift runs
 at 100 MHz with ``scan_mode`` high. In launch-on-capture ``scan_en`` falls at
 shift speed and two ``clk_core`` pulses at speed launch and capture. The shift
-simulation passed both flushes through all 16 chains on the final netlist
-(run: ``make scan-shift NETLIST=build/srob/final/srob.v
-SCAN_CHAINS=build/srob/scan_chains.txt``).
+simulation passed both flushes through all 16 chains on the final netlist, and
+the launch-on-capture netlist run compared 191,488 flop bits and 45,248 output
+bits with no difference (``make scan-shift`` and ``make loc-netlist`` in the
+netlist checks of run release-1.0).
 
 TAP procedures
 --------------
@@ -595,6 +687,12 @@ The instruction codes, the data registers and the wrapper instructions are in
 the interface note, section Test access. Data registers shift from ``tdi``
 toward ``tdo``, least significant bit first. The procedures below start from
 Run-Test/Idle after a TAP reset.
+
+The tester's files are delivered in ``handoff/test/`` by
+``make test-procedures``: an SVF file for each TAP procedure, the pins that
+``ws_extest.svf`` drives and expects, and the STIL scan procedure written from
+the chain list. The Stockerau-ROB test procedures note describes each file and
+the netlist runs that replay them.
 
 Read IDCODE
   The TAP reset selects ``IDCODE``. Go to Shift-DR and shift 32 bits. The value
@@ -630,24 +728,28 @@ Memory BIST
   5. Shift ``00`` into ``MBIST_CTRL`` to hand the macros back, then apply a core
      reset, because the run overwrites the slots and the filter.
 
-.. list-table:: BIST run on the final netlist (run: ``make bist-netlist NETLIST=build/srob/final/srob.v``)
+.. list-table:: BIST run on the final netlist (``make bist-netlist`` in run release-1.0)
    :header-rows: 1
 
    * - item
      - result
+   * - procedure
+     - ``mbist.svf`` replayed, 381 ``tck`` cycles, 33 ``tdo`` bits compared,
+       no miss
    * - mode
      - March C- and the write-mask pass (``MBIST_CTRL`` = ``11``)
-   * - ``done`` first read as 1
-     - 14th status read, 5,473 ``clk_core`` cycles after the ``MBIST_CTRL``
-       scan ended
-   * - second read of ``MBIST_STATUS``
+   * - first read of ``MBIST_STATUS``, after 287 ``tck`` in Run-Test/Idle
+     - 0x0001, ``done`` set
+   * - second read of ``MBIST_STATUS``, 378 ``clk_core`` cycles later
      - 0x0001: done, no fail, no macro flag
    * - outcome
      - all 14 macros passed
 
-One status read takes 21 ``tck`` cycles (378 ``clk_core`` cycles), so the run
-ended between 5,095 and 5,473 cycles after the start. The same count was
-measured on the placed netlist.
+One status read takes 21 ``tck`` cycles (378 ``clk_core`` cycles). With the
+wait in Run-Test/Idle cut to 259 ``tck`` the first read missed ``done``, and
+with 260 it found it (run bist-wait-1, the same bench on the final netlist
+with waits of 250 to 275 ``tck``). The wait of 287 ``tck`` therefore holds
+27 ``tck`` of margin, 486 ``clk_core`` cycles.
 
 Rules for the neighbours
 ------------------------
@@ -681,12 +783,12 @@ The block relies on these rules of the interface note, which a top must keep:
 What was not checked
 --------------------
 
-- ``make handoff`` fails on this layout, on the wire of ``egr_addr[3]`` and the
-  layer 31/0 in the open region (section Keep-out). Every other read-back
-  passed on run handoff-keepout.
-- The sign-off figures of this layout are in the run record signoff-final. The
-  timing models, the mode constraints and the abstract were written from it and
-  read back, not judged by the sign-off command.
+- ``make handoff-check-bad`` was not run on the views of the final layout.
+  Its broken views were last made from the frozen layout (run
+  handoff-keepout), with the same scripts and test cases.
+- The timing models, the mode constraints and the abstract were written from
+  the final layout and read back, not judged by the sign-off command. Its
+  figures for this layout are those of run signoff-closure.
 - No top was timed with the models, and they were compared with the flat
   timing only for the ports that they leave out, not arc by arc.
 - The constraint read-back times at SS only, and it takes the boundary cell
@@ -695,8 +797,12 @@ What was not checked
   the keep-out, and the bump sites were not checked against a package.
 - The LEF check knows the open region from the DEF alone. It does not compare
   the OBS with the block's shapes, which is left to the GDS check.
-- The netlist check times the block at SS only, with 59.9 ps of setup slack
-  on the layout flow's SDC and SPEF.
+- The netlist check times the block at SS only, with 104.3 ps of setup slack
+  on the layout flow's SDC and SPEF (run release-1.0).
 - The netlist check counted 61 outputs that drive no load. On an earlier
   layout these were unused carry outputs of adder cells and 16 buffers with
-  open outputs; on this layout they were not itemized.
+  open outputs. On this layout they were not itemized.
+- The clock of each chain flop was traced once, outside any make target
+  (section Scan chains).
+- The BIST and TAP runs are zero delay, so the 900 MHz BIST and the serial
+  access timing rest on static timing.
