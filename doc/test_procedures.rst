@@ -16,9 +16,11 @@ Test access). The SVF files are committed in ``procedures/``, and
 file is written at build time from the chain list of the layout, so it follows
 the layout when the chains are stitched again.
 
-Every figure below comes from runs on the final netlist of the baseline
-layout, the final layout of commit ``3d8f066`` (run signoff-final), with
-``TEST_DIR`` in our own build folder.
+Every figure below comes from runs on the final netlist of the final layout
+(release 1.0, commit ``2450ba9``). The passing runs are the netlist checks and
+``make test-procedures`` of run release-1.0. The bad inputs were run on the
+same netlist from a scratch folder (run procedures-bad-1), and so was the
+probe of the BIST wait (run bist-wait-1).
 
 Scan
 ----
@@ -27,9 +29,11 @@ The chains, their order and their cells are in the chain list of the hand-off
 (``scan_chains.txt``). Each chain starts with a line
 ``chain N scan_in[N] scan_out[N] length L`` and lists its flops one instance a
 line from ``scan_in`` to ``scan_out``. A lockup latch is listed where a chain
-crosses from ``clk_core`` to ``clk_axi``, marked ``(lockup latch on clk_axi)``,
-and holds no bit. ``srob_scan.stil`` gives each chain's length, ports and
-clocks, and the procedures below.
+crosses from one clock to the other, marked with the clock of the flop ahead
+of it, as in ``(lockup latch on clk_axi)``, and holds no bit. On the final
+layout chain 4 holds the only one, ``scan_lockup_4_0``, between its 74
+``clk_axi`` flops and its 300 ``clk_core`` flops. ``srob_scan.stil`` gives
+each chain's length, ports and clocks, and the procedures below.
 
 .. list-table:: Scan setup (``test_setup``)
    :header-rows: 1
@@ -71,7 +75,7 @@ For the wrapper-parallel modes the WIR is loaded first with
 ``trst_n`` held high, because a low ``trst_n`` would put the WIR back to
 ``WS_BYPASS``.
 
-.. list-table:: Chains of the baseline layout (``make scan-shift``)
+.. list-table:: Chains of the final layout (``make scan-shift``, run release-1.0)
    :header-rows: 1
 
    * - chain
@@ -94,7 +98,11 @@ For the wrapper-parallel modes the WIR is loaded first with
      - ``egr_data[204]`` to ``egr_active`` (309), then core flops
      - 374
      - no
-   * - 4 to 15
+   * - 4
+     - ``clk_axi`` flops of ``u_csr`` (74), lockup latch, then core flops
+     - 374
+     - no
+   * - 5 to 15
      - core flops
      - 374 each
      - no
@@ -254,9 +262,10 @@ Every address takes two core cycles. March C- is six elements over 256 words
 (3,072 cycles), and the mask pass seven elements over the 128 words of the
 1R1W macros (1,792 cycles), 4,864 in all. About 8 cycles of synchronizers and
 drain come on top. That is 271 ``tck`` cycles at 50 MHz, and the file waits 16
-more. In a probe of ``bist-netlist`` on the baseline netlist with the wait
-edited, the first read failed on ``done`` after 258 ``tck`` and passed after
-262, so the wait of 287 holds about 25 ``tck`` of margin.
+more. In a probe of ``bist-netlist`` on the final netlist with the wait edited
+to each of 250 to 275 ``tck`` (run bist-wait-1), the first read failed on
+``done`` up to a wait of 259 ``tck`` and passed from 260, so the wait of 287
+holds 27 ``tck`` of margin.
 
 Delivered files
 ---------------
@@ -293,7 +302,7 @@ under MASK at the rising edge. A miss names the file, line and bit
 (``SVF MISS ws_extest.svf line 60 bit 688, WBR cell 284 dev_ntc_addr[17],
 capture pin``).
 
-.. list-table:: Runs on the baseline final netlist (zero delay)
+.. list-table:: Runs on the final netlist (zero delay, runs release-1.0 and procedures-bad-1)
    :header-rows: 1
 
    * - target
@@ -309,7 +318,7 @@ capture pin``).
    * - ``ws-extest-netlist``
      - 4,019 ``tck``, 3,178 ``tdo`` bits (3,156 in the WBR scans, 736
        masked), 1,998 output pin values after Update-DR and 1,998 again before
-       the next scan, no miss, about 10 s
+       the next scan, no miss, about 10 s on one thread
      - ``dev_ntc_addr[17]`` capture input held at 0 (one miss, bit 688), and
        the ``egr_data[300]`` cell held at 0 (first failing pin
        ``egr_data[300]``)
