@@ -17,11 +17,14 @@ plan, routing blockages on M1 to M4 from the keep-out to the north and east
 die edges, 110 pF of decap cells and an ECO hold floor (run record closure-1).
 The whole sign-off passed on it (run signoff-closure: setup +109.5 ps, hold
 +12.4 ps, static drop 1.58% on ``VDD`` and 1.26% on ``VSS``, 0 DRC). Run
-release-1.0 rebuilt the layout from the RTL with ``make signoff``, which ends
-with ``make handoff`` and the netlist runs, and the hand-off figures below are
-those of release-1.0. The netlist, DEF, SPEF and chain list of release-1.0
-are identical, byte for byte, to those of the layout that signoff-closure
-judged (run pins2-1). Other figures name their own run.
+release-1.0 rebuilt the layout from the RTL with ``make signoff``. Its
+netlist, DEF, SPEF, chain list and bump sites are identical, byte for byte, to
+those of the layout that signoff-closure judged (run pins2-1), its sign-off
+figures equal those of signoff-closure, and its netlist runs wrote the same
+logs as the same runs on pins2-1's final netlist. The hand-off figures below
+come from ``make handoff`` and ``make test-procedures`` on the layout of
+pins2-1, which this note calls run handoff-final. Other figures name their own
+run.
 
 Hand-off files
 --------------
@@ -113,7 +116,7 @@ would read the files:
 - every entry of the chain list is a scan flop or lockup latch of the netlist,
   and each chain holds the length that it states.
 
-Every read-back passed on run release-1.0:
+Every read-back passed on run handoff-final:
 
 ::
 
@@ -175,7 +178,7 @@ together with the margin beside it up to the north and east die edges. The
 floorplan puts routing blockages on M1 to M4 over the whole open region, so
 the router leaves it empty below M5.
 
-.. list-table:: Keep-out and open region (run release-1.0, read from the final DEF)
+.. list-table:: Keep-out and open region (run handoff-final, read from the final DEF)
    :header-rows: 1
 
    * - item
@@ -216,7 +219,7 @@ With the 16 um pad that the drop analysis assumes, the ``VSS`` bump at
 keep-out. The pads are on the top metal, above every layer that the open region
 leaves open.
 
-Both read-backs of the open region pass on this layout (run release-1.0). The
+Both read-backs of the open region pass on this layout (run handoff-final). The
 abstract has no OBS and no pin on M1 to M4 over the open region, and the GDS
 has no shape below M5 there and no layer that the kit's layer map lacks. On
 the frozen layout they had failed on a wire of ``egr_addr[3]`` on M3 and M4 in
@@ -242,7 +245,7 @@ case analysis does not hold it constant. Recovery and removal pins are not
 counted. The resets have no input delay, because they change at any time, and
 each of them must carry one ``set_max_delay`` instead.
 
-.. list-table:: Flat constraints read back at SS (run release-1.0)
+.. list-table:: Flat constraints read back at SS (run handoff-final)
    :header-rows: 1
 
    * - mode
@@ -302,7 +305,7 @@ shift mode, in which the top times ``scan_in``, ``scan_en`` and ``scan_out``
 against the 10 ns shift clock. ``scan_mode`` is a constant in both and has no
 arcs, so the top holds it static. The ``tck`` ports have their arcs in both.
 
-.. list-table:: Sessions that wrote the models (run release-1.0)
+.. list-table:: Sessions that wrote the models (run handoff-final)
    :header-rows: 1
 
    * - corner
@@ -346,7 +349,7 @@ The figures below are the first entry of each table, that is with ideal clock
 and data edges and the lightest load. The requirements grow with the clock's
 transition at the pin.
 
-.. list-table:: Hold requirements at the ports, FF models (run release-1.0)
+.. list-table:: Hold requirements at the ports, FF models (run handoff-final)
    :header-rows: 1
 
    * - ports
@@ -389,7 +392,7 @@ the largest requirement is -9.0 ps (``axi_araddr[3]``). The requirements are
 that large because they count from the clock pin, ahead of the block's clock
 tree.
 
-.. list-table:: Clock tree and clock-to-output in the func models (run release-1.0)
+.. list-table:: Clock tree and clock-to-output in the func models (run handoff-final)
    :header-rows: 1
 
    * - figure
@@ -455,7 +458,7 @@ along each edge, with the centre of each pin. The table below lists the west
 and east edges from south to north and the north and south edges from west to
 east, as the specification does.
 
-.. list-table:: Pins as built (run release-1.0, from the pin order file)
+.. list-table:: Pins as built (run handoff-final, from the pin order file)
    :header-rows: 1
 
    * - edge
@@ -576,7 +579,7 @@ every ninth of the bump pitch, and the M9 straps are the block's supply pins.
 The top joins the block's supplies at these M9 pins, through the bumps. The
 abstract closes M5 to M9 over the die, so no other layer reaches them.
 
-.. list-table:: Supply pins and bump sites (run release-1.0; sites from the floorplan stage)
+.. list-table:: Supply pins and bump sites (run handoff-final; sites from the floorplan stage)
    :header-rows: 1
 
    * - net
@@ -635,7 +638,7 @@ There are 16 chains of 374 scan flops each, 5,984 in all, stitched in
 placement order. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
 first four chains begin with the boundary cells of the wrapper, ahead of any
 core flop. The table is read from the chain list that ``make handoff`` checks
-against the final netlist (run release-1.0). The clock of each flop was traced
+against the final netlist (run handoff-final). The clock of each flop was traced
 once in an OpenSTA session on the final netlist with the hand-off's shift
 constraints (run chain-clocks-1), which no make target repeats.
 
@@ -783,6 +786,10 @@ The block relies on these rules of the interface note, which a top must keep:
 What was not checked
 --------------------
 
+- The hand-off of run release-1.0 had not finished when these figures were
+  compared, so its model figures and read-back lines were not compared with
+  those of handoff-final. The netlist, DEF, SPEF and chain list that its
+  hand-off reads are identical to pins2-1's.
 - ``make handoff-check-bad`` was not run on the views of the final layout.
   Its broken views were last made from the frozen layout (run
   handoff-keepout), with the same scripts and test cases.
@@ -798,7 +805,7 @@ What was not checked
 - The LEF check knows the open region from the DEF alone. It does not compare
   the OBS with the block's shapes, which is left to the GDS check.
 - The netlist check times the block at SS only, with 104.3 ps of setup slack
-  on the layout flow's SDC and SPEF (run release-1.0).
+  on the layout flow's SDC and SPEF (run handoff-final).
 - The netlist check counted 61 outputs that drive no load. On an earlier
   layout these were unused carry outputs of adder cells and 16 buffers with
   open outputs. On this layout they were not itemized.

@@ -17,10 +17,11 @@ file is written at build time from the chain list of the layout, so it follows
 the layout when the chains are stitched again.
 
 Every figure below comes from runs on the final netlist of the final layout
-(release 1.0, commit ``2450ba9``). The passing runs are the netlist checks and
-``make test-procedures`` of run release-1.0. The bad inputs were run on the
-same netlist from a scratch folder (run procedures-bad-1), and so was the
-probe of the BIST wait (run bist-wait-1).
+(release 1.0, commit ``2450ba9``). The passing runs are the netlist checks of
+run release-1.0 and ``make test-procedures`` on the same layout in the
+hand-off run of the Stockerau-ROB integration note (run handoff-final). The
+bad inputs were run on the same netlist from a scratch folder (run
+procedures-bad-1), and so was the probe of the BIST wait (run bist-wait-1).
 
 Scan
 ----
@@ -302,7 +303,7 @@ under MASK at the rising edge. A miss names the file, line and bit
 (``SVF MISS ws_extest.svf line 60 bit 688, WBR cell 284 dev_ntc_addr[17],
 capture pin``).
 
-.. list-table:: Runs on the final netlist (zero delay, runs release-1.0 and procedures-bad-1)
+.. list-table:: Runs on the final netlist (zero delay, runs release-1.0, handoff-final and procedures-bad-1)
    :header-rows: 1
 
    * - target
