@@ -23,8 +23,10 @@ those of the layout that signoff-closure judged (run pins2-1), its sign-off
 figures equal those of signoff-closure, and its netlist runs wrote the same
 logs as the same runs on pins2-1's final netlist. The hand-off figures below
 come from ``make handoff`` and ``make test-procedures`` on the layout of
-pins2-1, which this note calls run handoff-final. Other figures name their own
-run.
+pins2-1, which this note calls run handoff-final. The hand-off of release-1.0
+printed the same model figures and read-back lines, and its abstract, models,
+mode constraints and pin order are identical files. Other figures name their
+own run.
 
 Hand-off files
 --------------
@@ -131,9 +133,10 @@ and the same ``PASS sdc`` line for shift, capture, bist and tap.
 
 ``make handoff-check-bad`` runs the same checks on broken views and passes only
 when each of them fails with the expected miss. It is not part of
-``make signoff`` and was last run on the hand-off of the frozen layout, with
-the hand-off scripts and test cases of commit ``98d961c``, which have not
-changed since (run handoff-keepout). It failed each of them there:
+``make signoff``. On the views of the final layout (run handoff-final) it
+passed, and each broken view failed. The misses below were printed on the
+frozen layout's views (run handoff-keepout), with the same scripts and test
+cases:
 
 ::
 
@@ -786,13 +789,9 @@ The block relies on these rules of the interface note, which a top must keep:
 What was not checked
 --------------------
 
-- The hand-off of run release-1.0 had not finished when these figures were
-  compared, so its model figures and read-back lines were not compared with
-  those of handoff-final. The netlist, DEF, SPEF and chain list that its
-  hand-off reads are identical to pins2-1's.
-- ``make handoff-check-bad`` was not run on the views of the final layout.
-  Its broken views were last made from the frozen layout (run
-  handoff-keepout), with the same scripts and test cases.
+- ``make handoff-check-bad`` ran on the views of handoff-final, not on those
+  of release-1.0, which are identical files. Every broken view failed as it
+  must.
 - The timing models, the mode constraints and the abstract were written from
   the final layout and read back, not judged by the sign-off command. Its
   figures for this layout are those of run signoff-closure.

@@ -311,10 +311,61 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - handoff-final
+     - 08bacdb (layout of pins2-1)
+     - make handoff and make handoff-check-bad on the final layout: every read-back passes, every broken view fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - chain-clocks-1
+     - 08bacdb (layout of pins2-1)
+     - clock of every chain flop traced in the shift constraints (OpenSTA)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - bist-wait-1
+     - 08bacdb (layout of pins2-1)
+     - mbist.svf with its wait set from 250 to 275 tck: done read from 260
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - procedures-bad-1
+     - 08bacdb (layout of pins2-1)
+     - the TAP, WS_EXTEST, BIST, procedures and scan-shift bad inputs on the final netlist: each fails as it must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release-1.0
+     - 2450ba9
+     - make signoff in a fresh clone: SIGNOFF PASS, netlist runs and hand-off; then --release
+     - +109.5 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,370
+     - 28,495
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
-``signoff-final.rst``, ``bench-2.rst``, ``closure-1.rst``. ``signoff.csv`` holds
-the figures that the last whole sign-off recorded (signoff-closure).
-``signoff-baseline-paths.txt`` holds the worst paths of the frozen layout
-before the closure runs.
+``signoff-final.rst``, ``bench-2.rst``, ``closure-1.rst``, ``release-1.0.rst``.
+``signoff.csv`` holds the figures that the last whole sign-off recorded
+(signoff-closure), which release-1.0 matched. ``release-1.0-paths.txt`` holds
+the worst setup and hold path of each mode in release-1.0, written by
+``scripts/signoff_paths.py``.
