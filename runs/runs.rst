@@ -361,6 +361,16 @@ the commit named, which holds the change they led to.
      - 0 (router), 0 (deck)
      - 4,370
      - 28,495
+   * - ci-dry-4
+     - 2097152
+     - CI in a clean clone after release 1.0 (9 min 48 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
