@@ -394,7 +394,8 @@ whole). Address bits ``[1:0]`` are ignored.
    * - 0x100 + 4 n
      - ``COUNT[n]``
      - RO
-     - 32-bit event counters, wrapping, listed below
+     - 32-bit event counters, listed below. From release 1.1 each stops at
+       0xFFFF_FFFF and holds there; in release 1.0 they wrap to zero
 
 .. list-table:: Counters
    :header-rows: 1
@@ -434,6 +435,16 @@ core cycle as an event wins, and that event is not counted. An error in the same
 cycle as a write of 1 to its ``ERROR`` bit stays set. Counters, high-water
 marks and ``ERROR`` reset with the core domain. ``CONTROL`` resets with the AXI
 domain. Nothing here changes how a store flows.
+
+From release 1.1 a counter that reaches 0xFFFF_FFFF stops there: further events
+leave it at 0xFFFF_FFFF, so a value read between two samples never looks small
+after an overflow. ``COUNT[8]`` can reach the stop in under five seconds at
+900 MHz. ``CLEAR``, ``FREEZE`` and a core reset act on a stopped counter as on
+any other: a clear sets it to zero and it counts again from there, and a clear
+in the same core cycle as an event still wins. A counter at 0xFFFF_FFFE reads
+0xFFFF_FFFF after one event, and still 0xFFFF_FFFF after a second one (in
+release 1.0 it read 0xFFFF_FFFF and then 0x0000_0000). No port, address,
+register field or counter width changes between the two releases.
 
 Test access
 -----------
