@@ -7,6 +7,8 @@
 LOC_DIR = $(TEST_DIR)/loc
 LOC_PATTERNS ?= 16
 LOC_SEED ?= 1
+# Registers that odd patterns load with all ones, such as counters that no random load takes to their end
+LOC_PRESET ?=
 LOC_CORNER ?= slow
 LOC_SDF = $(LOC_DIR)/$(FLOW_TOP)_$(LOC_CORNER).sdf
 LOC_RTL_BENCH = tests/netlist/loc_rtl_tb.sv
@@ -25,7 +27,7 @@ LOC_STUCK_BIT = $(shell $(PYTHON) scripts/loc_map.py --locate '$(LOC_STUCK_FLOP)
 loc-patterns: $(CELL_MODELS)/cells.f
 	@test -f $(SCAN_CHAINS) || { echo "no chain list at $(SCAN_CHAINS)"; exit 1; }
 	@rm -rf $(LOC_DIR)
-	$(PYTHON) scripts/loc_map.py $(SCAN_CHAINS) $(LOC_DIR)
+	$(PYTHON) scripts/loc_map.py $(SCAN_CHAINS) $(LOC_DIR) $(foreach register,$(LOC_PRESET),--preset '$(register)')
 	$(call run_passes,loc_rtl_tb$(comma)loc_rtl_access $$(cat $(CELL_MODELS)/cells.f) $(MACRO_MODELS) $(FLOW_RTL_FILES) \
 	  $(LOC_DIR)/loc_chains_pkg.sv $(LOC_DIR)/loc_rtl_access.sv $(LOC_RTL_BENCH) +patterns=$(LOC_DIR)/patterns.txt \
 	  +count=$(LOC_PATTERNS) +seed=$(LOC_SEED),loc_rtl,^loc rtl: 2 modes of $(LOC_PATTERNS) patterns)

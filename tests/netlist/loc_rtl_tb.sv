@@ -127,6 +127,17 @@ module loc_rtl_tb;
             loaded[chain][position] = $urandom_range(1, 0);
           end
         end
+
+        // Preset registers hold all ones in odd patterns, and all ones less one in every fourth.
+        if (pattern % 2 == 1) begin
+          for (int chain = 0; chain < CHAINS; chain++) begin
+            for (int position = 0; position < LENGTH[chain]; position++) begin
+              if (PRESET[chain][position] != 0) begin
+                loaded[chain][position] = !(PRESET[chain][position] == 2 && pattern % 4 == 3);
+              end
+            end
+          end
+        end
         for (int bit_index = 0; bit_index < INPUT_BITS; bit_index++) begin
           inputs[bit_index] = $urandom_range(1, 0);
         end
