@@ -8,6 +8,7 @@ include flow/picture.mk
 include flow/decap.mk
 include tests/tests.mk
 -include model/model.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/srob.toml
 SIGNOFF_OUT = build/signoff
@@ -31,11 +32,14 @@ early: $(FLOW_DIR)/place.def
 FINAL_CHECKS = NETLIST=$(FLOW_FINAL).v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
   LAYOUT_DEF=$(FLOW_FINAL).def LAYOUT_SPEF=$(FLOW_FINAL).spef FIGURES_STAGE=final
 
+# Release 1.0 is rebuilt and judged first, then release 1.1, the ECO on its final database, and then
+# the hand-off views of both.
 signoff: signoff-layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) netlist-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(FINAL_CHECKS) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) handoff test-procedures $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
