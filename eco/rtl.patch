@@ -4,13 +4,12 @@ patch -p1 to a copy of the sources; rtl/ stays as released.
 
 --- a/rtl/srob_csr.sv
 +++ b/rtl/srob_csr.sv
-@@ -206,6 +206,16 @@
+@@ -206,6 +206,15 @@
    assign error_clear_now = error_clear_seen && !error_clear_seen_last;
  
    // COUNTERS
-+  // A counter stops at all ones and holds there. The stop is an all-ones detect on the counter's
-+  // own bits, which runs beside the incrementer and gates its enable, so the carry chain keeps its
-+  // length. A clear wins over the stop as it wins over an event.
++  // A counter stops at all ones and holds there. The all-ones detect gates the counter's enable,
++  // so the increment itself is unchanged, and a clear wins over the stop as it wins over an event.
 +  logic [COUNTERS-1:0] count_full;
 +  always_comb begin
 +    for (int n = 0; n < COUNTERS; n++) begin
@@ -21,7 +20,7 @@ patch -p1 to a copy of the sources; rtl/ stays as released.
    always_ff @(posedge clk_core) begin
      if (!rst_core_n) begin
        for (int n = 0; n < COUNTERS; n++) begin
-@@ -215,7 +225,7 @@
+@@ -215,7 +224,7 @@
        for (int n = 0; n < COUNTERS; n++) begin
          if (clear_now) begin
            count[n] <= '0;

@@ -231,28 +231,6 @@ foreach inst [$block getInsts] {
   dict lappend decap_buckets "[expr {[$box yMin] / $row_height}],[expr {([$box xMin] + [$box xMax]) / 2 / $bucket_width}]" $inst
 }
 set decap_gone {}
-proc clear_decap {x_low y_low x_high y_high} {
-  global decap_buckets row_height bucket_width decap_gone
-  set removed 0
-  for {set row [expr {int($y_low) / $row_height}]} {$row * $row_height < $y_high} {incr row} {
-    for {set bucket [expr {int($x_low) / $bucket_width - 1}]} {$bucket <= int($x_high) / $bucket_width + 1} {incr bucket} {
-      if {![dict exists $decap_buckets "$row,$bucket"]} { continue }
-      set left {}
-      foreach inst [dict get $decap_buckets "$row,$bucket"] {
-        set box [$inst getBBox]
-        if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
-          lappend decap_gone [$inst getName]
-          odb::dbInst_destroy $inst
-          incr removed
-        } else {
-          lappend left $inst
-        }
-      }
-      dict set decap_buckets "$row,$bucket" $left
-    }
-  }
-  return $removed
-}
 proc take_bucket {key} {
   global decap_buckets decap_gone
   set width 0
@@ -274,20 +252,30 @@ foreach inst $new_insts {
   set key "[expr {[$box yMin] / $row_height}],[expr {([$box xMin] + [$box xMax]) / 2 / $bucket_width}]"
   dict incr demand $key [[$inst getMaster] getWidth]
 }
-set decap_removed 0
-dict for {key width} $demand {
-  lassign [split $key ,] row column
-  set need [expr {$decap_spare_width * $width}]
-  for {set ring 0} {$need > 0 && $ring < 6} {incr ring} {
+# The bins nearest to a place give way first, ring by ring. Returns the decap cells taken and the
+# mean place of the bins that gave way.
+proc take_near {row column need} {
+  global bucket_width row_height
+  set count 0
+  set bins {}
+  for {set ring 0} {$need > 0 && $ring < 12} {incr ring} {
     for {set dr -$ring} {$dr <= $ring} {incr dr} {
       for {set dc -$ring} {$dc <= $ring} {incr dc} {
         if {max(abs($dr), abs($dc)) != $ring || $need <= 0} { continue }
-        lassign [take_bucket "[expr {$row + $dr}],[expr {$column + $dc}]"] taken count
+        lassign [take_bucket "[expr {$row + $dr}],[expr {$column + $dc}]"] taken number
+        if {$number == 0} { continue }
         set need [expr {$need - $taken}]
-        incr decap_removed $count
+        incr count $number
+        lappend bins [list [expr {($column + $dc + 0.5) * $bucket_width}] [expr {($row + $dr + 0.5) * $row_height}]]
       }
     }
   }
+  list $count [mean_of $bins {}]
+}
+set decap_removed 0
+dict for {key width} $demand {
+  lassign [split $key ,] row column
+  incr decap_removed [lindex [take_near $row $column [expr {$decap_spare_width * $width}]] 0]
 }
 puts "eco: $decap_removed decap cells removed for the new cells"
 
@@ -316,7 +304,7 @@ set spare_clusters {
   {u_tap u_mbist u_wrapper_control} test 1
   {u_egress u_device_port} ports 1
 }
-set spare_clearance 1.0               ;# um of decap taken beyond the set's own area on each side
+set spare_clear_factor 2.0           ;# decap width taken for each unit of the set's width
 set unit_points [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} { continue }
@@ -349,13 +337,11 @@ foreach {prefixes label count} $spare_clusters {
     lappend cells [list spare_${label}_${cluster}_tie $tie_master]
     set area [expr {$area + [$tie_master getWidth] * [$tie_master getHeight]}]
 
-    # Decap cells give way in a box two rows high, wide enough for the set and its clearance.
-    set half_width [expr {$area / (4.0 * $row_height) + $spare_clearance * $dbu}]
-    set x_low [expr {$x - $half_width}]
-    set x_high [expr {$x + $half_width}]
-    set y_low [expr {$y - $row_height}]
-    set y_high [expr {$y + $row_height}]
-    set spare_decap [clear_decap $x_low $y_low $x_high $y_high]
+    # Decap cells give way in the bins nearest to the cluster's place, and the cluster goes to the
+    # middle of what they left, so that a place over a macro still gives one compact cluster.
+    lassign [take_near [expr {int($y) / $row_height}] [expr {int($x) / $bucket_width}] \
+      [expr {$spare_clear_factor * $area / $row_height}]] spare_decap place
+    lassign $place x y
     incr spare_decap_removed $spare_decap
     set tie_net [odb::dbNet_create $block spare_${label}_${cluster}_tie_low]
     foreach cell $cells {
