@@ -930,3 +930,163 @@ filter channels, the egress strip and the clock buffers. With the cells' own
 charge with no help from the grid would pull the rails down by about 12%.
 The grid and the bumps supply most of that charge within the cycle, so the
 real droop is smaller. No dynamic drop analysis was run.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes one thing: the event counters ``COUNT[0]`` to ``COUNT[11]``
+stop at 0xFFFF_FFFF instead of wrapping (interface specification, Registers).
+It is built as a functional ECO on the routed database of release 1.0, so the
+block keeps its pins, outline, clock tree and the placement of every cell that
+the change does not touch. The RTL and test bench changes are patches applied
+to a copy of the sources (``eco/``), and release 1.0 still builds from
+``rtl/`` to the same final DEF.
+
+Forming the stop
+~~~~~~~~~~~~~~~~
+
+A stopped counter must hold without a new flop, so the stop is an all-ones
+detect on the counter's own bits that gates its enable. A clear still wins,
+because it is decided ahead of the enable. Synthesis does not build the detect
+as a separate tree: the carry into bit 32 of the incrementer is the same
+function, so the detect is taken from the end of the ripple carry chain, and
+the gated enable then fans out to all 32 bits. That chain was the worst path of
+release 1.0 (``u_csr.count[4]``, +109.5 ps at SS), so the change lengthens the
+block's worst path by the detect and the enable's fanout.
+
+The first ECO layout showed it (run eco-slack-1): the worst path ran from
+``u_csr.count[1][1]`` through 19 OR gates of the chain, then through the enable
+with a fanout of 16 and two more levels, into ``u_csr.count[1][10]``, at
++94.0 ps, 15.5 ps below release 1.0. The ECO therefore repairs the copied
+cones for setup with a target of 125 ps in the flow's own timing, which reads
+about 5 ps below sign-off. Only sizes, buffers and threshold swaps of the new
+cells are allowed. With that, sign-off read +158.2 ps on the ECO layout (run
+eco-slack-2), and the counter paths are no longer the worst of the block.
+
+Patch
+~~~~~
+
+The patched RTL is synthesized with the release 1.0 script and settings. The
+registers whose next state changes are the 384 bits of the twelve counters.
+Their fan-in cones are taken from the new netlist net by net. A net whose
+structure, down to registers, ports and macros, equals that of a net of the
+routed layout is taken from the layout, and any other gate is copied. In
+release 1.1 that gives 1,532 copied gates and 959 layout nets that now also
+feed the cones. Synthesis maps the whole design slightly differently after the
+change (2,700 registers have cones of another structure), but only the
+counters change their function, and the other registers keep their release 1.0
+logic. The equivalence check of the final netlist against the new synthesized
+netlist covers every register.
+
+The data pins of the 384 flops move to the new cones, and the gates that then
+drive nothing are removed, repeatedly: 1,324 gates. Scan and clock pins are
+not touched.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Every cell of release 1.0 is locked while the new cells are placed. A new cell
+starts at the mean place of the layout cells that it connects to (the drivers
+of its inputs and the registers that it feeds); cells with no such neighbour
+follow their new neighbours. The free sites of release 1.0 are three quarters
+decap, so decap cells give way where the new cells land. The new cells' widths
+are summed in bins of one row by 5 um, and each bin, and the rings of bins
+round it where it has too few, gives up twice that width of decap. With 1.25
+times the width, the new cells were packed so densely that the incremental
+global route overflowed (685) and detailed routing left 2,722 markers; with
+twice the width it routes clean.
+
+Only the new cells are repaired. The cells and the untouched nets of release
+1.0 are marked dont-touch; buffers may go onto the layout nets that now also
+feed the cones, because some of them are driven far from the counters. Pin
+swaps, cloning, buffer removal and the closing steps of the repair are left
+out, since they reached release 1.0 cells whatever their marks. Only the nets
+whose pins changed are routed again. The release 1.0 timing ECO stage then
+runs on the result, with its hold floor of 10 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.0 carries no spare cells. Since this ECO changes the base layers
+anyway, it also places a spare set for later metal-only fixes. The fixes that
+this block is likely to need are a missing or inverted term of an enable or a
+condition, a wrong select between two values, a wrong bit of a compare or
+parity, a hold or slew fix, and a bit delayed by one cycle. One cluster holds:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - cells
+     - for
+   * - 2 x ``NAND2x1``, 2 x ``NOR2x1``
+     - a term added to or taken from a condition
+   * - 1 x ``AOI21x1``, 1 x ``OAI21x1``
+     - a condition of three terms in one cell
+   * - 2 x ``INVx2``
+     - a polarity, or the select of the mux
+   * - 1 x ``AO22x1``
+     - a two-input mux with one inverter (the kit has no mux cell)
+   * - 1 x ``XOR2x1``
+     - a compare or parity bit
+   * - 2 x ``BUFx2``
+     - a hold or slew fix, or a long wire split
+   * - 1 x ``DFFHQNx1``
+     - a bit delayed by one cycle
+   * - 1 x ``TIELOx1``
+     - ties every spare input low
+
+The flop is not a scan flop and joins no chain, and its clock pin is tied low
+until a fix connects it. The sign-off's structure, crossings and clock checks
+passed with the eleven spare flops in place (runs eco-check-1 and
+eco-slack-1). A fix that uses one leaves that flop outside the scan chains.
+
+Clusters follow the registers: one for each unit of a few hundred registers,
+and one for each further 650 or so, so the pending table (1,895 registers) has
+three, the release pipeline (1,223) two, and ingress, slot table, filter and
+CSR one each. The TAP, BIST and wrapper control share one, as do the egress
+and device port, whose logic is mostly boundary cells. That is 11 clusters and
+154 cells. A cluster is placed at the mean place of its unit's registers
+(split from west to east where a unit has several), and decap cells give way in
+the nearest bins that hold some, ring by ring, with twice the set's width. The
+cells are named ``spare_UNIT_N_KIND_M``, kept from removal and resizing, and
+their tie nets are ``spare_UNIT_N_tie_low``.
+
+After the new cells and the spares the block keeps 27,235 decap cells, 100.2 pF
+at TT of the 110.0 pF of release 1.0. With the cells' own capacitance the block
+carries about 145 pF between the rails instead of 155 pF.
+
+ECO targets
+~~~~~~~~~~~
+
+The sign-off of release 1.1 compares the layout with the final DEF of release
+1.0 and bounds what changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - from
+   * - cells added
+     - at most 1,900
+     - 1,532 copied gates, 154 spares, and 15% of the patch for repair buffers
+   * - cells removed
+     - at most 1,550
+     - the old cones of the same counters, which map to about as many gates as the new ones
+   * - cells resized, cells moved
+     - 0
+     - every release 1.0 cell is locked and dont-touch
+   * - nets rerouted
+     - at most 5,000
+     - about three nets for each added cell: its own, the layout net that it taps, and nets of removed gates and of the router's neighbours
+   * - setup slack
+     - at least +109.5 ps
+     - release 1.0's sign-off
+   * - hold slack
+     - at least +12.4 ps
+     - release 1.0's sign-off
+
+The frozen comparison keeps ports, pins, pin order, outline, the clock tree and
+the placement of every release 1.0 cell, except the 1,324 removed gates, which
+are listed by name, and the eleven spare flops, which count as clock tree sinks
+although their clock pins are tied.
