@@ -251,3 +251,224 @@ line and are masked in the SVF compare, as are the 616 egress line cells in
 the first scan. The four ready and credit outputs read low at the pins during
 the access, because the core is held in reset, so their cells are seen at
 ``tdo`` only.
+
+Event counters of release 1.1
+-----------------------------
+
+From release 1.1 the twelve event counters stop at 0xFFFF_FFFF and hold there
+(Stockerau-ROB interface, Registers). ``CLEAR``, ``FREEZE`` and a core reset
+act on a stopped counter as on any other. No run of ``srob_tb`` comes near
+2^32 events, and that bench may not reach inside the design, so release 1.1
+has a second bench, ``srob_counter_tb``, which loads the counters by a
+backdoor deposit. It is added to the release 1.1 sources by ``eco/tb.patch``
+and runs in the simulator on those sources (``make counters-bench``, in CI).
+The sign-off command does not run it: its mutants check builds every bench on
+a flattened copy of the design, where ``dut.u_csr`` does not exist, and the
+first full sign-off of release 1.1 (run eco-full-1) stopped there with
+``Can't find definition of 'u_csr' in dotted scope/variable: 'dut.u_csr'``.
+The stop logic's mutants are therefore our own hand mutants below, and the
+sign-off's mutants check draws its mutants against ``srob_tb`` alone.
+
+The bench drives the pins with small agents of its own: a link that queues
+flits, a fabric that returns egress credits, a device that grants credits,
+sends notices and acknowledges on demand, and an AXI master. Its traffic is
+made of steps, and each step is one kind of counted traffic at the pins. At
+the start of the run every step is run once after a ``CLEAR``, and its counts
+must match what the interface note gives before the bench uses them as that
+step's events. A model of the twelve counters then adds these events step by
+step, stops at all ones and ignores events while ``FREEZE`` is set. Every
+check reads all twelve counters over AXI and compares them with the model.
+
+.. list-table:: Steps and their events
+   :header-rows: 1
+
+   * - step
+     - traffic at the pins
+     - events
+   * - cold store
+     - one store to a line that the device never allocated
+     - ``COUNT[0]``, ``[1]``, ``[3]`` one each
+   * - allocate notice
+     - allocate of a new device line, until its credit returns
+     - ``COUNT[6]`` one
+   * - hit
+     - a store to that line, with the acknowledge held back
+     - ``COUNT[0]``, ``[1]``, ``[4]``, ``[7]`` one each
+   * - merge
+     - a store to the line of the waiting entry
+     - ``COUNT[0]``, ``[1]``, ``[2]`` one each
+   * - duplicate
+     - store n+1, its second copy while it waits in its slot, then store n
+     - ``COUNT[0]``, ``[1]``, ``[3]`` two each, ``COUNT[10]`` one
+   * - replay
+     - a second copy of the newest released store
+     - ``COUNT[9]`` one
+   * - acknowledge
+     - acknowledge of the oldest waiting entry, then its commit write
+     - ``COUNT[5]``, ``[11]`` one each
+   * - held store
+     - a store with every egress credit spent, then one credit d edges
+       after its header is queued
+     - as a cold store, and ``COUNT[8]`` d - 1 for d of 2 or more
+
+All twelve kinds of counted event come from real traffic through the pins.
+The interface note leaves two counts open, and the calibration accepts either
+value. In this RTL a merging store adds nothing to ``COUNT[7]``, and a re-sent
+header adds nothing to ``COUNT[0]``. For ``COUNT[8]`` the calibration tries
+credit delays of 0 to 9 edges, checks that each edge adds at most one held
+cycle, and takes d = 2 for one held cycle and d = 5 for four.
+
+Counters are loaded by a hierarchical write into ``dut.u_csr.count``, because
+no run can count 2^32 events. The write is made at the falling edge of
+``clk_core``, half a cycle away from the edge at which the register updates,
+and only while no clear is on its way. An event at the next rising edge then
+counts from the loaded value. No event is made by a write or a force.
+
+Tests
+~~~~~
+
+The results below are from ``make counters-bench`` (log in
+``build/tests_counters/counters_bench.log``), seed 1, 19,485 core edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it does
+     - result
+   * - stop
+     - all twelve loaded with 0xFFFF_FFFD, then one round of traffic with
+       24, 24, 6, 15, 3, 3, 3, 3, 4, 3, 3 and 3 events on ``COUNT[0]`` to
+       ``[11]``, so every counter reaches the stop and takes one event or
+       more there
+     - all read 0xFFFF_FFFF
+   * - clear of stopped counters
+     - ``CLEAR`` on the stopped counters, then the same round
+     - all read 0 after the clear, then their own event counts
+   * - carry into bit 31
+     - all loaded with 0x7FFF_FFFE, then the same round
+     - all read 0x7FFF_FFFE plus their events
+   * - one event, then two
+     - each counter loaded with 0xFFFF_FFFE, then a step that is exactly one
+       of its events, twice
+     - all twelve read 0xFFFF_FFFF after one event and 0xFFFF_FFFF after two
+   * - ``FREEZE`` one below the stop
+     - as above, with ``FREEZE`` set for two steps first
+     - all twelve hold 0xFFFF_FFFE while frozen, then read 0xFFFF_FFFF after
+       one event and after two
+   * - clear against an event
+     - counters loaded with 0xFFFF_FFFF, a step, and a ``CLEAR`` placed on
+       the edge of one of the step's events
+     - every counter had an event in the clear cycle and read 0, except
+       ``COUNT[8]``, which read 3 for its three held cycles after the clear
+   * - core reset
+     - a core reset of stopped counters, then one cold store
+     - all read 0, then 1 on ``COUNT[0]``, ``[1]`` and ``[3]``
+
+The clear against an event needs to know which edge the clear acts on, and
+the pins cannot show it. The bench reads the clear pulse and the event
+inputs of ``u_csr`` by name, times each step once without a clear, and then
+aims the ``CONTROL`` write at each event in turn, trying the neighbouring edges
+if it misses. A counter must then read the number of its events after the
+clear cycle. The verdict is the AXI read, but the expected value of this test
+comes from the probe. Before this bench no run reached a ``CLEAR`` in the
+cycle of an event.
+
+Release 1.0
+~~~~~~~~~~~
+
+``make counters-bench-old`` runs the same bench on the RTL of release 1.0 and
+passes only when the run fails on a counter that wrapped. It failed with 58
+misses and ``BENCH FAIL``. The first miss is::
+
+    COUNT MISS COUNT[0] read 00000015, expected ffffffff (from fffffffd, every counter past the stop)
+
+The other eleven counters of that round miss too, and every counter with three
+events reads 00000000. The misses break down as follows:
+
+- 12 in the stop test
+- 12 in the one-then-two test, where each counter reads 0xFFFF_FFFF and then 0x0000_0000
+- 12 in the ``FREEZE`` test, with the same two values
+- 22 in the timing runs of the clear test, where the counters start at 0xFFFF_FFFF
+
+The calibration, the carry test, the clear of counters and the clear against
+an event pass on release 1.0.
+
+Hand mutants
+~~~~~~~~~~~~
+
+``make counters-mutants`` applies each patch ``tests/cases/counters_mutant_*.patch``
+to its own copy of the release 1.1 sources and runs the bench. A mutant is
+caught when the run fails with ``BENCH FAIL``. All ten were caught, in 137 s
+of wall time for the ten runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change in ``srob_csr``
+     - misses
+     - first miss
+   * - ``stop_removed``
+     - stop detect tied low
+     - 58
+     - stop test, ``COUNT[0]`` read 00000015
+   * - ``stop_inverted``
+     - stop detect inverted
+     - 48
+     - calibration, ``COUNT[0]`` read 0 after one cold store
+   * - ``stop_31_bits``
+     - detect on bits 30 to 0
+     - 16
+     - carry test, ``COUNT[0]`` read 7fffffff, expected 80000016
+   * - ``stop_at_fffffffe``
+     - stop at 0xFFFF_FFFE or above
+     - 139
+     - stop test, ``COUNT[0]`` read fffffffe
+   * - ``stop_counters_0_to_7``
+     - stop on ``COUNT[0]`` to ``[7]`` only
+     - 16
+     - stop test, ``COUNT[8]`` read 00000001
+   * - ``stop_neighbour``
+     - detect on the next counter's bits
+     - 41
+     - stop test, ``COUNT[0]`` read 00000014
+   * - ``stop_registered``
+     - detect registered, a cycle late
+     - 3
+     - stop test, ``COUNT[8]`` read 00000000
+   * - ``stop_over_clear``
+     - the stop holds a counter against ``CLEAR``
+     - 168
+     - clear of stopped counters, ``COUNT[0]`` read ffffffff
+   * - ``freeze_dropped``
+     - ``FREEZE`` left out of the enable
+     - 12
+     - ``FREEZE`` test, ``COUNT[0]`` read ffffffff, expected fffffffe
+   * - ``clear_counts_event``
+     - the clear loads the event of its own cycle
+     - 12
+     - clear against an event, ``COUNT[0]`` read 00000001
+
+Only the clear against an event catches ``clear_counts_event``, and only the
+four held cycles in a row of ``COUNT[8]`` catch ``stop_registered``.
+``make counters-mutants-bad`` gives the runner a rewrite of the stop detect as
+a compare with 0xFFFF_FFFF, which changes nothing. The runner reported it as
+survived and failed, as it must.
+
+Not checked
+~~~~~~~~~~~
+
+- The bench runs on RTL only, since its hierarchical names do not exist in a
+  netlist. On the final netlist of release 1.1 the stop is shown by the
+  equivalence checks against the patched RTL and by the launch-on-capture
+  run, whose odd patterns load every counter with all ones or all ones less
+  one (``LOC_PRESET``).
+- The latency of ``CLEAR`` and ``FREEZE`` against the bound of four core
+  cycles is not checked. The bench waits eight edges after each write.
+- ``ERROR``, ``HIGH_WATER`` and ``OCCUPANCY`` are not read by this bench.
+- All runs use seed 1.
+- ``srob_tb`` and its reference model needed no change, because no run of
+  theirs counts more than a few thousand events.
+- The clear against an event takes its expected value from a probe of
+  ``u_csr``'s clear pulse and event inputs, not from the pins.
