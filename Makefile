@@ -9,6 +9,7 @@ include flow/decap.mk
 include tests/tests.mk
 -include model/model.mk
 include eco/eco.mk
+include tests/counters.mk
 
 SIGNOFF_CONFIG = signoff/srob.toml
 SIGNOFF_OUT = build/signoff
@@ -16,7 +17,8 @@ SIGNOFF_OUT = build/signoff
 .PHONY: test function early signoff
 
 # CHECKS RUN IN CI
-test: function decap-capacitance decap-capacitance-bad place check-floorplan check-floorplan-bad check-floorplan-swap equiv-place early netlist-checks netlist-checks-bad
+test: function decap-capacitance decap-capacitance-bad place check-floorplan check-floorplan-bad check-floorplan-swap equiv-place early netlist-checks netlist-checks-bad \
+  eco-function counters-bench counters-bench-old counters-mutants counters-mutants-bad
 
 # Bench, coverage and mutants on the RTL
 function:

@@ -108,6 +108,10 @@ ECO_CHECKS = FLOW_DIR=$(ECO_DIR) NETLIST=$(ECO_FINAL).v SCAN_CHAINS=$(ECO_DIR)/s
   LAYOUT_SPEF=$(ECO_FINAL).spef FIGURES_STAGE=final TEST_DIR=$(ECO_DIR)/tests FLOW_RTL_LIST=eco/design.json \
   LOC_PRESET='$(ECO_CHANGED)'
 
+# The patched bench on the patched RTL, and the lock, in CI
+eco-function: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_function
+
 eco-signoff: eco-layout eco-frozen-check
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/eco || status=1; \
@@ -121,6 +125,6 @@ handoff: eco-handoff
 eco-handoff:
 	$(MAKE) --no-print-directory handoff test-procedures $(ECO_CHECKS)
 
-.PHONY: eco-signoff eco-handoff
+.PHONY: eco-function eco-signoff eco-handoff
 
 endif

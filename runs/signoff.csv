@@ -17,3 +17,21 @@ srob,setup_slack_ns,0.109464
 srob,synth_cells,23279
 srob,timed_endpoints,83071
 srob,wire_length_um,271136
+srob-eco,bench_cycles_per_store,3
+srob-eco,bench_head_to_egress_cycles,8
+srob-eco,bench_power_window_end_ns,7243.7
+srob-eco,bench_power_window_start_ns,4812.9
+srob-eco,cell_area_um2,4435.91
+srob-eco,core_area_um2,19477.5
+srob-eco,die_area_um2,20119.7
+srob-eco,die_aspect_ratio,1.4
+srob-eco,excepted_endpoints,9028
+srob-eco,exceptions,14
+srob-eco,hold_slack_ns,0.012873
+srob-eco,max_delays_ns,13.333
+srob-eco,period_ns,1.111
+srob-eco,power_mw,108.885
+srob-eco,setup_slack_ns,0.158288
+srob-eco,synth_cells,23640
+srob-eco,timed_endpoints,83071
+srob-eco,wire_length_um,282757

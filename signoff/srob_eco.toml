@@ -13,15 +13,6 @@ synth = "$layout/synth/srob.v"
 def = "$layout/final/srob.def"
 gds = "$layout/final/srob.gds"
 
-# SATURATING COUNTERS
-# The counters stop only after 2^32 events, which no run of the bench reaches, and the bench may not
-# reach inside the design. This bench loads the counters by hierarchical deposit instead.
-[[extra_bench]]
-top = "srob_counter_tb"
-files = ["build/eco/src/tb/srob_tb_pkg.sv", "build/eco/src/tb/srob_counter_tb.sv"]
-plusargs = ["+seed=1"]
-timescale = "1ns/1ps"
-
 # ECO GOALS
 # Derived in the specification (Release 1.1 ECO): the copied cones and the spare set bound what is
 # added, the twelve old counter cones what is removed, and no cell of release 1.0 may move or change
