@@ -28,6 +28,89 @@ printed the same model figures and read-back lines, and its abstract, models,
 mode constraints and pin order are identical files. Other figures name their
 own run.
 
+Release 1.1
+-----------
+
+Release 1.1 makes the event counters stop at 0xFFFF_FFFF. It is a functional
+ECO on the final database of release 1.0 (specification, Release 1.1 ECO): the
+outline, pins, pin order, clock tree, power grid, keep-out and the placement
+of every release 1.0 cell are unchanged, 1,324 gates of the old counter cones
+are gone, and 1,532 new gates, their repair buffers and 154 spare cells are
+placed on sites that decap cells gave up. ``make handoff`` writes the views of
+both releases, those of release 1.1 under ``build/eco/handoff``. The abstract,
+pin order and chain list of release 1.1 are those of release 1.0, since
+neither pins nor chains changed. A top that was built with release 1.0 takes
+release 1.1 with its new GDS, netlist, SPEF and timing models.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 carries 11 clusters of 14 spare cells for metal-only fixes (the
+set is derived in the specification, Release 1.1 ECO). Every input of a spare
+is tied low by the cluster's ``TIELOx1``, outputs are open, and the cells are
+kept from removal and resizing. The flop is not on a scan chain and its clock
+pin is tied low. A query for ``spare_*`` finds them all, and
+``spare_UNIT_N_KIND_M`` names the unit, the cluster, the kind of cell and its
+index. Places are the middle of each cluster in the final DEF of release 1.1,
+in um from the die origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - x
+     - y
+     - near
+   * - ``spare_pending_table_0``
+     - 18.0
+     - 62.0
+     - pending table, west third
+   * - ``spare_pending_table_1``
+     - 67.9
+     - 83.0
+     - pending table, middle third
+   * - ``spare_pending_table_2``
+     - 116.6
+     - 82.8
+     - pending table, east third
+   * - ``spare_release_0``
+     - 62.1
+     - 60.6
+     - release pipeline, west half
+   * - ``spare_release_1``
+     - 132.5
+     - 38.5
+     - release pipeline, east half
+   * - ``spare_ingress_0``
+     - 65.7
+     - 31.5
+     - ingress
+   * - ``spare_slot_table_0``
+     - 90.4
+     - 99.4
+     - slot table
+   * - ``spare_filter_0``
+     - 38.4
+     - 36.9
+     - filter
+   * - ``spare_csr_0``
+     - 42.0
+     - 110.3
+     - CSR block (the decap next to the counters went to the ECO's own cells)
+   * - ``spare_test_0``
+     - 108.8
+     - 67.5
+     - TAP, BIST and wrapper control
+   * - ``spare_ports_0``
+     - 139.3
+     - 36.2
+     - egress and device port
+
+Each cluster holds ``INVx2`` x 2, ``BUFx2`` x 2, ``NAND2x1`` x 2, ``NOR2x1``
+x 2, ``AOI21x1``, ``OAI21x1``, ``AO22x1`` (a mux with one of the inverters),
+``XOR2x1``, ``DFFHQNx1`` and the ``TIELOx1``. A fix that uses a spare cuts its
+input from the tie net on the metal layers and connects it there.
+
 Hand-off files
 --------------
 
