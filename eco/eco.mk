@@ -99,6 +99,22 @@ eco-frozen-check: $(ECO_DIR)/route.odb
 
 .PHONY: eco-frozen eco-frozen-check
 
+# PATHS INTO THE CHANGED REGISTERS
+# Worst setup at SS and hold at FF into the counters, in the func mode, before and after the ECO
+ECO_PATH_ENDPOINTS = u_csr.count*
+
+eco-paths: $(ECO_FINAL).def
+	for layout in build/srob/final/$(FLOW_TOP) $(ECO_FINAL); do \
+	  for corner in slow fast; do \
+	    report=$$(dirname $$layout)/counter_paths_$$corner.rpt; \
+	    DB=$$layout.odb SPEF=$$layout.spef CORNER=$$corner ENDPOINTS='$(ECO_PATH_ENDPOINTS)' REPORT=$$report \
+	      $(ROUTER_RUN) scripts/eco_paths.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
+	    grep -m 1 'slack (' $$report || { echo "no path in $$report"; exit 1; }; \
+	  done; \
+	done
+
+.PHONY: eco-paths
+
 # SIGN-OFF OF RELEASE 1.1
 # The netlist runs take the final ECO netlist, its chains and parasitics, and the patched RTL. The
 # launch-on-capture patterns load the counters with all ones, or all ones less one, in half of them,
@@ -122,8 +138,11 @@ eco-signoff: eco-layout eco-frozen-check
 # The hand-off views of the ECO layout are written beside those of release 1.0.
 handoff: eco-handoff
 
+# The hand-off include exports its layout files, so they are named again here.
 eco-handoff:
-	$(MAKE) --no-print-directory handoff test-procedures $(ECO_CHECKS)
+	$(MAKE) --no-print-directory handoff test-procedures $(ECO_CHECKS) HANDOFF_NETLIST=$(ECO_FINAL).v \
+	  HANDOFF_DEF=$(ECO_FINAL).def HANDOFF_SPEF=$(ECO_FINAL).spef HANDOFF_ODB=$(ECO_FINAL).odb HANDOFF_GDS=$(ECO_FINAL).gds \
+	  HANDOFF_LAYOUT_SDC=$(ECO_FINAL).sdc HANDOFF_SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt
 
 .PHONY: eco-function eco-signoff eco-handoff
 
