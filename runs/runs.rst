@@ -371,11 +371,93 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - eco-route-1
+     - tree, cf600e9
+     - ECO route, decap giving way for 1.25 times the new cells' width
+     - -4.1
+     - n/a
+     - +14.2
+     - 685
+     - 2,722 (router)
+     - n/a
+     - n/a
+   * - eco-slack-1
+     - tree, cf600e9
+     - ECO final, --only slack,electrical,clocks; repair margin 20 ps
+     - +94.0 (sign-off)
+     - 0
+     - +13.2 (sign-off)
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
+   * - eco-check-1
+     - tree, cf600e9
+     - ECO final, repair aimed at 125 ps; --only frozen, equiv, rtl, structure, size, crossings, placement, routing, slack, electrical: equiv and frozen failed
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
+   * - eco-check-2
+     - cf600e9
+     - ECO final, nets matched by the layout's structure; --only frozen,equiv: passed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
+   * - eco-slack-2
+     - cf600e9
+     - ECO final, --only slack
+     - +158.2 (sign-off)
+     - 0
+     - +13.1 (sign-off)
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
+   * - eco-full-1
+     - tree, bbec7c6
+     - whole sign-off of the ECO layout, --record: all passed but mutants (counter bench as extra bench)
+     - +158.3 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,436
+     - n/a
+   * - eco-mutants-1
+     - tree, bbec7c6
+     - ECO, --only coverage,mutants with the main bench alone: passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - counters-1
+     - tree, 5dcc0ed
+     - counter bench, release 1.0 failure, 10 hand mutants (all caught), runner fails on a survivor
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
-``signoff-final.rst``, ``bench-2.rst``, ``closure-1.rst``, ``release-1.0.rst``.
-``signoff.csv`` holds the figures that the last whole sign-off recorded
-(signoff-closure), which release-1.0 matched. ``release-1.0-paths.txt`` holds
+``signoff-final.rst``, ``bench-2.rst``, ``closure-1.rst``, ``release-1.0.rst``,
+``eco-1.rst``.
+``signoff.csv`` holds the figures that the last whole sign-off of each
+configuration recorded: signoff-closure for ``srob``, which release-1.0
+matched, and eco-full-1 for ``srob-eco``. ``release-1.0-paths.txt`` holds
 the worst setup and hold path of each mode in release-1.0, written by
 ``scripts/signoff_paths.py``.
