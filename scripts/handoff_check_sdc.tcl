@@ -91,12 +91,16 @@ proc read_gaps {label} {
     if {[regexp {^Warning: There (?:is|are) (\d+) (.*)$} $line -> count heading]} {
       if {[regexp {^unconstrained endpoints?} $heading]} {
         set stated $count
+      } elseif {[regexp {^unclocked register/latch pins?} $heading]} {
+        set unclocked_stated $count
       } elseif {![regexp {^input ports? missing set_input_delay} $heading]} {
         miss gaps "$label: [string trim $line]"
       }
     } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
       if {[regexp {^unconstrained endpoints?} $heading]} {
         lappend endpoints $name
+      } elseif {[regexp {^unclocked register/latch pins?} $heading]} {
+        lappend unclocked $name
       } elseif {![regexp {^input ports? missing} $heading]} {
         continue
       } elseif {$name ni $::env(FLOW_RESETS)} {
@@ -112,6 +116,19 @@ proc read_gaps {label} {
   }
   if {[info exists stated] && $stated != [llength $endpoints]} {
     miss gaps "$label: check_setup states $stated unconstrained endpoints and lists [llength $endpoints]"
+  }
+
+  # Spare flops have their clock pins tied low until a fix uses them, so they are the only
+  # registers that may have no clock.
+  if {[info exists unclocked_stated]} {
+    if {![info exists unclocked] || $unclocked_stated != [llength $unclocked]} {
+      miss gaps "$label: check_setup states $unclocked_stated unclocked register pins and lists [llength [expr {[info exists unclocked] ? $unclocked : {}}]]"
+    } else {
+      foreach pin $unclocked {
+        if {![string match spare_*_flop_*/CLK $pin]} { miss gaps "$label: register pin $pin has no clock" }
+      }
+      puts "$label: [llength $unclocked] spare flops with their clock pins tied low"
+    }
   }
   return $endpoints
 }
