@@ -327,8 +327,9 @@ counts from the loaded value. No event is made by a write or a force.
 Tests
 ~~~~~
 
-The results below are from ``make counters-bench`` (log in
-``build/tests_counters/counters_bench.log``), seed 1, 19,485 core edges.
+The results below are from ``make counters-bench`` in run counters-1 (log in
+``build/tests_counters/counters_bench.log``), seed 1, 19,485 core edges. CI
+runs the same targets on every change.
 
 .. list-table::
    :header-rows: 1

@@ -451,6 +451,16 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - ci-dry-5
+     - 8de4c83
+     - CI in a clean clone with the release 1.1 checks (13 min 40 s, beside a hand-off run)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
