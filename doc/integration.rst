@@ -38,8 +38,8 @@ of every release 1.0 cell are unchanged, 1,324 gates of the old counter cones
 are gone, and 1,532 new gates, their repair buffers and 154 spare cells are
 placed on sites that decap cells gave up. ``make handoff`` writes the views of
 both releases, those of release 1.1 under ``build/eco/handoff``. The abstract,
-pin order and chain list of release 1.1 are those of release 1.0, since
-neither pins nor chains changed. A top that was built with release 1.0 takes
+pin order and chain list of release 1.1 are the same files as those of
+release 1.0 (run release-1.1), since neither pins nor chains changed. A top that was built with release 1.0 takes
 release 1.1 with its new GDS, netlist, SPEF and timing models.
 
 Spare cells
@@ -51,8 +51,8 @@ is tied low by the cluster's ``TIELOx1``, outputs are open, and the cells are
 kept from removal and resizing. The flop is not on a scan chain and its clock
 pin is tied low. A query for ``spare_*`` finds them all, and
 ``spare_UNIT_N_KIND_M`` names the unit, the cluster, the kind of cell and its
-index. Places are the middle of each cluster in the final DEF of release 1.1,
-in um from the die origin.
+index. Places are the middle of each cluster in the final DEF of release 1.1 (run
+release-1.1), in um from the die origin.
 
 .. list-table::
    :header-rows: 1

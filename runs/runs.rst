@@ -461,13 +461,24 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - release-1.1
+     - 9bf5f94
+     - make signoff in a fresh clone, both releases: SIGNOFF PASS twice, netlist runs and hand-off; then --release on srob-eco
+     - +158.3 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,436
+     - 28,992
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
 ``signoff-final.rst``, ``bench-2.rst``, ``closure-1.rst``, ``release-1.0.rst``,
-``eco-1.rst``.
+``eco-1.rst``, ``release-1.1.rst``.
 ``signoff.csv`` holds the figures that the last whole sign-off of each
 configuration recorded: signoff-closure for ``srob``, which release-1.0
 matched, and eco-full-1 for ``srob-eco``. ``release-1.0-paths.txt`` holds
-the worst setup and hold path of each mode in release-1.0, written by
+the worst setup and hold path of each mode in release-1.0, and
+``release-1.1-paths.txt`` those of release-1.1, written by
 ``scripts/signoff_paths.py``.
