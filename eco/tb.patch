@@ -1,6 +1,6 @@
 Release 1.1 testbench of the event counters, which stop at 0xFFFF_FFFF (Stockerau-ROB interface,
-Registers). It adds tb/srob_counter_tb.sv, the extra bench of the release 1.1 sign-off (top
-srob_counter_tb). Applied with patch -p1 to a copy of the sources; tb/ stays as released.
+Registers). It adds tb/srob_counter_tb.sv (top srob_counter_tb), which make counters-bench runs in
+the simulator. Applied with patch -p1 to a copy of the sources; tb/ stays as released.
 
 diff -ruN a/tb/srob_counter_tb.sv b/tb/srob_counter_tb.sv
 --- a/tb/srob_counter_tb.sv	1970-01-01 00:00:00.000000000 +0000
@@ -1013,7 +1013,7 @@ diff -ruN a/tb/srob_counter_tb.sv b/tb/srob_counter_tb.sv
 +  bit     clear_busy = 1'b0;
 +
 +  // The CLEAR write of a trial runs in a process of its own beside the step. A fork in its place
-+  // breaks the coverage build of the sign-off's Verilator, which splits the fork from its join.
++  // breaks a coverage build in Verilator, which splits the fork from its join.
 +  initial forever begin
 +    @(clear_start);
 +    repeat (clear_delay) @(negedge clk_axi);
