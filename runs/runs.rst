@@ -471,6 +471,16 @@ the commit named, which holds the change they led to.
      - 0 (router), 0 (deck)
      - 4,436
      - 28,992
+   * - ci-dry-6
+     - 8acfc1f
+     - CI in a clean clone after release 1.1 (15 min 3 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
