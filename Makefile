@@ -9,6 +9,7 @@ include flow/decap.mk
 include tests/tests.mk
 -include model/model.mk
 include eco/eco.mk
+include eco/metal/metal.mk
 include tests/counters.mk
 
 SIGNOFF_CONFIG = signoff/srob.toml

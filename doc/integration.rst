@@ -785,7 +785,9 @@ the netlist runs that replay them.
 
 Read IDCODE
   The TAP reset selects ``IDCODE``. Go to Shift-DR and shift 32 bits. The value
-  is 0x15B0_B001.
+  is 0x15B0_B001 in releases 1.0 and 1.1 and 0x25B0_B001 in release 1.2 (the
+  interface note, section Configuration, table Identification by release).
+  Releases 1.0 and 1.1 cannot be told apart by the IDCODE.
 
 Load the WIR
   Load instruction ``0010`` (``WIR_ACCESS``), then shift the 3-bit wrapper

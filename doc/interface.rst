@@ -372,7 +372,7 @@ whole). Address bits ``[1:0]`` are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5A0B_0100
+     - block code and release, see ``ID`` fields; 0x5A0B_0102 in release 1.2
    * - 0x004
      - ``CONTROL``
      - RW
@@ -396,6 +396,48 @@ whole). Address bits ``[1:0]`` are ignored.
      - RO
      - 32-bit event counters, listed below. From release 1.1 each stops at
        0xFFFF_FFFF and holds there; in release 1.0 they wrap to zero
+
+.. list-table:: ``ID`` fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - release 1.2
+   * - ``[31:16]``
+     - block code
+     - 0x5A0B
+   * - ``[15:8]``
+     - major release
+     - 0x01
+   * - ``[7:0]``
+     - minor release
+     - 0x02
+
+The release fields were first raised in release 1.2. Releases 1.0 and 1.1
+both read 0x5A0B_0100, so a release 1.1 part cannot be told from a release 1.0
+part by ``ID``, although its counters stop where those of release 1.0 wrap.
+The IDCODE of the TAP (section Test access) carries the release in its version
+field.
+
+.. list-table:: Identification by release
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - IDCODE
+     - change
+   * - 1.0
+     - 0x5A0B_0100
+     - 0x15B0_B001
+     - first release
+   * - 1.1
+     - 0x5A0B_0100
+     - 0x15B0_B001
+     - event counters stop at 0xFFFF_FFFF
+   * - 1.2
+     - 0x5A0B_0102
+     - 0x25B0_B001
+     - ``ID`` and IDCODE give the release
 
 .. list-table:: Counters
    :header-rows: 1
@@ -485,7 +527,7 @@ with a 4-bit instruction register. Capture-IR loads ``0001``.
      - data register
    * - ``0001``
      - ``IDCODE`` (after reset)
-     - 32 bits, 0x15B0_B001
+     - 32 bits, 0x25B0_B001 in release 1.2 (Identification by release)
    * - ``0010``
      - ``WIR_ACCESS``
      - 1500 wrapper instruction register, 3 bits
@@ -502,6 +544,11 @@ with a 4-bit instruction register. Capture-IR loads ``0001``.
    * - ``1111`` and all others
      - ``BYPASS``
      - 1 bit
+
+The IDCODE holds the version in ``[31:28]`` (1 in releases 1.0 and 1.1, 2
+from release 1.2), the part number 0x5B0B in ``[27:12]``, the manufacturer
+code 0x000 in ``[11:1]`` and 1 in bit 0. Only the version changes between
+releases.
 
 Data registers shift from ``tdi`` toward ``tdo``, least significant bit first
 out. Update-DR writes ``WIR_ACCESS`` and ``MBIST_CTRL``.

@@ -8,13 +8,16 @@ boundary register (WBR) and runs the memory BIST. We deliver the
 scan procedure as a STIL file and the TAP procedures as SVF files.
 
 Both are generated. ``scripts/tap_procedures.py`` writes the SVF files from
-the RTL constants (instruction codes, register lengths, IDCODE, the boundary
-cells in chain order, the BIST element table and the macro numbering) and
-stops if any of them disagrees with the Stockerau-ROB interface note (section
-Test access). The SVF files are committed in ``procedures/``, and
-``make procedures-check`` regenerates them and fails if they differ. The STIL
-file is written at build time from the chain list of the layout, so it follows
-the layout when the chains are stitched again.
+the RTL constants of one release (instruction codes, register lengths, IDCODE,
+the boundary cells in chain order, the BIST element table and the macro
+numbering) and stops if any of them disagrees with the Stockerau-ROB interface
+note. The IDCODE is compared with the note's table Identification by release
+(section Configuration) for the release named, the rest with section Test
+access. The SVF set of each release is committed in the folder that the table
+IDCODE by release gives, and ``make procedures-check`` regenerates one set from
+the RTL of its release and fails if the committed set differs. The STIL file is
+written at build time from the chain list of the layout, so it follows the
+layout when the chains are stitched again.
 
 Every figure below comes from runs on the final netlist of the final layout
 (release 1.0, commit ``2450ba9``). The passing runs are the netlist checks of
@@ -22,6 +25,7 @@ run release-1.0 and ``make test-procedures`` on the same layout in the
 hand-off run of the Stockerau-ROB integration note (run handoff-final). The
 bad inputs were run on the same netlist from a scratch folder (run
 procedures-bad-1), and so was the probe of the BIST wait (run bist-wait-1).
+The runs of release 1.1 and the release 1.2 set are in section Releases.
 
 Scan
 ----
@@ -127,7 +131,7 @@ TAP
      - length
    * - ``0001``
      - ``IDCODE`` (after reset)
-     - IDCODE, 0x15B0_B001
+     - IDCODE of the release (section Releases)
      - 32
    * - ``0010``
      - ``WIR_ACCESS``
@@ -273,7 +277,7 @@ Delivered files
 
 ``make test-procedures`` writes these into ``TEST_PROCEDURES_DIR``
 (``$(FLOW_DIR)/handoff/test/`` unless given), beside the hand-off's chain
-list.
+list. The SVF files are those of the release selected (section Releases).
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +315,8 @@ capture pin``).
      - bad input that failed as required
    * - ``procedures-check``
      - generated files equal to ``procedures/``
-     - an interface note with IDCODE 0x15B0_B003, and a copy of
-       ``ws_extest.svf`` with one TDO bit changed
+     - an interface note with IDCODE 0x15B0_B003 (bit 1 of the release's
+       IDCODE set), and a copy of ``ws_extest.svf`` with one TDO bit changed
    * - ``tap-netlist``
      - 1,832 ``tck``, 566 ``tdo`` bits, no miss
      - ``idcode.svf`` expecting bit 1 set
@@ -331,6 +335,96 @@ capture pin``).
      - STIL of 16 chains of 374, wrapper chains in WBR order
      - a chain list with one flop too many in chain 5
 
+Releases
+--------
+
+Release 1.2 raises the version field of the IDCODE from 1 to 2 and changes
+nothing else that the TAP reaches, so the SVF sets of the releases differ in
+``idcode.svf`` only. No other file reads the IDCODE (``ws_extest.svf`` loads
+the instruction at its end without a scan). The tester must replay the set of
+the part's release.
+
+.. list-table:: IDCODE by release (``make procedures-check-all``, run procedures-1)
+   :header-rows: 1
+
+   * - release
+     - IDCODE
+     - SVF set
+     - RTL that the generator reads
+   * - 1.0
+     - 0x15B0_B001
+     - ``procedures/``
+     - ``rtl/``
+   * - 1.1
+     - 0x15B0_B001
+     - ``procedures/``
+     - ``rtl/``, since the ECO changes only the counters
+   * - 1.2
+     - 0x25B0_B001
+     - ``procedures/release-1.2/``
+     - the patched copy that ``make metal-sources`` writes
+       (``build/metal/src/rtl``)
+
+A release 1.0 part and a release 1.1 part give the same IDCODE, so the tester
+cannot tell them apart through the TAP.
+
+The netlist runs, their bad inputs and ``make test-procedures`` take the
+release's values from these make variables. The defaults serve releases 1.0
+and 1.1, and ``make procedures-check-all`` checks every committed set with its
+own release and RTL. ``xprop`` reads ``ID`` and the IDCODE after every reset
+and compares them with ``ID_VALUE`` and ``IDCODE_VALUE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - releases 1.0 and 1.1 (default)
+     - release 1.2
+   * - ``PROCEDURES_RELEASE``
+     - 1.0
+     - 1.2
+   * - ``PROCEDURES_RTL``
+     - ``rtl``
+     - ``build/metal/src/rtl``
+   * - ``PROCEDURES_DIR``
+     - ``procedures``
+     - ``procedures/release-1.2``
+   * - ``ID_VALUE``
+     - ``5A0B0100``
+     - ``5A0B0102``
+   * - ``IDCODE_VALUE``
+     - ``15B0B001``
+     - ``25B0B001``
+
+The bad inputs follow the values given. ``procedures-check-bad`` sets bit 1 of
+the release's IDCODE in a copy of the interface note, ``tap-netlist-bad`` in a
+copy of the release's ``idcode.svf``, and ``xprop-bad`` expects the ``ID`` with
+bit 8 cleared by its stuck read data bit.
+
+.. list-table:: Runs with the values of each release (runs procedures-1 and procedures-2)
+   :header-rows: 1
+
+   * - netlist
+     - values of
+     - result
+   * - release 1.1, final
+     - release 1.0 and 1.1
+     - ``xprop``, ``tap-netlist``, ``ws-extest-netlist``, ``bist-netlist``,
+       ``procedures-check`` and ``test-procedures`` pass. The bad inputs of
+       ``xprop``, ``tap-netlist``, ``ws-extest-netlist``, ``procedures-check``
+       and ``test-procedures`` fail as in the table above
+   * - release 1.1, final
+     - release 1.2
+     - ``xprop`` fails (``ID`` read 5a0b0100, expected 5a0b0102, and IDCODE
+       15b0b001, expected 25b0b001) and ``tap-netlist`` fails on bits 28 and
+       29 of both IDCODE reads of ``idcode.svf``, as they must
+   * - release 1.2, synthesized
+     - release 1.2
+     - ``xprop``, ``tap-netlist``, ``ws-extest-netlist``, ``bist-netlist``
+       and ``procedures-check`` pass. The bad inputs of the first three and of
+       ``procedures-check`` fail with the release 1.2 values (``ID`` read
+       5a0b0002, IDCODE 0x25B0_B003 in the note, bit 1 of ``idcode.svf``)
+
 Limits
 ------
 
@@ -342,6 +436,9 @@ Limits
   on static timing.
 * No STIL reader and no SVF player other than ours has read these files, and
   no tester has run them.
+* The release 1.2 set has been replayed on the synthesized netlist of release
+  1.2 only. Its final netlist does not exist yet, and the release 1.2 runs on
+  it are still to be made.
 * ``ws_extest.svf`` checks the block from its own pins. An interconnect test
   with the neighbours of a top needs their procedures too.
 * The scan procedure has not been simulated. The launch-on-capture netlist

@@ -481,11 +481,31 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - procedures-1
+     - tree, after 030c160
+     - release 1.1 final netlist: with the release 1.2 values xprop and tap-netlist fail as they must; with the defaults the X, TAP, WS_EXTEST, BIST and procedures runs pass and the bad inputs of all but BIST fail; both SVF sets equal the generator's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - procedures-2
+     - tree, after 030c160
+     - release 1.2 synthesized netlist with the release 1.2 values: X, TAP, WS_EXTEST, BIST and procedures runs pass, the bad inputs of all but BIST fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
 ``signoff-final.rst``, ``bench-2.rst``, ``closure-1.rst``, ``release-1.0.rst``,
-``eco-1.rst``, ``release-1.1.rst``.
+``eco-1.rst``, ``release-1.1.rst``, ``procedures-1.rst``.
 ``signoff.csv`` holds the figures that the last whole sign-off of each
 configuration recorded: signoff-closure for ``srob``, which release-1.0
 matched, and eco-full-1 for ``srob-eco``. ``release-1.0-paths.txt`` holds

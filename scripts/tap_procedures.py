@@ -186,14 +186,27 @@ def plain(cell):
     return cell.replace("``", "").strip()
 
 
-def read_interface(path):
+def release_idcode(tables, release):
+    rows = next((rows for caption, _, rows in tables if caption == "Identification by release"), None)
+    need(rows, "interface note: no table Identification by release")
+    header = [plain(cell) for cell in rows[0]]
+    need("release" in header and "IDCODE" in header,
+         "interface note: Identification by release has no release and IDCODE columns")
+    found = [row for row in rows[1:] if plain(row[header.index("release")]) == release]
+    need(len(found) == 1, "interface note: release %s is not in Identification by release (%s)"
+         % (release, ", ".join(plain(row[header.index("release")]) for row in rows[1:])))
+    value = re.fullmatch(r"0x([0-9A-Fa-f_]+)", plain(found[0][header.index("IDCODE")]))
+    need(value, "interface note: IDCODE of release %s not understood: %s" % (release, found[0][header.index("IDCODE")]))
+    return int(value.group(1).replace("_", ""), 16)
+
+
+def read_interface(path, release):
     text = Path(path).read_text()
     tables = list_tables(text)
     captioned = {caption: rows[1:] for caption, _, rows in tables if caption}
 
     instructions = {}
     lengths = {}
-    idcode = None
     for code, name, register in captioned["TAP instructions"]:
         name = plain(name).split()[0]
         if name == "BYPASS":
@@ -204,9 +217,6 @@ def read_interface(path):
         bits = re.search(r"(\d+) bits?", register)
         if bits:
             lengths[name] = int(bits.group(1))
-        value = re.search(r"0x([0-9A-Fa-f_]+)", register)
-        if value and name == "IDCODE":
-            idcode = int(value.group(1).replace("_", ""), 16)
     wby = re.search(r"WBY \((\d+) bit\)", " ".join(" ".join(row) for row in captioned["TAP instructions"]))
     need(wby, "interface note: no WBY length")
 
@@ -240,7 +250,8 @@ def read_interface(path):
         "capture_ir": int(ir.group(2), 2),
         "instructions": instructions,
         "lengths": lengths,
-        "idcode": idcode,
+        "idcode": release_idcode(tables, release),
+        "release": release,
         "wby_length": int(wby.group(1)),
         "wrapper": wrapper,
         "ports": ports,
@@ -260,7 +271,7 @@ def check_against_interface(tap, wrapper, cells, note):
     need(set(note["instructions"]) == set(tap["instructions"]) | {"BYPASS"},
          "instructions of the interface note: %s" % sorted(note["instructions"]))
     need(tap["idcode"] == note["idcode"],
-         "IDCODE: RTL %08X, interface note %08X" % (tap["idcode"], note["idcode"] or 0))
+         "IDCODE: RTL %08X, interface note %08X (release %s)" % (tap["idcode"], note["idcode"], note["release"]))
     need(tap["idcode"] & 1, "IDCODE bit 0 must be 1")
     for name, length in tap["lengths"].items():
         need(note["lengths"].get(name) == length,
@@ -557,12 +568,12 @@ def write_mbist(tap, mbist):
     return procedure
 
 
-def write_svf(out_dir, interface):
+def write_svf(out_dir, interface, release):
     tap = read_tap()
     wrapper = read_wrapper()
     cells = read_boundary_register()
     mbist = read_mbist()
-    check_against_interface(tap, wrapper, cells, read_interface(interface))
+    check_against_interface(tap, wrapper, cells, read_interface(interface, release))
 
     out_dir.mkdir(parents=True, exist_ok=True)
     procedures = [write_idcode(tap), write_bypass(tap)]
@@ -572,8 +583,8 @@ def write_svf(out_dir, interface):
     for procedure in procedures:
         (out_dir / (procedure.name + ".svf")).write_text(procedure.text())
     (out_dir / "ws_extest_pins.txt").write_text(pins)
-    print("wrote %d SVF files and ws_extest_pins.txt to %s (WBR %d cells, IDCODE %08X)"
-          % (len(procedures), out_dir, len(cells), tap["idcode"]))
+    print("wrote %d SVF files and ws_extest_pins.txt to %s (release %s, RTL %s, WBR %d cells, IDCODE %08X)"
+          % (len(procedures), out_dir, release, RTL, len(cells), tap["idcode"]))
 
 
 # SCAN PROCEDURE
@@ -719,18 +730,25 @@ def write_stil(chain_path, out_path):
 
 
 def main():
+    # The readers of the RTL take their files from the folder given.
+    global RTL
     parser = argparse.ArgumentParser(description="TAP procedures as SVF, and the scan procedure as STIL")
     commands = parser.add_subparsers(dest="command", required=True)
     svf = commands.add_parser("svf", help="SVF files and the WS_EXTEST pin file")
     svf.add_argument("--interface", default=INTERFACE)
+    svf.add_argument("--release", required=True, help="release whose IDCODE the interface note must give, e.g. 1.2")
+    svf.add_argument("--rtl", type=Path, default=RTL)
     svf.add_argument("out_dir", type=Path)
     stil = commands.add_parser("scan", help="STIL scan procedure from a chain list")
+    stil.add_argument("--rtl", type=Path, default=RTL)
     stil.add_argument("chains")
     stil.add_argument("out")
     arguments = parser.parse_args()
+    RTL = arguments.rtl
     try:
+        need((RTL / "srob_tap.sv").is_file(), "no RTL in %s (srob_tap.sv missing)" % RTL)
         if arguments.command == "svf":
-            write_svf(arguments.out_dir, arguments.interface)
+            write_svf(arguments.out_dir, arguments.interface, arguments.release)
         else:
             write_stil(arguments.chains, arguments.out)
     except Disagreement as error:

@@ -1,34 +1,54 @@
 # TAP PROCEDURES AND THEIR NETLIST RUNS
-# procedures/ holds the generated SVF files for the tester. The benches replay them
-# through vectors that scripts/svf_vectors.py writes at build time.
+# procedures/ holds the generated SVF files for the tester, and a folder of its own for each later
+# release whose files differ. The benches replay them through vectors that scripts/svf_vectors.py
+# writes at build time.
 
-PROCEDURES_DIR ?= procedures
 TEST_PROCEDURES_DIR ?= $(FLOW_DIR)/handoff/test
-VECTORS_DIR = $(TEST_DIR)/vectors
+
+# IDCODE as the SVF files and the interface note write it, and with bit 1 set for the bad inputs
+IDCODE_SVF = $(shell printf '%08X' $$((0x$(IDCODE_VALUE))))
+IDCODE_SVF_BAD = $(shell printf '%08X' $$((0x$(IDCODE_VALUE) | 2)))
+IDCODE_NOTE = $(shell printf '0x%04X_%04X' $$((0x$(IDCODE_VALUE) >> 16)) $$((0x$(IDCODE_VALUE) & 0xFFFF)))
+IDCODE_NOTE_BAD = $(shell printf '0x%04X_%04X' $$((0x$(IDCODE_VALUE) >> 16)) $$((0x$(IDCODE_VALUE) & 0xFFFF | 2)))
+
 TAP_PROCEDURES = idcode bypass wir_ws_bypass wir_ws_extest wir_wp_extest wir_wp_intest
 WS_EXTEST_BENCH = tests/netlist/ws_extest_tb.sv
 WS_EXTEST_RUN = $(NETLIST_SOURCES) $(MACRO_MODELS) $(WS_EXTEST_BENCH) +svf=$(VECTORS_DIR)/ws_extest.vec \
   +pins=$(PROCEDURES_DIR)/ws_extest_pins.txt
 
-.PHONY: procedures-check procedures-check-bad tap-netlist tap-netlist-bad ws-extest-netlist ws-extest-netlist-bad \
+.PHONY: procedures-check procedures-check-all procedures-check-bad tap-netlist tap-netlist-bad ws-extest-netlist ws-extest-netlist-bad \
   test-procedures test-procedures-bad
 
 # GENERATED FILES AGAINST THE COMMITTED ONES
+# The folders of later releases inside procedures/ are left out of the comparison.
 procedures-check:
 	@mkdir -p $(TEST_DIR)
 	rm -rf $(TEST_DIR)/procedures
-	$(PYTHON) scripts/tap_procedures.py svf $(TEST_DIR)/procedures
-	@diff -r $(PROCEDURES_DIR) $(TEST_DIR)/procedures > $(TEST_DIR)/procedures.diff || \
+	$(PYTHON) scripts/tap_procedures.py svf --release $(PROCEDURES_RELEASE) --rtl $(PROCEDURES_RTL) $(TEST_DIR)/procedures
+	@diff -r --exclude='release-*' $(PROCEDURES_DIR) $(TEST_DIR)/procedures > $(TEST_DIR)/procedures.diff || \
 	  { head -20 $(TEST_DIR)/procedures.diff; echo "$(PROCEDURES_DIR) differs from what the generator writes now"; exit 1; }
 	@echo "procedures: $(PROCEDURES_DIR) matches the generator"
 
-# An interface note with another IDCODE, and a committed copy with one bit of ws_extest.svf changed
+# Every committed set against the generator, each with the RTL of its release: folder, release, RTL
+PROCEDURES_SETS = procedures:1.0:rtl procedures/release-1.2:1.2:$(METAL_SOURCES)/rtl
+
+procedures-check-all: metal-sources
+	for set in $(PROCEDURES_SETS); do \
+	  IFS=: read folder release rtl <<< "$$set"; \
+	  $(MAKE) --no-print-directory procedures-check PROCEDURES_DIR=$$folder PROCEDURES_RELEASE=$$release \
+	    PROCEDURES_RTL=$$rtl TEST_DIR=$(TEST_DIR)/release-$$release || exit 1; \
+	done
+
+# An interface note whose IDCODE has bit 1 set wherever it gives the release's value, and a committed copy
+# with one bit of ws_extest.svf changed
 procedures-check-bad:
 	@mkdir -p $(TEST_DIR)
-	sed 's/0x15B0_B001/0x15B0_B003/' doc/interface.rst > $(TEST_DIR)/interface_bad.rst
-	@if $(PYTHON) scripts/tap_procedures.py svf --interface $(TEST_DIR)/interface_bad.rst $(TEST_DIR)/procedures_bad \
+	sed 's/$(IDCODE_NOTE)/$(IDCODE_NOTE_BAD)/' doc/interface.rst > $(TEST_DIR)/interface_bad.rst
+	@if $(PYTHON) scripts/tap_procedures.py svf --release $(PROCEDURES_RELEASE) --rtl $(PROCEDURES_RTL) \
+	    --interface $(TEST_DIR)/interface_bad.rst $(TEST_DIR)/procedures_bad \
 	    > $(TEST_DIR)/procedures_bad.log 2>&1; then echo "the generator took an IDCODE that the RTL does not have"; exit 1; fi
-	@grep 'IDCODE: RTL 15B0B001, interface note 15B0B003' $(TEST_DIR)/procedures_bad.log || \
+	@grep 'IDCODE: RTL $(IDCODE_SVF), interface note $(IDCODE_SVF_BAD) (release $(PROCEDURES_RELEASE))' \
+	    $(TEST_DIR)/procedures_bad.log || \
 	  { cat $(TEST_DIR)/procedures_bad.log; echo "the generator failed without naming the IDCODE"; exit 1; }
 	rm -rf $(TEST_DIR)/procedures_stale
 	cp -r $(PROCEDURES_DIR) $(TEST_DIR)/procedures_stale
@@ -56,7 +76,7 @@ tap-netlist: netlist-present $(CELL_MODELS)/cells.f procedures-check $(VECTORS_D
 # idcode.svf expecting bit 1 of the IDCODE set
 tap-netlist-bad: netlist-present $(CELL_MODELS)/cells.f
 	@mkdir -p $(TEST_DIR)/idcode_bad
-	sed 's/TDO (15B0B001)/TDO (15B0B003)/' $(PROCEDURES_DIR)/idcode.svf > $(TEST_DIR)/idcode_bad/idcode.svf
+	sed 's/TDO ($(IDCODE_SVF))/TDO ($(IDCODE_SVF_BAD))/' $(PROCEDURES_DIR)/idcode.svf > $(TEST_DIR)/idcode_bad/idcode.svf
 	$(PYTHON) scripts/svf_vectors.py -o $(TEST_DIR)/idcode_bad/idcode.vec $(TEST_DIR)/idcode_bad/idcode.svf
 	$(call run_fails,ws_extest_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(WS_EXTEST_BENCH) \
 	  +svf=$(TEST_DIR)/idcode_bad/idcode.vec,tap_netlist_bad,^SVF MISS idcode.svf line [0-9]+ bit 1: tdo 0$(comma) expected 1)
@@ -82,7 +102,7 @@ ws-extest-netlist-bad: netlist-present $(CELL_MODELS)/cells.f procedures-check $
 test-procedures: procedures-check
 	@test -f $(SCAN_CHAINS) || { echo "no chain list at $(SCAN_CHAINS)"; exit 1; }
 	@mkdir -p $(TEST_PROCEDURES_DIR)
-	$(PYTHON) scripts/tap_procedures.py scan $(SCAN_CHAINS) $(TEST_PROCEDURES_DIR)/srob_scan.stil
+	$(PYTHON) scripts/tap_procedures.py scan --rtl $(PROCEDURES_RTL) $(SCAN_CHAINS) $(TEST_PROCEDURES_DIR)/srob_scan.stil
 	cp $(PROCEDURES_DIR)/*.svf $(PROCEDURES_DIR)/ws_extest_pins.txt $(TEST_PROCEDURES_DIR)/
 	@ls $(TEST_PROCEDURES_DIR)
 
@@ -91,7 +111,7 @@ test-procedures-bad:
 	@test -f $(SCAN_CHAINS) || { echo "no chain list at $(SCAN_CHAINS)"; exit 1; }
 	@mkdir -p $(TEST_DIR)
 	awk -f tests/cases/scan_chains_bad.awk $(SCAN_CHAINS) > $(TEST_DIR)/scan_chains_bad.txt
-	@if $(PYTHON) scripts/tap_procedures.py scan $(TEST_DIR)/scan_chains_bad.txt $(TEST_DIR)/srob_scan_bad.stil \
+	@if $(PYTHON) scripts/tap_procedures.py scan --rtl $(PROCEDURES_RTL) $(TEST_DIR)/scan_chains_bad.txt $(TEST_DIR)/srob_scan_bad.stil \
 	    > $(TEST_DIR)/test_procedures_bad.log 2>&1; then echo "the scan procedure took a wrong chain length"; exit 1; fi
 	@grep 'chain 5 gives length' $(TEST_DIR)/test_procedures_bad.log || \
 	  { cat $(TEST_DIR)/test_procedures_bad.log; echo "the scan procedure failed without naming chain 5"; exit 1; }

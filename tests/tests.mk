@@ -14,6 +14,19 @@ NETLIST_SIM ?= bash tools/sim_netlist.sh
 LAYOUT_RUN ?= $(ROUTER_RUN)
 comma := ,
 
+# RELEASE OF THE EXPECTED VALUES
+# The defaults serve releases 1.0 and 1.1. A later release gives on the command line its row of the
+# interface note, the RTL that the SVF generator reads, its SVF folder, and its ID and IDCODE in hex.
+PROCEDURES_RELEASE ?= 1.0
+PROCEDURES_RTL ?= rtl
+PROCEDURES_DIR ?= procedures
+ID_VALUE ?= 5A0B0100
+IDCODE_VALUE ?= 15B0B001
+
+# Vectors are kept apart for each SVF set, because make would take those of another set as up to
+# date where their SVF files are older.
+VECTORS_DIR = $(TEST_DIR)/vectors/$(notdir $(PROCEDURES_DIR))
+
 .PHONY: netlist-checks netlist-checks-bad scan-shift scan-shift-bad xprop xprop-bad bist-netlist bist-netlist-bad \
   layout-figures layout-figures-bad
 
@@ -86,24 +99,28 @@ scan-shift-bad: netlist-present $(CELL_MODELS)/cells.f
 # X AFTER RESET
 XPROP_BENCH = tests/netlist/xprop_tb.sv
 
-xprop: netlist-present $(CELL_MODELS)/cells.f
-	$(call run_passes,xprop_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(XPROP_BENCH),xprop,^xprop: .* known)
+XPROP_RUN = $(NETLIST_SOURCES) $(MACRO_MODELS) $(XPROP_BENCH) +id=$(ID_VALUE) +idcode=$(IDCODE_VALUE)
 
-# An open data pin on the egr_valid register, an open core reset, and tdo and one AXI read data bit stuck
+xprop: netlist-present $(CELL_MODELS)/cells.f
+	$(call run_passes,xprop_tb $(XPROP_RUN),xprop,^xprop: .* known)
+
+# An open data pin on the egr_valid register, an open core reset, and tdo and AXI read data bit 8 stuck at 0
+ID_STUCK = $(shell printf '%08x' $$((0x$(ID_VALUE) & ~0x100)))
+
 xprop-bad: netlist-present $(CELL_MODELS)/cells.f
-	$(call run_fails,xprop_tb$(comma)xprop_open_egress_valid $(NETLIST_SOURCES) $(MACRO_MODELS) $(XPROP_BENCH) \
+	$(call run_fails,xprop_tb$(comma)xprop_open_egress_valid $(XPROP_RUN) \
 	  tests/cases/xprop_open_egress_valid.sv,xprop_bad_unknown,^X MISS egr_valid is x)
-	$(call run_fails,xprop_tb$(comma)xprop_open_core_reset $(NETLIST_SOURCES) $(MACRO_MODELS) $(XPROP_BENCH) \
+	$(call run_fails,xprop_tb$(comma)xprop_open_core_reset $(XPROP_RUN) \
 	  tests/cases/xprop_open_core_reset.sv,xprop_bad_reset,^X MISS ready and credit outputs not low during the core reset)
-	$(call run_fails,xprop_tb$(comma)xprop_stuck_test_outputs $(NETLIST_SOURCES) $(MACRO_MODELS) $(XPROP_BENCH) \
-	  tests/cases/xprop_stuck_test_outputs.sv,xprop_bad_values,^X MISS ID read after the power-up reset returned 5a0b0000)
+	$(call run_fails,xprop_tb$(comma)xprop_stuck_test_outputs $(XPROP_RUN) \
+	  tests/cases/xprop_stuck_test_outputs.sv,xprop_bad_values,^X MISS ID read after the power-up reset returned $(ID_STUCK))
 	@grep -m 1 -E '^X MISS IDCODE after the power-up reset read 00000000' $(TEST_DIR)/xprop_bad_values.log || \
 	  { echo "xprop_bad_values: the stuck tdo was not seen"; exit 1; }
 
 # MEMORY BIST
 # The bench replays mbist.svf of the tester's procedures (tests/tap.mk).
 BIST_BENCH = tests/netlist/bist_tb.sv
-BIST_VECTORS = $(TEST_DIR)/vectors/mbist.vec
+BIST_VECTORS = $(VECTORS_DIR)/mbist.vec
 
 bist-netlist: netlist-present $(CELL_MODELS)/cells.f procedures-check $(BIST_VECTORS)
 	$(call run_passes,bist_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(BIST_BENCH) +svf=$(BIST_VECTORS),\

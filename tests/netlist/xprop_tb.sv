@@ -28,6 +28,10 @@ module xprop_tb;
   string control_name [CONTROLS] = '{"tdo", "axi_rvalid", "axi_arready", "axi_bvalid", "axi_wready", "axi_awready",
                                      "dev_ntc_credit", "dev_ack_ready", "dev_inv_valid", "egr_active", "egr_valid", "ing_ready"};
 
+  // ID and IDCODE of the release under test
+  logic [31:0] id_value;
+  logic [31:0] idcode_value;
+
   bit checking = 0;
   int samples = 0;
   int unknown = 0;
@@ -123,8 +127,8 @@ module xprop_tb;
     logic [31:0] data;
     logic [1:0] response;
     axi_read(12'h000, data, response);
-    if (data !== 32'h5A0B_0100 || response !== 2'b00) begin
-      miss($sformatf("ID read after the %s returned %h with response %b", after, data, response));
+    if (data !== id_value || response !== 2'b00) begin
+      miss($sformatf("ID read after the %s returned %h with response %b, expected %h", after, data, response, id_value));
     end
     axi_write(12'h004, 32'h0, response);
     if (response !== 2'b00) begin
@@ -136,13 +140,17 @@ module xprop_tb;
     logic [31:0] data;
     tap_idle(1);
     tap_data(32, 32'h0, data);
-    if (data !== 32'h15B0_B001) begin
-      miss($sformatf("IDCODE after the %s read %h", after, data));
+    if (data !== idcode_value) begin
+      miss($sformatf("IDCODE after the %s read %h, expected %h", after, data, idcode_value));
     end
   endtask
 
   // SEQUENCE
   initial begin
+    if (!$value$plusargs("id=%h", id_value) || !$value$plusargs("idcode=%h", idcode_value)) begin
+      $fatal(1, "xprop: give the expected values as +id= and +idcode=");
+    end
+
     // all three resets from power-up, with every flop unknown
     repeat (8) @(negedge clk_core);
     checking = 1;
