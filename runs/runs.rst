@@ -482,7 +482,7 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
    * - procedures-1
-     - tree, after 030c160
+     - c95883d (run on its tree before the commit)
      - release 1.1 final netlist: with the release 1.2 values xprop and tap-netlist fail as they must; with the defaults the X, TAP, WS_EXTEST, BIST and procedures runs pass and the bad inputs of all but BIST fail; both SVF sets equal the generator's
      - n/a
      - n/a
@@ -492,8 +492,18 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
    * - procedures-2
-     - tree, after 030c160
+     - c95883d (run on its tree before the commit)
      - release 1.2 synthesized netlist with the release 1.2 values: X, TAP, WS_EXTEST, BIST and procedures runs pass, the bad inputs of all but BIST fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - picture-1.2
+     - c95883d and the picture script of the commit that adds it
+     - placement picture of release 1.2 (make placement-image-1.2) with release 1.1's 1,667 ECO cells besides the spares, its 154 spare cells in 11 clusters and the 4 spares in use marked. The bad inputs of make placement-marks-bad (a missing and a cut start DEF, a spare list with an absent spare) were refused
      - n/a
      - n/a
      - n/a

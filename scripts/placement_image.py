@@ -7,9 +7,16 @@ import zlib
 
 import pya
 
-# Variables come from klayout -rd: def_file, image, platform, macros, label.
+# Variables come from klayout -rd: def_file, image, platform, macros, label. The marks of an ECO are
+# drawn only when start_def (the layout the ECO started from) or spares (a patch list whose first
+# column names the spare cells in use) is given, and added_by and used_by name the releases in the legend.
 MACRO_LEFS = macros.split()
 LABEL = globals().get("label", "") or os.path.basename(def_file)
+START_DEF = globals().get("start_def", "")
+SPARE_LIST = globals().get("spares", "")
+ADDED_BY = globals().get("added_by", "")
+USED_BY = globals().get("used_by", "")
+MARKING = bool(START_DEF or SPARE_LIST)
 
 SCALE = 5.0                          # pixels per um
 IMAGE_WIDTH = 900
@@ -62,6 +69,18 @@ PIN_GROUPS = [
 ]
 TEST_PORTS = ("tck", "tms", "tdi", "tdo", "trst_n", "scan_")
 
+SPARE_NAME = r"spare_(\w+?)_(\d+)_"     # unit and number of the cluster
+GENERATED_NAME = r"_\d+_|eco_\d+"
+ADDED_COLOUR = 0x000000
+SPARE_COLOUR = 0x0050ff
+USED_COLOUR = 0xff0000
+MUTE = 0.55                          # share of white in the unit colours under the marks
+CLUSTER_MARGIN = 2.4                 # um from a spare cluster to the outside of its ring
+USED_MARGIN = 1.0
+RING_WIDTH = 0.6
+USED_RING_WIDTH = 0.4
+CHARACTER_WIDTH = 9                  # pixels, for the patches behind cluster names
+
 
 def fail(message):
     print(f"placement_image: {message}")
@@ -109,6 +128,46 @@ for path in cell_lefs + [os.path.join(lef_dir, f"{macro}.lef") for macro in MACR
         fail(f"no LEF at {path}")
     read_lef(path, sizes, outputs, blocks)
 
+# START LAYOUT
+start_names = None
+if START_DEF:
+    start_names = set()
+    start_design = None
+    inside = finished = False
+    try:
+        with open(START_DEF) as stream:
+            for line in stream:
+                words = line.split()
+                if words[:1] == ["DESIGN"] and not inside:
+                    start_design = words[1]
+                elif words[:1] == ["COMPONENTS"]:
+                    inside = True
+                elif words[:2] == ["END", "COMPONENTS"]:
+                    finished = True
+                    break
+                elif inside and words[:1] == ["-"]:
+                    start_names.add(unescape(words[1]))
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"start DEF cannot be read: {error}")
+    if not finished:
+        fail(f"start DEF {START_DEF} has no complete COMPONENTS section")
+    if not start_names:
+        fail(f"start DEF {START_DEF} has no components")
+
+# SPARES IN USE
+used_spares = []
+if SPARE_LIST:
+    try:
+        with open(SPARE_LIST) as stream:
+            for line in stream:
+                instance = line.split("\t")[0].strip()
+                if instance.startswith("spare_") and instance not in used_spares:
+                    used_spares.append(instance)
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"spare list cannot be read: {error}")
+    if not used_spares:
+        fail(f"spare list {SPARE_LIST} names no spare cell")
+
 # DEF
 components = []                      # name, master, x, y, orientation
 pins = []                            # name, x, y
@@ -116,6 +175,7 @@ nets = []                            # list of (instance, pin)
 blockages = []
 rows = []
 die = None
+design = None
 units_per_um = None
 section = None
 connecting = False
@@ -132,7 +192,9 @@ with open(def_file) as stream:
             continue
         head = words[0]
         if section is None:
-            if head == "UNITS":
+            if head == "DESIGN":
+                design = words[1]
+            elif head == "UNITS":
                 units_per_um = float(words[3])
             elif head == "DIEAREA":
                 numbers = [float(word) for word in re.findall(r"-?\d+", line)]
@@ -198,6 +260,12 @@ if not rows:
     fail(f"{def_file} has no rows")
 if not blockages:
     fail(f"{def_file} has no placement blockage")
+if START_DEF and start_design != design:
+    fail(f"start DEF {START_DEF} is of design {start_design}, not {design}")
+drawn_names = {unescape(name) for name, *_ in components}
+absent = [name for name in used_spares if name not in drawn_names]
+if absent:
+    fail(f"used spare not in {def_file}: " + ", ".join(absent))
 die = tuple(value / units_per_um for value in die)
 
 # CELL KINDS
@@ -216,12 +284,15 @@ for name, master, *_ in components:
     if master in blocks:
         kind_of[name] = "macro"
         continue
+    if re.match(SPARE_NAME, bare):
+        kind_of[name] = "spare"
+        continue
     first = re.split(r"[./]", bare)[0]
     if first in unit_names:
         unit_of[name] = first
     elif first in RESET_UNITS:
         unit_of[name] = "reset"
-    elif re.fullmatch(r"_\d+_", bare):
+    elif re.fullmatch(GENERATED_NAME, bare):
         pass
     else:
         kind = next((kind for kind, pattern in KIND_NAMES if re.match(pattern, bare)), None)
@@ -293,6 +364,14 @@ print(f"placement_image: {named_count} cells named by unit, {len(unit_of) - name
 for cell in open_cells:
     unit_of[cell] = "top"
 
+# ADDED CELLS
+# Fill and decap cells are left out, because an ECO takes them away where it places cells and fills
+# the rows again afterwards.
+added = set()
+if start_names is not None:
+    added = {name for name, *_ in components
+             if unescape(name) not in start_names and kind_of.get(name) not in ("fill", "decap", "tap", "macro")}
+
 # SHAPES
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -306,19 +385,29 @@ def layer(fill, frame=None, width=1, hollow=False):
     return index
 
 
+def muted(colour):
+    if not MARKING:
+        return colour
+    channels = [(colour >> shift) & 0xff for shift in (16, 8, 0)]
+    return sum(round(value + (255 - value) * MUTE) << shift for value, shift in zip(channels, (16, 8, 0)))
+
+
 KIND_COLOURS = dict((kind, colour) for kind, _, colour in KINDS)
 UNIT_COLOURS = dict((unit, colour) for unit, _, colour in UNITS + EXTRA_UNITS)
 UNIT_COLOURS["top"] = 0x4d4d4d
 cell_layers = {}
 for kind in ("fill", "decap", "tap", "repair", "hold"):
-    cell_layers[kind] = layer(KIND_COLOURS[kind])
+    cell_layers[kind] = layer(muted(KIND_COLOURS[kind]))
 for unit, colour in UNIT_COLOURS.items():
-    cell_layers[unit] = layer(colour)
-cell_layers["clock"] = layer(KIND_COLOURS["clock"])
+    cell_layers[unit] = layer(muted(colour))
+cell_layers["clock"] = layer(muted(KIND_COLOURS["clock"]))
 macro_layer = layer(0xf4f4f4, 0x000000, 2)
 core_layer = layer(0, 0x606060, 1, True)
 die_layer = layer(0, 0x000000, 2, True)
 keepout_layer = layer(0, 0xc00000, 2, True)
+cell_layers["added"] = layer(ADDED_COLOUR)
+cell_layers["spare"] = layer(SPARE_COLOUR)
+cell_layers["used"] = layer(USED_COLOUR)
 pin_layers = {group: layer(colour) for group, _, colour in PIN_GROUPS}
 text_layer = layer(0x000000)
 # The view marks the origin of every text with a dot in the frame colour of its layer, so plain texts
@@ -327,6 +416,8 @@ note_layer = layer(0xffffff)
 
 counts = {}
 macro_boxes = []
+clusters = {}
+used_boxes = []
 for name, master, x, y, orientation in components:
     width, height = sizes[master]
     if orientation in ("E", "W", "FE", "FW"):
@@ -337,12 +428,22 @@ for name, master, x, y, orientation in components:
         top.shapes(macro_layer).insert(box)
         macro_boxes.append((unescape(name), box))
         continue
-    if kind in ("hold", "repair", "fill", "decap", "tap", "clock"):
+    bare = unescape(name)
+    if kind == "spare":
+        clusters.setdefault(re.match(SPARE_NAME, bare).groups(), []).append(box)
+        key = "used" if bare in used_spares else "spare"
+        if key == "used":
+            used_boxes.append(box)
+    elif name in added:
+        key = "added"
+    elif kind in ("hold", "repair", "fill", "decap", "tap", "clock"):
         key = kind
     else:
         key = unit_of[name]
     counts[key] = counts.get(key, 0) + 1
     top.shapes(cell_layers[key]).insert(box)
+spare_count = counts.get("spare", 0) + counts.get("used", 0)
+added_spares = sum(1 for name in added if kind_of.get(name) == "spare")
 
 core = pya.DBox()
 for site, x, y, count, step in rows:
@@ -353,6 +454,27 @@ for site, x, y, count, step in rows:
 top.shapes(core_layer).insert(core)
 die_box = pya.DBox(*die)
 top.shapes(die_layer).insert(die_box)
+
+# SPARE RINGS
+# A spare cell is a few pixels wide, so each cluster and each spare in use is ringed as well.
+
+
+def ring(boxes, margin, width=RING_WIDTH):
+    outer, inner = pya.Region(), pya.Region()
+    for box in boxes:
+        outer.insert(box.enlarged(margin, margin).to_itype(layout.dbu))
+        inner.insert(box.enlarged(margin - width, margin - width).to_itype(layout.dbu))
+    return outer.merged() - inner.merged()
+
+
+cluster_bounds = {}
+for cluster, boxes in clusters.items():
+    bounds = pya.DBox()
+    for box in boxes:
+        bounds += box
+    cluster_bounds[cluster] = bounds
+    top.shapes(cell_layers["spare"]).insert(ring([bounds], CLUSTER_MARGIN))
+top.shapes(cell_layers["used"]).insert(ring(used_boxes, USED_MARGIN, USED_RING_WIDTH))
 
 # PINS
 for name, x, y in pins:
@@ -402,6 +524,17 @@ for name, box in macro_boxes:
     text = f"{words.group(1)} {words.group(2)}" if words else name
     polygon_label(text.upper(), box, 11 * pixel)
 
+# The name of a cluster in use goes on a white patch above its ring, because the cells under it are dense.
+for (unit, number), bounds in cluster_bounds.items():
+    if not any(bounds.contains(box.center()) for box in used_boxes):
+        continue
+    text = f"{unit.replace('_', ' ')} {number}"
+    centre = bounds.center().x
+    y = bounds.top + CLUSTER_MARGIN + 10 * pixel
+    half = (len(text) * CHARACTER_WIDTH + 8) / 2 * pixel
+    top.shapes(note_layer).insert(pya.DBox(centre - half, y - 8 * pixel, centre + half, y + 8 * pixel))
+    label(text, centre, y, True)
+
 for blockage in blockages:
     box = pya.DBox(*(value / units_per_um for value in blockage))
     top.shapes(keepout_layer).insert(box)
@@ -435,6 +568,31 @@ for column, entries in enumerate(columns):
         top.shapes(index).insert(pya.DBox(x, y - swatch / 2, x + swatch, y + swatch / 2))
         label(text, x + swatch + 6 * pixel, y)
 note_y = first_row - max(len(entries) for entries in columns) * row_pitch - 4 * pixel
+
+marks = []
+if START_DEF:
+    text = f"cells added by {ADDED_BY}" if ADDED_BY else "cells not in the start DEF"
+    marks.append((cell_layers["added"], False, f"{text}, spares aside: {counts.get('added', 0):,} "
+                  f"({counts.get('added', 0) + added_spares:,} with the spares)"))
+if spare_count:
+    marks.append((cell_layers["spare"], True, f"spare cells, ringed by cluster: {spare_count:,} in "
+                  f"{len(clusters)} clusters, {counts.get('spare', 0):,} of them unused"))
+if SPARE_LIST:
+    text = f"spares used by {USED_BY}" if USED_BY else "spares in use"
+    marks.append((cell_layers["used"], True, f"{text}, ringed: {len(used_boxes)}"))
+if marks:
+    label("ECO cells and spares", left + 10 * pixel, note_y - 6 * pixel)
+    x = left + 10 * pixel
+    for row, (index, ringed, text) in enumerate(marks):
+        y = note_y - 26 * pixel - row * row_pitch
+        if ringed:
+            centre = pya.DBox(x + 4 * pixel, y - 2 * pixel, x + swatch - 4 * pixel, y + 2 * pixel)
+            top.shapes(index).insert(centre)
+            top.shapes(index).insert(ring([centre], 6 * pixel))
+        else:
+            top.shapes(index).insert(pya.DBox(x, y - swatch / 2, x + swatch, y + swatch / 2))
+        label(text, x + swatch + 6 * pixel, y)
+    note_y -= 26 * pixel + len(marks) * row_pitch
 label("Cells with generated names take the unit of most of their loads, else of their drivers.",
       left + 10 * pixel, note_y)
 bottom = note_y - 14 * pixel
