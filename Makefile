@@ -11,6 +11,7 @@ include tests/tests.mk
 include eco/eco.mk
 include eco/metal/metal.mk
 include tests/counters.mk
+include tests/masks.mk
 
 SIGNOFF_CONFIG = signoff/srob.toml
 SIGNOFF_OUT = build/signoff

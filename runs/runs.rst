@@ -511,11 +511,52 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - masks-1
+     - tree, c95883d
+     - GDS layer comparison, release 1.0 with release 1.1: 25 layers changed, 12 of them base, so --base-unchanged fails as it must (77 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - masks-bad-1
+     - tree, c95883d
+     - release 1.1 GDS with one spare cell moved by one site: 16 base layers changed, the check fails (62 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - masks-2
+     - tree, c95883d
+     - GDS layer comparison, release 1.1 with itself: no layer changed (64 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - masks-3
+     - tree, c95883d
+     - GDS layer comparison, release 1.1 with the uncommitted release 1.2 layout: M2 to M7 and V1 to V6 changed, base layers unchanged (74 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
 ``signoff-final.rst``, ``bench-2.rst``, ``closure-1.rst``, ``release-1.0.rst``,
-``eco-1.rst``, ``release-1.1.rst``, ``procedures-1.rst``.
+``eco-1.rst``, ``release-1.1.rst``, ``procedures-1.rst``,
+``masks-1.rst``.
 ``signoff.csv`` holds the figures that the last whole sign-off of each
 configuration recorded: signoff-closure for ``srob``, which release-1.0
 matched, and eco-full-1 for ``srob-eco``. ``release-1.0-paths.txt`` holds
