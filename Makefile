@@ -36,14 +36,15 @@ early: $(FLOW_DIR)/place.def
 FINAL_CHECKS = NETLIST=$(FLOW_FINAL).v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
   LAYOUT_DEF=$(FLOW_FINAL).def LAYOUT_SPEF=$(FLOW_FINAL).spef FIGURES_STAGE=final
 
-# Release 1.0 is rebuilt and judged first, then release 1.1, the ECO on its final database, and then
-# the hand-off views of both.
+# Release 1.0 is rebuilt and judged first, then release 1.1, the ECO on its final database, release
+# 1.2, the metal-only ECO on release 1.1's, and then the hand-off views of all three.
 signoff: signoff-layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) netlist-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(FINAL_CHECKS) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) handoff test-procedures $(FINAL_CHECKS) || status=1; \
 	exit $$status
 

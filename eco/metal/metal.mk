@@ -22,6 +22,7 @@ metal-sources: $(METAL_SOURCES)/patched
 # Release 1.0's script and settings. The netlist is the reference of the equivalence checks only,
 # since the layout takes the change on spare cells.
 METAL_FLOW = FLOW_DIR=$(METAL_DIR) FLOW_RTL_LIST=eco/metal/design.json
+METAL_SIGNOFF_CONFIG = signoff/srob_metal.toml
 
 metal-synth: $(METAL_SOURCES)/patched
 	$(MAKE) --no-print-directory synth $(METAL_FLOW)
@@ -81,4 +82,38 @@ metal-paths: $(METAL_FINAL).def
 
 .PHONY: metal-paths
 
+
+# SIGN-OFF OF RELEASE 1.2
+# The netlist runs take the final netlist of release 1.2, its chains and parasitics, the patched RTL,
+# and the ID, IDCODE and SVF set of release 1.2. The counters keep release 1.1's preset patterns.
+METAL_CHECKS = FLOW_DIR=$(METAL_DIR) NETLIST=$(METAL_FINAL).v SCAN_CHAINS=$(METAL_DIR)/scan_chains.txt \
+  LAYOUT_DEF=$(METAL_FINAL).def LAYOUT_SPEF=$(METAL_FINAL).spef FIGURES_STAGE=final TEST_DIR=$(METAL_DIR)/tests \
+  FLOW_RTL_LIST=eco/metal/design.json LOC_PRESET='$(ECO_CHANGED)' PROCEDURES_RELEASE=1.2 \
+  PROCEDURES_RTL=$(METAL_SOURCES)/rtl PROCEDURES_DIR=procedures/release-1.2 ID_VALUE=5A0B0102 IDCODE_VALUE=25B0B001
+
+metal-signoff: metal-layout metal-synth
+	status=0; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/metal || status=1; \
+	$(MAKE) netlist-checks $(METAL_CHECKS) || status=1; \
+	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(METAL_CHECKS) || status=1; \
+	$(MAKE) metal-paths masks masks-bad || status=1; \
+	exit $$status
+
+# The hand-off views of release 1.2 are written beside those of the earlier releases. Only the
+# views and their read-backs are made here, since the hand-off target also calls release 1.1's.
+handoff: metal-handoff
+
+metal-handoff: metal-sources
+	$(MAKE) --no-print-directory handoff-check test-procedures $(METAL_CHECKS) HANDOFF_NETLIST=$(METAL_FINAL).v \
+	  HANDOFF_DEF=$(METAL_FINAL).def HANDOFF_SPEF=$(METAL_FINAL).spef HANDOFF_ODB=$(METAL_FINAL).odb \
+	  HANDOFF_GDS=$(METAL_FINAL).gds HANDOFF_LAYOUT_SDC=$(METAL_FINAL).sdc HANDOFF_SCAN_CHAINS=$(METAL_DIR)/scan_chains.txt
+
+.PHONY: metal-signoff metal-handoff
+
 endif
+
+# The patched bench on the patched RTL, and the lock, in CI
+metal-function: metal-sources
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/metal_function
+
+.PHONY: metal-function
