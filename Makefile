@@ -10,6 +10,7 @@ include tests/tests.mk
 -include model/model.mk
 include eco/eco.mk
 include eco/metal/metal.mk
+include tests/metal.mk
 include tests/counters.mk
 include tests/masks.mk
 
@@ -19,8 +20,24 @@ SIGNOFF_OUT = build/signoff
 .PHONY: test function early signoff
 
 # CHECKS RUN IN CI
-test: function decap-capacitance decap-capacitance-bad place check-floorplan check-floorplan-bad check-floorplan-swap equiv-place early netlist-checks netlist-checks-bad \
-  eco-function counters-bench counters-bench-old counters-mutants counters-mutants-bad
+# The checks of release 1.0's layout and those of the later releases' patches share no folder, so the
+# two groups run side by side, each in order. The second group keeps its cell models apart.
+test:
+	$(MAKE) -j 2 --output-sync=recurse test-layout-run test-releases-run
+
+test-layout-run:
+	$(MAKE) test-layout
+
+test-releases-run:
+	$(MAKE) test-releases TEST_DIR=build/tests_releases
+
+test-layout: function decap-capacitance decap-capacitance-bad place check-floorplan check-floorplan-bad check-floorplan-swap \
+  equiv-place early netlist-checks netlist-checks-bad
+
+test-releases: eco-function counters-bench counters-bench-old counters-mutants counters-mutants-bad \
+  metal-function procedures-check-all metal-bench metal-bench-old metal-mutants metal-mutants-bad
+
+.PHONY: test-layout-run test-releases-run test-layout test-releases
 
 # Bench, coverage and mutants on the RTL
 function:

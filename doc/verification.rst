@@ -473,3 +473,173 @@ Not checked
   theirs counts more than a few thousand events.
 - The clear against an event takes its expected value from a probe of
   ``u_csr``'s clear pulse and event inputs, not from the pins.
+
+Identification of release 1.2
+------------------------------
+
+Release 1.2 changes two constants of the release 1.1 RTL and nothing else.
+``ID`` reads 0x5A0B_0102 and the IDCODE is 0x25B0_B001 (Stockerau-ROB
+interface, Identification by release). ``eco/metal/tb.patch`` brings
+``srob_tb`` to these values. It is applied after the RTL patch of release 1.2
+to the copy in ``build/metal/src`` (``make metal-sources``), so ``tb/`` stays
+as released, and the sign-off design file of release 1.2 names the patched
+bench. The bench reads the two constants in these places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - reads
+   * - every run
+     - ``ID`` at each counter check, which every run makes at least once
+   * - ``csr``
+     - ``ID`` after reset at 0x000 and at 0x003, after a write to it, and
+       beside a ``CONTROL`` write in either order
+   * - ``resets``
+     - ``ID`` in the first read after an AXI reset, and IDCODE in the first
+       scan after ``trst_n`` with ``BYPASS`` and ``WP_EXTEST`` loaded
+   * - ``tap``
+     - IDCODE after five ``tck`` with ``tms`` high, then with a stop in
+       Pause-DR, after ``trst_n`` with ``BYPASS`` loaded, and after five
+       ``tck`` with ``tms`` high with ``WIR_ACCESS`` loaded
+
+The last two IDCODE reads are new in release 1.2. Both start in
+Run-Test/Idle with no instruction scan, so the reset alone must select
+IDCODE. Every miss names the value read and the value expected. A miss at an
+unaligned address now names the register and the address. In the bench of
+release 1.1 a miss at 0x003 was named ``COUNT[1073741760]``.
+
+Runs
+~~~~
+
+``make metal-bench`` runs ``csr``, ``tap`` and ``resets`` in the simulator on
+the release 1.2 sources, with the parity faults of the design file for
+``csr``. The sign-off command's design and bench checks of release 1.2
+(``signoff/srob_metal.toml``, ``--only design,bench``) built the patched bench
+in Verilator and ran all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - run
+   * - ``make metal-bench``
+     - ``csr``, ``tap`` and ``resets`` BENCH PASS, in 5, 32 and 12 s
+     - metal-bench-1
+   * - sign-off, design and bench
+     - 14 of 14 and 17 of 17 items passed, every run BENCH PASS. ``tap``
+       ends at 68 us of simulated time (66 us in run eco-full-1)
+     - metal-signoff-bench-1
+   * - ``make metal-bench-old``
+     - release 1.1 fails, 8 misses in ``csr`` and 5 in ``tap``, each on
+       ``ID`` or IDCODE
+     - metal-bench-1
+   * - ``make metal-mutants``
+     - 11 of 11 hand mutants caught
+     - metal-bench-1
+   * - ``make metal-mutants-bad``
+     - the equivalent rewrite reported as survived, and the runner failed
+     - metal-bench-1
+
+Release 1.1
+~~~~~~~~~~~
+
+``make metal-bench-old`` runs the release 1.2 bench on the release 1.1 RTL
+(``build/eco/src``). It passes only when ``csr`` fails on ``ID`` and ``tap``
+on IDCODE, and when every miss of both runs is one of the two constants. The
+first miss of ``csr`` is::
+
+    BENCH ERROR edge 281: ID reads 5a0b0100, expected 5a0b0102
+
+The other seven are the same message, one of them as ``ID at 003``. The
+``tap`` run gives::
+
+    BENCH ERROR edge 1050: IDCODE after the TAP reset reads 15b0b001, expected 25b0b001
+    BENCH ERROR edge 1788: IDCODE read with a stop in Pause-DR gave 15b0b001, expected 25b0b001
+    BENCH ERROR edge 4255: IDCODE after trst_n with BYPASS loaded reads 15b0b001, expected 25b0b001
+    BENCH ERROR edge 8701: IDCODE after five tck with tms high and WIR_ACCESS loaded reads 15b0b001, expected 25b0b001
+    BENCH ERROR edge 60933: ID reads 5a0b0100, expected 5a0b0102
+
+Both runs end with ``BENCH FAIL``. The target took 50 s.
+
+Hand mutants
+~~~~~~~~~~~~
+
+``make metal-mutants`` applies each patch ``tests/cases/metal_mutant_*.patch``
+to its own copy of the release 1.2 sources and runs ``csr``, ``tap`` and
+``resets`` on it, in that order. A mutant is caught when a run fails with
+``BENCH FAIL``. In CI the later runs are left out once one has caught the
+mutant; with ``METAL_MUTANT_ALL=1`` every run is made. Run metal-bench-1 made
+all 33 runs and caught all eleven mutants in 8 min 46 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - value
+     - misses in ``csr``, ``tap``, ``resets``
+     - first miss
+   * - ``id_minor_00``
+     - ``ID`` 0x5A0B_0100
+     - 8, 1, 2
+     - ``ID reads 5a0b0100``
+   * - ``id_minor_03``
+     - ``ID`` 0x5A0B_0103
+     - 8, 1, 2
+     - ``ID reads 5a0b0103``
+   * - ``id_major_02``
+     - ``ID`` 0x5A0B_0202
+     - 8, 1, 2
+     - ``ID reads 5a0b0202``
+   * - ``id_block_bit16``
+     - ``ID`` 0x5A0A_0102
+     - 8, 1, 2
+     - ``ID reads 5a0a0102``
+   * - ``id_block_bit31``
+     - ``ID`` 0xDA0B_0102
+     - 8, 1, 2
+     - ``ID reads da0b0102``
+   * - ``idcode_version_1``
+     - IDCODE 0x15B0_B001
+     - 0, 4, 1
+     - ``IDCODE after the TAP reset reads 15b0b001``
+   * - ``idcode_version_3``
+     - IDCODE 0x35B0_B001
+     - 0, 4, 1
+     - ``IDCODE after the TAP reset reads 35b0b001``
+   * - ``idcode_version_0``
+     - IDCODE 0x05B0_B001
+     - 0, 4, 1
+     - ``IDCODE after the TAP reset reads 05b0b001``
+   * - ``idcode_part_bit12``
+     - IDCODE 0x25B0_A001
+     - 0, 4, 1
+     - ``IDCODE after the TAP reset reads 25b0a001``
+   * - ``idcode_manufacturer_bit1``
+     - IDCODE 0x25B0_B003
+     - 0, 4, 1
+     - ``IDCODE after the TAP reset reads 25b0b003``
+   * - ``idcode_bit0_cleared``
+     - IDCODE 0x25B0_B000
+     - 0, 4, 1
+     - ``IDCODE after the TAP reset reads 25b0b000``
+
+Version 3 is also the value that keeps bit 28 of version 1 and sets bit 29,
+so one patch stands for both. ``make metal-mutants-bad`` gives the runner
+both constants written as concatenations of their fields, with the same
+values. The runner reported it as survived and failed, as it must.
+
+Not checked
+~~~~~~~~~~~
+
+- The sign-off's coverage, mutants and gate simulation were not run on the
+  release 1.2 bench.
+- In the simulator only ``csr``, ``tap`` and ``resets`` ran. The other nine
+  runs read ``ID`` only at their counter checks, and they ran in the
+  sign-off's bench check alone.
+- The bench runs on RTL only. No netlist of release 1.2 was simulated here.
+- The hand mutants change the two constants only. The ``ID`` read path and the
+  IDCODE shift register are those of release 1.1 and were not mutated by
+  these patches.
+- All runs use seed 1.

@@ -551,6 +551,26 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - metal-bench-1
+     - ded8792 with the bench patch of the commit that adds it
+     - release 1.2 bench: csr, tap and resets pass, release 1.1 fails on ID and IDCODE, 11 hand mutants of the two constants (all caught), runner fails on a survivor
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - metal-signoff-bench-1
+     - ded8792 with the bench patch of the commit that adds it
+     - release 1.2, --only design,bench on srob-metal: passed, all twelve runs of the patched bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
