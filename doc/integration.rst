@@ -111,6 +111,114 @@ x 2, ``AOI21x1``, ``OAI21x1``, ``AO22x1`` (a mux with one of the inverters),
 ``XOR2x1``, ``DFFHQNx1`` and the ``TIELOx1``. A fix that uses a spare cuts its
 input from the tie net on the metal layers and connects it there.
 
+Release 1.2
+-----------
+
+Release 1.2 gives the release in ``ID`` (0x5A0B_0102) and in the IDCODE
+version (0x25B0_B001). It is a metal-only ECO on the final database of release
+1.1 (specification, Release 1.2 ECO): every cell, fill and decap included,
+keeps its master and place, four spare cells are connected, and 17 nets are
+routed again. ``make handoff`` writes its views under ``build/metal/handoff``.
+Pins, pin order, abstract and chain list do not change. A top that was built
+with release 1.1 takes release 1.2 with its new GDS, netlist, SPEF and timing
+models, and a tester takes the SVF set of release 1.2 (test procedures,
+Releases).
+
+Masks
+~~~~~
+
+Only the routing masks from V1 to M7 change. ``make masks`` compares the GDS
+of releases 1.1 and 1.2 layer by layer (run masks-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - release 1.1 shapes
+     - release 1.2 shapes
+     - XOR polygons
+   * - V1
+     - 1,433,532
+     - 1,433,534
+     - 52
+   * - M2
+     - 417,724
+     - 417,764
+     - 64
+   * - V2
+     - 186,028
+     - 186,054
+     - 82
+   * - M3
+     - 333,839
+     - 333,931
+     - 61
+   * - V3
+     - 87,439
+     - 87,472
+     - 53
+   * - M4
+     - 166,780
+     - 166,874
+     - 37
+   * - V4
+     - 80,798
+     - 80,824
+     - 26
+   * - M5
+     - 112,273
+     - 112,373
+     - 25
+   * - V5
+     - 24,658
+     - 24,682
+     - 24
+   * - M6
+     - 43,123
+     - 43,162
+     - 13
+   * - V6
+     - 37,741
+     - 37,743
+     - 2
+   * - M7
+     - 15,003
+     - 15,006
+     - 1
+
+Every cell layer and every layer below the lowest routed metal is unchanged:
+wells, fin, gate, gate cut, active, selects, the threshold-voltage layers, LIG,
+LISD, V0 and M1. M1 has two more shapes, the M1 pads of two new ``V1`` vias,
+which lie inside M1 that was already drawn, so its mask is the same. V7 to M9
+are unchanged. All differences lie between (41, 65) and (139, 117) um.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - used by release 1.2
+     - left
+   * - ``spare_csr_0``
+     - ``spare_csr_0_oai21_0``, ``spare_csr_0_aoi21_0`` (read data bit 1)
+     - ``INVx2`` x 2, ``BUFx2`` x 2, ``NAND2x1`` x 2, ``NOR2x1`` x 2,
+       ``AO22x1``, ``XOR2x1``, ``DFFHQNx1``
+   * - ``spare_test_0``
+     - ``spare_test_0_aoi21_0`` (IDCODE bit 28),
+       ``spare_test_0_mux_0`` (IDCODE bit 29)
+     - ``INVx2`` x 2, ``BUFx2`` x 2, ``NAND2x1`` x 2, ``NOR2x1`` x 2,
+       ``OAI21x1``, ``XOR2x1``, ``DFFHQNx1``
+   * - the other nine
+     - none
+     - all 13 cells each
+
+That leaves 139 spare cells and the 11 tie cells. The CSR and test clusters
+have no ``AOI21x1`` left, and the CSR cluster no ``OAI21x1``; a later fix there
+takes those from the nearest other cluster (``spare_pending_table_1`` for the CSR
+block, ``spare_pending_table_2`` for the TAP).
+
 Hand-off files
 --------------
 

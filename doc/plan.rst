@@ -1090,3 +1090,105 @@ The frozen comparison keeps ports, pins, pin order, outline, the clock tree and
 the placement of every release 1.0 cell, except the 1,324 removed gates, which
 are listed by name, and the eleven spare flops, which count as clock tree sinks
 although their clock pins are tied.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes two constants so that a part gives its release: ``ID``
+reads 0x5A0B_0102 and the IDCODE version is 2 (0x25B0_B001). Releases 1.0 and
+1.1 both read 0x5A0B_0100 and 0x15B0_B001 (interface specification, Registers
+and Test access). The base layers of release 1.1 are kept, so the change is a
+metal-only ECO on its final database. It uses the spare cells placed in release
+1.1 and changes only wires. The RTL and bench changes are patches of their own
+in ``eco/metal/``, applied after release 1.1's to a copy of the sources.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+Three register bits change their next state, and no other: ``axi_rdata[1]``
+takes 1 where it took 0 on a read of ``ID``, and ``data_shift[28]`` and
+``data_shift[29]`` of the TAP take 0 and 1 where they took 1 and 0 in
+Capture-DR with ``IDCODE``. The patch is derived at gate level from the
+release 1.1 netlist, and the equivalence checks against the synthesized
+patched RTL prove it.
+
+After the change, bit 1 of the read data has the same function as bit 8: 1 on
+a read of ``ID``, 0 on a read of ``CONTROL``, the core's read value on any
+other mapped read, 0 on an unmapped read or in reset, and the held value while
+no read is in flight. In release 1.1 bit 8's next state is one gate,
+``(busy | q) & (core | A) & B``, where net ``_11734_`` (A) is the ``ID``
+address decode or no read, and ``_11735_`` (B) is set out of reset for a read
+that is mapped and not of ``CONTROL``, or with no read. Bit 1 needs the same
+function with its own core value and register output, which two spares give:
+
+* ``OAI21`` with inputs ``_11718_`` (core read value, bit 1), ``_11734_`` and
+  ``_11735_`` gives ``~((core | A) & B)``.
+* ``AOI21`` with inputs ``_04512_`` (``read_busy`` inverted), ``_00006_``
+  (``axi_rdata[1]`` inverted) and the ``OAI21`` output gives the next state,
+  which goes to the register's data pin.
+
+In the TAP, Capture-DR (net ``_15876_``) and the ``IDCODE`` instruction
+decode (net ``_15873_``) already exist, because the other IDCODE bits capture
+through them. Bit 28 must be forced low by both: an ``AOI21`` of the two and
+of ``_21949_``, the inverted next state of release 1.1, which the release 1.1
+inverter took to the data pin. Bit 29 must be forced high by both: an ``AO22``
+of the two and of ``_15946_``, the next state of release 1.1, on both inputs of
+its second pair.
+
+Spares
+~~~~~~
+
+The change needs two ``AOI21``, one ``OAI21`` and one ``AO22``. A cluster has
+one of each, so the ``CSR`` cluster gives its ``AOI21`` and ``OAI21`` and the
+test cluster (TAP, BIST and wrapper control) its ``AOI21`` and ``AO22``. No kind
+had to come from another cluster. The ``CSR`` cluster lies about 31 um west of
+the read data register and the test cluster about 28 um west of the TAP's data
+register, so the new wires are long and the spares are single-strength cells.
+The read data path still has over 600 ps of setup slack at SS, and the TAP
+runs at 50 MHz.
+
+Two gates drive nothing after the change: the ``AO32`` that formed bit 1's next
+state and the inverter in front of bit 28. Both stay in place with their inputs
+connected. Cutting their inputs would route four more nets and take their pins
+to the tie cell of a cluster far away. An input left connected costs only its
+pin capacitance, which the timing of release 1.1 already includes, and a gate
+with an open output holds no node floating. The OAI22 that formed bit 29's next
+state still drives it, now into the ``AO22``.
+
+Routing
+~~~~~~~
+
+The patch (``eco/metal/spares.tsv``) names each spare pin and register data
+pin with its net. The layout stage disconnects those pins from the tie nets and
+the old data nets, connects them, removes the wires of every net whose pins
+changed, and routes only those nets incrementally. Antennas may be cured by
+metal bridges only, since a diode or repeater would be a new cell. The stage
+fails if any cell differs in master, place, orientation or status from release
+1.1. Fill and decap stay as they are.
+
+ECO targets
+~~~~~~~~~~~
+
+The sign-off of release 1.2 compares the layout with the final DEF of release
+1.1 and keeps ports, pins, pin order, outline, the clock tree, the placement
+and the base layers, with no exception:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - from
+   * - cells added, removed, resized, moved
+     - 0
+     - a metal-only change
+   * - nets rerouted
+     - at most 17
+     - the nine nets that the spares' inputs join, the four spare outputs, the
+       two data nets that the registers leave, and the two clusters' tie nets
+   * - setup slack
+     - at least +158.288 ps
+     - release 1.1's sign-off (+158.3 ps), as recorded to the femtosecond
+   * - hold slack
+     - at least +12.873 ps
+     - release 1.1's sign-off (+12.9 ps), as recorded to the femtosecond

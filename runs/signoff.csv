@@ -35,3 +35,21 @@ srob-eco,setup_slack_ns,0.158288
 srob-eco,synth_cells,23640
 srob-eco,timed_endpoints,83071
 srob-eco,wire_length_um,282757
+srob-metal,bench_cycles_per_store,3.0
+srob-metal,bench_head_to_egress_cycles,8.0
+srob-metal,bench_power_window_end_ns,7243.7
+srob-metal,bench_power_window_start_ns,4812.9
+srob-metal,cell_area_um2,4435.90668
+srob-metal,core_area_um2,19477.48032
+srob-metal,die_area_um2,20119.70016
+srob-metal,die_aspect_ratio,1.4
+srob-metal,excepted_endpoints,9032
+srob-metal,exceptions,14
+srob-metal,hold_slack_ns,0.012874
+srob-metal,max_delays_ns,13.333
+srob-metal,period_ns,1.111
+srob-metal,power_mw,108.8857357533202
+srob-metal,setup_slack_ns,0.158288
+srob-metal,synth_cells,23723
+srob-metal,timed_endpoints,83073
+srob-metal,wire_length_um,283135.609

@@ -22,7 +22,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "bas
 # ECO GOALS
 # Derived in the specification (Release 1.2 ECO): no cell is added, removed, resized or moved, and
 # the nets rerouted are the nine that the four spares join, their four output nets, the two data
-# nets that the registers leave and the two clusters' tie nets. The margins are release 1.1's.
+# nets that the registers leave and the two clusters' tie nets. The margins are release 1.1's
+# sign-off figures as runs/signoff.csv records them (+158.288 ps, +12.873 ps).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -45,8 +46,8 @@ max = 17
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.1583
+min = 0.158288
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0129
+min = 0.012873
