@@ -571,15 +571,65 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - metal-route-1
+     - tree, c95883d
+     - release 1.2 layout: 4 spares connected, 17 nets routed again, no other wire or cell changed; 0 router markers
+     - +117.9 (flow, unchanged)
+     - 0
+     - +12.9 (flow, unchanged)
+     - 0
+     - 0 (router)
+     - 4,436
+     - 28,992
+   * - metal-logic-1
+     - tree, c95883d
+     - release 1.2, --only lock,structure,frozen,equiv,rtl,goals on srob-metal: all passed but goals, which had no slack figures in a partial run; 0 cells changed, 17 nets rerouted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - metal-paths-1
+     - tree, c95883d
+     - paths through the changed logic, 5 modes at SS and FF, releases 1.1 and 1.2: at worst -186.2 ps of setup (TAP, 9,343 ps left) and -94.5 ps on the read data (608.0 ps left), hold rises everywhere
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - metal-netlist-1
+     - tree, ded8792
+     - release 1.2 final netlist with its ID, IDCODE and SVF set: scan shift, X, BIST, TAP, WS_EXTEST, launch-on-capture zero-delay and on SDF at SS and FF against the patched RTL, all passed (24 min 27 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - metal-full-1
+     - tree, 3431799
+     - whole sign-off of release 1.2: 28 passed, goals failed on slack goals rounded above release 1.1's figures, record had no srob-metal rows; both mended in 3431799
+     - +158.3 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,436
+     - 28,992
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
 ``signoff-final.rst``, ``bench-2.rst``, ``closure-1.rst``, ``release-1.0.rst``,
 ``eco-1.rst``, ``release-1.1.rst``, ``procedures-1.rst``,
-``masks-1.rst``.
+``masks-1.rst``, ``metal-1.rst``.
 ``signoff.csv`` holds the figures that the last whole sign-off of each
 configuration recorded: signoff-closure for ``srob``, which release-1.0
-matched, and eco-full-1 for ``srob-eco``. ``release-1.0-paths.txt`` holds
+matched, eco-full-1 for ``srob-eco`` and metal-full-1 for ``srob-metal``. ``release-1.0-paths.txt`` holds
 the worst setup and hold path of each mode in release-1.0, and
 ``release-1.1-paths.txt`` those of release-1.1, written by
 ``scripts/signoff_paths.py``.
