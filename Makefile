@@ -25,11 +25,12 @@ SIGNOFF_OUT = build/signoff
 test:
 	$(MAKE) -j 2 --output-sync=recurse test-layout-run test-releases-run
 
+# Each group runs serially, since some of its targets take files that an earlier one writes.
 test-layout-run:
-	$(MAKE) test-layout
+	$(MAKE) -j 1 test-layout
 
 test-releases-run:
-	$(MAKE) test-releases TEST_DIR=build/tests_releases
+	$(MAKE) -j 1 test-releases TEST_DIR=build/tests_releases
 
 test-layout: function decap-capacitance decap-capacitance-bad place check-floorplan check-floorplan-bad check-floorplan-swap \
   equiv-place early netlist-checks netlist-checks-bad
