@@ -621,6 +621,26 @@ the commit named, which holds the change they led to.
      - 0 (router), 0 (deck)
      - 4,436
      - 28,992
+   * - ci-dry-7
+     - 3431799
+     - CI in a clean clone with the two groups side by side: failed after 842 s, because the layout group started early before place had written the placed DEF; the release group passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ci-dry-8
+     - cc53d17
+     - CI in a clean clone, each group serial inside: exit 0 in 15 min 50 s, beside a whole sign-off on the same machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
