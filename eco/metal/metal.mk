@@ -101,7 +101,10 @@ metal-signoff: metal-layout metal-synth
 
 # The hand-off views of release 1.2 are written beside those of the earlier releases. Only the
 # views and their read-backs are made here, since the hand-off target also calls release 1.1's.
+# Release 1.1's hand-off calls the hand-off target again in its own folder, which must not repeat this one.
+ifneq ($(FLOW_DIR),$(ECO_DIR))
 handoff: metal-handoff
+endif
 
 metal-handoff: metal-sources
 	$(MAKE) --no-print-directory handoff-check test-procedures $(METAL_CHECKS) HANDOFF_NETLIST=$(METAL_FINAL).v \
