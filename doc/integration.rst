@@ -128,7 +128,8 @@ Masks
 ~~~~~
 
 Only the routing masks from V1 to M7 change. ``make masks`` compares the GDS
-of releases 1.1 and 1.2 layer by layer (run masks-3):
+of releases 1.1 and 1.2 layer by layer (run release-1.2, the same list as
+run masks-3):
 
 .. list-table::
    :header-rows: 1

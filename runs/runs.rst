@@ -641,15 +641,26 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - release-1.2
+     - 3431799
+     - make signoff in a fresh clone with an empty build folder (212 min, exit 0): releases 1.0, 1.1 and 1.2 SIGNOFF PASS (29, 30, 30), netlist runs and hand-off of all three; then --release on srob-metal: SIGNOFF PASS
+     - +158.3 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,436
+     - 28,992
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
 ``signoff-final.rst``, ``bench-2.rst``, ``closure-1.rst``, ``release-1.0.rst``,
 ``eco-1.rst``, ``release-1.1.rst``, ``procedures-1.rst``,
-``masks-1.rst``, ``metal-1.rst``.
+``masks-1.rst``, ``metal-1.rst``, ``release-1.2.rst``.
 ``signoff.csv`` holds the figures that the last whole sign-off of each
 configuration recorded: signoff-closure for ``srob``, which release-1.0
 matched, eco-full-1 for ``srob-eco`` and metal-full-1 for ``srob-metal``. ``release-1.0-paths.txt`` holds
 the worst setup and hold path of each mode in release-1.0, and
-``release-1.1-paths.txt`` those of release-1.1, written by
+``release-1.1-paths.txt`` and ``release-1.2-paths.txt`` those of release-1.1
+and release-1.2, written by
 ``scripts/signoff_paths.py``.
