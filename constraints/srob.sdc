@@ -1,10 +1,16 @@
 # MODE SETTINGS
 # The entry file of each mode sets mode before it reads this file.
 set constraints [file dirname [info script]]
+# GRADE
+# The functional periods of the grade. The 900 MHz releases take the values below; the entry files
+# of a faster grade set both before they read this file. Every bound below that is stated as one
+# core or AXI period follows them.
+if {![info exists grade_core_period]} { set grade_core_period 1111 }
+if {![info exists grade_axi_period]} { set grade_axi_period 2222 }
 switch -- $mode {
   func - capture - bist - tap - flow {
-    set core_period 1111
-    set axi_period 2222
+    set core_period $grade_core_period
+    set axi_period $grade_axi_period
   }
   shift {
     set core_period 10000

@@ -1,5 +1,5 @@
 # AXI4-LITE
-# The slave is timed on clk_axi, with 1100 ps of its 2222 ps period outside.
+# The slave is timed on clk_axi, with 1100 ps of its period outside (2222 ps at 900 MHz, 2000 ps in the 1 GHz grade).
 set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
 

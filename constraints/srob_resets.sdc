@@ -5,7 +5,7 @@
 # and the bound makes those outputs fall within one core period of the pin.
 # In shift and capture scan_mode passes the pin to every core flop, and the
 # same bound holds that reset tree.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $grade_core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # Hold has no meaning for a pin that changes at any time. The tester changes
 # it in scan tests only while the clocks are stopped.
 set_false_path -hold -from [get_ports rst_core_n]
@@ -13,7 +13,7 @@ set_false_path -hold -from [get_ports rst_core_n]
 # AXI RESET
 # rst_axi_n is released through u_axi_reset_sync in the same way, and the
 # bound is one AXI period.
-set_max_delay 2222 -ignore_clock_latency -from [get_ports rst_axi_n]
+set_max_delay $grade_axi_period -ignore_clock_latency -from [get_ports rst_axi_n]
 # Hold has no meaning for a pin that changes at any time.
 set_false_path -hold -from [get_ports rst_axi_n]
 

@@ -30,11 +30,11 @@ set_input_delay {*}$axi_outside -min 0 [get_ports scan_mode]
 # instruction, tdi into the boundary register, the boundary register tail
 # into tdo). The bound of one core period keeps bits that are taken together
 # within one capture edge.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
+set_max_delay $grade_core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
 # Hold between unrelated edges has no meaning.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 # The BIST status and the boundary register tail go the other way, under the
 # same bound.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
+set_max_delay $grade_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
 # Hold between unrelated edges has no meaning.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
