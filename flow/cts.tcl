@@ -12,6 +12,7 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lift 2             ;# levels above the register leaves at which the macro clock buffers are fed
 set setup_margin 85
 set hold_margin 15
+apply_grade_settings
 
 # DESIGN
 read_db $flow_dir/place.odb

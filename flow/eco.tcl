@@ -8,6 +8,7 @@ set hold_margin 12
 # Routing takes a few ps of hold from the global route's 15 ps, and the scan inputs came out of routing
 # with 6 ps, so hold below 10 ps is repaired here too.
 set hold_floor 10
+apply_grade_settings
 set final_dir $flow_dir/final
 
 # DESIGN

@@ -223,121 +223,127 @@ source [file dirname [info script]]/pins.tcl
 set pin_groups [pin_plan_groups]
 puts "pin plan: [pin_plan_complete $pin_groups] ports"
 
-proc macro_span {macros axis} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set low {}
-  set high {}
-  foreach inst $macros {
-    set box [$inst getBBox]
-    if {$axis eq "y"} {
-      lappend low [expr {[$box yMin] / double($dbu)}]
-      lappend high [expr {[$box yMax] / double($dbu)}]
+if {$pin_shapes ne ""} {
+  # A grade that keeps another layout's pins takes their shapes from a list, whatever the places of
+  # the macros, so that a macro may move without moving a pin.
+  place_pins_from_shapes $pin_shapes
+} else {
+  proc macro_span {macros axis} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set low {}
+    set high {}
+    foreach inst $macros {
+      set box [$inst getBBox]
+      if {$axis eq "y"} {
+        lappend low [expr {[$box yMin] / double($dbu)}]
+        lappend high [expr {[$box yMax] / double($dbu)}]
+      } else {
+        lappend low [expr {[$box xMin] / double($dbu)}]
+        lappend high [expr {[$box xMax] / double($dbu)}]
+      }
+    }
+    list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]
+  }
+
+  proc run_length {names} { expr {([llength $names] - 1) * $::pin_pitch} }
+
+  # Pins go at pitch from a first position on the layer's track grid, upwards or eastwards.
+  proc place_run {edge names first} {
+    set layer [expr {$edge in {west east} ? $::pin_layer_horizontal : $::pin_layer_vertical}]
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    if {$edge in {west east}} {
+      set origin [expr {[lindex [$grid getGridY] 0] / double($dbu)}]
     } else {
-      lappend low [expr {[$box xMin] / double($dbu)}]
-      lappend high [expr {[$box xMax] / double($dbu)}]
+      set origin [expr {[lindex [$grid getGridX] 0] / double($dbu)}]
     }
-  }
-  list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]
-}
-
-proc run_length {names} { expr {([llength $names] - 1) * $::pin_pitch} }
-
-# Pins go at pitch from a first position on the layer's track grid, upwards or eastwards.
-proc place_run {edge names first} {
-  set layer [expr {$edge in {west east} ? $::pin_layer_horizontal : $::pin_layer_vertical}]
-  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  if {$edge in {west east}} {
-    set origin [expr {[lindex [$grid getGridY] 0] / double($dbu)}]
-  } else {
-    set origin [expr {[lindex [$grid getGridX] 0] / double($dbu)}]
-  }
-  set first [expr {$origin + round(($first - $origin) / $::pin_track_pitch) * $::pin_track_pitch}]
-  set index 0
-  foreach name $names {
-    set position [expr {$first + $index * $::pin_pitch}]
-    switch $edge {
-      west { set location [list 0 $position] }
-      east { set location [list $::die_width $position] }
-      south { set location [list $position 0] }
-      north { set location [list $position $::die_height] }
+    set first [expr {$origin + round(($first - $origin) / $::pin_track_pitch) * $::pin_track_pitch}]
+    set index 0
+    foreach name $names {
+      set position [expr {$first + $index * $::pin_pitch}]
+      switch $edge {
+        west { set location [list 0 $position] }
+        east { set location [list $::die_width $position] }
+        south { set location [list $position 0] }
+        north { set location [list $position $::die_height] }
+      }
+      place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+      incr index
     }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-    incr index
+    expr {$first + ($index - 1) * $::pin_pitch}
   }
-  expr {$first + ($index - 1) * $::pin_pitch}
-}
 
-# Groups of one edge follow each other a gap apart, starting from the given position.
-proc place_groups {edge groups first} {
-  set position $first
-  foreach {group names} $groups {
-    set position [expr {[place_run $edge $names $position] + $::pin_group_gap}]
+  # Groups of one edge follow each other a gap apart, starting from the given position.
+  proc place_groups {edge groups first} {
+    set position $first
+    foreach {group names} $groups {
+      set position [expr {[place_run $edge $names $position] + $::pin_group_gap}]
+    }
+    expr {$position - $::pin_group_gap}
   }
-  expr {$position - $::pin_group_gap}
-}
 
-proc groups_length {groups} {
-  set length [expr {-$::pin_group_gap}]
-  foreach {group names} $groups { set length [expr {$length + [run_length $names] + $::pin_group_gap}] }
-  return $length
-}
-
-proc require_inside {edge group low high from to} {
-  if {$low < $from || $high > $to} {
-    error [format "pin plan: %s pins at %.3f to %.3f um leave the %s segment %.3f to %.3f um" $group $low $high $edge $from $to]
+  proc groups_length {groups} {
+    set length [expr {-$::pin_group_gap}]
+    foreach {group names} $groups { set length [expr {$length + [run_length $names] + $::pin_group_gap}] }
+    return $length
   }
-  puts [format "pin plan: %s %s from %.3f to %.3f um" $edge $group $low $high]
+
+  proc require_inside {edge group low high from to} {
+    if {$low < $from || $high > $to} {
+      error [format "pin plan: %s pins at %.3f to %.3f um leave the %s segment %.3f to %.3f um" $group $low $high $edge $from $to]
+    }
+    puts [format "pin plan: %s %s from %.3f to %.3f um" $edge $group $low $high]
+  }
+
+  # West: the ingress bus below the header pair, centred in the free edge.
+  lassign [macro_span $header y] header_bottom header_top
+  set west_groups [dict get $pin_groups west]
+  set west_from $core_bottom
+  set west_to [expr {$header_bottom - $row_halo}]
+  set west_first [expr {($west_from + $west_to - [groups_length $west_groups]) / 2.0}]
+  require_inside west ingress $west_first [place_groups west $west_groups $west_first] $west_from $west_to
+
+  # East: the bytes of each payload row centred on that row, and the address and handshake above them.
+  set keepout_bottom [lindex $keepout 1]
+  set east_to [expr {$keepout_bottom - $row_halo}]
+  set east_end 0
+  foreach {group macros} [list egress_low [lrange $payload 0 3] egress_high [lrange $payload 4 7]] {
+    set names [dict get $pin_groups east $group]
+    lassign [macro_span $macros y] row_bottom row_top
+    set first [expr {($row_bottom + $row_top - [run_length $names]) / 2.0}]
+    set east_end [place_run east $names $first]
+    require_inside east $group $first $east_end $row_bottom $row_top
+  }
+  set first [expr {$east_end + $pin_group_gap}]
+  require_inside east egress_control $first [place_run east [dict get $pin_groups east egress_control] $first] \
+    $first $east_to
+
+  # South: the device port west of the filter block, centred in the free edge.
+  lassign [macro_span $filter x] filter_left filter_right
+  set south_groups [dict get $pin_groups south]
+  set south_from $core_left
+  set south_to [expr {$filter_left - $row_halo}]
+  set south_first [expr {($south_from + $south_to - [groups_length $south_groups]) / 2.0}]
+  require_inside south device $south_first [place_groups south $south_groups $south_first] $south_from $south_to
+
+  # North: the three clocks at the middle, so the trunk reaches the port registers of the west, south and
+  # east edges over about the same length. AXI lies west of them, the core reset, TAP and scan east.
+  set clock_x [expr {$die_width / 2.0}]
+  set clock_first [expr {$clock_x - $clock_pin_spacing}]
+  foreach name [dict get $pin_groups north clocks] {
+    place_run north [list $name] $clock_first
+    set clock_first [expr {$clock_first + $clock_pin_spacing}]
+  }
+  set axi_groups [list axi_write [dict get $pin_groups north axi_write] axi_read [dict get $pin_groups north axi_read] \
+    axi_reset [dict get $pin_groups north axi_reset]]
+  set axi_first [expr {$clock_x - $clock_pin_spacing - $pin_group_gap - [groups_length $axi_groups]}]
+  require_inside north axi $axi_first [place_groups north $axi_groups $axi_first] $core_left $clock_x
+  set test_groups [list core_reset [dict get $pin_groups north core_reset] tap [dict get $pin_groups north tap] \
+    scan [dict get $pin_groups north scan]]
+  set test_first [expr {$clock_x + $clock_pin_spacing + $pin_group_gap}]
+  require_inside north test $test_first [place_groups north $test_groups $test_first] $clock_x \
+    [expr {[lindex $keepout 0] - $row_halo}]
 }
-
-# West: the ingress bus below the header pair, centred in the free edge.
-lassign [macro_span $header y] header_bottom header_top
-set west_groups [dict get $pin_groups west]
-set west_from $core_bottom
-set west_to [expr {$header_bottom - $row_halo}]
-set west_first [expr {($west_from + $west_to - [groups_length $west_groups]) / 2.0}]
-require_inside west ingress $west_first [place_groups west $west_groups $west_first] $west_from $west_to
-
-# East: the bytes of each payload row centred on that row, and the address and handshake above them.
-set keepout_bottom [lindex $keepout 1]
-set east_to [expr {$keepout_bottom - $row_halo}]
-set east_end 0
-foreach {group macros} [list egress_low [lrange $payload 0 3] egress_high [lrange $payload 4 7]] {
-  set names [dict get $pin_groups east $group]
-  lassign [macro_span $macros y] row_bottom row_top
-  set first [expr {($row_bottom + $row_top - [run_length $names]) / 2.0}]
-  set east_end [place_run east $names $first]
-  require_inside east $group $first $east_end $row_bottom $row_top
-}
-set first [expr {$east_end + $pin_group_gap}]
-require_inside east egress_control $first [place_run east [dict get $pin_groups east egress_control] $first] \
-  $first $east_to
-
-# South: the device port west of the filter block, centred in the free edge.
-lassign [macro_span $filter x] filter_left filter_right
-set south_groups [dict get $pin_groups south]
-set south_from $core_left
-set south_to [expr {$filter_left - $row_halo}]
-set south_first [expr {($south_from + $south_to - [groups_length $south_groups]) / 2.0}]
-require_inside south device $south_first [place_groups south $south_groups $south_first] $south_from $south_to
-
-# North: the three clocks at the middle, so the trunk reaches the port registers of the west, south and
-# east edges over about the same length. AXI lies west of them, the core reset, TAP and scan east.
-set clock_x [expr {$die_width / 2.0}]
-set clock_first [expr {$clock_x - $clock_pin_spacing}]
-foreach name [dict get $pin_groups north clocks] {
-  place_run north [list $name] $clock_first
-  set clock_first [expr {$clock_first + $clock_pin_spacing}]
-}
-set axi_groups [list axi_write [dict get $pin_groups north axi_write] axi_read [dict get $pin_groups north axi_read] \
-  axi_reset [dict get $pin_groups north axi_reset]]
-set axi_first [expr {$clock_x - $clock_pin_spacing - $pin_group_gap - [groups_length $axi_groups]}]
-require_inside north axi $axi_first [place_groups north $axi_groups $axi_first] $core_left $clock_x
-set test_groups [list core_reset [dict get $pin_groups north core_reset] tap [dict get $pin_groups north tap] \
-  scan [dict get $pin_groups north scan]]
-set test_first [expr {$clock_x + $clock_pin_spacing + $pin_group_gap}]
-require_inside north test $test_first [place_groups north $test_groups $test_first] $clock_x \
-  [expr {[lindex $keepout 0] - $row_halo}]
 
 # POWER GRID
 source [file dirname [info script]]/pdn.tcl

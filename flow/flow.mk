@@ -16,13 +16,17 @@ FLOW_SDC ?= constraints/flow.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))srob*.sdc)
 FLOW_RESETS ?= rst_core_n rst_axi_n trst_n
 FLOW_MACROS ?= fakeregfile_128x64 fakeram_256x64
+# A grade's settings file, which changes values of the layout scripts; none for releases 1.0 to 1.2
+FLOW_SETTINGS ?=
+# The settings file and the files that it reads, whose content the stages' checksums take
+FLOW_SETTINGS_FILES ?= $(FLOW_SETTINGS)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 KLAYOUT ?= klayout
 
 include tools/tools.mk
 
-export FLOW_DIR FLOW_TOP FLOW_RTL_LIST FLOW_SDC FLOW_RESETS FLOW_MACROS PLATFORM_DIR
+export FLOW_DIR FLOW_TOP FLOW_RTL_LIST FLOW_SDC FLOW_RESETS FLOW_MACROS FLOW_SETTINGS PLATFORM_DIR
 export FLOW_SYNTH_DIR = $(FLOW_DIR)/synth
 export FLOW_NETLIST = $(FLOW_SYNTH_DIR)/$(FLOW_TOP).v
 
@@ -54,23 +58,23 @@ $(FLOW_DIR)/synth.stamp: flow-force
 	  $(foreach v,$(SYNTH_SETTINGS) FLOW_TOP FLOW_RESETS FLOW_MACROS PLATFORM_DIR,$(v)=$($(v))))
 
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth.stamp flow-force
-	$(call write_stamp,$(FLOW_DIR)/synth.stamp flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SDC_FILES),\
+	$(call write_stamp,$(FLOW_DIR)/synth.stamp flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SDC_FILES) $(FLOW_SETTINGS_FILES),\
 	  PLATFORM_DIR=$(PLATFORM_DIR))
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/floorplan.stamp flow-force
-	$(call write_stamp,$(FLOW_DIR)/floorplan.stamp flow/setup.tcl flow/scan.tcl flow/place.tcl $(FLOW_SDC_FILES),)
+	$(call write_stamp,$(FLOW_DIR)/floorplan.stamp flow/setup.tcl flow/scan.tcl flow/place.tcl flow/spares.tcl $(FLOW_SDC_FILES) $(FLOW_SETTINGS_FILES),)
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.stamp flow-force
-	$(call write_stamp,$(FLOW_DIR)/place.stamp flow/setup.tcl flow/cts.tcl $(FLOW_SDC_FILES),)
+	$(call write_stamp,$(FLOW_DIR)/place.stamp flow/setup.tcl flow/cts.tcl $(FLOW_SDC_FILES) $(FLOW_SETTINGS_FILES),)
 
 $(FLOW_DIR)/global_route.stamp: $(FLOW_DIR)/cts.stamp flow-force
-	$(call write_stamp,$(FLOW_DIR)/cts.stamp flow/setup.tcl flow/global_route.tcl $(FLOW_SDC_FILES),)
+	$(call write_stamp,$(FLOW_DIR)/cts.stamp flow/setup.tcl flow/global_route.tcl $(FLOW_SDC_FILES) $(FLOW_SETTINGS_FILES),)
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/global_route.stamp flow-force
-	$(call write_stamp,$(FLOW_DIR)/global_route.stamp flow/setup.tcl flow/route.tcl $(FLOW_SDC_FILES),)
+	$(call write_stamp,$(FLOW_DIR)/global_route.stamp flow/setup.tcl flow/route.tcl $(FLOW_SDC_FILES) $(FLOW_SETTINGS_FILES),)
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.stamp flow-force
-	$(call write_stamp,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/eco.tcl $(FLOW_SDC_FILES),)
+	$(call write_stamp,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/eco.tcl $(FLOW_SDC_FILES) $(FLOW_SETTINGS_FILES),)
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/eco.stamp flow-force
 	$(call write_stamp,$(FLOW_DIR)/eco.stamp flow/gds.py,)

@@ -6,6 +6,7 @@ set setup_margin 85
 set hold_margin 15
 set setup_gate -20                 ;# ps of setup slack below which detailed routing is not worth starting
 set hold_gate -5
+apply_grade_settings
 
 # DESIGN
 read_db $flow_dir/cts.odb

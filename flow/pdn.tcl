@@ -5,6 +5,13 @@ set strap_pitch [expr {$bump_pitch / 9}]
 set strap_width 1.75
 # The VDD crossing nearest this point takes the first VDD bump, which gives 8 VDD and 9 VSS bumps.
 set vdd_bump_origin {11.0 36.0}
+# M5 to M7 straps of each net: width, spacing from the VDD strap to the VSS strap, pitch and offset
+set core_straps {
+  M5 0.12 0.072 2.16 1.0
+  M6 0.288 0.096 4.32 1.0
+  M7 0.544 0.32 8.64 2.0
+}
+apply_grade_settings
 
 # NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -22,9 +29,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 8.64 -offset 2.0
+foreach {layer_name width spacing pitch offset} $core_straps {
+  add_pdn_stripe -grid core -layer $layer_name -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 foreach layer_name {M8 M9} {
   add_pdn_stripe -grid core -layer $layer_name -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
     -pitch $strap_pitch -offset 1.0

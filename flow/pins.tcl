@@ -74,3 +74,34 @@ proc pin_plan_complete {groups} {
   }
   return [dict size $planned]
 }
+
+# Pins from a list of shapes: port, layer, rectangle in database units and status a line, as
+# scripts/pin_shapes.py writes it. Every signal port must be listed once, and every listed name must be
+# a port.
+proc place_pins_from_shapes {file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set handle [open $file]
+  set placed [dict create]
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} { continue }
+    if {[llength $line] != 7} { error "pin shapes: unread line in $file: $line" }
+    lassign $line name layer_name x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pin shapes: $name is not a port" }
+    if {[dict exists $placed $name]} { error "pin shapes: $name is listed twice" }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} { error "pin shapes: no layer $layer_name" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus $status
+    dict set placed $name 1
+  }
+  close $handle
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    if {![dict exists $placed [$bterm getName]]} { error "pin shapes: port [$bterm getName] is not in $file" }
+  }
+  puts "pin plan: [dict size $placed] pins placed from the shapes in $file"
+}

@@ -45,6 +45,13 @@ puts "port buffers: $port_buffers"
 
 # FINAL PLACEMENT
 global_placement -skip_io -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# SPARES
+# A grade that names spare clusters gets them beside their units' registers before legalization.
+if {[llength $spare_clusters] > 0} {
+  source [file dirname [info script]]/spares.tcl
+  insert_spare_clusters
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -19,6 +19,7 @@ set decap_target_ff 110000.0
 set decap_cells {DECAPx10_ASAP7_75t_R 5.36 DECAPx6_ASAP7_75t_R 3.248 DECAPx4_ASAP7_75t_R 2.191 DECAPx2_ASAP7_75t_R 1.134 DECAPx1_ASAP7_75t_R 0.56}
 set bump_size 16.0
 set supply_voltage 0.63              ;# SS, the corner of the map
+apply_grade_settings
 set source_file $flow_dir/route_vdd_sources.csv
 set handle [open $flow_dir/bumps.txt]
 set sources [open $source_file w]

@@ -20,6 +20,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_shapes {}                    ;# a list of pin shapes to keep, else the pin plan of flow/pins.tcl
 
 # ROUTING SETTINGS
 set signal_layers M2-M7
@@ -38,6 +39,34 @@ set scan_flop_map {DFFHQNx SDFHx DFFLQNx SDFLx}
 set scan_excluded {u_tap.* u_tap/* *sync_stage1*}
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_chain_file $flow_dir/scan_chains.txt
+
+# SPARE SETTINGS
+# The set of each spare cluster, its tie cell, and the clusters: units, label and count. The clusters
+# are empty unless a grade's settings name them, since releases 1.0 to 1.2 got theirs by ECO.
+set spare_set {
+  INVx2_ASAP7_75t_R inv 2
+  BUFx2_ASAP7_75t_R buf 2
+  NAND2x1_ASAP7_75t_R nand2 2
+  NOR2x1_ASAP7_75t_R nor2 2
+  AOI21x1_ASAP7_75t_R aoi21 1
+  OAI21x1_ASAP7_75t_R oai21 1
+  AO22x1_ASAP7_75t_R mux 1
+  XOR2x1_ASAP7_75t_R xor2 1
+  DFFHQNx1_ASAP7_75t_R flop 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clusters {}
+
+# GRADE SETTINGS
+# A grade built in a flow folder of its own names a settings file in FLOW_SETTINGS, which changes
+# values above and those that a stage sets for itself. Each stage calls apply_grade_settings after
+# its own settings.
+proc apply_grade_settings {} {
+  if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    uplevel #0 [list source $::env(FLOW_SETTINGS)]
+  }
+}
+apply_grade_settings
 
 # LIBRARIES
 # Floorplan and placement time the slow corner alone. From the clock tree on, a stage sets corners to
