@@ -10,6 +10,7 @@ include tests/tests.mk
 -include model/model.mk
 include eco/eco.mk
 include eco/metal/metal.mk
+include grade/grade.mk
 include tests/metal.mk
 include tests/counters.mk
 include tests/masks.mk

@@ -1,0 +1,36 @@
+# RELEASE 1.3: THE 1 GHZ GRADE
+# Release 1.2's function (rtl/ with both released patches, as build/metal/src holds them), built from
+# the RTL in a flow folder of its own with clk_core at 1000 ps and clk_axi at 2000 ps. The grade's
+# entry files of the constraints (constraints/*_1g.sdc) set the periods; grade/settings.tcl changes
+# the layout's settings: release 1.2's pin shapes, the stronger grid and the spare clusters.
+GRADE_DIR ?= build/grade
+GRADE_SETTINGS_FILES = grade/settings.tcl grade/pins_release_1.2.txt
+GRADE_FLOW = FLOW_DIR=$(GRADE_DIR) FLOW_RTL_LIST=grade/design.json FLOW_SDC=constraints/flow_1g.sdc \
+  FLOW_SETTINGS=grade/settings.tcl FLOW_SETTINGS_FILES='$(GRADE_SETTINGS_FILES)'
+GRADE_SIGNOFF_CONFIG = signoff/srob_1g.toml
+GRADE_FINAL = $(GRADE_DIR)/final/$(FLOW_TOP)
+
+.PHONY: grade-synth grade-place grade-layout grade-check-floorplan grade-equiv grade-early grade-function
+
+grade-synth: metal-sources
+	$(MAKE) --no-print-directory synth $(GRADE_FLOW)
+
+grade-place: metal-sources
+	$(MAKE) --no-print-directory place $(GRADE_FLOW)
+
+grade-layout: metal-sources
+	$(MAKE) --no-print-directory signoff-layout $(GRADE_FLOW)
+
+grade-check-floorplan: metal-sources
+	$(MAKE) --no-print-directory check-floorplan $(GRADE_FLOW)
+
+grade-equiv: metal-sources
+	$(MAKE) --no-print-directory equiv-place $(GRADE_FLOW)
+
+# Constraints and taps of the grade on its placed layout
+grade-early: grade-place
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(JOBS) --early $(GRADE_DIR)/place.def --out $(SIGNOFF_OUT)/grade_early
+
+# The released bench on the grade's sources at 1000 ps, and the lock
+grade-function: metal-sources
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/grade_function
