@@ -95,7 +95,8 @@ proc place_pins_from_shapes {file} {
     foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
-    $bpin setPlacementStatus $status
+    # The database calls a fixed place firm.
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
     dict set placed $name 1
   }
   close $handle

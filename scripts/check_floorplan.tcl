@@ -314,7 +314,9 @@ dict for {k members} $chains {
       set source [[$inst findITerm Q] getNet]
       continue
     }
-    if {$inst ni [scan_si_reached $source 4]} { set broken "$name does not follow the cell before it"; break }
+    # Setup repair can split a boundary cell's output into a string of four inverters, so the next scan
+    # input may lie eight cells on.
+    if {$inst ni [scan_si_reached $source 8]} { set broken "$name does not follow the cell before it"; break }
     incr flops
     set source [[$inst findITerm QN] getNet]
   }
