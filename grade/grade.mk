@@ -34,3 +34,19 @@ grade-early: grade-place
 # The released bench on the grade's sources at 1000 ps, and the lock
 grade-function: metal-sources
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/grade_function
+
+# RELEASE 1.2 AT THE GRADE'S CLOCKS
+# Release 1.2's routed database timed with the grade's constraints, every mode at SS (setup) and FF
+# (hold): each endpoint's worst slack, then path classes and a histogram.
+GRADE_SCREEN_DIR = $(GRADE_DIR)/screen
+GRADE_SCREEN_MODES = func shift capture bist tap
+
+grade-screen: $(METAL_FINAL).def
+	@mkdir -p $(GRADE_SCREEN_DIR)
+	for mode in $(GRADE_SCREEN_MODES); do for corner in slow fast; do echo "$$mode $$corner"; done; done | \
+	  xargs -P 4 -L 1 sh -c 'DB=$(METAL_FINAL).odb SPEF=$(METAL_FINAL).spef SDC=constraints/mode_$${0}_1g.sdc \
+	    CORNER=$$1 OUT=$(GRADE_SCREEN_DIR)/$${0}_$$1.tsv $(ROUTER) -threads 2 -no_init -exit scripts/grade_screen.tcl \
+	    > $(GRADE_SCREEN_DIR)/$${0}_$$1.log 2>&1 || { tail -5 $(GRADE_SCREEN_DIR)/$${0}_$$1.log; exit 255; }'
+	$(PYTHON) scripts/grade_screen.py $(GRADE_SCREEN_DIR) "$(GRADE_SCREEN_MODES)" | tee $(GRADE_SCREEN_DIR)/summary.txt
+
+.PHONY: grade-screen
