@@ -16,6 +16,8 @@ HANDOFF_INPUTS = $(HANDOFF_NETLIST) $(HANDOFF_DEF) $(HANDOFF_SPEF) $(HANDOFF_ODB
 HANDOFF_STAMP = $(FLOW_DIR)/handoff_layout.stamp
 
 HANDOFF_MODES = func shift capture bist tap
+# The suffix of a grade's entry files of the constraints, as in mode_func_1g.sdc
+HANDOFF_SDC_SUFFIX ?=
 HANDOFF_MODEL_MODES = func shift
 HANDOFF_PROCESSES = ss tt ff
 HANDOFF_CORNER_ss = slow
@@ -28,7 +30,7 @@ HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(FLOW_TOP),.gds .v .spef .sdc)
 HANDOFF_FILES = $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(FLOW_TOP).lef $(HANDOFF_LIBS) $(HANDOFF_MODE_SDCS) \
   $(HANDOFF_DIR)/$(FLOW_TOP)_pins.csv $(HANDOFF_DIR)/scan_chains.txt
 OPENROAD ?= openroad
-export HANDOFF_DIR HANDOFF_ODB HANDOFF_SPEF HANDOFF_MODELS
+export HANDOFF_DIR HANDOFF_ODB HANDOFF_SPEF HANDOFF_MODELS HANDOFF_SDC_SUFFIX
 
 # The constraint read-backs are pattern rules, which make skips for phony targets, so they are not listed.
 .PHONY: handoff handoff-check handoff-check-bad handoff-force handoff-check-views handoff-check-netlist \
@@ -82,7 +84,7 @@ $(HANDOFF_DIR)/$(FLOW_TOP).lef: $(HANDOFF_STAMP) scripts/handoff_lef.tcl scripts
 # Each mode's SDC is read on the final layout and written flat, with the port delays fixed to the
 # reference registers that it picks there.
 $(HANDOFF_MODE_SDCS): THREADS = 2
-$(HANDOFF_MODE_SDCS): $(HANDOFF_DIR)/$(FLOW_TOP)_%.sdc: constraints/mode_%.sdc $(FLOW_SDC_FILES) $(HANDOFF_STAMP) \
+$(HANDOFF_MODE_SDCS): $(HANDOFF_DIR)/$(FLOW_TOP)_%.sdc: constraints/mode_%$(HANDOFF_SDC_SUFFIX).sdc $(FLOW_SDC_FILES) $(HANDOFF_STAMP) \
   scripts/handoff_sdc.tcl flow/setup.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	HANDOFF_MODE=$* $(ROUTER_RUN) scripts/handoff_sdc.tcl > $(FLOW_DIR)/handoff_sdc_$*.log 2>&1 || \

@@ -5,7 +5,8 @@ set mode $::env(HANDOFF_MODE)
 # SDC does
 set corners {slow fast}
 source flow/setup.tcl
-set sdc_file constraints/mode_$mode.sdc
+# A grade names the suffix of its own entry files, as in mode_func_1g.sdc.
+set sdc_file constraints/mode_$mode$::env(HANDOFF_SDC_SUFFIX).sdc
 
 # DESIGN AND CONSTRAINTS
 read_db $::env(HANDOFF_ODB)
