@@ -1,24 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/mode_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mode_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/mode_capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/mode_bist.sdc"]
-
-[[mode]]
-name = "tap"
-sdc = ["constraints/mode_tap.sdc"]
-
 # PORT BUDGETS
 # The locked limits give the functional ports outside shift. In shift the same
 # budgets stand, and the scan ports get half of the core period of the mode.

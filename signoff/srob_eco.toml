@@ -1,4 +1,4 @@
-include = ["signoff/srob.limits.toml", "signoff/srob_common.toml", "signoff/srob_eco_frozen.toml"]
+include = ["signoff/srob.limits.toml", "signoff/srob_common.toml", "signoff/srob_modes.toml", "signoff/srob_eco_frozen.toml"]
 name = "srob-eco"
 design = "eco/design.json"
 related_clocks = [["clk_core", "clk_axi"]]

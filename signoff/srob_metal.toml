@@ -1,4 +1,4 @@
-include = ["signoff/srob.limits.toml", "signoff/srob_common.toml"]
+include = ["signoff/srob.limits.toml", "signoff/srob_common.toml", "signoff/srob_modes.toml"]
 name = "srob-metal"
 design = "eco/metal/design.json"
 related_clocks = [["clk_core", "clk_axi"]]
