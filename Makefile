@@ -14,6 +14,7 @@ include grade/grade.mk
 include tests/metal.mk
 include tests/counters.mk
 include tests/masks.mk
+include tests/grade_checks.mk
 
 SIGNOFF_CONFIG = signoff/srob.toml
 SIGNOFF_OUT = build/signoff

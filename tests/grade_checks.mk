@@ -1,0 +1,69 @@
+# CHECKS OF THE 1 GHZ GRADE
+# Release 1.3 keeps release 1.2's outline and pins with clk_core at 1.000 ns. These checks read the
+# grade's sign-off report, drop logs and hand-off views for what the sign-off command does not judge
+# there: the clk_core arrival that the top balances to.
+
+GRADE_SIGNOFF_DIR ?= build/signoff/grade
+GRADE_REPORT ?= $(GRADE_SIGNOFF_DIR)/report.json
+GRADE_HANDOFF_DIR ?= $(GRADE_DIR)/handoff
+GRADE_LEF ?= $(GRADE_HANDOFF_DIR)/$(FLOW_TOP).lef
+GRADE_NAME ?= release 1.3
+
+RELEASE_SIGNOFF_DIR ?= build/signoff/metal
+RELEASE_REPORT ?= $(RELEASE_SIGNOFF_DIR)/report.json
+RELEASE_HANDOFF_DIR ?= build/metal/handoff
+RELEASE_LEF ?= $(RELEASE_HANDOFF_DIR)/$(FLOW_TOP).lef
+RELEASE_NAME ?= release 1.2
+
+GRADE_CHECKS_DIR ?= build/grade_checks
+GRADE_CHECKS_BAD_DIR ?= $(GRADE_CHECKS_DIR)/bad
+
+# A bad input must make the command exit non-zero and print the miss that names it:
+# $(call expect_miss,COMMAND,LOG,PATTERN)
+define expect_miss
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "$@: the command passed, log in $(2)"; exit 1; fi
+	@grep -E -- '$(3)' $(2) || { cat $(2); echo "$@: no line '$(3)' in $(2)"; exit 1; }
+endef
+
+.PHONY: grade-checks grade-checks-bad grade-clock-arrival grade-clock-arrival-bad
+
+grade-checks: grade-clock-arrival
+grade-checks-bad: grade-clock-arrival-bad
+
+# CLOCK ARRIVAL
+# The top balances its clk_core tree to the mean arrival at the port registers that the hand-off
+# states, 213.1 ps at SS (Stockerau-ROB integration, Timing models), so the grade must stay within
+# 10 ps of it. The clock tree of both sets of func models is printed beside it for the integration
+# note, and ARRIVAL_MODELS= leaves it out.
+ARRIVAL_REFERENCE_PS ?= 213.1
+ARRIVAL_TOLERANCE_PS ?= 10
+ARRIVAL_CLOCK ?= clk_core
+ARRIVAL_MODE ?= func
+ARRIVAL_CORNER ?= SS
+ARRIVAL_MODELS ?= --models '$(RELEASE_NAME)=$(RELEASE_HANDOFF_DIR)' --models '$(GRADE_NAME)=$(GRADE_HANDOFF_DIR)'
+ARRIVAL_CHECK = $(PYTHON) scripts/clock_arrival.py --reference-ps $(ARRIVAL_REFERENCE_PS) \
+  --tolerance-ps $(ARRIVAL_TOLERANCE_PS) --clock $(ARRIVAL_CLOCK) --mode $(ARRIVAL_MODE) --corner $(ARRIVAL_CORNER) \
+  --top $(FLOW_TOP)
+
+grade-clock-arrival:
+	$(ARRIVAL_CHECK) $(ARRIVAL_MODELS) $(GRADE_REPORT)
+
+# Copies of the report with the mean moved 11 ps further from the reference, without the item, and
+# with the item worded otherwise, then the report beside a folder without models
+ARRIVAL_BAD_MOVE_PS ?= 11
+ARRIVAL_ITEM = port_skew/$(ARRIVAL_MODE)/$(ARRIVAL_CORNER)/$(ARRIVAL_CLOCK)
+ARRIVAL_BAD = $(GRADE_CHECKS_BAD_DIR)/arrival
+
+grade-clock-arrival-bad:
+	@mkdir -p $(ARRIVAL_BAD)_no_models
+	$(PYTHON) tests/cases/clock_arrival_moved.py $(GRADE_REPORT) $(ARRIVAL_BAD)_moved.json \
+	  --item $(ARRIVAL_ITEM) --reference-ps $(ARRIVAL_REFERENCE_PS) --move-ps $(ARRIVAL_BAD_MOVE_PS)
+	$(call expect_miss,$(ARRIVAL_CHECK) $(ARRIVAL_BAD)_moved.json,$(ARRIVAL_BAD)_moved.log,^MISS arrival: $(ARRIVAL_MODE) $(ARRIVAL_CORNER) $(ARRIVAL_CLOCK) mean)
+	$(PYTHON) tests/cases/clock_arrival_moved.py $(GRADE_REPORT) $(ARRIVAL_BAD)_removed.json \
+	  --item $(ARRIVAL_ITEM) --reference-ps $(ARRIVAL_REFERENCE_PS) --remove
+	$(call expect_miss,$(ARRIVAL_CHECK) $(ARRIVAL_BAD)_removed.json,$(ARRIVAL_BAD)_removed.log,^MISS arrival: no item $(ARRIVAL_ITEM))
+	$(PYTHON) tests/cases/clock_arrival_moved.py $(GRADE_REPORT) $(ARRIVAL_BAD)_garbled.json \
+	  --item $(ARRIVAL_ITEM) --reference-ps $(ARRIVAL_REFERENCE_PS) --garble
+	$(call expect_miss,$(ARRIVAL_CHECK) $(ARRIVAL_BAD)_garbled.json,$(ARRIVAL_BAD)_garbled.log,^MISS arrival: .*: item $(ARRIVAL_ITEM) reads)
+	$(call expect_miss,$(ARRIVAL_CHECK) --models 'empty=$(ARRIVAL_BAD)_no_models' $(GRADE_REPORT),$(ARRIVAL_BAD)_no_models.log,^MISS models: no model)
+	@echo "grade-clock-arrival-bad: the moved mean, the missing item, the garbled item and the missing models all fail"
