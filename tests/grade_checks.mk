@@ -1,7 +1,7 @@
 # CHECKS OF THE 1 GHZ GRADE
 # Release 1.3 keeps release 1.2's outline and pins with clk_core at 1.000 ns. These checks read the
 # grade's sign-off report, drop logs and hand-off views for what the sign-off command does not judge
-# there: the clk_core arrival that the top balances to.
+# there: the clk_core arrival that the top balances to and the VSS drop at the grade's own bar.
 
 GRADE_SIGNOFF_DIR ?= build/signoff/grade
 GRADE_REPORT ?= $(GRADE_SIGNOFF_DIR)/report.json
@@ -25,10 +25,10 @@ define expect_miss
 	@grep -E -- '$(3)' $(2) || { cat $(2); echo "$@: no line '$(3)' in $(2)"; exit 1; }
 endef
 
-.PHONY: grade-checks grade-checks-bad grade-clock-arrival grade-clock-arrival-bad
+.PHONY: grade-checks grade-checks-bad grade-clock-arrival grade-clock-arrival-bad grade-ir-rails grade-ir-rails-bad
 
-grade-checks: grade-clock-arrival
-grade-checks-bad: grade-clock-arrival-bad
+grade-checks: grade-clock-arrival grade-ir-rails
+grade-checks-bad: grade-clock-arrival-bad grade-ir-rails-bad
 
 # CLOCK ARRIVAL
 # The top balances its clk_core tree to the mean arrival at the port registers that the hand-off
@@ -67,3 +67,34 @@ grade-clock-arrival-bad:
 	$(call expect_miss,$(ARRIVAL_CHECK) $(ARRIVAL_BAD)_garbled.json,$(ARRIVAL_BAD)_garbled.log,^MISS arrival: .*: item $(ARRIVAL_ITEM) reads)
 	$(call expect_miss,$(ARRIVAL_CHECK) --models 'empty=$(ARRIVAL_BAD)_no_models' $(GRADE_REPORT),$(ARRIVAL_BAD)_no_models.log,^MISS models: no model)
 	@echo "grade-clock-arrival-bad: the moved mean, the missing item, the garbled item and the missing models all fail"
+
+# DROP ON EACH RAIL
+# The sign-off judges both rails against 1.48%, and the grade's limits keep VSS to 1.13%, which only
+# this check holds. VDD is printed beside it and is not judged here.
+IR_LIMITS ?= VSS=1.13
+IR_SHOWN ?= VDD
+
+grade-ir-rails:
+	$(PYTHON) scripts/ir_rails.py $(GRADE_SIGNOFF_DIR) $(IR_LIMITS) $(if $(IR_SHOWN),--show $(IR_SHOWN))
+
+# Copies of the rail's log at its limit, which must pass, 0.01% over it, without the percentage line
+# and without the log
+IR_BAD_NET ?= VSS
+IR_BAD = $(GRADE_CHECKS_BAD_DIR)/ir
+IR_BAD_LIMIT = $(patsubst $(IR_BAD_NET)=%,%,$(filter $(IR_BAD_NET)=%,$(IR_LIMITS)))
+IR_BAD_OVER = $(shell awk 'BEGIN { printf "%.2f", $(IR_BAD_LIMIT) + 0.01 }')
+IR_BAD_CHECK = $(PYTHON) scripts/ir_rails.py $(IR_BAD)_over $(IR_BAD_NET)=$(IR_BAD_LIMIT)
+
+grade-ir-rails-bad:
+	@test -n "$(IR_BAD_LIMIT)" || { echo "grade-ir-rails-bad: IR_LIMITS gives no limit for $(IR_BAD_NET)"; exit 1; }
+	$(PYTHON) tests/cases/ir_rail_over.py $(GRADE_SIGNOFF_DIR) $(IR_BAD)_at_limit \
+	  --net $(IR_BAD_NET) --percent $(IR_BAD_LIMIT)
+	$(PYTHON) scripts/ir_rails.py $(IR_BAD)_at_limit $(IR_BAD_NET)=$(IR_BAD_LIMIT)
+	$(PYTHON) tests/cases/ir_rail_over.py $(GRADE_SIGNOFF_DIR) $(IR_BAD)_over \
+	  --net $(IR_BAD_NET) --percent $(IR_BAD_OVER)
+	$(call expect_miss,$(IR_BAD_CHECK),$(IR_BAD)_over.log,^MISS $(IR_BAD_NET): $(IR_BAD_OVER) % is over the limit of $(IR_BAD_LIMIT) %)
+	sed -i '/^Percentage drop/d' $(IR_BAD)_over/ir/$(IR_BAD_NET).log
+	$(call expect_miss,$(IR_BAD_CHECK),$(IR_BAD)_no_line.log,^MISS $(IR_BAD_NET): .* has no .Percentage drop. line)
+	rm $(IR_BAD)_over/ir/$(IR_BAD_NET).log
+	$(call expect_miss,$(IR_BAD_CHECK),$(IR_BAD)_missing.log,^MISS $(IR_BAD_NET): cannot read)
+	@echo "grade-ir-rails-bad: $(IR_BAD_NET) passes at its limit, and fails over it, without its percentage and without its log"
