@@ -1,7 +1,8 @@
 # CHECKS OF THE 1 GHZ GRADE
 # Release 1.3 keeps release 1.2's outline and pins with clk_core at 1.000 ns. These checks read the
 # grade's sign-off report, drop logs and hand-off views for what the sign-off command does not judge
-# there: the clk_core arrival that the top balances to and the VSS drop at the grade's own bar.
+# there: the clk_core arrival that the top balances to, the VSS drop at the grade's own bar, and an
+# abstract that the top can swap in.
 
 GRADE_SIGNOFF_DIR ?= build/signoff/grade
 GRADE_REPORT ?= $(GRADE_SIGNOFF_DIR)/report.json
@@ -25,10 +26,11 @@ define expect_miss
 	@grep -E -- '$(3)' $(2) || { cat $(2); echo "$@: no line '$(3)' in $(2)"; exit 1; }
 endef
 
-.PHONY: grade-checks grade-checks-bad grade-clock-arrival grade-clock-arrival-bad grade-ir-rails grade-ir-rails-bad
+.PHONY: grade-checks grade-checks-bad grade-clock-arrival grade-clock-arrival-bad grade-ir-rails grade-ir-rails-bad \
+  grade-abstract grade-abstract-bad
 
-grade-checks: grade-clock-arrival grade-ir-rails
-grade-checks-bad: grade-clock-arrival-bad grade-ir-rails-bad
+grade-checks: grade-clock-arrival grade-ir-rails grade-abstract
+grade-checks-bad: grade-clock-arrival-bad grade-ir-rails-bad grade-abstract-bad
 
 # CLOCK ARRIVAL
 # The top balances its clk_core tree to the mean arrival at the port registers that the hand-off
@@ -98,3 +100,28 @@ grade-ir-rails-bad:
 	rm $(IR_BAD)_over/ir/$(IR_BAD_NET).log
 	$(call expect_miss,$(IR_BAD_CHECK),$(IR_BAD)_missing.log,^MISS $(IR_BAD_NET): cannot read)
 	@echo "grade-ir-rails-bad: $(IR_BAD_NET) passes at its limit, and fails over it, without its percentage and without its log"
+
+# ABSTRACT
+# The grade drops into release 1.2's place in the top, so its abstract must match release 1.2's in
+# outline, pins, supply pins and obstructions, the openings beside the keep-out included.
+ABSTRACT_COMPARE = $(PYTHON) scripts/abstract_compare.py --top $(FLOW_TOP)
+
+grade-abstract:
+	$(ABSTRACT_COMPARE) --names '$(RELEASE_NAME)' '$(GRADE_NAME)' $(RELEASE_LEF) $(GRADE_LEF)
+
+# A copy of release 1.2's abstract with one pin moved by one track and the M3 obstruction beside the
+# keep-out one track wider. Both must be named.
+ABSTRACT_BAD_PIN ?= axi_araddr[0]
+ABSTRACT_BAD_MOVE ?= 0.048
+ABSTRACT_BAD_LAYER ?= M3
+ABSTRACT_BAD = $(GRADE_CHECKS_BAD_DIR)/abstract
+ABSTRACT_BAD_PATTERN = $(subst [,.,$(subst ],.,$(ABSTRACT_BAD_PIN)))
+
+grade-abstract-bad:
+	@mkdir -p $(GRADE_CHECKS_BAD_DIR)
+	$(PYTHON) tests/cases/abstract_bad.py $(RELEASE_LEF) $(ABSTRACT_BAD).lef \
+	  --pin '$(ABSTRACT_BAD_PIN)' --move $(ABSTRACT_BAD_MOVE) --obs-layer $(ABSTRACT_BAD_LAYER)
+	$(call expect_miss,$(ABSTRACT_COMPARE) --names '$(RELEASE_NAME)' 'bad copy' $(RELEASE_LEF) $(ABSTRACT_BAD).lef,$(ABSTRACT_BAD).log,^MISS pin $(ABSTRACT_BAD_PATTERN): shapes differ)
+	@grep -E '^MISS (obs|opening) $(ABSTRACT_BAD_LAYER):' $(ABSTRACT_BAD).log || \
+	  { echo "grade-abstract-bad: no miss of the $(ABSTRACT_BAD_LAYER) obstruction"; exit 1; }
+	@echo "grade-abstract-bad: the moved pin and the wider obstruction both fail"
