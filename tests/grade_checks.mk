@@ -27,10 +27,10 @@ define expect_miss
 endef
 
 .PHONY: grade-checks grade-checks-bad grade-clock-arrival grade-clock-arrival-bad grade-ir-rails grade-ir-rails-bad \
-  grade-abstract grade-abstract-bad
+  grade-abstract grade-abstract-bad grade-tables grade-tables-bad
 
-grade-checks: grade-clock-arrival grade-ir-rails grade-abstract
-grade-checks-bad: grade-clock-arrival-bad grade-ir-rails-bad grade-abstract-bad
+grade-checks: grade-clock-arrival grade-ir-rails grade-abstract grade-tables
+grade-checks-bad: grade-clock-arrival-bad grade-ir-rails-bad grade-abstract-bad grade-tables-bad
 
 # CLOCK ARRIVAL
 # The top balances its clk_core tree to the mean arrival at the port registers that the hand-off
@@ -125,3 +125,36 @@ grade-abstract-bad:
 	@grep -E '^MISS (obs|opening) $(ABSTRACT_BAD_LAYER):' $(ABSTRACT_BAD).log || \
 	  { echo "grade-abstract-bad: no miss of the $(ABSTRACT_BAD_LAYER) obstruction"; exit 1; }
 	@echo "grade-abstract-bad: the moved pin and the wider obstruction both fail"
+
+# TABLES FOR THE GRADE NOTE
+# The floorplan check's utilization and SLVT share come from its layout figures logs or from the
+# command line, and are shown as not given otherwise. The workload's power window holds the 600
+# stores of its half-hit phase (Stockerau-ROB verification, Tests), and the bench reports no count.
+RELEASE_FIGURES_LOG ?= -
+GRADE_FIGURES_LOG ?= -
+RELEASE_UTILIZATION ?= -
+GRADE_UTILIZATION ?= -
+RELEASE_SLVT_SHARE ?= -
+GRADE_SLVT_SHARE ?= -
+WORKLOAD_STORES ?= 600
+GRADE_TABLES = $(PYTHON) scripts/grade_tables.py --names '$(RELEASE_NAME)' '$(GRADE_NAME)' \
+  --layout-figures $(RELEASE_FIGURES_LOG) $(GRADE_FIGURES_LOG) \
+  --floorplan-utilization $(RELEASE_UTILIZATION) $(GRADE_UTILIZATION) \
+  --slvt-share $(RELEASE_SLVT_SHARE) $(GRADE_SLVT_SHARE) --stores $(WORKLOAD_STORES)
+
+grade-tables:
+	@mkdir -p $(GRADE_CHECKS_DIR)
+	@$(GRADE_TABLES) --ir-dirs $(RELEASE_SIGNOFF_DIR) $(GRADE_SIGNOFF_DIR) $(RELEASE_REPORT) $(GRADE_REPORT) \
+	  > $(GRADE_CHECKS_DIR)/grade_tables.rst; \
+	status=$$?; cat $(GRADE_CHECKS_DIR)/grade_tables.rst; exit $$status
+
+# A copy of the grade's report without power_mw
+TABLES_BAD_FIGURE ?= power_mw
+TABLES_BAD = $(GRADE_CHECKS_BAD_DIR)/tables
+
+grade-tables-bad:
+	@mkdir -p $(GRADE_CHECKS_BAD_DIR)
+	$(PYTHON) tests/cases/report_without_figure.py $(GRADE_REPORT) $(TABLES_BAD).json \
+	  --figure $(TABLES_BAD_FIGURE)
+	$(call expect_miss,$(GRADE_TABLES) --ir-dirs $(RELEASE_SIGNOFF_DIR) $(GRADE_SIGNOFF_DIR) $(RELEASE_REPORT) $(TABLES_BAD).json,$(TABLES_BAD).log,^MISS $(GRADE_NAME): figure $(TABLES_BAD_FIGURE) is not in)
+	@echo "grade-tables-bad: the report without $(TABLES_BAD_FIGURE) fails"
