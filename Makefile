@@ -22,10 +22,11 @@ SIGNOFF_OUT = build/signoff
 .PHONY: test function early signoff
 
 # CHECKS RUN IN CI
-# The checks of release 1.0's layout and those of the later releases' patches share no folder, so the
-# two groups run side by side, each in order. The second group keeps its cell models apart.
-test:
-	$(MAKE) -j 2 --output-sync=recurse test-layout-run test-releases-run
+# The checks of release 1.0's layout, those of the later releases' patches and those of the 1 GHz grade
+# share no folder, so the three groups run side by side, each in order. The last two keep their cell
+# models apart.
+test: metal-sources
+	$(MAKE) -j 3 --output-sync=recurse test-layout-run test-releases-run test-grade-run
 
 # Each group runs serially, since some of its targets take files that an earlier one writes.
 test-layout-run:
@@ -34,13 +35,20 @@ test-layout-run:
 test-releases-run:
 	$(MAKE) -j 1 test-releases TEST_DIR=build/tests_releases
 
+test-grade-run:
+	$(MAKE) -j 1 test-grade TEST_DIR=build/tests_grade
+
 test-layout: function decap-capacitance decap-capacitance-bad place check-floorplan check-floorplan-bad check-floorplan-swap \
   equiv-place early netlist-checks netlist-checks-bad
 
 test-releases: eco-function counters-bench counters-bench-old counters-mutants counters-mutants-bad \
   metal-function procedures-check-all metal-bench metal-bench-old metal-mutants metal-mutants-bad
 
-.PHONY: test-layout-run test-releases-run test-layout test-releases
+# The 1 GHz grade through placement, with its floorplan, pin and scan check, equivalence, early
+# sign-off, and the released bench at 1000 ps
+test-grade: grade-place grade-check-floorplan grade-equiv grade-early grade-function
+
+.PHONY: test-layout-run test-releases-run test-grade-run test-layout test-releases test-grade
 
 # Bench, coverage and mutants on the RTL
 function:
@@ -56,17 +64,30 @@ early: $(FLOW_DIR)/place.def
 FINAL_CHECKS = NETLIST=$(FLOW_FINAL).v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
   LAYOUT_DEF=$(FLOW_FINAL).def LAYOUT_SPEF=$(FLOW_FINAL).spef FIGURES_STAGE=final
 
-# Release 1.0 is rebuilt and judged first, then release 1.1, the ECO on its final database, release
-# 1.2, the metal-only ECO on release 1.1's, and then the hand-off views of all three.
-signoff: signoff-layout
+# The layouts of release 1.0 and its two ECOs are built in turn, beside the 1 GHz grade's. Release 1.0
+# is then judged first, then release 1.1, the ECO on its final database, release 1.2, the metal-only
+# ECO on release 1.1's, and the grade, one sign-off at a time, and then the hand-off views of all four.
+signoff: signoff-layouts
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) netlist-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(FINAL_CHECKS) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) metal-signoff || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) handoff test-procedures $(FINAL_CHECKS) || status=1; \
+	$(MAKE) grade-handoff || status=1; \
 	exit $$status
+
+signoff-layouts:
+	$(MAKE) -j 2 release-layouts grade-layout
+
+release-layouts:
+	$(MAKE) signoff-layout
+	$(MAKE) eco-layout
+	$(MAKE) metal-layout
+
+.PHONY: signoff-layouts release-layouts
 
 # Launch-on-capture on the final layout's delays, at SS and at FF, each in a folder of its own
 loc-netlist-layout-ss loc-netlist-layout-ff: loc-netlist-layout-%:

@@ -42,11 +42,12 @@ export FLOW_RTL_FILES
 .DELETE_ON_ERROR:
 
 # CHECKSUMS
-# A stamp is rewritten only when its content differs, so make sees a new date only then.
+# A stamp is rewritten only when its content differs, so make sees a new date only then. Each writer
+# takes a scratch file of its own, since two groups of checks may ask for the same stamp at once.
 define write_stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(strip $(2))'; cat $(1) /dev/null | sha256sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $@"; fi
+	@scratch=$@.new.$$$$; { echo '$(strip $(2))'; cat $(1) /dev/null | sha256sum; } > $$scratch; \
+	  if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; echo "stage inputs changed: $@"; fi
 endef
 
 .PHONY: synth floorplan place equiv-place equiv-place-bad check-floorplan check-floorplan-bad flow-force

@@ -4,9 +4,11 @@
 # entry files of the constraints (constraints/*_1g.sdc) set the periods; grade/settings.tcl changes
 # the layout's settings: release 1.2's pin shapes, the stronger grid and the spare clusters.
 GRADE_DIR ?= build/grade
+# The grade's layout runs beside release 1.0's and the ECOs', on threads of its own
+GRADE_THREADS = 6
 GRADE_SETTINGS_FILES = grade/settings.tcl grade/pins_release_1.2.txt
 GRADE_FLOW = FLOW_DIR=$(GRADE_DIR) FLOW_RTL_LIST=grade/design.json FLOW_SDC=constraints/flow_1g.sdc \
-  FLOW_SETTINGS=grade/settings.tcl FLOW_SETTINGS_FILES='$(GRADE_SETTINGS_FILES)'
+  FLOW_SETTINGS=grade/settings.tcl FLOW_SETTINGS_FILES='$(GRADE_SETTINGS_FILES)' THREADS=$(GRADE_THREADS)
 GRADE_SIGNOFF_CONFIG = signoff/srob_1g.toml
 GRADE_FINAL = $(GRADE_DIR)/final/$(FLOW_TOP)
 
@@ -50,3 +52,29 @@ grade-screen: $(METAL_FINAL).def
 	$(PYTHON) scripts/grade_screen.py $(GRADE_SCREEN_DIR) "$(GRADE_SCREEN_MODES)" | tee $(GRADE_SCREEN_DIR)/summary.txt
 
 .PHONY: grade-screen
+
+# SIGN-OFF OF THE GRADE
+# The netlist runs take the grade's final netlist, chains and parasitics, release 1.2's patched RTL, ID,
+# IDCODE and the grade's SVF set, with every clock period of the grade passed in. The counters keep
+# release 1.1's preset patterns. The frozen check reads release 1.2's final DEF.
+GRADE_CHECKS = FLOW_DIR=$(GRADE_DIR) FLOW_SETTINGS=grade/settings.tcl NETLIST=$(GRADE_FINAL).v \
+  SCAN_CHAINS=$(GRADE_DIR)/scan_chains.txt LAYOUT_DEF=$(GRADE_FINAL).def LAYOUT_SPEF=$(GRADE_FINAL).spef \
+  FIGURES_STAGE=final TEST_DIR=$(GRADE_DIR)/tests FLOW_RTL_LIST=grade/design.json LOC_PRESET='$(ECO_CHANGED)' \
+  PROCEDURES_RELEASE=1.3 PROCEDURES_RTL=$(METAL_SOURCES)/rtl PROCEDURES_DIR=procedures/release-1.3 \
+  ID_VALUE=5A0B0102 IDCODE_VALUE=25B0B001 CORE_PERIOD_NS=1.0 AXI_PERIOD_NS=2.0 TCK_PERIOD_NS=20 SHIFT_PERIOD_NS=10
+
+grade-signoff: grade-layout metal-layout
+	status=0; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/grade || status=1; \
+	$(MAKE) netlist-checks $(GRADE_CHECKS) || status=1; \
+	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(GRADE_CHECKS) || status=1; \
+	$(MAKE) grade-screen grade-clock-arrival grade-ir-rails grade-ir-rails-bad grade-clock-arrival-bad || status=1; \
+	exit $$status
+
+# The grade's views are written in its own folder, with its own entry files of the constraints.
+grade-handoff: metal-sources
+	$(MAKE) --no-print-directory handoff-check test-procedures $(GRADE_CHECKS) HANDOFF_SDC_SUFFIX=_1g \
+	  FLOW_SDC=constraints/flow_1g.sdc
+	$(MAKE) --no-print-directory grade-abstract grade-abstract-bad grade-tables
+
+.PHONY: grade-signoff grade-handoff
