@@ -9,13 +9,14 @@ set pin_shapes grade/pins_release_1.2.txt
 
 # GRID
 # M8 and M9 stay as in release 1.2, under the same bump sites. The drop at the 1 GHz current is taken
-# mostly in spreading sideways from the bumps, so M7 and M6 carry more of it: M7 straps 2.4 um wide
-# in place of 0.544, M6 straps 0.576 um in place of 0.288, on the same pitches and with the VSS strap
-# half a pitch from the VDD strap. M5 stays, since the cells' rails reach the grid through it.
+# mostly in spreading sideways from the bumps, so M7 and M6 carry more of it. M7 takes 28% of its
+# area for each net in place of 6%, as straps of 0.6 um every 2.16 um, since the deck allows M7 no
+# wider than 0.64 um. M6 straps are 0.576 um wide in place of 0.288, on the same pitch. The VSS strap
+# stands half a pitch from the VDD strap on both. M5 stays as it is.
 set core_straps {
   M5 0.12 0.072 2.16 1.0
   M6 0.576 1.584 4.32 1.0
-  M7 2.4 1.92 8.64 2.0
+  M7 0.6 0.48 2.16 2.0
 }
 
 # SPARES
