@@ -60,8 +60,9 @@ set spare_clusters {}
 # GRADE SETTINGS
 # A grade built in a flow folder of its own names a settings file in FLOW_SETTINGS, which changes
 # values above and those that a stage sets for itself. Each stage calls apply_grade_settings after
-# its own settings.
+# its own settings, and flow_stage names the stage's script for settings of one stage only.
 proc apply_grade_settings {} {
+  set ::flow_stage [file rootname [file tail [info script]]]
   if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     uplevel #0 [list source $::env(FLOW_SETTINGS)]
   }

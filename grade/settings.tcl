@@ -19,6 +19,17 @@ set core_straps {
   M7 0.6 0.48 2.16 2.0
 }
 
+# TIMING REPAIR
+# The tree and global-route stages repair setup to 85 ps and hold to 15 ps over their bounds in
+# release 1.2. At 1 GHz that took 1,474 endpoints into setup repair at the tree, and the buffers of
+# both repairs put the grade over the utilization band (runs grade-route-2 and grade-route-3, 55.1%
+# and 55.0%). The flow's setup reads about 30 ps under the sign-off's, so 20 ps is enough there, and
+# the ECO stage still repairs hold below 10 ps on the routed layout.
+if {$flow_stage in {cts global_route}} {
+  set setup_margin 20
+  set hold_margin 10
+}
+
 # SPARES
 # Release 1.1's clusters: the same set, tie cell, units and counts, placed with the logic in this
 # build rather than by ECO.
