@@ -14,7 +14,7 @@ LOC_SDF = $(LOC_DIR)/$(FLOW_TOP)_$(LOC_CORNER).sdf
 LOC_RTL_BENCH = tests/netlist/loc_rtl_tb.sv
 LOC_BENCH = tests/netlist/loc_netlist_tb.sv
 LOC_NETLIST_SOURCES = $(NETLIST_SOURCES) $(MACRO_MODELS) $(LOC_DIR)/loc_chains_pkg.sv $(LOC_DIR)/loc_netlist_access.sv \
-  $(LOC_BENCH) +patterns=$(LOC_DIR)/patterns.txt
+  $(LOC_BENCH) $(BENCH_PERIODS) +patterns=$(LOC_DIR)/patterns.txt
 
 # The data pin of this flop is held low in the bad run. It takes the same bit of R3.
 LOC_STUCK_FLOP = u_release.r4_line[17]
@@ -29,7 +29,7 @@ loc-patterns: $(CELL_MODELS)/cells.f
 	@rm -rf $(LOC_DIR)
 	$(PYTHON) scripts/loc_map.py $(SCAN_CHAINS) $(LOC_DIR) $(foreach register,$(LOC_PRESET),--preset '$(register)')
 	$(call run_passes,loc_rtl_tb$(comma)loc_rtl_access $$(cat $(CELL_MODELS)/cells.f) $(MACRO_MODELS) $(FLOW_RTL_FILES) \
-	  $(LOC_DIR)/loc_chains_pkg.sv $(LOC_DIR)/loc_rtl_access.sv $(LOC_RTL_BENCH) +patterns=$(LOC_DIR)/patterns.txt \
+	  $(LOC_DIR)/loc_chains_pkg.sv $(LOC_DIR)/loc_rtl_access.sv $(LOC_RTL_BENCH) $(BENCH_PERIODS) +patterns=$(LOC_DIR)/patterns.txt \
 	  +count=$(LOC_PATTERNS) +seed=$(LOC_SEED),loc_rtl,^loc rtl: 2 modes of $(LOC_PATTERNS) patterns)
 
 loc-netlist: netlist-present loc-patterns

@@ -13,7 +13,7 @@ IDCODE_NOTE_BAD = $(shell printf '0x%04X_%04X' $$((0x$(IDCODE_VALUE) >> 16)) $$(
 
 TAP_PROCEDURES = idcode bypass wir_ws_bypass wir_ws_extest wir_wp_extest wir_wp_intest
 WS_EXTEST_BENCH = tests/netlist/ws_extest_tb.sv
-WS_EXTEST_RUN = $(NETLIST_SOURCES) $(MACRO_MODELS) $(WS_EXTEST_BENCH) +svf=$(VECTORS_DIR)/ws_extest.vec \
+WS_EXTEST_RUN = $(NETLIST_SOURCES) $(MACRO_MODELS) $(WS_EXTEST_BENCH) $(BENCH_PERIODS) +svf=$(VECTORS_DIR)/ws_extest.vec \
   +pins=$(PROCEDURES_DIR)/ws_extest_pins.txt
 
 .PHONY: procedures-check procedures-check-all procedures-check-bad tap-netlist tap-netlist-bad ws-extest-netlist ws-extest-netlist-bad \
@@ -70,7 +70,7 @@ $(VECTORS_DIR)/tap.vec: $(TAP_PROCEDURES:%=$(PROCEDURES_DIR)/%.svf) scripts/svf_
 # IDCODE, BYPASS AND THE WIR LOADS
 # The WS_EXTEST bench runs them with the core in reset and no pin file.
 tap-netlist: netlist-present $(CELL_MODELS)/cells.f procedures-check $(VECTORS_DIR)/tap.vec
-	$(call run_passes,ws_extest_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(WS_EXTEST_BENCH) +svf=$(VECTORS_DIR)/tap.vec,\
+	$(call run_passes,ws_extest_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(WS_EXTEST_BENCH) $(BENCH_PERIODS) +svf=$(VECTORS_DIR)/tap.vec,\
 	  tap_netlist,^SVF replay passed)
 
 # idcode.svf expecting bit 1 of the IDCODE set
@@ -78,7 +78,7 @@ tap-netlist-bad: netlist-present $(CELL_MODELS)/cells.f
 	@mkdir -p $(TEST_DIR)/idcode_bad
 	sed 's/TDO ($(IDCODE_SVF))/TDO ($(IDCODE_SVF_BAD))/' $(PROCEDURES_DIR)/idcode.svf > $(TEST_DIR)/idcode_bad/idcode.svf
 	$(PYTHON) scripts/svf_vectors.py -o $(TEST_DIR)/idcode_bad/idcode.vec $(TEST_DIR)/idcode_bad/idcode.svf
-	$(call run_fails,ws_extest_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(WS_EXTEST_BENCH) \
+	$(call run_fails,ws_extest_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(WS_EXTEST_BENCH) $(BENCH_PERIODS) \
 	  +svf=$(TEST_DIR)/idcode_bad/idcode.vec,tap_netlist_bad,^SVF MISS idcode.svf line [0-9]+ bit 1: tdo 0$(comma) expected 1)
 
 # WS_EXTEST

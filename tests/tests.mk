@@ -14,6 +14,18 @@ NETLIST_SIM ?= bash tools/sim_netlist.sh
 LAYOUT_RUN ?= $(ROUTER_RUN)
 comma := ,
 
+# CLOCK PERIODS
+# In ns, handed to every bench as plusargs. The benches have no defaults of their own and stop where
+# one is missing. The defaults are those of the 900 MHz releases 1.0 to 1.2; the 1 GHz grade
+# (release 1.3) runs with CORE_PERIOD_NS=1.0 AXI_PERIOD_NS=2.0. clk_axi is clk_core divided by two,
+# so AXI_PERIOD_NS must be twice CORE_PERIOD_NS. Each period is a whole number of picoseconds.
+CORE_PERIOD_NS ?= 1.111
+AXI_PERIOD_NS ?= 2.222
+TCK_PERIOD_NS ?= 20
+SHIFT_PERIOD_NS ?= 10
+BENCH_PERIODS = +core_period_ns=$(CORE_PERIOD_NS) +axi_period_ns=$(AXI_PERIOD_NS) +tck_period_ns=$(TCK_PERIOD_NS) \
+  +shift_period_ns=$(SHIFT_PERIOD_NS)
+
 # RELEASE OF THE EXPECTED VALUES
 # The defaults serve releases 1.0 and 1.1. A later release gives on the command line its row of the
 # interface note, the RTL that the SVF generator reads, its SVF folder, and its ID and IDCODE in hex.
@@ -28,10 +40,11 @@ IDCODE_VALUE ?= 15B0B001
 VECTORS_DIR = $(TEST_DIR)/vectors/$(notdir $(PROCEDURES_DIR))
 
 .PHONY: netlist-checks netlist-checks-bad scan-shift scan-shift-bad xprop xprop-bad bist-netlist bist-netlist-bad \
-  layout-figures layout-figures-bad
+  bench-periods-bad layout-figures layout-figures-bad
 
 netlist-checks: scan-shift xprop bist-netlist tap-netlist ws-extest-netlist loc-netlist layout-figures
-netlist-checks-bad: scan-shift-bad xprop-bad bist-netlist-bad tap-netlist-bad ws-extest-netlist-bad loc-netlist-bad procedures-check-bad test-procedures-bad layout-figures-bad
+netlist-checks-bad: scan-shift-bad xprop-bad bist-netlist-bad tap-netlist-bad ws-extest-netlist-bad loc-netlist-bad procedures-check-bad test-procedures-bad layout-figures-bad \
+  bench-periods-bad
 
 # CELL MODELS
 # The kit models only the RVT cells, so the LVT and SLVT names are made from them. Flop and latch
@@ -81,7 +94,7 @@ SCAN_BENCH = tests/netlist/scan_shift_tb.sv
 
 scan-shift: netlist-present $(CELL_MODELS)/cells.f
 	@test -f $(SCAN_CHAINS) || { echo "no chain list at $(SCAN_CHAINS)"; exit 1; }
-	$(call run_passes,scan_shift_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(SCAN_BENCH) +chains=$(SCAN_CHAINS),\
+	$(call run_passes,scan_shift_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(SCAN_BENCH) $(BENCH_PERIODS) +chains=$(SCAN_CHAINS),\
 	  scan_shift,^scan shift: 16 chains .* passed)
 
 # A chain list that states one flop too many for chain 5, and a run with chain input 9 stuck inside the block
@@ -89,17 +102,17 @@ scan-shift-bad: netlist-present $(CELL_MODELS)/cells.f
 	@test -f $(SCAN_CHAINS) || { echo "no chain list at $(SCAN_CHAINS)"; exit 1; }
 	@mkdir -p $(TEST_DIR)
 	awk -f tests/cases/scan_chains_bad.awk $(SCAN_CHAINS) > $(TEST_DIR)/scan_chains_bad.txt
-	$(call run_fails,scan_shift_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(SCAN_BENCH) +chains=$(TEST_DIR)/scan_chains_bad.txt,\
+	$(call run_fails,scan_shift_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(SCAN_BENCH) $(BENCH_PERIODS) +chains=$(TEST_DIR)/scan_chains_bad.txt,\
 	  scan_shift_bad_length,^SCAN MISS chain 5: [0-9]+ flops measured)
 	@grep -m 1 -E '^SCAN MISS chain 5: the list gives length' $(TEST_DIR)/scan_shift_bad_length.log || \
 	  { echo "scan_shift_bad_length: the list's own count was not checked"; exit 1; }
 	$(call run_fails,scan_shift_tb$(comma)scan_stuck_input $(NETLIST_SOURCES) $(MACRO_MODELS) $(SCAN_BENCH) \
-	  tests/cases/scan_stuck_input.sv +chains=$(SCAN_CHAINS),scan_shift_bad_data,^SCAN MISS chain 9: [0-9]+ of [0-9]+ bits differ)
+	  tests/cases/scan_stuck_input.sv $(BENCH_PERIODS) +chains=$(SCAN_CHAINS),scan_shift_bad_data,^SCAN MISS chain 9: [0-9]+ of [0-9]+ bits differ)
 
 # X AFTER RESET
 XPROP_BENCH = tests/netlist/xprop_tb.sv
 
-XPROP_RUN = $(NETLIST_SOURCES) $(MACRO_MODELS) $(XPROP_BENCH) +id=$(ID_VALUE) +idcode=$(IDCODE_VALUE)
+XPROP_RUN = $(NETLIST_SOURCES) $(MACRO_MODELS) $(XPROP_BENCH) $(BENCH_PERIODS) +id=$(ID_VALUE) +idcode=$(IDCODE_VALUE)
 
 xprop: netlist-present $(CELL_MODELS)/cells.f
 	$(call run_passes,xprop_tb $(XPROP_RUN),xprop,^xprop: .* known)
@@ -123,13 +136,13 @@ BIST_BENCH = tests/netlist/bist_tb.sv
 BIST_VECTORS = $(VECTORS_DIR)/mbist.vec
 
 bist-netlist: netlist-present $(CELL_MODELS)/cells.f procedures-check $(BIST_VECTORS)
-	$(call run_passes,bist_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(BIST_BENCH) +svf=$(BIST_VECTORS),\
+	$(call run_passes,bist_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(BIST_BENCH) $(BENCH_PERIODS) +svf=$(BIST_VECTORS),\
 	  bist_netlist,^memory BIST: all 14 macros passed)
 
 # A payload macro with a cell stuck at 0, then a filter bank with a cell stuck at 1. Each run must fail
 # at the SVF compare of its own macro's status bit, and flag no other macro.
 define bist_fails
-	$(call run_fails,bist_tb $(NETLIST_SOURCES) $(1) $(BIST_BENCH) +svf=$(BIST_VECTORS) +stuck_macro=$(2).,$(4),\
+	$(call run_fails,bist_tb $(NETLIST_SOURCES) $(1) $(BIST_BENCH) $(BENCH_PERIODS) +svf=$(BIST_VECTORS) +stuck_macro=$(2).,$(4),\
 	  ^SVF MISS mbist.svf line [0-9]+ bit $(5)$(comma) macro $(3) \($(2)\) failed)
 	@test $$(grep -cE '^SVF MISS .*, macro [0-9]+ ' $(TEST_DIR)/$(4).log) -eq 1 || \
 	  { grep '^SVF MISS' $(TEST_DIR)/$(4).log; echo "$(4): other macros flagged too"; exit 1; }
@@ -140,6 +153,22 @@ endef
 bist-netlist-bad: netlist-present $(CELL_MODELS)/cells.f procedures-check $(BIST_VECTORS)
 	$(call bist_fails,rtl/models/fakeram_256x64.v tests/cases/fakeregfile_128x64_stuck.sv,u_payload_ram_5,5,bist_netlist_bad_payload,7)
 	$(call bist_fails,tests/cases/fakeram_256x64_stuck.sv rtl/models/fakeregfile_128x64.v,u_filter_ram_2,12,bist_netlist_bad_filter,14)
+
+# PERIODS NOT GIVEN
+# A bench must stop at once where a period that it runs is missing or wrong, and not run on a default:
+# scan shift without the shift period, xprop without the core period, the BIST without tck, and the
+# serial access with clk_axi not twice clk_core.
+bench-periods-bad: netlist-present $(CELL_MODELS)/cells.f
+	$(call run_fails,scan_shift_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(SCAN_BENCH) $(filter-out +shift_period_ns=%,$(BENCH_PERIODS)) \
+	  +chains=$(SCAN_CHAINS),bench_periods_bad_shift,^FATAL: .*CLOCK MISS no \+shift_period_ns given)
+	$(call run_fails,xprop_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(XPROP_BENCH) $(filter-out +core_period_ns=%,$(BENCH_PERIODS)) \
+	  +id=$(ID_VALUE) +idcode=$(IDCODE_VALUE),bench_periods_bad_core,^FATAL: .*CLOCK MISS no \+core_period_ns given)
+	$(call run_fails,bist_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(BIST_BENCH) $(filter-out +tck_period_ns=%,$(BENCH_PERIODS)) \
+	  +svf=$(BIST_VECTORS),bench_periods_bad_tck,^FATAL: .*CLOCK MISS no \+tck_period_ns given)
+	$(call run_fails,ws_extest_tb $(NETLIST_SOURCES) $(MACRO_MODELS) $(WS_EXTEST_BENCH) \
+	  $(filter-out +axi_period_ns=%,$(BENCH_PERIODS)) +axi_period_ns=$(CORE_PERIOD_NS) +svf=$(VECTORS_DIR)/tap.vec,\
+	  bench_periods_bad_axi,^FATAL: .*CLOCK MISS \+axi_period_ns=[0-9.]+: clk_axi is clk_core divided by two)
+	@echo "bench periods: the benches stopped without the shift, core and tck periods and on a wrong clk_axi period"
 
 # LAYOUT FIGURES
 layout-figures: THREADS = 4

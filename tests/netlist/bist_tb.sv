@@ -5,21 +5,27 @@ module bist_tb;
 
   localparam int MACROS = 14;
   localparam int MBIST_STATUS = 4'b0101;
-  localparam real TCK_PERIOD_NS = 20.0;
 
   `include "srob_ports.svh"
 
   srob dut (.*);
 
   // CLOCKS
-  // clk_core at 900 MHz, clk_axi divided from it, tck at 50 MHz
+  // clk_core at +core_period_ns (1.111 ns in the 900 MHz releases), clk_axi divided from it, tck at
+  // +tck_period_ns
+  `include "clock_periods.svh"
+
+  real core_period_ns = clock_period_ns("core_period_ns");
+  real axi_period_ns = axi_period_ns_divided(core_period_ns);
+  real tck_period_ns = clock_period_ns("tck_period_ns");
+
   always begin
-    #0.556 clk_core = 1'b1;
+    #(clock_low_ns(core_period_ns)) clk_core = 1'b1;
     clk_axi = !clk_axi;
-    #0.555 clk_core = 1'b0;
+    #(clock_high_ns(core_period_ns)) clk_core = 1'b0;
   end
 
-  always #(TCK_PERIOD_NS / 2) tck = !tck;
+  always #(tck ? clock_high_ns(tck_period_ns) : clock_low_ns(tck_period_ns)) tck = !tck;
 
   `include "svf_player.svh"
 
@@ -84,7 +90,7 @@ module bist_tb;
     end
 
     // REPLAY
-    svf_play(vectors, TCK_PERIOD_NS);
+    svf_play(vectors, tck_period_ns);
 
     // The SVF compares every status bit. The last read is checked here again by macro.
     misses = svf_misses;

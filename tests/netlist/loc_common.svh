@@ -1,3 +1,26 @@
+  // CLOCK PERIODS
+  // clk_core at +core_period_ns in the launch and capture, clk_axi divided from it, tck at
+  // +tck_period_ns and the shift at +shift_period_ns. The waits with the clocks stopped around the
+  // capture are tenths of the shift period (settle_ns), as the STIL file makes them shift cycles.
+  `include "clock_periods.svh"
+
+  real core_period_ns = clock_period_ns("core_period_ns");
+  real axi_period_ns = axi_period_ns_divided(core_period_ns);
+  real tck_period_ns = clock_period_ns("tck_period_ns");
+  real shift_period_ns = clock_period_ns("shift_period_ns");
+  real shift_strobe = shift_strobe_ns(shift_period_ns);
+  real settle_ns = shift_period_ns / 10.0;
+
+  // The outputs after the launch are read this long before the capture edge, at any period.
+  localparam real LAUNCH_STROBE_NS = 0.050;
+
+  initial begin
+    if (clock_low_ns(core_period_ns) <= LAUNCH_STROBE_NS) begin
+      $fatal(1, "CLOCK MISS +core_period_ns=%0.3f: the outputs are read %0.3f ns before the capture edge, so the low phase must be longer",
+             core_period_ns, LAUNCH_STROBE_NS);
+    end
+  end
+
   // WRAPPER MODES
   localparam logic [3:0] WIR_ACCESS = 4'b0010;
   localparam int MODES = 2;
@@ -58,7 +81,7 @@
   bit tck_running = 1'b0;
 
   always begin
-    #10;
+    #(tck ? clock_high_ns(tck_period_ns) : clock_low_ns(tck_period_ns));
     if (tck_running || tck) begin
       tck = !tck;
     end
@@ -70,9 +93,9 @@
     logic [31:0] captured;
     // The flops on tck reset on the falling edge of trst_n, which needs a high level first.
     trst_n = 1'b1;
-    #10;
+    #(tck_period_ns / 2);
     trst_n = 1'b0;
-    #30;
+    #(tck_period_ns * 1.5);
     trst_n = 1'b1;
     tck_running = 1'b1;
     tap_idle(2);
@@ -86,43 +109,53 @@
   endtask
 
   // SHIFT
-  // One 100 MHz cycle of both functional clocks. It starts with the clocks low, sets
-  // scan_in at once and reads scan_out 1 ns before the rising edge.
+  // One cycle of both functional clocks at the shift period (10 ns, 100 MHz). It starts with the
+  // clocks low, sets scan_in at once and reads scan_out 1 ns before the rising edge.
   realtime shift_edge;
 
   task automatic shift_cycle(input logic [15:0] data_in, output logic [15:0] data_out);
     scan_in = data_in;
-    #4;
+    #(shift_strobe);
     data_out = scan_out;
-    #1;
+    #(SHIFT_STROBE_NS);
     shift_edge = $realtime;
     clk_core = 1'b1;
     clk_axi = 1'b1;
-    #5;
+    #(clock_high_ns(shift_period_ns));
     clk_core = 1'b0;
     clk_axi = 1'b0;
   endtask
 
   // LAUNCH AND CAPTURE
-  // Two clk_core edges 1.111 ns apart. clk_axi rises with the capture edge, as its edges meet
-  // those of clk_core at the pins, and stays high for half of its 2.222 ns period. The
-  // outputs are read 50 ps before the capture edge and again 2 ns after clk_axi falls.
+  // Two clk_core edges one core period apart (1.111 ns at 900 MHz, 1.000 ns at 1 GHz). clk_axi
+  // rises with the capture edge, as its edges meet those of clk_core at the pins, and stays high
+  // for half of its period. The outputs are read LAUNCH_STROBE_NS before the capture edge and
+  // again two tenths of the shift period (2 ns) after clk_axi falls.
+  realtime launch_edge;
+  realtime capture_edge;
+
   task automatic launch_capture(output logic [OUTPUT_BITS-1:0] after_launch,
                                 output logic [OUTPUT_BITS-1:0] after_capture);
+    launch_edge = $realtime;
     clk_core = 1'b1;
-    #0.555;
+    #(clock_high_ns(core_period_ns));
     clk_core = 1'b0;
-    #0.506;
+    #(clock_low_ns(core_period_ns) - LAUNCH_STROBE_NS);
     after_launch = outputs();
-    #0.050;
+    #(LAUNCH_STROBE_NS);
+    capture_edge = $realtime;
     clk_core = 1'b1;
     clk_axi = 1'b1;
-    #0.555;
+    #(clock_high_ns(core_period_ns));
     clk_core = 1'b0;
-    #0.556;
+    #(clock_high_ns(axi_period_ns) - clock_high_ns(core_period_ns));
     clk_axi = 1'b0;
-    #2;
+    #(2 * settle_ns);
     after_capture = outputs();
+    if (longint'((capture_edge - launch_edge) * 1000.0) != longint'(core_period_ns * 1000.0)) begin
+      $fatal(1, "CLOCK MISS launch at %0.3f ns and capture at %0.3f ns are not %0.3f ns apart", launch_edge,
+             capture_edge, core_period_ns);
+    end
   endtask
 
   // MACRO CONTENTS

@@ -183,7 +183,7 @@ module loc_netlist_tb;
     for (int cycle = 0; cycle < LONGEST + FLUSH_MARGIN; cycle++) begin
       shift_cycle(16'h0000, seen);
     end
-    #1;
+    #(settle_ns);
     through = scan_out;
     loc_netlist_access.read_stored();
     polarity = stored;
@@ -207,6 +207,8 @@ module loc_netlist_tb;
     // DELAYS
     // The clock reaches a flop at once in a run without delays, and late with the layout's.
     arrival = loc_netlist_access.probe_rise - shift_edge;
+    $display("clocks: clk_core %0.3f ns, clk_axi %0.3f ns, tck %0.3f ns, shift %0.3f ns; launch to capture %0.3f ns",
+             core_period_ns, axi_period_ns, tck_period_ns, shift_period_ns, core_period_ns);
     $display("delays: %s, clock at %s %0.1f ps after the pin", delays, loc_netlist_access.PROBE, arrival * 1000.0);
     if (delays == "layout" && !(arrival > 0.0)) begin
       $fatal(1, "LOC MISS the layout's delays were asked for, but the clock reaches %s with none",
@@ -295,7 +297,7 @@ module loc_netlist_tb;
 
         // LOAD CHECK
         // Read from the cells, so that a shift fault shows as such and not as a capture miss
-        #1;
+        #(settle_ns);
         loc_netlist_access.read_stored();
         for (int chain = 0; chain < CHAINS; chain++) begin
           for (int position = 0; position < LENGTH[chain]; position++) begin
@@ -309,17 +311,20 @@ module loc_netlist_tb;
         end
 
         // LAUNCH AND CAPTURE
+        // The launch comes one shift period after the last shift edge: the clocks fall after
+        // five tenths of it, the load is checked and scan_en falls one tenth later, the inputs
+        // change after another tenth, and the launch follows three tenths after them.
         scan_en = 1'b0;
-        #1;
+        #(settle_ns);
         drive_inputs(inputs);
         scan_in = capture_scan_in;
         fill_macros(mode * count + pattern);
-        #3;
+        #(3 * settle_ns);
         launch_capture(after_launch, after_capture);
         compare_pins(mode, pattern, "launch", wanted_launch, after_launch);
         compare_pins(mode, pattern, "capture", wanted_capture, after_capture);
         expected = next_expected;
-        #1;
+        #(settle_ns);
         scan_en = 1'b1;
       end
     end

@@ -154,15 +154,16 @@ module loc_rtl_tb;
           end
           shift_cycle(data, unused);
         end
-        #1;
+        // The same waits as in the netlist run, in tenths of the shift period
+        #(settle_ns);
         scan_en = 1'b0;
-        #1;
+        #(settle_ns);
         drive_inputs(inputs);
         scan_in = capture_scan_in;
         state = loaded;
         loc_rtl_access.deposit();
         fill_macros(index);
-        #0.1;
+        #(settle_ns / 10);
         loc_rtl_access.sample();
         for (int chain = 0; chain < CHAINS; chain++) begin
           for (int position = 0; position < LENGTH[chain]; position++) begin
@@ -174,7 +175,7 @@ module loc_rtl_tb;
         end
 
         // LAUNCH AND CAPTURE
-        #2.9;
+        #(3 * settle_ns - settle_ns / 10);
         launch_capture(after_launch, after_capture);
         loc_rtl_access.sample();
         unknown = 0;
@@ -214,7 +215,7 @@ module loc_rtl_tb;
         for (int chain = 0; chain < CHAINS; chain++) begin
           $fdisplay(handle, "expect %0d %s", chain, chain_text(chain, 1'b1));
         end
-        #1;
+        #(settle_ns);
         scan_en = 1'b1;
       end
     end

@@ -13,10 +13,20 @@ module scan_shift_tb;
   srob dut (.*);
 
   // SHIFT CLOCKS
-  // Both functional clocks run at the 10 ns shift period with rising edges together.
-  always #5 begin
-    clk_core = !clk_core;
-    clk_axi = !clk_axi;
+  // Both functional clocks run at the shift period of +shift_period_ns (10 ns) with rising edges
+  // together. scan_out is read 1 ns before the rising edge, as the STIL file strobes it.
+  `include "clock_periods.svh"
+
+  real shift_period_ns = clock_period_ns("shift_period_ns");
+  real strobe_ns = shift_strobe_ns(shift_period_ns);
+
+  always begin
+    #(clock_low_ns(shift_period_ns));
+    clk_core = 1'b1;
+    clk_axi = 1'b1;
+    #(clock_high_ns(shift_period_ns));
+    clk_core = 1'b0;
+    clk_axi = 1'b0;
   end
 
   // CHAIN LIST
@@ -141,7 +151,7 @@ module scan_shift_tb;
       for (int k = 0; k < CHAINS; k++) begin
         scan_in[k] = pattern_bit(k, cycle);
       end
-      #4;
+      #(strobe_ns);
       for (int k = 0; k < CHAINS; k++) begin
         observed[k][cycle] = scan_out[k];
       end

@@ -11,14 +11,21 @@ module xprop_tb;
   srob dut (.*);
 
   // CLOCKS
-  // clk_axi is divided from clk_core here, so their rising edges coincide.
+  // clk_core at +core_period_ns and tck at +tck_period_ns. clk_axi is divided from clk_core here,
+  // so their rising edges coincide.
+  `include "clock_periods.svh"
+
+  real core_period_ns = clock_period_ns("core_period_ns");
+  real axi_period_ns = axi_period_ns_divided(core_period_ns);
+  real tck_period_ns = clock_period_ns("tck_period_ns");
+
   always begin
-    #0.556 clk_core = 1'b1;
+    #(clock_low_ns(core_period_ns)) clk_core = 1'b1;
     clk_axi = !clk_axi;
-    #0.555 clk_core = 1'b0;
+    #(clock_high_ns(core_period_ns)) clk_core = 1'b0;
   end
 
-  always #10 tck = !tck;
+  always #(tck ? clock_high_ns(tck_period_ns) : clock_low_ns(tck_period_ns)) tck = !tck;
 
   `include "tap_tasks.svh"
 
