@@ -9,8 +9,11 @@ ROOT = Path(__file__).resolve().parent.parent
 RTL = ROOT / "rtl"
 INTERFACE = ROOT / "doc" / "interface.rst"
 
+# Clock periods of the 900 MHz releases. The command line sets them for another grade: the core
+# period gives the BIST wait, the STIL at-speed period and the clock named in the comments.
 CORE_PERIOD_NS = 1.111
 SHIFT_PERIOD_NS = 10.0
+TCK_PERIOD_NS = 20.0
 TCK_HZ = 50_000_000
 RUNTEST_MARGIN_TCK = 16
 LFSR_TAPS = 0xB400
@@ -25,6 +28,22 @@ class Disagreement(Exception):
 def need(condition, message):
     if not condition:
         raise Disagreement(message)
+
+
+def whole_picoseconds(text):
+    # A period in ns of a whole number of picoseconds, for the command line
+    try:
+        value = float(text)
+    except ValueError:
+        raise argparse.ArgumentTypeError("not a number: %s" % text)
+    if not (value > 0 and abs(value * 1000 - round(value * 1000)) < 1e-6):
+        raise argparse.ArgumentTypeError("not a period of whole picoseconds in ns: %s" % text)
+    return value
+
+
+def megahertz(period_ns):
+    # Frequency of a period as the comments give it: 1.111 ns is 900 MHz, 1.0 ns 1000 MHz
+    return "%.0f MHz" % (1000 / period_ns)
 
 
 # READING THE RTL
@@ -186,21 +205,23 @@ def plain(cell):
     return cell.replace("``", "").strip()
 
 
-def release_idcode(tables, release):
+def release_idcode(tables, release, hint=""):
     rows = next((rows for caption, _, rows in tables if caption == "Identification by release"), None)
     need(rows, "interface note: no table Identification by release")
     header = [plain(cell) for cell in rows[0]]
     need("release" in header and "IDCODE" in header,
          "interface note: Identification by release has no release and IDCODE columns")
     found = [row for row in rows[1:] if plain(row[header.index("release")]) == release]
-    need(len(found) == 1, "interface note: release %s is not in Identification by release (%s)"
-         % (release, ", ".join(plain(row[header.index("release")]) for row in rows[1:])))
+    need(len(found) == 1, "interface note: release %s is not in Identification by release (%s)%s"
+         % (release, ", ".join(plain(row[header.index("release")]) for row in rows[1:]), hint))
     value = re.fullmatch(r"0x([0-9A-Fa-f_]+)", plain(found[0][header.index("IDCODE")]))
     need(value, "interface note: IDCODE of release %s not understood: %s" % (release, found[0][header.index("IDCODE")]))
     return int(value.group(1).replace("_", ""), 16)
 
 
-def read_interface(path, release):
+# note_release is the row of Identification by release that gives the IDCODE: that of the release
+# itself, or of the release whose values a grade reads (release 1.3, the 1 GHz grade, reads 1.2's).
+def read_interface(path, release, note_release=None):
     text = Path(path).read_text()
     tables = list_tables(text)
     captioned = {caption: rows[1:] for caption, _, rows in tables if caption}
@@ -250,8 +271,9 @@ def read_interface(path, release):
         "capture_ir": int(ir.group(2), 2),
         "instructions": instructions,
         "lengths": lengths,
-        "idcode": release_idcode(tables, release),
-        "release": release,
+        "idcode": release_idcode(tables, note_release or release,
+                                 "" if note_release else "; a grade that reads another release's values names its row in --note-release"),
+        "release": release if note_release in (None, release) else "%s, read as release %s" % (release, note_release),
         "wby_length": int(wby.group(1)),
         "wrapper": wrapper,
         "ports": ports,
@@ -468,7 +490,7 @@ def write_ws_extest(tap, wrapper, cells):
     count = len(cells)
     capture_rules(cells)
     procedure = Procedure("ws_extest", "WS_EXTEST serial access of the %d-cell wrapper boundary register." % count)
-    procedure.comment("Hold rst_core_n low and run clk_core at 900 MHz for the whole file.\n"
+    procedure.comment("Hold rst_core_n low and run clk_core at %s for the whole file.\n" % megahertz(CORE_PERIOD_NS) +
                       "Before each scan of the WBR, drive the input pins as ws_extest_pins.txt gives\n"
                       "for that DR scan. Output pins show the shifted cells once the scan ends.")
     procedure.reset()
@@ -544,7 +566,8 @@ def write_mbist(tap, mbist):
     core_cycles = mbist["mask_cycles"] + 8
     tck_cycles = math.ceil(core_cycles * CORE_PERIOD_NS * 1e-9 * TCK_HZ) + RUNTEST_MARGIN_TCK
     procedure = Procedure("mbist", "Memory BIST: March C- and the write-mask pass on all 14 macros, started and read through the TAP.")
-    procedure.comment("The core must be out of reset and idle (egr_active high), with clk_core at 900 MHz.\n"
+    procedure.comment("The core must be out of reset and idle (egr_active high), with clk_core at %s.\n"
+                      % megahertz(CORE_PERIOD_NS) +
                       "A core reset must follow this file.")
     procedure.reset()
     procedure.comment("MBIST_CTRL: run and mask pass enable. The register reads 00 before.")
@@ -568,12 +591,12 @@ def write_mbist(tap, mbist):
     return procedure
 
 
-def write_svf(out_dir, interface, release):
+def write_svf(out_dir, interface, release, note_release=None):
     tap = read_tap()
     wrapper = read_wrapper()
     cells = read_boundary_register()
     mbist = read_mbist()
-    check_against_interface(tap, wrapper, cells, read_interface(interface, release))
+    check_against_interface(tap, wrapper, cells, read_interface(interface, release, note_release))
 
     out_dir.mkdir(parents=True, exist_ok=True)
     procedures = [write_idcode(tap), write_bypass(tap)]
@@ -583,8 +606,9 @@ def write_svf(out_dir, interface, release):
     for procedure in procedures:
         (out_dir / (procedure.name + ".svf")).write_text(procedure.text())
     (out_dir / "ws_extest_pins.txt").write_text(pins)
-    print("wrote %d SVF files and ws_extest_pins.txt to %s (release %s, RTL %s, WBR %d cells, IDCODE %08X)"
-          % (len(procedures), out_dir, release, RTL, len(cells), tap["idcode"]))
+    print("wrote %d SVF files and ws_extest_pins.txt to %s (release %s, RTL %s, WBR %d cells, IDCODE %08X, "
+          "clk_core %g ns, tck %g ns)" % (len(procedures), out_dir, release, RTL, len(cells), tap["idcode"],
+                                          CORE_PERIOD_NS, TCK_PERIOD_NS))
 
 
 # SCAN PROCEDURE
@@ -730,25 +754,47 @@ def write_stil(chain_path, out_path):
 
 
 def main():
-    # The readers of the RTL take their files from the folder given.
-    global RTL
+    # The readers of the RTL take their files from the folder given, and the writers the periods given.
+    global RTL, CORE_PERIOD_NS, SHIFT_PERIOD_NS, TCK_PERIOD_NS, TCK_HZ
     parser = argparse.ArgumentParser(description="TAP procedures as SVF, and the scan procedure as STIL")
     commands = parser.add_subparsers(dest="command", required=True)
     svf = commands.add_parser("svf", help="SVF files and the WS_EXTEST pin file")
     svf.add_argument("--interface", default=INTERFACE)
     svf.add_argument("--release", required=True, help="release whose IDCODE the interface note must give, e.g. 1.2")
+    svf.add_argument("--note-release", help="row of the interface note's Identification by release to read the "
+                     "IDCODE from, where a grade reads another release's values (1.2 for release 1.3); "
+                     "default: the release")
     svf.add_argument("--rtl", type=Path, default=RTL)
+    svf.add_argument("--core-period-ns", type=whole_picoseconds, default=CORE_PERIOD_NS,
+                     help="clk_core period, for the BIST wait (default %(default)s)")
+    svf.add_argument("--tck-period-ns", type=whole_picoseconds, default=TCK_PERIOD_NS,
+                     help="tck period, for FREQUENCY and the BIST wait (default %(default)s)")
     svf.add_argument("out_dir", type=Path)
     stil = commands.add_parser("scan", help="STIL scan procedure from a chain list")
     stil.add_argument("--rtl", type=Path, default=RTL)
+    stil.add_argument("--core-period-ns", type=whole_picoseconds, default=CORE_PERIOD_NS,
+                      help="clk_core period of the at-speed frames (default %(default)s)")
+    stil.add_argument("--shift-period-ns", type=whole_picoseconds, default=SHIFT_PERIOD_NS,
+                      help="period of the shift frames (default %(default)s)")
     stil.add_argument("chains")
     stil.add_argument("out")
     arguments = parser.parse_args()
     RTL = arguments.rtl
+    CORE_PERIOD_NS = arguments.core_period_ns
+    if arguments.command == "svf":
+        TCK_PERIOD_NS = arguments.tck_period_ns
+        TCK_HZ = round(1e9 / TCK_PERIOD_NS)
+        if float("%.1E" % TCK_HZ) != TCK_HZ:
+            parser.error("a tck of %g ns is %d Hz, which FREQUENCY cannot give in two digits" % (TCK_PERIOD_NS, TCK_HZ))
+    else:
+        SHIFT_PERIOD_NS = arguments.shift_period_ns
+        if SHIFT_PERIOD_NS / 2 <= 1:
+            parser.error("a shift period of %g ns leaves no time to strobe scan_out 1 ns before the rising edge"
+                         % SHIFT_PERIOD_NS)
     try:
         need((RTL / "srob_tap.sv").is_file(), "no RTL in %s (srob_tap.sv missing)" % RTL)
         if arguments.command == "svf":
-            write_svf(arguments.out_dir, arguments.interface, arguments.release)
+            write_svf(arguments.out_dir, arguments.interface, arguments.release, arguments.note_release)
         else:
             write_stil(arguments.chains, arguments.out)
     except Disagreement as error:

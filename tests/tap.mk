@@ -5,6 +5,14 @@
 
 TEST_PROCEDURES_DIR ?= $(FLOW_DIR)/handoff/test
 
+# The generator's release, RTL and periods: the IDCODE row of the interface note, the clk_core period of
+# the BIST wait and the STIL at-speed frames, tck and the shift
+PROCEDURES_SVF_ARGS = --release $(PROCEDURES_RELEASE) --note-release $(PROCEDURES_NOTE_RELEASE) --rtl $(PROCEDURES_RTL) \
+  --core-period-ns $(PROCEDURES_PERIOD_NS) --tck-period-ns $(TCK_PERIOD_NS)
+# The release as the generator names it in its messages
+PROCEDURES_RELEASE_SHOWN = $(PROCEDURES_RELEASE)$(if $(filter-out $(PROCEDURES_RELEASE),$(PROCEDURES_NOTE_RELEASE)),$(comma) read as release $(PROCEDURES_NOTE_RELEASE))
+PROCEDURES_SCAN_ARGS = --rtl $(PROCEDURES_RTL) --core-period-ns $(PROCEDURES_PERIOD_NS) --shift-period-ns $(SHIFT_PERIOD_NS)
+
 # IDCODE as the SVF files and the interface note write it, and with bit 1 set for the bad inputs
 IDCODE_SVF = $(shell printf '%08X' $$((0x$(IDCODE_VALUE))))
 IDCODE_SVF_BAD = $(shell printf '%08X' $$((0x$(IDCODE_VALUE) | 2)))
@@ -24,19 +32,23 @@ WS_EXTEST_RUN = $(NETLIST_SOURCES) $(MACRO_MODELS) $(WS_EXTEST_BENCH) $(BENCH_PE
 procedures-check:
 	@mkdir -p $(TEST_DIR)
 	rm -rf $(TEST_DIR)/procedures
-	$(PYTHON) scripts/tap_procedures.py svf --release $(PROCEDURES_RELEASE) --rtl $(PROCEDURES_RTL) $(TEST_DIR)/procedures
+	$(PYTHON) scripts/tap_procedures.py svf $(PROCEDURES_SVF_ARGS) $(TEST_DIR)/procedures
 	@diff -r --exclude='release-*' $(PROCEDURES_DIR) $(TEST_DIR)/procedures > $(TEST_DIR)/procedures.diff || \
 	  { head -20 $(TEST_DIR)/procedures.diff; echo "$(PROCEDURES_DIR) differs from what the generator writes now"; exit 1; }
 	@echo "procedures: $(PROCEDURES_DIR) matches the generator"
 
-# Every committed set against the generator, each with the RTL of its release: folder, release, RTL
-PROCEDURES_SETS = procedures:1.0:rtl procedures/release-1.2:1.2:$(METAL_SOURCES)/rtl
+# Every committed set against the generator, each with the RTL of its release and its clk_core period:
+# folder, release, RTL, period in ns and, for a grade, the release whose row of the interface note it
+# reads. Release 1.3 is the 1 GHz grade of release 1.2.
+PROCEDURES_SETS = procedures:1.0:rtl:1.111 procedures/release-1.2:1.2:$(METAL_SOURCES)/rtl:1.111 \
+  procedures/release-1.3:1.3:$(METAL_SOURCES)/rtl:1.0:1.2
 
 procedures-check-all: metal-sources
 	for set in $(PROCEDURES_SETS); do \
-	  IFS=: read folder release rtl <<< "$$set"; \
+	  IFS=: read folder release rtl period note <<< "$$set"; \
 	  $(MAKE) --no-print-directory procedures-check PROCEDURES_DIR=$$folder PROCEDURES_RELEASE=$$release \
-	    PROCEDURES_RTL=$$rtl TEST_DIR=$(TEST_DIR)/release-$$release || exit 1; \
+	    PROCEDURES_NOTE_RELEASE=$${note:-$$release} PROCEDURES_RTL=$$rtl PROCEDURES_PERIOD_NS=$$period \
+	    TEST_DIR=$(TEST_DIR)/release-$$release || exit 1; \
 	done
 
 # An interface note whose IDCODE has bit 1 set wherever it gives the release's value, and a committed copy
@@ -44,10 +56,10 @@ procedures-check-all: metal-sources
 procedures-check-bad:
 	@mkdir -p $(TEST_DIR)
 	sed 's/$(IDCODE_NOTE)/$(IDCODE_NOTE_BAD)/' doc/interface.rst > $(TEST_DIR)/interface_bad.rst
-	@if $(PYTHON) scripts/tap_procedures.py svf --release $(PROCEDURES_RELEASE) --rtl $(PROCEDURES_RTL) \
+	@if $(PYTHON) scripts/tap_procedures.py svf $(PROCEDURES_SVF_ARGS) \
 	    --interface $(TEST_DIR)/interface_bad.rst $(TEST_DIR)/procedures_bad \
 	    > $(TEST_DIR)/procedures_bad.log 2>&1; then echo "the generator took an IDCODE that the RTL does not have"; exit 1; fi
-	@grep 'IDCODE: RTL $(IDCODE_SVF), interface note $(IDCODE_SVF_BAD) (release $(PROCEDURES_RELEASE))' \
+	@grep 'IDCODE: RTL $(IDCODE_SVF), interface note $(IDCODE_SVF_BAD) (release $(PROCEDURES_RELEASE_SHOWN))' \
 	    $(TEST_DIR)/procedures_bad.log || \
 	  { cat $(TEST_DIR)/procedures_bad.log; echo "the generator failed without naming the IDCODE"; exit 1; }
 	rm -rf $(TEST_DIR)/procedures_stale
@@ -102,7 +114,7 @@ ws-extest-netlist-bad: netlist-present $(CELL_MODELS)/cells.f procedures-check $
 test-procedures: procedures-check
 	@test -f $(SCAN_CHAINS) || { echo "no chain list at $(SCAN_CHAINS)"; exit 1; }
 	@mkdir -p $(TEST_PROCEDURES_DIR)
-	$(PYTHON) scripts/tap_procedures.py scan --rtl $(PROCEDURES_RTL) $(SCAN_CHAINS) $(TEST_PROCEDURES_DIR)/srob_scan.stil
+	$(PYTHON) scripts/tap_procedures.py scan $(PROCEDURES_SCAN_ARGS) $(SCAN_CHAINS) $(TEST_PROCEDURES_DIR)/srob_scan.stil
 	cp $(PROCEDURES_DIR)/*.svf $(PROCEDURES_DIR)/ws_extest_pins.txt $(TEST_PROCEDURES_DIR)/
 	@ls $(TEST_PROCEDURES_DIR)
 
@@ -111,7 +123,7 @@ test-procedures-bad:
 	@test -f $(SCAN_CHAINS) || { echo "no chain list at $(SCAN_CHAINS)"; exit 1; }
 	@mkdir -p $(TEST_DIR)
 	awk -f tests/cases/scan_chains_bad.awk $(SCAN_CHAINS) > $(TEST_DIR)/scan_chains_bad.txt
-	@if $(PYTHON) scripts/tap_procedures.py scan --rtl $(PROCEDURES_RTL) $(TEST_DIR)/scan_chains_bad.txt $(TEST_DIR)/srob_scan_bad.stil \
+	@if $(PYTHON) scripts/tap_procedures.py scan $(PROCEDURES_SCAN_ARGS) $(TEST_DIR)/scan_chains_bad.txt $(TEST_DIR)/srob_scan_bad.stil \
 	    > $(TEST_DIR)/test_procedures_bad.log 2>&1; then echo "the scan procedure took a wrong chain length"; exit 1; fi
 	@grep 'chain 5 gives length' $(TEST_DIR)/test_procedures_bad.log || \
 	  { cat $(TEST_DIR)/test_procedures_bad.log; echo "the scan procedure failed without naming chain 5"; exit 1; }

@@ -29,9 +29,15 @@ BENCH_PERIODS = +core_period_ns=$(CORE_PERIOD_NS) +axi_period_ns=$(AXI_PERIOD_NS
 # RELEASE OF THE EXPECTED VALUES
 # The defaults serve releases 1.0 and 1.1. A later release gives on the command line its row of the
 # interface note, the RTL that the SVF generator reads, its SVF folder, and its ID and IDCODE in hex.
+# A grade that reads the values of another release names that release's row in PROCEDURES_NOTE_RELEASE
+# (release 1.3, the 1 GHz grade, reads those of release 1.2). The SVF and STIL files are written for
+# the clk_core period of PROCEDURES_PERIOD_NS, which follows CORE_PERIOD_NS, and for TCK_PERIOD_NS and
+# SHIFT_PERIOD_NS.
 PROCEDURES_RELEASE ?= 1.0
+PROCEDURES_NOTE_RELEASE ?= $(PROCEDURES_RELEASE)
 PROCEDURES_RTL ?= rtl
 PROCEDURES_DIR ?= procedures
+PROCEDURES_PERIOD_NS ?= $(CORE_PERIOD_NS)
 ID_VALUE ?= 5A0B0100
 IDCODE_VALUE ?= 15B0B001
 
