@@ -54,3 +54,63 @@ loc-netlist-layout: netlist-present loc-patterns
 	  { tail -20 $(TEST_DIR)/loc_sdf.log; echo "no delays written, log in $(TEST_DIR)/loc_sdf.log"; exit 1; }
 	$(call run_passes,loc_netlist_tb$(comma)loc_netlist_access $(LOC_NETLIST_SOURCES) +delays=layout,\
 	  loc_netlist_layout,^launch on capture: 2 modes, .* all equal)
+
+# BAD INPUT OF THE PERIOD
+# The launch-on-capture run must capture one core period after the launch. The layout's delays at
+# LOC_PERIOD_CORNER get one capture path stretched by tests/cases/loc_sdf_stretch.py, so that the data
+# of LOC_PERIOD_FLOP reach it between LOC_PERIOD_SHORT_NS and LOC_PERIOD_LONG_NS after the launch edge
+# (the periods of the 1 GHz grade and of the 900 MHz releases). The run with clk_core at the short
+# period must fail on that flop alone, and the run at the long period must pass. The fast corner keeps
+# every other path well inside 1.000 ns. NETLIST, SCAN_CHAINS, LAYOUT_DEF and LAYOUT_SPEF are given as
+# for loc-netlist-layout. The runs take a folder of their own and 8 patterns in each mode, so that the
+# bench shows every miss of the flop (it shows 20), and make -j 2 runs them side by side.
+LOC_PERIOD_FLOP ?= u_release.r4_be[17]
+LOC_PERIOD_PATTERNS ?= 8
+LOC_PERIOD_BIT = $(shell $(PYTHON) scripts/loc_map.py --locate '$(LOC_PERIOD_FLOP)' $(SCAN_CHAINS))
+LOC_PERIOD_CORNER ?= fast
+LOC_PERIOD_SHORT_NS ?= 1.0
+LOC_PERIOD_LONG_NS ?= 1.111
+LOC_PERIOD_SDF = $(LOC_DIR)/$(FLOW_TOP)_$(LOC_PERIOD_CORNER)_stretched.sdf
+LOC_PERIOD_SOURCES = $(filter-out $(BENCH_PERIODS),$(LOC_NETLIST_SOURCES))
+# The bench's periods with clk_core at $(1) ns and clk_axi at twice that
+loc_periods = +core_period_ns=$(1) +axi_period_ns=$(shell awk 'BEGIN { print 2 * $(1) }') \
+  +tck_period_ns=$(TCK_PERIOD_NS) +shift_period_ns=$(SHIFT_PERIOD_NS)
+
+.PHONY: loc-netlist-period-bad loc-netlist-period-short loc-netlist-period-long
+
+$(LOC_PERIOD_SDF): THREADS = 3
+$(LOC_PERIOD_SDF): netlist-present loc-patterns
+	@test -f "$(LAYOUT_DEF)" || { echo "no layout at $(LAYOUT_DEF)"; exit 1; }
+	@test -f "$(LAYOUT_SPEF)" || { echo "no parasitics at '$(LAYOUT_SPEF)': give LAYOUT_SPEF"; exit 1; }
+	LOC_CORNER=$(LOC_PERIOD_CORNER) LOC_DEF=$(LAYOUT_DEF) LOC_SPEF=$(LAYOUT_SPEF) LOC_SDF=$(LOC_DIR)/$(FLOW_TOP)_$(LOC_PERIOD_CORNER).sdf \
+	  $(LAYOUT_RUN) scripts/loc_sdf.tcl > $(TEST_DIR)/loc_period_sdf.log 2>&1 || \
+	  { tail -20 $(TEST_DIR)/loc_period_sdf.log; echo "no delays written, log in $(TEST_DIR)/loc_period_sdf.log"; exit 1; }
+	$(PYTHON) tests/cases/loc_sdf_stretch.py --flop '$(LOC_PERIOD_FLOP)' --periods $(LOC_PERIOD_SHORT_NS) $(LOC_PERIOD_LONG_NS) \
+	  $(LOC_DIR)/$(FLOW_TOP)_$(LOC_PERIOD_CORNER).sdf $@ > $(TEST_DIR)/loc_period_stretch.log 2>&1 || \
+	  { cat $(TEST_DIR)/loc_period_stretch.log; exit 1; }
+	@cat $(TEST_DIR)/loc_period_stretch.log
+
+# The two halves, which loc-netlist-period-bad calls in its folder. Every miss must name the flop, and
+# every miss must be shown.
+loc-netlist-period-short: private export SIM_SDF = loc_netlist_tb.dut=$(LOC_PERIOD_SDF)
+loc-netlist-period-short: $(LOC_PERIOD_SDF)
+	$(call run_fails,loc_netlist_tb$(comma)loc_netlist_access $(LOC_PERIOD_SOURCES) $(call loc_periods,$(LOC_PERIOD_SHORT_NS)) \
+	  +delays=layout,loc_netlist_period_short,^LOC MISS WP_(IN|EX)TEST pattern [0-9]+: \
+	  $(LOC_PERIOD_BIT) $(subst [,\[,$(subst ],\],$(LOC_PERIOD_FLOP)))[^ ]* expected [01]$(comma) unloaded [01])
+	@log=$(TEST_DIR)/loc_netlist_period_short.log; \
+	if grep '^LOC MISS' $$log | grep -v -F ': $(LOC_PERIOD_BIT) $(LOC_PERIOD_FLOP)$$'; then \
+	  echo "loc_netlist_period_short: misses of more than $(LOC_PERIOD_FLOP)"; exit 1; fi; \
+	shown=$$(grep -c '^LOC MISS' $$log); \
+	misses=$$(sed -n 's/.*launch on capture: \([0-9]*\) misses.*/\1/p' $$log); \
+	test "$$shown" = "$$misses" || { echo "loc_netlist_period_short: $$misses misses, $$shown of them shown"; exit 1; }; \
+	echo "loc_netlist_period_short: clk_core at $(LOC_PERIOD_SHORT_NS) ns, $$misses misses, all of $(LOC_PERIOD_FLOP)"
+
+loc-netlist-period-long: private export SIM_SDF = loc_netlist_tb.dut=$(LOC_PERIOD_SDF)
+loc-netlist-period-long: $(LOC_PERIOD_SDF)
+	$(call run_passes,loc_netlist_tb$(comma)loc_netlist_access $(LOC_PERIOD_SOURCES) $(call loc_periods,$(LOC_PERIOD_LONG_NS)) \
+	  +delays=layout,loc_netlist_period_long,^launch on capture: 2 modes, .* all equal)
+
+loc-netlist-period-bad:
+	$(MAKE) --no-print-directory loc-netlist-period-short loc-netlist-period-long TEST_DIR=$(TEST_DIR)/loc_period \
+	  LOC_PATTERNS=$(LOC_PERIOD_PATTERNS)
+	@echo "loc period: the stretched $(LOC_PERIOD_FLOP) failed with clk_core at $(LOC_PERIOD_SHORT_NS) ns and passed at $(LOC_PERIOD_LONG_NS) ns"
