@@ -401,6 +401,23 @@ the release's IDCODE in a copy of the interface note, ``tap-netlist-bad`` in a
 copy of the release's ``idcode.svf``, and ``xprop-bad`` expects the ``ID`` with
 bit 8 cleared by its stuck read data bit.
 
+The clock periods come from make as well, in ns: ``CORE_PERIOD_NS`` (1.111),
+``AXI_PERIOD_NS`` (2.222, twice the core period), ``TCK_PERIOD_NS`` (20) and
+``SHIFT_PERIOD_NS`` (10). The netlist benches have no periods of their own and
+stop where one is missing (``make bench-periods-bad``). The generator writes
+the BIST wait and the STIL at-speed frames for ``PROCEDURES_PERIOD_NS``, which
+follows ``CORE_PERIOD_NS``. Release 1.3, the 1 GHz grade, has the RTL, ``ID``
+and IDCODE of release 1.2 and runs with ``CORE_PERIOD_NS=1.0
+AXI_PERIOD_NS=2.0``: its set ``procedures/release-1.3/`` waits 260 ``tck`` for
+the BIST instead of 287 and differs from release 1.2's in nothing else but the
+clock named in the comments. Until the interface note has a row for release
+1.3, the generator reads that of release 1.2 (``PROCEDURES_NOTE_RELEASE=1.2``).
+``make loc-netlist-period-bad``, given a layout's netlist, DEF and SPEF, shows
+on its delays that the launch-on-capture run captures one core period after the
+launch: with the path into ``u_release.r4_be[17]`` stretched to between 1.000
+and 1.111 ns, the run fails on that flop alone at 1.000 ns and passes at 1.111
+ns.
+
 .. list-table:: Runs with the values of each release (runs procedures-1 and procedures-2)
    :header-rows: 1
 
