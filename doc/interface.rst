@@ -438,6 +438,14 @@ field.
      - 0x5A0B_0102
      - 0x25B0_B001
      - ``ID`` and IDCODE give the release
+   * - 1.3
+     - 0x5A0B_0102
+     - 0x25B0_B001
+     - the 1 GHz grade of release 1.2
+
+Release 1.3 is a second implementation of release 1.2 with ``clk_core`` at
+1 GHz. The two grades read the same ``ID`` and IDCODE and differ only by their
+part marking, so software and the tester must take the grade from the marking.
 
 .. list-table:: Counters
    :header-rows: 1

@@ -61,14 +61,20 @@ GRADE_CHECKS = FLOW_DIR=$(GRADE_DIR) FLOW_SETTINGS=grade/settings.tcl NETLIST=$(
   SCAN_CHAINS=$(GRADE_DIR)/scan_chains.txt LAYOUT_DEF=$(GRADE_FINAL).def LAYOUT_SPEF=$(GRADE_FINAL).spef \
   FIGURES_STAGE=final TEST_DIR=$(GRADE_DIR)/tests FLOW_RTL_LIST=grade/design.json LOC_PRESET='$(ECO_CHANGED)' \
   PROCEDURES_RELEASE=1.3 PROCEDURES_RTL=$(METAL_SOURCES)/rtl PROCEDURES_DIR=procedures/release-1.3 \
-  ID_VALUE=5A0B0102 IDCODE_VALUE=25B0B001 CORE_PERIOD_NS=1.0 AXI_PERIOD_NS=2.0 TCK_PERIOD_NS=20 SHIFT_PERIOD_NS=10
+  ID_VALUE=5A0B0102 IDCODE_VALUE=25B0B001 CORE_PERIOD_NS=1.0 AXI_PERIOD_NS=2.0
 
 grade-signoff: grade-layout metal-layout
 	status=0; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/grade || status=1; \
+	$(MAKE) grade-netlist || status=1; \
+	$(MAKE) grade-screen grade-clock-arrival grade-ir-rails grade-ir-rails-bad grade-clock-arrival-bad || status=1; \
+	exit $$status
+
+# Netlist runs at the grade's clocks: zero delay, then launch-on-capture on the layout's delays at SS and FF
+grade-netlist: metal-sources
+	status=0; \
 	$(MAKE) netlist-checks $(GRADE_CHECKS) || status=1; \
 	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(GRADE_CHECKS) || status=1; \
-	$(MAKE) grade-screen grade-clock-arrival grade-ir-rails grade-ir-rails-bad grade-clock-arrival-bad || status=1; \
 	exit $$status
 
 # The grade's views are written in its own folder, with its own entry files of the constraints.
@@ -77,4 +83,4 @@ grade-handoff: metal-sources
 	  FLOW_SDC=constraints/flow_1g.sdc
 	$(MAKE) --no-print-directory grade-abstract grade-abstract-bad grade-tables
 
-.PHONY: grade-signoff grade-handoff
+.PHONY: grade-signoff grade-netlist grade-handoff

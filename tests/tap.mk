@@ -38,10 +38,10 @@ procedures-check:
 	@echo "procedures: $(PROCEDURES_DIR) matches the generator"
 
 # Every committed set against the generator, each with the RTL of its release and its clk_core period:
-# folder, release, RTL, period in ns and, for a grade, the release whose row of the interface note it
-# reads. Release 1.3 is the 1 GHz grade of release 1.2.
+# folder, release, RTL, period in ns and, optionally, the release whose row of the interface note it
+# reads. Release 1.3 is the 1 GHz grade of release 1.2 and has a row of its own.
 PROCEDURES_SETS = procedures:1.0:rtl:1.111 procedures/release-1.2:1.2:$(METAL_SOURCES)/rtl:1.111 \
-  procedures/release-1.3:1.3:$(METAL_SOURCES)/rtl:1.0:1.2
+  procedures/release-1.3:1.3:$(METAL_SOURCES)/rtl:1.0
 
 procedures-check-all: metal-sources
 	for set in $(PROCEDURES_SETS); do \
