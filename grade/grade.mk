@@ -67,7 +67,8 @@ grade-signoff: grade-layout metal-layout
 	status=0; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/grade || status=1; \
 	$(MAKE) grade-netlist || status=1; \
-	$(MAKE) grade-screen grade-clock-arrival grade-ir-rails grade-ir-rails-bad grade-clock-arrival-bad || status=1; \
+	$(MAKE) grade-screen grade-ir-rails grade-ir-rails-bad grade-clock-arrival-bad || status=1; \
+	$(MAKE) grade-clock-arrival ARRIVAL_MODELS= || status=1; \
 	exit $$status
 
 # Netlist runs at the grade's clocks: zero delay, then launch-on-capture on the layout's delays at SS and FF
@@ -81,6 +82,6 @@ grade-netlist: metal-sources
 grade-handoff: metal-sources
 	$(MAKE) --no-print-directory handoff-check test-procedures $(GRADE_CHECKS) HANDOFF_SDC_SUFFIX=_1g \
 	  FLOW_SDC=constraints/flow_1g.sdc
-	$(MAKE) --no-print-directory grade-abstract grade-abstract-bad grade-tables
+	$(MAKE) --no-print-directory grade-clock-arrival grade-abstract grade-abstract-bad grade-tables
 
 .PHONY: grade-signoff grade-netlist grade-handoff

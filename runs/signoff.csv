@@ -17,6 +17,25 @@ srob,setup_slack_ns,0.109464
 srob,synth_cells,23279
 srob,timed_endpoints,83071
 srob,wire_length_um,271136
+srob-1g,bench_cycles_per_store,3
+srob-1g,bench_head_to_egress_cycles,8
+srob-1g,bench_power_window_end_ns,6520
+srob-1g,bench_power_window_start_ns,4332
+srob-1g,cell_area_um2,4443.65
+srob-1g,core_area_um2,19477.5
+srob-1g,die_area_um2,20119.7
+srob-1g,die_aspect_ratio,1.4
+srob-1g,excepted_endpoints,9028
+srob-1g,exceptions,14
+srob-1g,hold_slack_ns,0.011071
+srob-1g,max_delays_ns,13
+srob-1g,period_ns,1
+srob-1g,power_mw,120.938
+srob-1g,setup_slack_ns,0.055976
+srob-1g,store_rate_per_us,333.333
+srob-1g,synth_cells,23817
+srob-1g,timed_endpoints,83071
+srob-1g,wire_length_um,285073
 srob-eco,bench_cycles_per_store,3
 srob-eco,bench_head_to_egress_cycles,8
 srob-eco,bench_power_window_end_ns,7243.7
@@ -35,21 +54,21 @@ srob-eco,setup_slack_ns,0.158288
 srob-eco,synth_cells,23640
 srob-eco,timed_endpoints,83071
 srob-eco,wire_length_um,282757
-srob-metal,bench_cycles_per_store,3.0
-srob-metal,bench_head_to_egress_cycles,8.0
+srob-metal,bench_cycles_per_store,3
+srob-metal,bench_head_to_egress_cycles,8
 srob-metal,bench_power_window_end_ns,7243.7
 srob-metal,bench_power_window_start_ns,4812.9
-srob-metal,cell_area_um2,4435.90668
-srob-metal,core_area_um2,19477.48032
-srob-metal,die_area_um2,20119.70016
+srob-metal,cell_area_um2,4435.91
+srob-metal,core_area_um2,19477.5
+srob-metal,die_area_um2,20119.7
 srob-metal,die_aspect_ratio,1.4
 srob-metal,excepted_endpoints,9032
 srob-metal,exceptions,14
 srob-metal,hold_slack_ns,0.012874
 srob-metal,max_delays_ns,13.333
 srob-metal,period_ns,1.111
-srob-metal,power_mw,108.8857357533202
+srob-metal,power_mw,108.886
 srob-metal,setup_slack_ns,0.158288
 srob-metal,synth_cells,23723
 srob-metal,timed_endpoints,83073
-srob-metal,wire_length_um,283135.609
+srob-metal,wire_length_um,283136
