@@ -57,9 +57,11 @@ grade-screen: $(METAL_FINAL).def
 # The netlist runs take the grade's final netlist, chains and parasitics, release 1.2's patched RTL, ID,
 # IDCODE and the grade's SVF set, with every clock period of the grade passed in. The counters keep
 # release 1.1's preset patterns. The frozen check reads release 1.2's final DEF.
-GRADE_CHECKS = FLOW_DIR=$(GRADE_DIR) FLOW_SETTINGS=grade/settings.tcl NETLIST=$(GRADE_FINAL).v \
+# The grade's flow settings go with every call, so that no rule can rebuild the grade's folder from
+# release 1.0's inputs.
+GRADE_CHECKS = $(GRADE_FLOW) NETLIST=$(GRADE_FINAL).v \
   SCAN_CHAINS=$(GRADE_DIR)/scan_chains.txt LAYOUT_DEF=$(GRADE_FINAL).def LAYOUT_SPEF=$(GRADE_FINAL).spef \
-  FIGURES_STAGE=final TEST_DIR=$(GRADE_DIR)/tests FLOW_RTL_LIST=grade/design.json LOC_PRESET='$(ECO_CHANGED)' \
+  FIGURES_STAGE=final TEST_DIR=$(GRADE_DIR)/tests LOC_PRESET='$(ECO_CHANGED)' \
   PROCEDURES_RELEASE=1.3 PROCEDURES_RTL=$(METAL_SOURCES)/rtl PROCEDURES_DIR=procedures/release-1.3 \
   ID_VALUE=5A0B0102 IDCODE_VALUE=25B0B001 CORE_PERIOD_NS=1.0 AXI_PERIOD_NS=2.0
 
@@ -80,8 +82,19 @@ grade-netlist: metal-sources
 
 # The grade's views are written in its own folder, with its own entry files of the constraints.
 grade-handoff: metal-sources
-	$(MAKE) --no-print-directory handoff-check test-procedures $(GRADE_CHECKS) HANDOFF_SDC_SUFFIX=_1g \
-	  FLOW_SDC=constraints/flow_1g.sdc
+	$(MAKE) --no-print-directory handoff-check test-procedures $(GRADE_CHECKS) HANDOFF_SDC_SUFFIX=_1g
 	$(MAKE) --no-print-directory grade-clock-arrival grade-abstract grade-abstract-bad grade-tables
 
 .PHONY: grade-signoff grade-netlist grade-handoff
+
+# PICTURE
+# doc/placement_1g.png is the grade's placement, drawn from its final DEF and committed. The grade's
+# own flow settings go with it, since the picture's rule would otherwise rebuild the layout from
+# release 1.0's inputs in the grade's folder.
+GRADE_PICTURE_LABEL = release 1.3, the 1 GHz grade (run grade-route-4)
+
+grade-picture:
+	$(MAKE) --no-print-directory placement-image $(GRADE_FLOW) PLACEMENT_LABEL='$(GRADE_PICTURE_LABEL)'
+	cp $(GRADE_DIR)/placement.png doc/placement_1g.png
+
+.PHONY: grade-picture
