@@ -80,9 +80,13 @@ grade-netlist: metal-sources
 	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(GRADE_CHECKS) || status=1; \
 	exit $$status
 
-# The grade's views are written in its own folder, with its own entry files of the constraints.
+# The grade's views are written in its own folder, with its own entry files of the constraints. The
+# layout files are named here, since the calling make exports those of release 1.0.
 grade-handoff: metal-sources
-	$(MAKE) --no-print-directory handoff-check test-procedures $(GRADE_CHECKS) HANDOFF_SDC_SUFFIX=_1g
+	$(MAKE) --no-print-directory handoff-check test-procedures $(GRADE_CHECKS) HANDOFF_SDC_SUFFIX=_1g \
+	  HANDOFF_NETLIST=$(GRADE_FINAL).v HANDOFF_DEF=$(GRADE_FINAL).def HANDOFF_SPEF=$(GRADE_FINAL).spef \
+	  HANDOFF_ODB=$(GRADE_FINAL).odb HANDOFF_GDS=$(GRADE_FINAL).gds HANDOFF_LAYOUT_SDC=$(GRADE_FINAL).sdc \
+	  HANDOFF_SCAN_CHAINS=$(GRADE_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory grade-clock-arrival grade-abstract grade-abstract-bad grade-tables
 
 .PHONY: grade-signoff grade-netlist grade-handoff
