@@ -87,7 +87,9 @@ grade-handoff: metal-sources
 	  HANDOFF_NETLIST=$(GRADE_FINAL).v HANDOFF_DEF=$(GRADE_FINAL).def HANDOFF_SPEF=$(GRADE_FINAL).spef \
 	  HANDOFF_ODB=$(GRADE_FINAL).odb HANDOFF_GDS=$(GRADE_FINAL).gds HANDOFF_LAYOUT_SDC=$(GRADE_FINAL).sdc \
 	  HANDOFF_SCAN_CHAINS=$(GRADE_DIR)/scan_chains.txt
-	$(MAKE) --no-print-directory grade-clock-arrival grade-abstract grade-abstract-bad grade-tables
+	$(MAKE) --no-print-directory grade-clock-arrival grade-abstract grade-abstract-bad grade-tables \
+	  GRADE_FIGURES_LOG=$(GRADE_DIR)/tests/layout_figures.log \
+	  $(if $(wildcard $(METAL_DIR)/tests/layout_figures.log),RELEASE_FIGURES_LOG=$(METAL_DIR)/tests/layout_figures.log)
 
 .PHONY: grade-signoff grade-netlist grade-handoff
 
