@@ -220,6 +220,106 @@ have no ``AOI21x1`` left, and the CSR cluster no ``OAI21x1``; a later fix there
 takes those from the nearest other cluster (``spare_pending_table_1`` for the CSR
 block, ``spare_pending_table_2`` for the TAP).
 
+1 GHz grade (release 1.3)
+-------------------------
+
+Release 1.3 is a second implementation of release 1.2 with ``clk_core`` at
+1.000 ns and ``clk_axi`` at 2.000 ns, built from the same RTL (specification,
+1 GHz grade (release 1.3)). ``make grade-handoff`` writes its views under
+``build/grade/handoff``, with the same file names as the other releases. Its
+tester files are ``procedures/release-1.3/`` (test procedures, Releases).
+
+What stays, so that the top floorplan does not change:
+
+- the outline (167.832 x 119.880 um), the keep-out and its openings on M1 to
+  M4, the pin shapes and the pin order, which the sign-off's frozen check
+  compared with release 1.2's final DEF and ``make grade-abstract`` compared in
+  the abstract (run grade-full-2);
+- the M9 supply pins and the bump sites (8 ``VDD``, 9 ``VSS``), since M8 and
+  M9 are drawn as in release 1.2;
+- ``ID`` and IDCODE, which read as in release 1.2, so the grade is told apart
+  by the part marking only.
+
+What the top changes:
+
+- its clocks: ``clk_core`` at 1.000 ns and the divided ``clk_axi`` at
+  2.000 ns, with ``tck`` and the shift clock unchanged;
+- the timing models, SDCs, netlist, SPEF and GDS, which are the grade's own;
+- its own drop ahead of the bump sites, read again at the grade's current.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+At the workload the grade draws 120.9 mW against 108.9 mW of release 1.2 (run
+grade-full-2). The grid is stronger on M6 and M7 under the same bump sites,
+so the block's drop is lower than release 1.2's at a higher current:
+
+.. list-table:: Static drop share at 1 GHz (run grade-full-2)
+   :header-rows: 1
+
+   * - rail
+     - block, limit
+     - block, measured
+     - left to the top of 2.4%
+     - needed ahead of the bumps at 1 GHz
+   * - ``VDD``
+     - 1.48%
+     - 1.25%, 8.73 mV
+     - 1.15%
+     - 0.91%
+   * - ``VSS``
+     - 1.13%
+     - 1.01%, 7.07 mV
+     - 1.39%
+     - 1.27%
+
+The figures ahead of the bumps are release 1.2's share (0.82% and 1.14%)
+grown with the current. The top must read its own drop again at the grade's
+current.
+
+Clock
+~~~~~
+
+The top balances its ``clk_core`` tree to the block's mean arrival at the
+port registers. The grade's is 215.3 ps at SS, 2.2 ps after release 1.2's
+213.1 ps (run grade-full-2, ``make grade-clock-arrival``), so a top balanced
+to release 1.2 keeps its balance within the 10 ps that the specification
+allows. The clock tree groups of the two sets of func models:
+
+.. list-table:: ``clk_core`` clock tree in the func models, 0 ps input transition (runs release-1.2 and grade-handoff-3)
+   :header-rows: 1
+
+   * - corner
+     - release 1.2 (ps)
+     - release 1.3 (ps)
+   * - SS
+     - 165.1 to 240.5
+     - 171.3 to 251.9
+   * - TT
+     - 121.0 to 184.6
+     - 127.5 to 189.9
+   * - FF
+     - 95.8 to 153.7
+     - 103.0 to 155.7
+
+The table takes the shortest ``min_clock_tree_path`` and the longest
+``max_clock_tree_path`` of rise and fall (``scripts/clock_arrival.py``), so its
+release 1.2 range is wider than the one given under Timing models. The grade's
+tree is 6 to 11 ps longer at its ends, while its mean at the port registers
+moved 2.2 ps.
+
+Spares
+~~~~~~
+
+The grade carries release 1.1's spare set: 154 cells in 11 clusters of the
+same kinds and counts (``INVx2`` x 2, ``BUFx2`` x 2, ``NAND2x1`` x 2,
+``NOR2x1`` x 2, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x1``,
+``DFFHQNx1`` and a ``TIELOx1`` tie cell each), placed with the logic beside
+the registers of their units: three for the pending table, two for release,
+one each for ingress, slot table, filter and CSR, one for the TAP, BIST and
+wrapper control, and one for egress and the device port. None is used. Their
+names are those of release 1.1 (``spare_<unit>_<cluster>_<kind>_<index>``).
+
 Hand-off files
 --------------
 
