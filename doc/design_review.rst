@@ -240,3 +240,74 @@ list. The ``WS_EXTEST`` run of R24 shifts three patterns through all 973
 boundary cells through the TAP and checks 3,178 ``tdo`` bits and every output
 pin after each Update-DR. Both fail on a net of the netlist held at a constant
 (``doc/verification.rst``, Netlist runs of our own).
+
+Review of the 1 GHz grade
+-------------------------
+
+The plan's section on the 1 GHz grade (release 1.3) and its limits were read
+against the requirements and release 1.2's figures before the grade was built.
+G1 to G5 were found there, and each fix is in the Stockerau-ROB specification,
+section 1 GHz grade (release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 14 6
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - G1
+     - The floorplan script places the south pins from the filter block's
+       left edge, the west pins under the header pair and each egress byte
+       group on its payload row, so a macro moved for a path class moves up to
+       96 pins and the frozen pin comparison with release 1.2 fails.
+     - blocks
+     - The grade places its pins from release 1.2's pin shapes
+       (``grade/pins_release_1.2.txt``), whatever the macros' places.
+     - the frozen check against release 1.2's final DEF (ports, pins, pin
+       order, outline) in grade-full-2; ``grade-check-floorplan`` in CI;
+       ``make grade-abstract``
+     - passes
+   * - G2
+     - At 1 GHz release 1.2's grid would drop about 1.75% (VDD) and 1.40%
+       (VSS), and the drop ahead of the bumps grows to 0.91% and 1.27%, so the
+       sums exceed 2.4%.
+     - blocks
+     - The block holds 1.48% on VDD (locked) and 1.13% on VSS (our own check),
+       and M6 and M7 carry more of the current under the same bump sites
+       (grade-ir-1).
+     - the sign-off's ir check and ``make grade-ir-rails`` on its per-net
+       report in grade-full-2
+     - passes
+   * - G3
+     - Upsizing for 1 GHz leaves the 54% within one point that the floorplan
+       check holds, since release 1.2 sits at 54.7%.
+     - degrades
+     - Timing by Vt first and sizing within the band, with the repair margins
+       set for the grade (grade-route-2 to grade-route-4); the band stays.
+     - the layout figures of the final layout (54.8%) and the floorplan check
+       in CI
+     - passes
+   * - G4
+     - Nothing held the clock insertion delay, so a new tree could clock the
+       port registers 20 ps later and cost the top hold margin on ingress and
+       part of the egress budget.
+     - degrades
+     - The mean ``clk_core`` arrival at the port registers stays within 10 ps
+       of 213.1 ps at SS.
+     - ``make grade-clock-arrival`` on the sign-off report of grade-full-2
+     - passes
+   * - G5
+     - The netlist benches and the power workload ran at 1.111 ns, so a
+       1,050 ps capture path passed a run called 1 GHz, and the power check
+       fails a workload 11% off the SDC's period.
+     - blocks
+     - Every netlist bench takes its periods from make, the grade's design
+       description runs the bench at 1.000 ns, and a launch-on-capture run at
+       1.000 ns is shown failing on a capture path stretched past 1 ns.
+     - the grade's netlist runs at 1.000 ns; ``loc-netlist-period-bad``; the
+       sign-off's power check in grade-full-2
+     - passes

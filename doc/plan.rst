@@ -1192,3 +1192,253 @@ and the base layers, with no exception:
    * - hold slack
      - at least +12.873 ps
      - release 1.1's sign-off (+12.9 ps), as recorded to the femtosecond
+
+1 GHz grade (release 1.3)
+-------------------------
+
+The faster product runs every scale-up port at 1 GHz. Release 1.3 is a second
+implementation of release 1.2's function with ``clk_core`` at 1.000 ns and
+``clk_axi`` at 2.000 ns, built from the RTL in its own flow folder
+(``build/grade``) with its own settings (``grade/settings.tcl``). It drops into
+the same top floorplan: the outline, keep-out, pin shapes, pin order and the
+M8/M9 grid under the bump sites are release 1.2's. Release 1.2 stays the
+900 MHz grade, and releases 1.0 to 1.2 rebuild to their final DEFs.
+
+The sources are release 1.2's (``rtl/`` with the patches of ``eco/`` and
+``eco/metal/``), unchanged, so ``ID`` and IDCODE read as in release 1.2 and the
+part marking tells the grades apart. No RTL timing fix was needed, and no cycle
+was added.
+
+Periods and bounds
+~~~~~~~~~~~~~~~~~~
+
+``tck`` stays at 20 ns and the shift period at 10 ns. The grade's entry files
+(``constraints/*_1g.sdc``) set the core and AXI periods before they read
+``srob.sdc``, and every bound stated as one period follows them: the reset
+bounds of ``rst_core_n`` and ``rst_axi_n`` become 1,000 and 2,000 ps, and the
+bound on the ``tck`` crossings 1,000 ps. The 900 MHz entry files leave the
+periods at 1,111 and 2,222 ps. Uncertainty (30 ps setup, 8 ps hold) and OCV
+(5%, 10% on the typical-only macro views) are unchanged.
+
+Port budgets
+~~~~~~~~~~~~
+
+The neighbours and the top's wires are the same in both grades, so the outside
+delays stay in ps and the block absorbs the whole 111 ps (222 ps on AXI). With
+the register and skew terms of the table in Ports:
+
+.. list-table:: Port budgets inside the block at 1 GHz (ps, estimate)
+   :header-rows: 1
+
+   * - ports
+     - period
+     - outside
+     - inside at 1 GHz
+     - inside at 900 MHz
+   * - ingress in
+     - 1,000
+     - 500
+     - 379
+     - 490
+   * - ``ing_ready``
+     - 1,000
+     - 500
+     - 335
+     - 446
+   * - device in
+     - 1,000
+     - 445
+     - 434
+     - 545
+   * - device out
+     - 1,000
+     - 445
+     - 390
+     - 501
+   * - ``egr_credit``
+     - 1,000
+     - 610
+     - 269
+     - 380
+   * - egress out
+     - 1,000
+     - 610
+     - 225
+     - 336
+   * - AXI in
+     - 2,000
+     - 1,100
+     - 779
+     - 1,001
+   * - AXI out
+     - 2,000
+     - 1,100
+     - 735
+     - 957
+
+The specification rounds the same budgets with 5 ps less register time (about
+384, 439, 230 and 274 ps for ingress, device inputs, egress outputs and
+``egr_credit``).
+
+Release 1.2 at 1 GHz
+~~~~~~~~~~~~~~~~~~~~
+
+Before the first layout of the grade, release 1.2's routed database was timed
+with the grade's constraints in every mode, setup at SS and hold at FF
+(``make grade-screen``, run grade-screen-1). An endpoint that misses there is
+one that had less than 111 ps (``clk_core``) or 222 ps (``clk_axi``) at 900 MHz.
+None missed. The flow's own timing reads about 30 ps under the sign-off's on
+this layout (+128.1 against +158.3 ps at 900 MHz), so the worst setup slack of
++17.1 ps stands for about +47 ps at sign-off.
+
+.. list-table:: Setup path classes of release 1.2 under 50 ps at 1 GHz (flow timing, SS)
+   :header-rows: 1
+
+   * - class
+     - worst
+     - endpoints under 100 ps
+   * - ``u_pending_table`` ``valid`` to device-port wrapper cells
+     - +17.1
+     - 27
+   * - ``ing_ready`` output
+     - +39.1
+     - 1
+   * - ``u_filter`` queue to ``u_pending_table.alloc_conflict``
+     - +40.9
+     - 1
+   * - ``u_release`` R4 line to the pending table's byte-enable gates
+     - +42.1
+     - 17
+   * - ingress wrapper cells to ``u_csr`` error status
+     - +46.7
+     - 32
+   * - ``u_csr`` counter carries
+     - +47.9
+     - 88
+   * - ingress wrapper cells to the skid-buffer gates
+     - +48.5
+     - 19
+
+``clk_core`` endpoints by setup slack: 3 under 25 ps, 23 from 25 to 50, 83
+from 50 to 75, 237 from 75 to 111 and 14,915 above. The worst ``clk_axi``
+endpoint has between 150 and 222 ps. Hold is not moved by the period (+12.9 ps
+at FF on the scan shift path). So the grade needs no RTL change and no macro
+move: the synthesis at 1.000 ns and the flow's repair take up the classes above,
+and the macros and pins stay where release 1.2 has them.
+
+Area and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The free core is 18,577.5 um2 and the floorplan check holds utilization at 54%
+within one point, which left release 1.2 (54.7%) about 56 um2 of growth.
+Timing is taken by threshold voltage first: synthesis maps at 1.000 ns with
+the same SLVT price, and the flow's repair swaps Vt before it sizes. The SLVT
+share is held by the layout figures to the cap of 35%.
+
+Grid
+~~~~
+
+At the 1 GHz workload, with the macro power scaled to 3.34 and 2.78 mW, release
+1.2's grid would drop about 1.75% on VDD and 1.40% on VSS. The block must keep
+1.48% and 1.13%, so that the drop ahead of the bump sites (0.91% and 1.27% at
+the 1 GHz current) still fits in 2.4%.
+
+We found where the drop is taken with the flow's own drop analysis
+(``scripts/ir_estimate.tcl``) on release 1.2's final database, at the 1 GHz
+powers of release 1.2's workload and the same feed points, by setting the
+resistance of one layer or a group of layers near zero (run grade-ir-1). This
+estimate reads 18% above the sign-off at 900 MHz (1.87% against 1.58% on VDD),
+so its figures are compared with each other only.
+
+.. list-table:: Drop estimate at the 1 GHz current, release 1.2's grid
+   :header-rows: 1
+
+   * - layers set near zero
+     - VDD
+     - VSS
+   * - none
+     - 2.08%
+     - 1.65%
+   * - M9
+     - 0.96%
+     - 1.08%
+   * - M8
+     - 1.19%
+     - 1.02%
+   * - M7
+     - 1.01%
+     - 1.07%
+   * - M6
+     - 1.06%
+     - 0.87%
+   * - M5
+     - 1.17%
+     - 1.15%
+   * - any one via layer V5 to V8
+     - 1.90 to 2.04%
+     - 1.54 to 1.61%
+   * - M8, M9 and V8
+     - 0.73%
+     - 0.76%
+   * - M5 to M9 and their vias
+     - 0.33%
+     - 0.33%
+
+Each metal layer from M5 to M9 takes a share, the vias little. The drop is
+taken spreading sideways from the bumps through the upper layers, and the worst
+points are the payload macros, whose power is the largest and farthest from the
+VDD bump rows. M8 and M9 already give each net 31.5% of their area, as far as
+the spacing of wide metal allows, and they must stay under the same bump sites.
+So M7 and M6 take the current: M7 grows from 6.3% to 27.8% of its area for
+each net, as straps of 0.6 um every 2.16 um (the deck allows M7 no wider than
+0.64 um), and M6 from 6.7% to 13.3%, as straps of 0.576 um on the old 4.32 um
+pitch. M5 stays as it was, since its straps feed the rails and the macro pins.
+
+.. list-table:: Grid variants, drop estimate at the 1 GHz current
+   :header-rows: 1
+
+   * - M6 and M7 straps for each net
+     - VDD
+     - VSS
+   * - release 1.2 (M6 0.288/4.32, M7 0.544/8.64)
+     - 2.08%
+     - 1.65%
+   * - M7 1.6/8.64
+     - 1.78%
+     - 1.42%
+   * - M7 2.4/8.64
+     - 1.56%
+     - 1.29%
+   * - M7 2.4/8.64, M6 0.576/4.32
+     - 1.55%
+     - 1.15%
+   * - M7 0.6/2.16, M6 0.576/4.32 (grade)
+     - 1.54%
+     - 1.13%
+
+Scaled by the 900 MHz ratio of sign-off to estimate (0.845), the grade's grid
+gives about 1.30% and 0.96%. The M7 straps leave about 72% of M7 and 73% of M6
+to signals, which at release 1.2's global-route demand (14% of M7, 35% of M6)
+is ample.
+
+Clock, spares and decap
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built with release 1.2's settings, and the mean ``clk_core``
+arrival at the port registers must stay within 10 ps of 213.1 ps at SS, so
+that the top's balance still holds (``make grade-clock-arrival``). The spare
+clusters are release 1.1's, the same kinds, counts and units, but placed with
+the logic after global placement rather than by ECO. Decap follows the rule of
+Decoupling capacitance: 110 pF, since the charge a cycle does not change with
+the clock.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/srob_1g.toml`` includes the grade's locked limits and the common
+settings, its five modes from the grade's entry files, a workload at the
+bench's 1.000 ns and a frozen table against release 1.2's final DEF that keeps
+ports, pins, pin order and outline, with no exception. The bench is the
+released one with its twelve runs at 1.000 ns. The project's own checks hold
+the VSS drop at 1.13%, the clock arrival, the utilization band and SLVT share,
+and compare the grade's abstract with release 1.2's.

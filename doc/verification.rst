@@ -643,3 +643,34 @@ Not checked
   IDCODE shift register are those of release 1.1 and were not mutated by
   these patches.
 - All runs use seed 1.
+
+1 GHz grade
+-----------
+
+Release 1.3 runs release 1.2's RTL at ``clk_core`` 1.000 ns. The released
+bench is used as it is. The grade's design description (``grade/design.json``)
+gives ``clk_core`` 1.000 ns and ``clk_axi`` 2.000 ns, so the sign-off runs
+the same twelve bench runs with ``+period_ns=1.0``, and the power workload
+runs at the SDC's period. Coverage and mutants are judged with the same bars.
+
+Every netlist bench takes its clock periods as plusargs (``+core_period_ns``,
+``+axi_period_ns``, ``+tck_period_ns``, ``+shift_period_ns``) from make
+(``CORE_PERIOD_NS`` and the like, with the 900 MHz periods as defaults), and
+stops if one it needs is missing or if ``clk_axi`` is not ``clk_core``
+divided by two (``make bench-periods-bad``). In launch-on-capture, launch and
+capture are exactly one core period apart. ``make grade-netlist`` runs scan
+shift, X, BIST through the TAP, the TAP and ``WS_EXTEST`` replays of
+``procedures/release-1.3`` and launch-on-capture, zero-delay and on the
+layout's delays at SS and FF, on the grade's final netlist at its clocks.
+
+A run at 1.000 ns must fail where a capture path takes between 1.000 and
+1.111 ns. Run loc-period-bad-1 stretched one such path in release 1.2's SDF:
+the run at 1.000 ns failed on that flop alone, and the run at 1.111 ns passed
+(``runs/loc-period-bad-1.rst``).
+
+Not checked for the grade: the ``clk_axi`` paths at speed (as in the other
+releases), the two timing-check counts of the simulator in the 1.000 ns
+runs at FF, which it reports without names, and the launch-on-capture period
+test on the grade's own SDF, since the stretch is chosen on release 1.2's
+netlist.
+
