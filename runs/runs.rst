@@ -651,15 +651,128 @@ the commit named, which holds the change they led to.
      - 0 (router), 0 (deck)
      - 4,436
      - 28,992
+   * - grade-screen-1
+     - eb86f4a
+     - release 1.2's routed database timed at the 1 GHz grade's constraints, every mode, SS and FF: no endpoint missed
+     - +17.1 (flow)
+     - 0
+     - +12.9
+     - n/a
+     - n/a
+     - 4,436
+     - 28,992
+   * - grade-ir-1
+     - tree, eb86f4a
+     - drop estimate on release 1.2's database at the 1 GHz current: layers set near zero one by one, then wider M6 and M7 straps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - grade-route-1
+     - tree, 5f12eb7
+     - the grade from RTL to GDS (M7 2.4/8.64, M6 0.576/4.32): 54.9% of the free core
+     - +88.3
+     - 0
+     - +12.9
+     - 0
+     - 0 (router)
+     - 4,473
+     - 30,359
+   * - grade-full-1
+     - tree, ead94ad
+     - whole sign-off of grade-route-1: FAIL on drc (M7.W.2, M7 at most 0.64 um) and record (no srob-1g rows)
+     - +99.7 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - 30 markers M7.W.2
+     - 4,473
+     - 30,359
+   * - grade-route-2
+     - tree, 418ddab
+     - M7 straps 0.6/2.16: 55.1% of the free core, over the band
+     - +84.6
+     - 0
+     - +12.0
+     - 0
+     - 0 (router)
+     - 4,505
+     - 30,522
+   * - grade-drc-2
+     - tree, 418ddab
+     - sign-off drc and ir alone on grade-route-2: pass, VDD 1.25%, VSS 1.01%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (deck)
+     - 4,505
+     - 30,522
+   * - grade-route-3
+     - tree, 6ef6771
+     - setup margin 40 ps at the tree and global route: 55.0%, still over
+     - +61.3
+     - 0
+     - +12.1
+     - 0
+     - 0 (router)
+     - 4,491
+     - 30,654
+   * - grade-route-4
+     - 6ef6771
+     - setup margin 20 ps and hold margin 10 ps: 54.8%, DEF ff0b3e41...
+     - +51.0
+     - 0
+     - +12.1
+     - 0
+     - 0 (router)
+     - 4,444
+     - 29,970
+   * - grade-full-2
+     - 6ef6771
+     - whole sign-off of grade-route-4 with --record: SIGNOFF PASS srob-1g (29)
+     - +56.0 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,444
+     - 29,970
+   * - grade-handoff-3
+     - 346a9ac
+     - hand-off views of grade-route-4 read back; abstract equal to release 1.2's; arrival 215.3 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,444
+     - 29,970
+   * - loc-period-bad-1
+     - dbe0a6b
+     - launch-on-capture on release 1.2's FF SDF with one path stretched to 1.045 ns: fails at 1.000 ns on that flop, passes at 1.111 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
 ``signoff-final.rst``, ``bench-2.rst``, ``closure-1.rst``, ``release-1.0.rst``,
 ``eco-1.rst``, ``release-1.1.rst``, ``procedures-1.rst``,
-``masks-1.rst``, ``metal-1.rst``, ``release-1.2.rst``.
+``masks-1.rst``, ``metal-1.rst``, ``release-1.2.rst``, ``grade-screen-1.rst``,
+``grade-ir-1.rst``, ``grade-full-1.rst``, ``grade-route-2.rst``,
+``grade-handoff-3.rst``, ``loc-period-bad-1.rst``.
 ``signoff.csv`` holds the figures that the last whole sign-off of each
 configuration recorded: signoff-closure for ``srob``, which release-1.0
-matched, eco-full-1 for ``srob-eco`` and metal-full-1 for ``srob-metal``. ``release-1.0-paths.txt`` holds
+matched, eco-full-1 for ``srob-eco``, metal-full-1 for ``srob-metal`` and grade-full-2
+for ``srob-1g``. ``release-1.0-paths.txt`` holds
 the worst setup and hold path of each mode in release-1.0, and
 ``release-1.1-paths.txt`` and ``release-1.2-paths.txt`` those of release-1.1
 and release-1.2, written by
