@@ -1335,6 +1335,13 @@ Timing is taken by threshold voltage first: synthesis maps at 1.000 ns with
 the same SLVT price, and the flow's repair swaps Vt before it sizes. The SLVT
 share is held by the layout figures to the cap of 35%.
 
+Release 1.2's repair margins (85 ps setup and 15 ps hold at the tree and global
+route) took 1,474 endpoints into setup repair at 1 GHz and put the grade at
+55.1%, over the band. The flow's timing reads about 30 ps under the sign-off's,
+so the grade repairs setup to 20 ps and hold to 10 ps there, and the ECO stage
+still repairs hold below 10 ps on the routed layout. The grade then sits at
+54.8% with 6.9% SLVT (runs grade-route-2 to grade-route-4).
+
 Grid
 ~~~~
 
@@ -1417,7 +1424,8 @@ pitch. M5 stays as it was, since its straps feed the rails and the macro pins.
      - 1.13%
 
 Scaled by the 900 MHz ratio of sign-off to estimate (0.845), the grade's grid
-gives about 1.30% and 0.96%. The M7 straps leave about 72% of M7 and 73% of M6
+gives about 1.30% and 0.96%. The sign-off read 1.25% and 1.01% on the grade's
+final layout (run grade-full-2). The M7 straps leave about 72% of M7 and 73% of M6
 to signals, which at release 1.2's global-route demand (14% of M7, 35% of M6)
 is ample.
 
