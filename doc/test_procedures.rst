@@ -344,7 +344,7 @@ nothing else that the TAP reaches, so the SVF sets of the releases differ in
 the instruction at its end without a scan). The tester must replay the set of
 the part's release.
 
-.. list-table:: IDCODE by release (``make procedures-check-all``, run procedures-1)
+.. list-table:: IDCODE by release (``make procedures-check-all``, runs procedures-1 and release-1.3)
    :header-rows: 1
 
    * - release
@@ -364,9 +364,16 @@ the part's release.
      - ``procedures/release-1.2/``
      - the patched copy that ``make metal-sources`` writes
        (``build/metal/src/rtl``)
+   * - 1.3 (1 GHz grade)
+     - 0x25B0_B001
+     - ``procedures/release-1.3/``, at a 1.000 ns core period
+     - the same patched copy as release 1.2
 
 A release 1.0 part and a release 1.1 part give the same IDCODE, so the tester
-cannot tell them apart through the TAP.
+cannot tell them apart through the TAP, and neither can it tell the two grades
+of release 1.2 apart. The tester must take the grade from the part marking and
+replay the set of that grade, since the BIST wait and the at-speed frames
+follow the core period.
 
 The netlist runs, their bad inputs and ``make test-procedures`` take the
 release's values from these make variables. The defaults serve releases 1.0
@@ -410,13 +417,14 @@ follows ``CORE_PERIOD_NS``. Release 1.3, the 1 GHz grade, has the RTL, ``ID``
 and IDCODE of release 1.2 and runs with ``CORE_PERIOD_NS=1.0
 AXI_PERIOD_NS=2.0``: its set ``procedures/release-1.3/`` waits 260 ``tck`` for
 the BIST instead of 287 and differs from release 1.2's in nothing else but the
-clock named in the comments. Until the interface note has a row for release
-1.3, the generator reads that of release 1.2 (``PROCEDURES_NOTE_RELEASE=1.2``).
+clock named in the comments. The generator reads release 1.3's own row of the
+interface note, which gives release 1.2's values (``PROCEDURES_NOTE_RELEASE``
+can name another row for a grade without one).
 ``make loc-netlist-period-bad``, given a layout's netlist, DEF and SPEF, shows
 on its delays that the launch-on-capture run captures one core period after the
 launch: with the path into ``u_release.r4_be[17]`` stretched to between 1.000
 and 1.111 ns, the run fails on that flop alone at 1.000 ns and passes at 1.111
-ns.
+ns (run loc-period-bad-1, on release 1.2's layout).
 
 .. list-table:: Runs with the values of each release (runs procedures-1 and procedures-2)
    :header-rows: 1
