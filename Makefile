@@ -76,7 +76,6 @@ signoff: signoff-layouts
 	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) handoff test-procedures $(FINAL_CHECKS) || status=1; \
-	$(MAKE) grade-handoff || status=1; \
 	exit $$status
 
 signoff-layouts:

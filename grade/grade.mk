@@ -80,6 +80,12 @@ grade-netlist: metal-sources
 	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(GRADE_CHECKS) || status=1; \
 	exit $$status
 
+# make handoff writes the grade's views after those of releases 1.0 to 1.2, whose calls in their own
+# folders must not repeat it.
+ifeq ($(FLOW_DIR),build/srob)
+handoff: grade-handoff
+endif
+
 # The grade's views are written in its own folder, with its own entry files of the constraints. The
 # layout files are named here, since the calling make exports those of release 1.0.
 grade-handoff: metal-sources
