@@ -761,6 +761,16 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - ci-dry-9
+     - bfae647
+     - CI in a clean clone with the grade's group as a third: exit 0 in 20 min 22 s, beside a whole sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
