@@ -771,6 +771,16 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - release-1.3
+     - a036ba9
+     - make signoff in a fresh clone, layouts built first beside each other (10 min): releases 1.0, 1.1, 1.2 and the 1 GHz grade SIGNOFF PASS (29, 30, 30, 30), netlist runs and hand-off of all four; then --release on srob-1g: SIGNOFF PASS
+     - +56.0 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,444
+     - 29,970
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
@@ -778,12 +788,14 @@ Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``eco-1.rst``, ``release-1.1.rst``, ``procedures-1.rst``,
 ``masks-1.rst``, ``metal-1.rst``, ``release-1.2.rst``, ``grade-screen-1.rst``,
 ``grade-ir-1.rst``, ``grade-full-1.rst``, ``grade-route-2.rst``,
-``grade-handoff-3.rst``, ``loc-period-bad-1.rst``.
+``grade-handoff-3.rst``, ``loc-period-bad-1.rst``, ``release-1.3.rst``.
 ``signoff.csv`` holds the figures that the last whole sign-off of each
 configuration recorded: signoff-closure for ``srob``, which release-1.0
 matched, eco-full-1 for ``srob-eco``, metal-full-1 for ``srob-metal`` and grade-full-2
-for ``srob-1g``. ``release-1.0-paths.txt`` holds
+for ``srob-1g``. The ``--record`` of grade-full-2 wrote the other rows again,
+rounded to six figures, and the record checks of release-1.3 passed on them.
+``release-1.0-paths.txt`` holds
 the worst setup and hold path of each mode in release-1.0, and
-``release-1.1-paths.txt`` and ``release-1.2-paths.txt`` those of release-1.1
-and release-1.2, written by
+``release-1.1-paths.txt``, ``release-1.2-paths.txt`` and ``release-1.3-paths.txt``
+those of release-1.1, release-1.2 and release-1.3, written by
 ``scripts/signoff_paths.py``.
