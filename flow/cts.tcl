@@ -10,6 +10,7 @@ set clock_max_skew 35              ;# ps, well inside the 55 ps that port regist
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lift 2             ;# levels above the register leaves at which the macro clock buffers are fed
+set macro_clock_gates 0            ;# 1 where a clock gate drives each macro clock pin (release 1.4)
 set setup_margin 85
 set hold_margin 15
 apply_grade_settings
@@ -24,13 +25,36 @@ set block [ord::get_db_block]
 # MACRO CLOCK PINS
 # The tree builder would put the 14 macros on a tree of their own and clock them far from their
 # registers. They are taken off before the tree is built and hung on the register tree after it.
+# Where a clock gate drives the pin (macro_clock_gates), the gate's clock input is taken off in its
+# place and the gate stays on the pin: the gate is then fed where the pin's buffer would be, and the
+# buffer goes between gate and pin.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni $macro_clock_pins || [$iterm getNet] eq "NULL"} { continue }
-    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+    if {$macro_clock_gates} {
+      set gate [net_driver [$iterm getNet]]
+      if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+      }
+      if {[llength [[$iterm getNet] getITerms]] != 2} {
+        error "clock gate [$gate getName] drives more than the macro clock pin [$inst getName]"
+      }
+      set gate_clock [$gate findITerm CLK]
+      lappend macro_clocks [list $iterm [[$gate_clock getNet] getName] $gate]
+      $gate_clock disconnect
+    } else {
+      lappend macro_clocks [list $iterm [[$iterm getNet] getName] ""]
+      $iterm disconnect
+    }
   }
 }
 puts "macro clock pins taken off the tree: [llength $macro_clocks]"
@@ -49,13 +73,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 proc plain_flop {inst} {
   set master [$inst getMaster]
   expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
 }
 
 proc buffer_input {inst} {
@@ -92,7 +109,7 @@ foreach root [lsort -unique [lmap pair $macro_clocks {lindex $pair 1}]] {
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set index 0
 foreach pair $macro_clocks {
-  lassign $pair iterm root
+  lassign $pair iterm root gate
   set macro [$iterm getInst]
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -117,17 +134,33 @@ foreach pair $macro_clocks {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "macro_clock_buffer_$index"]
   set net [odb::dbNet_create $block "macro_clock_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
+  set box [$macro getBBox]
+  if {$gate eq ""} {
+    [$buffer findITerm A] connect $tap
+  } else {
+    # the gate's output net now ends at the buffer, and the gate is fed from the tap
+    set gate_net [$iterm getNet]
+    $gate_net setSigType CLOCK
+    [$buffer findITerm A] connect $gate_net
+    $iterm disconnect
+    [$gate findITerm CLK] connect $tap
+  }
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  set box [$macro getBBox]
   if {$x - [$box xMin] < [$box xMax] - $x} {
     set buffer_x [expr {[$box xMin] - round(2.0 * $dbu)}]
+    set gate_x [expr {$buffer_x - round(1.5 * $dbu)}]
   } else {
     set buffer_x [expr {[$box xMax] + round(1.0 * $dbu)}]
+    set gate_x [expr {$buffer_x + round(1.0 * $dbu)}]
   }
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
+  if {$gate ne ""} {
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+    puts [format "macro clock gate: %s feeds %s" [$gate getName] [$buffer getName]]
+  }
   puts [format "macro clock: %s/%s by %s from %s, leaf buffer %s %.1f um away" [$macro getName] \
     [[$iterm getMTerm] getName] [$buffer getName] [$tap getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
   incr index
