@@ -11,6 +11,7 @@ include tests/tests.mk
 include eco/eco.mk
 include eco/metal/metal.mk
 include grade/grade.mk
+include lp/lp.mk
 include tests/metal.mk
 include tests/counters.mk
 include tests/masks.mk
