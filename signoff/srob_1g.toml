@@ -1,4 +1,4 @@
-include = ["signoff/srob_1g.limits.toml", "signoff/srob_common.toml"]
+include = ["signoff/srob_1g.limits.toml", "signoff/srob_common.toml", "signoff/srob_modes_1g.toml"]
 name = "srob-1g"
 design = "grade/design.json"
 related_clocks = [["clk_core", "clk_axi"]]
@@ -13,27 +13,6 @@ layout = "build/grade"
 synth = "$layout/synth/srob.v"
 def = "$layout/final/srob.def"
 gds = "$layout/final/srob.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/mode_func_1g.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mode_shift_1g.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/mode_capture_1g.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/mode_bist_1g.sdc"]
-
-[[mode]]
-name = "tap"
-sdc = ["constraints/mode_tap_1g.sdc"]
 
 # FROZEN
 # The top floorplan does not change: ports, pin shapes, pin order and outline are release 1.2's.
