@@ -7,8 +7,8 @@
 source grade/settings.tcl
 
 # MACRO CLOCK GATES
-# A clock gate drives each macro clock pin. The clock-tree stage feeds each gate where the macro's
-# buffer was fed in release 1.3 and keeps the buffer between gate and pin, which holds the clock slew
-# at the macro pin.
+# A clock gate drives each macro clock pin, and the clock-tree stage keeps the buffer between gate and
+# pin, which holds the clock slew at the macro pin. The gate adds about one buffer's delay, so it is
+# fed one level higher than release 1.3's buffers to keep the macro pins' arrival.
 set macro_clock_gates 1
 set macro_clock_lift 3
