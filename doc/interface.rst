@@ -442,10 +442,17 @@ field.
      - 0x5A0B_0102
      - 0x25B0_B001
      - the 1 GHz grade of release 1.2
+   * - 1.4
+     - 0x5A0B_0102
+     - 0x25B0_B001
+     - the 1 GHz grade with gated macro clocks
 
 Release 1.3 is a second implementation of release 1.2 with ``clk_core`` at
 1 GHz. The two grades read the same ``ID`` and IDCODE and differ only by their
 part marking, so software and the tester must take the grade from the marking.
+Release 1.4 is a low-power revision of release 1.3 with the same function,
+clocks, pins and registers. It also reads the same ``ID`` and IDCODE, so the
+three revisions are told apart by their marking alone.
 
 .. list-table:: Counters
    :header-rows: 1
