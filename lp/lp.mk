@@ -85,3 +85,63 @@ lp-stage-screen:
 	    > $(LP_STUDY_DIR)/$(LP_SCREEN_STAGE)_$$0.log 2>&1 || { tail -5 $(LP_STUDY_DIR)/$(LP_SCREEN_STAGE)_$$0.log; exit 255; }'
 
 .PHONY: lp-stage-screen
+
+# CLOCK GATES IN THE LAYOUT
+# Each macro clock pin behind its own gate and buffer, in the final DEF. Release 1.3's final DEF, which
+# has no gates, and a copy of release 1.4's with a flop on one gate's output must fail.
+LP_GATE_BAD = $(LP_DIR)/tests/gate_fanout_bad
+
+lp-gate-fanout:
+	$(PYTHON) scripts/gate_fanout.py $(LP_FINAL).def
+
+lp-gate-fanout-bad:
+	@mkdir -p $(LP_DIR)/tests
+	$(call expect_miss,$(PYTHON) scripts/gate_fanout.py $(GRADE_FINAL).def,$(LP_GATE_BAD)_release_1.3.log,^GATE MISS u_payload_ram_0.u_macro/rclk: buffer)
+	$(PYTHON) tests/cases/gate_fanout_extra_load.py $(LP_FINAL).def $(LP_GATE_BAD).def
+	$(call expect_miss,$(PYTHON) scripts/gate_fanout.py $(LP_GATE_BAD).def,$(LP_GATE_BAD).log,^GATE MISS u_header_ram_1.u_macro/wclk: buffer)
+	@echo "lp-gate-fanout-bad: release 1.3's layout and a gate with a second load both fail"
+
+.PHONY: lp-gate-fanout lp-gate-fanout-bad
+
+# SIGN-OFF OF RELEASE 1.4
+# The netlist runs take release 1.4's final netlist, chains and parasitics, its patched RTL and the
+# grade's SVF set (the generator writes the same files for release 1.4), with every clock period of the
+# grade passed in. The frozen check reads release 1.3's final DEF. The flow settings go with every call,
+# so that no rule can rebuild the folder from release 1.0's inputs.
+LP_SIGNOFF_DIR = $(SIGNOFF_OUT)/lp
+LP_CHECKS = $(LP_FLOW) NETLIST=$(LP_FINAL).v \
+  SCAN_CHAINS=$(LP_DIR)/scan_chains.txt LAYOUT_DEF=$(LP_FINAL).def LAYOUT_SPEF=$(LP_FINAL).spef \
+  FIGURES_STAGE=final TEST_DIR=$(LP_DIR)/tests LOC_PRESET='$(ECO_CHANGED)' \
+  PROCEDURES_RELEASE=1.4 PROCEDURES_RTL=$(LP_SOURCES)/rtl PROCEDURES_DIR=procedures/release-1.3 \
+  ID_VALUE=5A0B0102 IDCODE_VALUE=25B0B001 CORE_PERIOD_NS=1.0 AXI_PERIOD_NS=2.0
+# The grade's own checks of its sign-off report, read for release 1.4 beside release 1.3
+LP_GRADE_CHECKS = GRADE_SIGNOFF_DIR=$(LP_SIGNOFF_DIR) GRADE_HANDOFF_DIR=$(LP_DIR)/handoff GRADE_NAME='release 1.4' \
+  RELEASE_SIGNOFF_DIR=$(SIGNOFF_OUT)/grade RELEASE_HANDOFF_DIR=$(GRADE_DIR)/handoff RELEASE_NAME='release 1.3' \
+  GRADE_CHECKS_DIR=$(LP_DIR)/grade_checks
+
+lp-signoff: lp-layout grade-layout
+	status=0; \
+	signoff run $(LP_SIGNOFF_CONFIG) -j $(JOBS) --out $(LP_SIGNOFF_DIR) || status=1; \
+	$(MAKE) lp-netlist || status=1; \
+	$(MAKE) lp-gate-fanout lp-gate-fanout-bad || status=1; \
+	$(MAKE) grade-ir-rails grade-ir-rails-bad grade-clock-arrival-bad $(LP_GRADE_CHECKS) || status=1; \
+	$(MAKE) grade-clock-arrival ARRIVAL_MODELS= $(LP_GRADE_CHECKS) || status=1; \
+	exit $$status
+
+# Netlist runs at 1 GHz: zero delay, then launch-on-capture on the layout's delays at SS and FF
+lp-netlist: lp-sources
+	status=0; \
+	$(MAKE) netlist-checks $(LP_CHECKS) || status=1; \
+	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(LP_CHECKS) || status=1; \
+	exit $$status
+
+# Views of release 1.4 in its own folder, with the grade's entry files of the constraints, and its
+# abstract against release 1.3's
+lp-handoff: lp-sources
+	$(MAKE) --no-print-directory handoff-check test-procedures $(LP_CHECKS) HANDOFF_SDC_SUFFIX=_1g \
+	  HANDOFF_NETLIST=$(LP_FINAL).v HANDOFF_DEF=$(LP_FINAL).def HANDOFF_SPEF=$(LP_FINAL).spef \
+	  HANDOFF_ODB=$(LP_FINAL).odb HANDOFF_GDS=$(LP_FINAL).gds HANDOFF_LAYOUT_SDC=$(LP_FINAL).sdc \
+	  HANDOFF_SCAN_CHAINS=$(LP_DIR)/scan_chains.txt
+	$(MAKE) --no-print-directory grade-clock-arrival grade-abstract $(LP_GRADE_CHECKS)
+
+.PHONY: lp-signoff lp-netlist lp-handoff
