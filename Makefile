@@ -65,29 +65,59 @@ early: $(FLOW_DIR)/place.def
 FINAL_CHECKS = NETLIST=$(FLOW_FINAL).v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
   LAYOUT_DEF=$(FLOW_FINAL).def LAYOUT_SPEF=$(FLOW_FINAL).spef FIGURES_STAGE=final
 
-# The layouts of release 1.0 and its two ECOs are built in turn, beside the 1 GHz grade's. Release 1.0
-# is then judged first, then release 1.1, the ECO on its final database, release 1.2, the metal-only
-# ECO on release 1.1's, and the grade, one sign-off at a time, and then the hand-off views of all four.
+# The layouts of release 1.0 and its two ECOs are built in turn, beside those of the 1 GHz grade and its
+# low-power revision. make signoff checks that releases 1.0 to 1.3 rebuild to their released DEFs and
+# judges release 1.4 with its netlist runs and hand-off views. make signoff-all judges every release,
+# one sign-off at a time, and writes the hand-off views of all five.
 signoff: signoff-layouts
 	status=0; \
+	$(MAKE) released-layouts-check released-layouts-check-bad || status=1; \
+	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) lp-handoff || status=1; \
+	exit $$status
+
+signoff-all: signoff-layouts
+	status=0; \
+	$(MAKE) released-layouts-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) netlist-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(FINAL_CHECKS) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) lp-signoff || status=1; \
 	$(MAKE) handoff test-procedures $(FINAL_CHECKS) || status=1; \
+	$(MAKE) lp-handoff || status=1; \
 	exit $$status
 
 signoff-layouts:
-	$(MAKE) -j 2 release-layouts grade-layout
+	$(MAKE) -j 2 release-layouts grade-layouts
 
 release-layouts:
 	$(MAKE) signoff-layout
 	$(MAKE) eco-layout
 	$(MAKE) metal-layout
 
-.PHONY: signoff-layouts release-layouts
+grade-layouts:
+	$(MAKE) grade-layout
+	$(MAKE) lp-layout
+
+# RELEASED LAYOUTS
+# Releases 1.0 to 1.3 must rebuild to the final DEFs of their release runs, listed in
+# signoff/released_layouts.sha256. A copy of the list with one checksum changed must fail.
+released-layouts-check:
+	sha256sum -c signoff/released_layouts.sha256
+
+released-layouts-check-bad:
+	@mkdir -p $(SIGNOFF_OUT)
+	sed '1s/^./0/; 1s/^00/11/' signoff/released_layouts.sha256 > $(SIGNOFF_OUT)/released_layouts_bad.sha256
+	@if sha256sum -c $(SIGNOFF_OUT)/released_layouts_bad.sha256 > $(SIGNOFF_OUT)/released_layouts_bad.log 2>&1; then \
+	  echo "released-layouts-check-bad: a changed checksum passed"; exit 1; fi
+	@grep -E '^build/srob/final/srob.def: FAILED$$' $(SIGNOFF_OUT)/released_layouts_bad.log
+	@echo "released-layouts-check-bad: the changed checksum fails"
+
+.PHONY: signoff-all signoff-layouts release-layouts grade-layouts released-layouts-check released-layouts-check-bad
+
 
 # Launch-on-capture on the final layout's delays, at SS and at FF, each in a folder of its own
 loc-netlist-layout-ss loc-netlist-layout-ff: loc-netlist-layout-%:
