@@ -16,6 +16,7 @@ include tests/metal.mk
 include tests/counters.mk
 include tests/masks.mk
 include tests/grade_checks.mk
+include tests/shadow.mk
 
 SIGNOFF_CONFIG = signoff/srob.toml
 SIGNOFF_OUT = build/signoff
