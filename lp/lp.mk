@@ -70,7 +70,15 @@ lp-check-floorplan: lp-sources
 lp-equiv: lp-sources
 	$(MAKE) --no-print-directory equiv-place $(LP_FLOW)
 
-.PHONY: lp-sources lp-synth lp-place lp-cts lp-global-route lp-layout lp-check-floorplan lp-equiv
+# Constraints and taps of release 1.4 on its placed layout
+lp-early: lp-place
+	signoff run $(LP_SIGNOFF_CONFIG) -j $(JOBS) --early $(LP_DIR)/place.def --out $(SIGNOFF_OUT)/lp_early
+
+# The released bench on release 1.4's sources at 1000 ps, and the lock
+lp-function: lp-sources
+	signoff run $(LP_SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/lp_function
+
+.PHONY: lp-sources lp-synth lp-place lp-cts lp-global-route lp-layout lp-check-floorplan lp-equiv lp-early lp-function
 
 # ENABLE PATHS AND MACRO CLOCKS OF A STAGE
 # The same screen on release 1.4's layout after the tree (placement estimates) or routed (its SPEF),
