@@ -1450,3 +1450,169 @@ ports, pins, pin order and outline, with no exception. The bench is the
 released one with its twelve runs at 1.000 ns. The project's own checks hold
 the VSS drop at 1.13%, the clock arrival, the utilization band and SLVT share,
 and compare the grade's abstract with release 1.2's.
+
+Power recovery of the 1 GHz grade (release 1.4)
+-----------------------------------------------
+
+The faster product carries eight blocks, and release 1.3 takes 120.9 mW on the
+workload. Release 1.4 is a low-power revision of the grade with the workload's
+power at most 90 mW. It keeps release 1.3's function, clocks, outline,
+keep-out, pin shapes, pin order and M8/M9 grid under the same bump sites, and is
+built from its own patched RTL in its own flow folder (``build/lp``, settings in
+``lp/settings.tcl``). Releases 1.0 to 1.3 rebuild to their final DEFs.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's final layout was signed off again and its workload power split by
+kind (``scripts/power_kinds.py``, run lp-study-1). The macro clock pins are
+charged 1.345 pJ on each edge in the macros' Liberty, whatever the enables do,
+so each of the 24 pins takes 2.69 mW at 1 GHz.
+
+.. list-table:: Workload power of release 1.3 by kind (mW, run lp-study-1)
+   :header-rows: 1
+
+   * - kind
+     - power
+   * - fixed macro power of the specification (10 x 3.34, 4 x 2.78)
+     - 44.52
+   * - macro clock pins
+     - 64.56
+   * - macro data, address and enable pins
+     - 0.44
+   * - clock tree
+     - 2.09
+   * - flops
+     - 4.11
+   * - other logic
+     - 3.36
+   * - leakage (TT)
+     - 1.85
+   * - total
+     - 120.94
+
+Only the clock pins are worth gating. The workload releases 600 stores in
+2,188 cycles, so each payload port is enabled on about one cycle in 3.6, a
+filter bank on fewer, and a gate that passes only enabled edges would leave
+about 15 mW of the 64.6 mW. With the covering enables below the block should
+land near 73 mW, 17 mW under the goal. The other levers pay little: holding
+the macro inputs when idle acts on 0.44 mW, flop clock gating on part of
+4.11 mW, and Vt recovery on part of 1.85 mW of leakage with 6.9% SLVT cells.
+None of them is needed for the goal, and none is taken.
+
+Enable screen
+~~~~~~~~~~~~~
+
+A gate placed where the macro's clock buffer is fed sees its clock edge at the
+buffer's input, about 67 ps ahead of the macro pin, and needs 57 to 66 ps of
+setup at SS in place of the macro's 50 ps. Before the first layout, release
+1.3's macro enable paths were timed at SS in the functional and BIST modes
+(``make lp-enable-screen``, ``scripts/enable_screen.py``, run lp-study-1), and
+the slack at the gate taken as the slack at the pin, less the buffer's lead,
+less 16 ps of extra setup.
+
+.. list-table:: Macro enable paths of release 1.3 against a gate's edge (SS, ps, run lp-study-1)
+   :header-rows: 1
+
+   * - enables
+     - start
+     - slack at the pin
+     - lead
+     - slack at the gate
+   * - header write (``wen_in``)
+     - ``u_ingress`` skid count
+     - 197.9
+     - 67.0
+     - 114.9
+   * - header read (``ren_in``)
+     - ``u_filter`` active
+     - 270.9
+     - 67.5
+     - 187.4
+   * - filter chip enables (``ce_in``)
+     - ``u_release`` R2 line
+     - 271.7
+     - 68.1
+     - 187.6
+   * - payload write
+     - ingress valid wrapper cell
+     - 345.7
+     - 62.7
+     - 267.0
+   * - payload read
+     - ``u_release`` R5 valid
+     - 473.4
+     - 63.2
+     - 394.2
+   * - BIST enables (all macros)
+     - ``u_mbist`` enables
+     - 495.1
+     - 63.2
+     - 415.9
+
+No class comes under 60 ps at the gate, so the payload and filter gates take
+their pins' own enables. The header read and write enables are the two that are
+decided in the access cycle through the fill bypass and the 128:1 slot
+multiplexers. They keep over 100 ps in release 1.3's placement, but that margin
+rests on where placement puts the header macros and the slot table, so these two
+take a covering enable of flops as planned and their paths no longer pass the
+multiplexers.
+
+Change
+~~~~~~
+
+The RTL change is one patch (``lp/rtl.patch``) on top of release 1.2's patched
+RTL. Each macro wrapper has one ``srob_clock_gate`` for each clock pin
+(``rclk``, ``wclk``, the filter RAM's ``clk``), with ``scan_en`` on the test
+enable as for every other clock gate. The gate enable is the BIST enable in
+BIST mode and the wrapper's gate enable input otherwise.
+
+.. list-table:: Gate enables
+   :header-rows: 1
+
+   * - pin
+     - gate enable outside BIST
+     - pin enable it covers
+   * - payload ``rclk``
+     - ``payload_rd_en``
+     - the same
+   * - payload ``wclk``
+     - ``payload_wr_en[k]``
+     - the same
+   * - filter ``clk``
+     - ``bank_en[k]``
+     - the same
+   * - header ``wclk``
+     - ``source_valid & phase == PHASE_HEADER``
+     - ``header_wr_en``, which needs ``consume`` and so ``source_valid``
+   * - header ``rclk``
+     - ``active & credit_available & table_available & ~alloc_hold``
+     - ``release_valid``, which adds ``head_ready`` and ``~commit_waiting``
+
+The macro enable pins keep their exact conditions. The macro models and views
+change state and read data only on an edge with the pin's enable high, so a
+gated edge with the enable low did nothing, and every register, macro content
+and read data is unchanged in every mode as long as each pin's enable implies
+its gate enable. In shift the gates are open. In capture the loaded enables
+decide, and BIST runs through the same gates. ``ID`` and IDCODE read as in
+releases 1.2 and 1.3, and no cycle is added.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.3's clock-tree stage takes the macro clock pins off the tree and
+hangs each on a BUFx4 fed two levels above the nearest register leaf, which
+clocks the macros about one buffer ahead of their registers. With
+``macro_clock_gates`` set (release 1.4 only), the stage takes the gate's clock
+input off the tree in place of the pin, keeps the BUFx4 between the gate and
+the pin, places the gate beside the buffer and feeds it from the tap after the
+tree is built. An ICGx1 alone would drive the 25 fF pin with about 330 ps of
+slew at SS.
+
+The gate adds about one buffer's delay. Fed at release 1.3's level (run
+lp-cts-1), the macro pins came 21.5 ps later than release 1.3's on average
+(placement estimates at SS) and the tree stage's hold repair took 2,591 buffers
+against release 1.3's 2,076. Fed one level higher (run lp-cts-2,
+``macro_clock_lift`` 3), they came 3.7 ps earlier on average (from 34.7 ps
+earlier to 19.2 ps later), the hold repair took 1,006 buffers, and the gates'
+enables kept 156 ps or more at SS. Release 1.4 takes the higher tap.

@@ -7,7 +7,8 @@ RUN is a sign-off output folder: power/instances.tsv (each instance's internal, 
 power), power/macro*.lib (the macros' Liberty as the run read it) and activity/activity.tcl (each
 pin's toggle density and duty). LIMITS is the configuration's limits file, whose macro_mw entries give
 the fixed power added to each macro instance. The kinds are: the fixed macro power, the macro clock
-pins (toggle density times the Liberty energy of each edge), the other macro pins, the clock tree
+pins (toggle density times the Liberty energy of each edge, also shown by macro group and pin), the
+other macro pins, the clock tree
 (clock buffers and clock gates, with the macro clock gates also shown alone), flops, other logic, and
 the leakage of all cells. Every file must be there and every macro clock pin must have an activity.
 """
@@ -75,6 +76,7 @@ def kinds(run, macro_mw):
                             "clock tree", "of which macro clock gates", "flops", "logic", "leakage"], 0.0)
     gates = 0
     pins = 0
+    groups = {}
     with open(table) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             cell = row["cell"]
@@ -90,7 +92,10 @@ def kinds(run, macro_mw):
                     name = f"{row['instance']}.{pin}"
                     if name not in density:
                         fail(f"no activity for {name}")
-                    clock += density[name] / 2 * (rise + fall) * 1e-12 * 1e3
+                    power = density[name] / 2 * (rise + fall) * 1e-12 * 1e3
+                    group = f"{re.sub(r'_[0-9]+$', '', row['instance'].split('.')[0])} {pin}"
+                    groups[group] = groups.get(group, 0.0) + power
+                    clock += power
                     pins += 1
                 result["macro clock pins"] += clock
                 result["macro data, address and enable pins"] += dynamic - clock
@@ -104,6 +109,8 @@ def kinds(run, macro_mw):
             else:
                 result["logic"] += dynamic
     result["total"] = sum(v for k, v in result.items() if not k.startswith("of which"))
+    for group in sorted(groups):
+        result[f"clock pins {group}"] = groups[group]
     return result, pins, gates
 
 
@@ -120,9 +127,10 @@ def main():
         fail(f"{args.limits} gives no macro_mw")
     names = args.names or args.runs
     columns = [kinds(run, macro_mw) for run in args.runs]
-    print(f"{'kind (mW)':40}" + "".join(f"{name:>14}" for name in names))
+    width = max(14, *(len(name) + 2 for name in names))
+    print(f"{'kind (mW)':40}" + "".join(f"{name:>{width}}" for name in names))
     for kind in columns[0][0]:
-        print(f"{kind:40}" + "".join(f"{column[kind]:14.2f}" for column, _, _ in columns))
+        print(f"{kind:40}" + "".join(f"{column[kind]:{width}.2f}" for column, _, _ in columns))
     for name, (_, pins, gates) in zip(names, columns):
         print(f"{name}: {pins} macro clock pins, {gates} macro clock gates")
 
