@@ -17,6 +17,7 @@ include tests/counters.mk
 include tests/masks.mk
 include tests/grade_checks.mk
 include tests/shadow.mk
+include tests/gates.mk
 
 SIGNOFF_CONFIG = signoff/srob.toml
 SIGNOFF_OUT = build/signoff
@@ -24,11 +25,11 @@ SIGNOFF_OUT = build/signoff
 .PHONY: test function early signoff
 
 # CHECKS RUN IN CI
-# The checks of release 1.0's layout, those of the later releases' patches and those of the 1 GHz grade
-# share no folder, so the three groups run side by side, each in order. The last two keep their cell
-# models apart.
-test: metal-sources
-	$(MAKE) -j 3 --output-sync=recurse test-layout-run test-releases-run test-grade-run
+# The checks of release 1.0's layout, those of the later releases' patches, those of the 1 GHz grade
+# and those of its low-power revision share no folder, so the four groups run side by side, each in
+# order. The last three keep their cell models apart.
+test: metal-sources lp-sources
+	$(MAKE) -j 4 --output-sync=recurse test-layout-run test-releases-run test-grade-run test-lp-run
 
 # Each group runs serially, since some of its targets take files that an earlier one writes.
 test-layout-run:
@@ -40,6 +41,9 @@ test-releases-run:
 test-grade-run:
 	$(MAKE) -j 1 test-grade TEST_DIR=build/tests_grade
 
+test-lp-run:
+	$(MAKE) -j 1 test-lp TEST_DIR=build/tests_lp
+
 test-layout: function decap-capacitance decap-capacitance-bad place check-floorplan check-floorplan-bad check-floorplan-swap \
   equiv-place early netlist-checks netlist-checks-bad
 
@@ -50,7 +54,13 @@ test-releases: eco-function counters-bench counters-bench-old counters-mutants c
 # sign-off, and the released bench at 1000 ps
 test-grade: grade-place grade-check-floorplan grade-equiv grade-early grade-function
 
-.PHONY: test-layout-run test-releases-run test-grade-run test-layout test-releases test-grade
+# Release 1.4 through placement with its floorplan, pin and scan check, equivalence and early
+# sign-off, the released bench, the formal proofs of the gate enables, the equivalence with release
+# 1.2's RTL outside the wrappers, and the shadow-macro runs, each with its bad cases
+test-lp: lp-place lp-check-floorplan lp-equiv lp-early lp-function lp-gate-proof lp-gate-proof-bad \
+  lp-rtl-equiv lp-rtl-equiv-bad lp-shadow lp-shadow-bad
+
+.PHONY: test-layout-run test-releases-run test-grade-run test-lp-run test-layout test-releases test-grade test-lp
 
 # Bench, coverage and mutants on the RTL
 function:

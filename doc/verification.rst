@@ -674,3 +674,58 @@ runs at FF, which it reports without names, and the launch-on-capture period
 test on the grade's own SDF, since the stretch is chosen on release 1.2's
 netlist.
 
+
+Gated macro clocks (release 1.4)
+--------------------------------
+
+Release 1.4 puts a clock gate on each of the 24 macro clock pins. Gating is
+safe when every pin's enable implies its gate's enable in every cycle, since a
+macro changes its contents and read data only on an edge with its enable high.
+Three checks show that, each seen failing on a gate with a wrong enable. The
+released bench runs unchanged on release 1.4's sources in the sign-off.
+
+.. list-table:: Checks of the gated macro clocks (run lp-proofs-1)
+   :header-rows: 1
+
+   * - check
+     - what it shows
+     - result
+     - bad input
+   * - ``make lp-gate-proof``
+     - ``enable |-> gate enable`` for each pin, by k-induction from any state
+       of the flattened block, with the macros and kit cells as boxes
+       (``tests/formal/``)
+     - 24 of 24 proved
+     - header macro 0's write gate on the read cover: only that pin fails
+   * - ``make lp-rtl-equiv``
+     - everything outside the macro wrappers equals release 1.2's patched RTL
+       (wrappers as boxes, registers as cut points), and inside each wrapper
+       every macro pin but the clocks is the same function
+     - 45,701, 352 and 212 points proved
+     - the header macros' read enables on the read cover: both fail
+   * - ``make lp-shadow``
+     - a copy of each macro model on the ungated clock, bound into the 14
+       wrappers (``tests/shadow/``), matches the gated macro in contents and
+       read data at every cycle of all twelve bench runs and of the memory
+       BIST through the TAP at 1 GHz
+     - 13 runs pass, 93,058 macro cycles compared in the workload
+     - the header write gate on the read cover (contents) and filter bank 3's
+       gate on its write enable (read data) each fail on their own macro
+
+The proof needs no reachable-state assumption, because each property is a
+same-cycle implication of flops and ports. Its counterexample for the bad input
+starts from an unconstrained state and was not replayed from reset. The
+equivalence pairs registers and boxes by instance name, compares flop clocks,
+and treats asynchronous resets as next-state logic. In the workload the gates
+passed 30,910 of 159,552 clock pin edges, 27,472 of them with the pin's enable
+high; the rest are opened by the two covering enables of the header macros.
+
+Not checked for release 1.4:
+
+- The shadow runs are zero-delay RTL runs with the kit's gate model, so enable
+  timing into the gate's latch and skew between gated and ungated pins rest on
+  static timing.
+- ``scan_en`` is low in every shadow run, so the gates' test enable is shown
+  only by the netlist scan shift and launch-on-capture runs.
+- The shadow compares X with X as equal, so words never written match
+  trivially, and the last half cycle of a run is not compared.
