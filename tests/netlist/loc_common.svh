@@ -97,6 +97,10 @@
     trst_n = 1'b0;
     #(tck_period_ns * 1.5);
     trst_n = 1'b1;
+    // tck starts half a period after the reset is released. Started at once, its first rising
+    // edge could fall on the release itself, and on the layout's delays the reset then reaches
+    // some of the TAP's state flops after that edge and splits the state.
+    #(tck_period_ns / 2);
     tck_running = 1'b1;
     tap_idle(2);
     tap_instruction(WIR_ACCESS);
