@@ -11,6 +11,7 @@ set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lift 2             ;# levels above the register leaves at which the macro clock buffers are fed
 set macro_clock_gates 0            ;# 1 where a clock gate drives each macro clock pin (release 1.4)
+set macro_clock_tap_buffer ""      ;# a buffer beside the tap that drives each gate's clock wire, if given
 set setup_margin 85
 set hold_margin 15
 apply_grade_settings
@@ -143,7 +144,20 @@ foreach pair $macro_clocks {
     $gate_net setSigType CLOCK
     [$buffer findITerm A] connect $gate_net
     $iterm disconnect
-    [$gate findITerm CLK] connect $tap
+    if {$macro_clock_tap_buffer eq ""} {
+      [$gate findITerm CLK] connect $tap
+    } else {
+      # the wire to the gate hangs on a small buffer beside the tap, not on the tree above it
+      set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_tap_buffer] "macro_clock_tap_$index"]
+      set tap_net [odb::dbNet_create $block "macro_clock_feed_$index"]
+      $tap_net setSigType CLOCK
+      [$tap_buffer findITerm A] connect $tap
+      [$tap_buffer findITerm Y] connect $tap_net
+      [$gate findITerm CLK] connect $tap_net
+      lassign [[net_driver $tap] getLocation] tap_x tap_y
+      $tap_buffer setLocation $tap_x $tap_y
+      $tap_buffer setPlacementStatus PLACED
+    }
   }
   [$buffer findITerm Y] connect $net
   $iterm connect $net
