@@ -84,11 +84,12 @@ lp-function: lp-sources
 # The same screen on release 1.4's layout after the tree (placement estimates) or routed (its SPEF),
 # for the arrival at the macro clock pins against release 1.3's.
 LP_SCREEN_STAGE ?= cts
+LP_SCREEN_DB ?= $(LP_DIR)/$(LP_SCREEN_STAGE).odb
 
 lp-stage-screen:
 	@mkdir -p $(LP_STUDY_DIR)
 	for mode in $(LP_SCREEN_MODES); do echo $$mode; done | \
-	  xargs -P 2 -L 1 sh -c 'DB=$(LP_DIR)/$(LP_SCREEN_STAGE).odb SPEF=$(LP_SCREEN_SPEF) SDC=constraints/mode_$${0}_1g.sdc \
+	  xargs -P 2 -L 1 sh -c 'DB=$(LP_SCREEN_DB) SPEF=$(LP_SCREEN_SPEF) SDC=constraints/mode_$${0}_1g.sdc \
 	    OUT=$(LP_STUDY_DIR)/$(LP_SCREEN_STAGE)_$$0.rpt $(ROUTER) -threads 2 -no_init -exit scripts/enable_screen.tcl \
 	    > $(LP_STUDY_DIR)/$(LP_SCREEN_STAGE)_$$0.log 2>&1 || { tail -5 $(LP_STUDY_DIR)/$(LP_SCREEN_STAGE)_$$0.log; exit 255; }'
 

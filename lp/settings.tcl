@@ -9,6 +9,9 @@ source grade/settings.tcl
 # MACRO CLOCK GATES
 # A clock gate drives each macro clock pin, and the clock-tree stage keeps the buffer between gate and
 # pin, which holds the clock slew at the macro pin. The gate adds about one buffer's delay, so it is
-# fed one level higher than release 1.3's buffers to keep the macro pins' arrival.
+# fed one level higher than release 1.3's buffers. The wire to each gate hangs on a BUFx8 beside the
+# tap: hung on the tap itself, the 24 wires slowed the upper tree and put the port registers 11.8 ps
+# past the arrival that the top balances to.
 set macro_clock_gates 1
 set macro_clock_lift 3
+set macro_clock_tap_buffer BUFx8_ASAP7_75t_L
