@@ -88,16 +88,19 @@ endif
 
 # The grade's views are written in its own folder, with its own entry files of the constraints. The
 # layout files are named here, since the calling make exports those of release 1.0.
-grade-handoff: metal-sources
-	$(MAKE) --no-print-directory handoff-check test-procedures $(GRADE_CHECKS) HANDOFF_SDC_SUFFIX=_1g \
-	  HANDOFF_NETLIST=$(GRADE_FINAL).v HANDOFF_DEF=$(GRADE_FINAL).def HANDOFF_SPEF=$(GRADE_FINAL).spef \
-	  HANDOFF_ODB=$(GRADE_FINAL).odb HANDOFF_GDS=$(GRADE_FINAL).gds HANDOFF_LAYOUT_SDC=$(GRADE_FINAL).sdc \
-	  HANDOFF_SCAN_CHAINS=$(GRADE_DIR)/scan_chains.txt
+grade-handoff: grade-handoff-views
 	$(MAKE) --no-print-directory grade-clock-arrival grade-abstract grade-abstract-bad grade-tables \
 	  GRADE_FIGURES_LOG=$(GRADE_DIR)/tests/layout_figures.log \
 	  $(if $(wildcard $(METAL_DIR)/tests/layout_figures.log),RELEASE_FIGURES_LOG=$(METAL_DIR)/tests/layout_figures.log)
 
-.PHONY: grade-signoff grade-netlist grade-handoff
+# The views alone, which release 1.4's hand-off compares with its own
+grade-handoff-views: metal-sources
+	$(MAKE) --no-print-directory handoff-check test-procedures $(GRADE_CHECKS) HANDOFF_SDC_SUFFIX=_1g \
+	  HANDOFF_NETLIST=$(GRADE_FINAL).v HANDOFF_DEF=$(GRADE_FINAL).def HANDOFF_SPEF=$(GRADE_FINAL).spef \
+	  HANDOFF_ODB=$(GRADE_FINAL).odb HANDOFF_GDS=$(GRADE_FINAL).gds HANDOFF_LAYOUT_SDC=$(GRADE_FINAL).sdc \
+	  HANDOFF_SCAN_CHAINS=$(GRADE_DIR)/scan_chains.txt
+
+.PHONY: grade-signoff grade-netlist grade-handoff grade-handoff-views
 
 # PICTURE
 # doc/placement_1g.png is the grade's placement, drawn from its final DEF and committed. The grade's

@@ -128,14 +128,17 @@ LP_GRADE_CHECKS = GRADE_SIGNOFF_DIR=$(LP_SIGNOFF_DIR) GRADE_HANDOFF_DIR=$(LP_DIR
   RELEASE_SIGNOFF_DIR=$(SIGNOFF_OUT)/grade RELEASE_HANDOFF_DIR=$(GRADE_DIR)/handoff RELEASE_NAME='release 1.3' \
   GRADE_CHECKS_DIR=$(LP_DIR)/grade_checks
 
+# The netlist runs go beside the sign-off, which they do not read.
 lp-signoff: lp-layout grade-layout
 	status=0; \
-	signoff run $(LP_SIGNOFF_CONFIG) -j $(JOBS) --out $(LP_SIGNOFF_DIR) || status=1; \
-	$(MAKE) lp-netlist || status=1; \
+	$(MAKE) -k -j 2 --output-sync=target lp-signoff-run lp-netlist || status=1; \
 	$(MAKE) lp-gate-fanout lp-gate-fanout-bad || status=1; \
 	$(MAKE) grade-ir-rails grade-ir-rails-bad grade-clock-arrival-bad $(LP_GRADE_CHECKS) || status=1; \
 	$(MAKE) grade-clock-arrival ARRIVAL_MODELS= $(LP_GRADE_CHECKS) || status=1; \
 	exit $$status
+
+lp-signoff-run:
+	signoff run $(LP_SIGNOFF_CONFIG) -j $(JOBS) --out $(LP_SIGNOFF_DIR)
 
 # Netlist runs at 1 GHz: zero delay, then launch-on-capture on the layout's delays at SS and FF
 lp-netlist: lp-sources
@@ -145,12 +148,12 @@ lp-netlist: lp-sources
 	exit $$status
 
 # Views of release 1.4 in its own folder, with the grade's entry files of the constraints, and its
-# abstract against release 1.3's
-lp-handoff: lp-sources
+# abstract and timing models against release 1.3's, whose views are written first
+lp-handoff: lp-sources grade-handoff-views
 	$(MAKE) --no-print-directory handoff-check test-procedures $(LP_CHECKS) HANDOFF_SDC_SUFFIX=_1g \
 	  HANDOFF_NETLIST=$(LP_FINAL).v HANDOFF_DEF=$(LP_FINAL).def HANDOFF_SPEF=$(LP_FINAL).spef \
 	  HANDOFF_ODB=$(LP_FINAL).odb HANDOFF_GDS=$(LP_FINAL).gds HANDOFF_LAYOUT_SDC=$(LP_FINAL).sdc \
 	  HANDOFF_SCAN_CHAINS=$(LP_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory grade-clock-arrival grade-abstract $(LP_GRADE_CHECKS)
 
-.PHONY: lp-signoff lp-netlist lp-handoff
+.PHONY: lp-signoff lp-signoff-run lp-netlist lp-handoff
