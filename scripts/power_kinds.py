@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Workload power by kind, from a sign-off run's power folder.
 
-Usage: power_kinds.py [--name A --name B] LIMITS RUN [RUN]
+Usage: power_kinds.py [--name A --name B] [--instances] LIMITS RUN [RUN]
 
 RUN is a sign-off output folder: power/instances.tsv (each instance's internal, switching and leakage
 power), power/macro*.lib (the macros' Liberty as the run read it) and activity/activity.tcl (each
@@ -11,6 +11,8 @@ pins (toggle density times the Liberty energy of each edge, also shown by macro 
 other macro pins, the clock tree
 (clock buffers and clock gates, with the macro clock gates also shown alone), flops, other logic, and
 the leakage of all cells. Every file must be there and every macro clock pin must have an activity.
+--instances also lists each macro (Liberty power, its fixed power and its clock pins' share) and each
+macro clock gate of the last RUN.
 """
 import argparse
 import csv
@@ -22,7 +24,7 @@ import tomllib
 
 CLOCK_PINS = ("clk", "rclk", "wclk")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
-CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|macro_clock_buffer_|cts_|clknet)")
+CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|macro_clock_|cts_|clknet)")
 MACRO_GATE = re.compile(r"_ram_\d+\.u_\w*clk_gate\.")
 
 
@@ -77,6 +79,7 @@ def kinds(run, macro_mw):
     gates = 0
     pins = 0
     groups = {}
+    listed = []
     with open(table) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             cell = row["cell"]
@@ -98,12 +101,14 @@ def kinds(run, macro_mw):
                     clock += power
                     pins += 1
                 result["macro clock pins"] += clock
+                listed.append((row["instance"], cell, dynamic + leakage, macro_mw[cell], clock))
                 result["macro data, address and enable pins"] += dynamic - clock
             elif CLOCK_NAMES.match(row["instance"]) or cell.startswith("ICG"):
                 result["clock tree"] += dynamic
                 if cell.startswith("ICG") and MACRO_GATE.search(row["instance"]):
                     result["of which macro clock gates"] += dynamic + leakage
                     gates += 1
+                    listed.append((row["instance"], cell, dynamic + leakage, None, None))
             elif SEQUENTIAL.match(cell):
                 result["flops"] += dynamic
             else:
@@ -111,12 +116,13 @@ def kinds(run, macro_mw):
     result["total"] = sum(v for k, v in result.items() if not k.startswith("of which"))
     for group in sorted(groups):
         result[f"clock pins {group}"] = groups[group]
-    return result, pins, gates
+    return result, pins, gates, listed
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--name", action="append", dest="names")
+    parser.add_argument("--instances", action="store_true")
     parser.add_argument("limits")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
@@ -130,9 +136,14 @@ def main():
     width = max(14, *(len(name) + 2 for name in names))
     print(f"{'kind (mW)':40}" + "".join(f"{name:>{width}}" for name in names))
     for kind in columns[0][0]:
-        print(f"{kind:40}" + "".join(f"{column[kind]:{width}.2f}" for column, _, _ in columns))
-    for name, (_, pins, gates) in zip(names, columns):
+        print(f"{kind:40}" + "".join(f"{column[kind]:{width}.2f}" for column, _, _, _ in columns))
+    for name, (_, pins, gates, _) in zip(names, columns):
         print(f"{name}: {pins} macro clock pins, {gates} macro clock gates")
+    if args.instances:
+        print(f"{names[-1]}: instance, cell, Liberty power (mW), fixed power (mW), clock pins (mW)")
+        for instance, cell, power, fixed, clock in columns[-1][3]:
+            extra = "" if fixed is None else f"\t{fixed:.2f}\t{clock:.3f}"
+            print(f"{instance}\t{cell}\t{power:.4f}{extra}")
 
 
 if __name__ == "__main__":
