@@ -45,6 +45,7 @@ EXTRA_UNITS = [
 RESET_UNITS = ("u_core_reset_sync", "u_axi_reset_sync")
 
 KINDS = [
+    ("gate", "macro clock gates", 0xff0000),
     ("clock", "clock tree", 0x202020),
     ("hold", "hold buffers", 0x6e6e6e),
     ("repair", "other repair cells", 0x9c9c9c),
@@ -53,7 +54,8 @@ KINDS = [
     ("fill", "fill", 0xe8e8e8),
 ]
 KIND_NAMES = [
-    ("clock", r"clkbuf|clkload|clknet|macro_clock_buffer"),
+    ("gate", r"u_\w+_ram_\d+\.u_\w*clk_gate\."),
+    ("clock", r"clkbuf|clkload|clknet|macro_clock_buffer|macro_clock_tap"),
     ("hold", r"hold\d"),
     ("repair", r"rebuffer|load_slew|port_buffer|remap|split|wire\d|max_length|fanout|input\d|output\d|scan_lockup|ANTENNA"),
 ]
@@ -401,6 +403,7 @@ for kind in ("fill", "decap", "tap", "repair", "hold"):
 for unit, colour in UNIT_COLOURS.items():
     cell_layers[unit] = layer(muted(colour))
 cell_layers["clock"] = layer(muted(KIND_COLOURS["clock"]))
+cell_layers["gate"] = layer(KIND_COLOURS["gate"])
 macro_layer = layer(0xf4f4f4, 0x000000, 2)
 core_layer = layer(0, 0x606060, 1, True)
 die_layer = layer(0, 0x000000, 2, True)
@@ -436,7 +439,7 @@ for name, master, x, y, orientation in components:
             used_boxes.append(box)
     elif name in added:
         key = "added"
-    elif kind in ("hold", "repair", "fill", "decap", "tap", "clock"):
+    elif kind in ("hold", "repair", "fill", "decap", "tap", "clock", "gate"):
         key = kind
     else:
         key = unit_of[name]
