@@ -311,3 +311,65 @@ section 1 GHz grade (release 1.3).
      - the grade's netlist runs at 1.000 ns; ``loc-netlist-period-bad``; the
        sign-off's power check in grade-full-2
      - passes
+
+Review of the power recovery
+----------------------------
+
+The plan's section on the power recovery of the 1 GHz grade (release 1.4) was
+read against the requirements and release 1.3 as built, before the job was
+started. P1 to P3 were found there, and each fix is in the Stockerau-ROB
+specification, section Power recovery of the 1 GHz grade (release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 14 6
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - P1
+     - The clock-tree stage takes every macro clock pin off the tree and
+       hangs it on a BUFx4 fed from the tree. With a gate in the wrapper it
+       finds no register behind the gate, or hangs the macro pins on the
+       ungated tree so that the gates drive nothing and the power stays near
+       121 mW. An edit of the stage for every release moves releases 1.0 to
+       1.3 off their DEFs.
+     - blocks
+     - A setting of release 1.4 only (``macro_clock_gates``) makes the stage
+       take each gate's clock input off the tree in place of the pin, feed
+       the gate from the tap after the tree is built and keep the BUFx4
+       between gate and pin.
+     - ``make lp-gate-fanout`` on the final DEF (each of the 24 gates drives
+       its macro's buffer alone), seen failing on release 1.3's DEF and on a
+       gate with a second load; ``power_mw`` of the sign-off (72.89 mW in
+       lp-full-2); ``make released-layouts-check`` on the four released DEFs
+     - passes
+   * - P2
+     - An ICGx1 into a 25 fF macro pin gives about 330 ps of slew at SS, and
+       a tree balanced through the gates moves the macro inputs a buffer
+       later, which costs thousands of hold buffers over the area left in the
+       utilization band.
+     - blocks
+     - The gate drives the existing BUFx4, and is fed one level higher than
+       release 1.3's buffer, through a BUFx8 beside the tap. The macro pins
+       come 14.4 ps later than release 1.3's on average and the port
+       registers 0.2 ps later (runs lp-route-1 to lp-route-5).
+     - the sign-off's clock slew (36.7 ps at TT against 40.0 ps); hold buffers
+       2,783 against 3,456 and utilization 54.5% against 54.8% (release
+       1.3, runs lp-full-2 and lp-route-5); the enable screen in the plan
+     - passes
+   * - P3
+     - The header read and write enables are decided in the access cycle
+       through the fill bypass and the 128:1 multiplexers, so no flop holds
+       them a cycle early and the only timing fix would add a cycle.
+     - blocks
+     - The header gates take a covering term of flops and shallow logic. The
+       macro's enable pin keeps the exact condition, and each pin's
+       ``enable |-> gate enable`` is proved.
+     - ``make lp-gate-proof`` (24 of 24 proved) and ``make lp-shadow`` (12
+       bench runs and the BIST), each seen failing on a wrong gate enable
+       (run lp-proofs-1)
+     - passes

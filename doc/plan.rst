@@ -1613,6 +1613,73 @@ The gate adds about one buffer's delay. Fed at release 1.3's level (run
 lp-cts-1), the macro pins came 21.5 ps later than release 1.3's on average
 (placement estimates at SS) and the tree stage's hold repair took 2,591 buffers
 against release 1.3's 2,076. Fed one level higher (run lp-cts-2,
-``macro_clock_lift`` 3), they came 3.7 ps earlier on average (from 34.7 ps
-earlier to 19.2 ps later), the hold repair took 1,006 buffers, and the gates'
-enables kept 156 ps or more at SS. Release 1.4 takes the higher tap.
+``macro_clock_lift`` 3), they came 3.7 ps earlier on average, the hold repair
+took 1,006 buffers, and the gates' enables kept 156 ps or more at SS in the
+functional mode.
+
+The higher tap has a cost that only the routed layout showed. Its nets drive
+large parts of the tree, and the 24 wires to the gates slowed them, so the port
+registers came 11.8 ps past the 213.1 ps that the top balances to, over the
+10 ps allowed (run lp-route-1). Release 1.4 therefore feeds each gate through
+a BUFx8 placed beside the tap (``macro_clock_tap_buffer``), which carries the
+wire to the gate and leaves the tree with one small input. The macro pins then
+come 14.4 ps later than release 1.3's on average (lp-route-4), which costs no
+hold buffers against release 1.3 (2,783 against 3,456), and the port
+registers stay within the bound (runs/lp-1.rst).
+
+Results
+~~~~~~~
+
+Release 1.4's whole sign-off (run lp-full-2, layout of lp-route-5) passed at
+72.89 mW, 48.05 mW under release 1.3 and 17.1 mW under the goal. The macro
+clock pins dropped from 64.56 to 16.77 mW, as the study expected. The rest of
+the block is within 0.3 mW of release 1.3.
+
+.. list-table:: Workload power as the sign-off reports it (mW, runs lp-study-1 and lp-full-2)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - ``power_mw``
+     - 120.94
+     - 72.89
+   * - ``macro_power_mw`` (fixed power included)
+     - 111.33
+     - 63.55
+   * - ``internal_power_mw``
+     - 70.29
+     - 22.46
+   * - ``switching_power_mw``
+     - 4.28
+     - 4.06
+   * - ``leakage_power_mw``
+     - 1.85
+     - 1.84
+   * - ``clock_power_mw``
+     - 2.09
+     - 2.10
+   * - ``sequential_power_mw``
+     - 4.11
+     - 4.10
+   * - ``combinational_power_mw``
+     - 3.40
+     - 3.15
+   * - energy of the workload (2,188 ns, 600 stores)
+     - 264.6 nJ, 441.0 pJ a store
+     - 159.5 nJ, 265.8 pJ a store
+
+By kind (``scripts/power_kinds.py``), the macro clock pins take 5.90 mW on
+each payload port, 2.02 mW on the header reads, 1.48 mW on the header writes
+and 1.48 mW on the filter banks. In the workload the gates pass 30,910 of
+159,552 clock pin edges, 27,472 of them with the pin's enable high, so the
+two covering enables of the header macros open about 12% more edges than
+exact enables would, worth about 2 mW. Each gate itself takes about 1 uW; its
+clock wire is counted at the buffer that drives it.
+
+Every other figure of release 1.3 holds: setup +104.1 ps at SS (worst, a
+filter bank's read data into ``u_filter``, whose macro clock came later) and
+hold +10.7 ps at FF in all five modes, the port budgets, IR 0.70% on VDD and
+0.61% on VSS, the mean port-register arrival 215.5 ps, clock slew 36.7 ps,
+utilization 54.5% with 6.0% SLVT cells, 16 chains of 374 flops, 23,804
+synthesized and 29,215 placed cells, 3 cycles a store and 8 cycles of latency.

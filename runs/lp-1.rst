@@ -1,0 +1,231 @@
+lp-study-1 to lp-full-2: gated macro clocks of release 1.4
+=========================================================
+
+Release 1.4 puts a clock gate on each of the 24 macro clock pins of the 1 GHz
+grade. These runs measured where release 1.3's power goes, screened its macro
+enable paths against a gate's clock edge, and chose where the clock-tree stage
+feeds the gates. Each layout was built in a folder of its own from the same
+synthesis and placement, so only the tree's hook-up differs between them.
+
+Study of release 1.3 (lp-study-1)
+---------------------------------
+
+Release 1.3's final layout (DEF ``ff0b3e41...``) was signed off again at commit
+7cf9eeb. Every figure equals run release-1.3 (power 120.94 mW, setup
++56.0 ps, hold +11.1 ps). Its frozen check stopped with an error, because that
+run started while release 1.2's layout, which the check reads, was still being
+rebuilt. ``scripts/power_kinds.py`` then split the workload power::
+
+    kind (mW)                                       release 1.3
+    fixed macro power                                     44.52
+    macro clock pins                                      64.56
+    macro data, address and enable pins                    0.44
+    clock tree                                             2.09
+    flops                                                  4.11
+    logic                                                  3.36
+    leakage                                                1.85
+    total                                                120.94
+
+``make lp-enable-screen`` timed release 1.3's macro enable paths at SS in the
+functional and BIST modes. The worst is the header write enable, +197.9 ps at
+the pin and +114.9 ps at a gate fed where the macro's buffer is fed, with the
+gate's 66 ps of setup. No pin came under 60 ps at the gate.
+
+Feed point of the gates
+-----------------------
+
+The gate adds about one buffer's delay between the tree and the macro pin. At
+the tree stage (placement estimates, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - gate fed from
+     - macro pins against release 1.3 (mean)
+     - hold buffers at the tree
+     - design area at the tree (um2)
+   * - release 1.3
+     - (buffer two levels up)
+     - 0
+     - 2,076
+     - 10,033
+   * - lp-cts-1
+     - two levels up
+     - +21.5 ps
+     - 2,591
+     - 10,088
+   * - lp-cts-2
+     - three levels up
+     - -3.7 ps
+     - 1,006
+     - 9,967
+
+lp-route-1 took lp-cts-2 to GDS (DEF ``c8a4b7c3...``). Its whole sign-off
+(lp-full-1) gave **SIGNOFF PASS srob-1g-lp** with 29 checks at 72.72 mW, setup
++87.7 ps and hold +10.9 ps, IR 0.70% on VDD and 0.61% on VSS. But the grade's
+own arrival check failed::
+
+    MISS arrival: func SS clk_core mean 224.9 ps, +11.8 ps from the reference 213.1 ps (at most 10 ps)
+
+Release 1.3 had 215.3 ps. The tree builder made the same tree in every run
+here, so the hook-up moved the port registers: the 24 wires to the gates hung
+on nets three levels up, each of which drives a large part of the tree. Fed two
+levels up (lp-route-2) the port registers came at 217.5 ps, but the macro pins
+came 22.5 ps later than release 1.3's and the layout needed 3,830 hold buffers
+and 55.0% of the core, the top of the band. A small buffer beside the tap
+three levels up, which carries the wire to the gate, takes the wire's load off
+the tree: with a BUFx2 (lp-route-3) the macro pins came 23.2 ps late, with a
+BUFx8 (lp-route-4) 14.4 ps.
+
+.. list-table:: Final layouts, sign-off's parasitics at SS (``make lp-stage-screen``, layout figures, sign-off clocks check)
+   :header-rows: 1
+
+   * - run
+     - feed
+     - macro pins against release 1.3, mean (range)
+     - port registers, mean
+     - hold buffers
+     - utilization
+     - cells
+   * - release 1.3
+     - two levels up
+     - 0
+     - 215.3 ps
+     - 3,456
+     - 54.8%
+     - 29,970
+   * - lp-route-1
+     - three levels up
+     - -2.0 (-34.6 to +22.3) ps
+     - 224.9 ps (miss)
+     - 2,256
+     - 54.2%
+     - 28,538
+   * - lp-route-2
+     - two levels up
+     - +22.5 (-14.5 to +49.3) ps
+     - 217.5 ps
+     - 3,830
+     - 55.0%
+     - 30,088
+   * - lp-route-3
+     - three levels up, BUFx2
+     - +23.2 (-7.8 to +53.6) ps
+     - 214.2 ps
+     - 2,952
+     - 54.7%
+     - 29,262
+   * - lp-route-4
+     - three levels up, BUFx8
+     - +14.4 (-18.8 to +35.1) ps
+     - 215.5 ps
+     - 2,783
+     - 54.5%
+     - 29,215
+
+Hold buffers are the cells named ``hold`` and a number in the final DEF.
+lp-route-1's folder was built over later, and its count is that of the names
+that contain ``hold``, less the two other such names that every layout here
+has.
+
+The port-register means come from ``signoff run --only clocks`` on each layout,
+with a copy of the configuration that points at the layout's folder (runs
+lp-clocks-2 to lp-clocks-4). lp-route-4 keeps the utilization and the hold
+buffers under release 1.3's and the port registers within 2.4 ps of the
+reference, at the price of macro pins 14.4 ps later on average, so release 1.4
+takes it (``macro_clock_tap_buffer`` in ``lp/settings.tcl``).
+
+Hand-off name clash (lp-handoff-1)
+----------------------------------
+
+The hand-off of lp-route-4 stopped in its netlist read-back::
+
+    MISS spef: the annotation report was not read in full
+    MISS spef: 23 nets without parasitics
+
+The clock-tree stage had named each new buffer and its output net alike
+(``macro_clock_tap_N``), and the SPEF reader joined the gate's clock pin to
+the wrong object. The nets are now ``macro_clock_feed_N``. lp-route-5 is the
+same layout with the new names (DEF ``3c1c1707...``), with the same cells,
+slack and figures as lp-route-4, and its hand-off reads back in full.
+
+Sign-off of lp-route-5 (lp-full-2)
+----------------------------------
+
+``signoff run signoff/srob_1g_lp.toml --record``::
+
+    figures: ... cell_area_um2=4396.7 wire_length_um=2.805e+05 power_mw=72.888 period_ns=1
+      setup_slack_ns=0.10413 hold_slack_ns=0.010683 timed_endpoints=83215 ... store_rate_per_us=333.33
+    SIGNOFF PASS srob-1g-lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and the grade's own checks on its report::
+
+    PASS arrival: func SS clk_core mean 215.5 ps, +2.4 ps from the reference 213.1 ps (at most 10 ps)
+    VSS     0.61 %   4.28 mV   1.13 %  pass
+    VDD     0.70 %   4.92 mV        -  not judged here
+    PASS gate fanout: 24 macro clock pins, each behind its own gate and buffer
+
+``release-1.4-paths.txt`` holds the worst setup and hold path of each mode.
+The worst setup path is a filter bank's read data into ``u_filter`` in the
+functional mode (+104.1 ps at SS), and the worst hold path the data into filter
+bank 3 (+10.7 ps at FF). Both end or start at a gated macro, whose clock comes
+later than in release 1.3.
+
+.. list-table:: Release 1.3 against release 1.4 (runs lp-study-1 and lp-full-2)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - power at the workload
+     - 120.94 mW
+     - 72.89 mW
+   * - energy a store
+     - 441.0 pJ
+     - 265.8 pJ
+   * - setup, worst mode (SS)
+     - +56.0 ps
+     - +104.1 ps
+   * - hold (FF)
+     - +11.1 ps
+     - +10.7 ps
+   * - drop VDD, VSS
+     - 1.25%, 1.01%
+     - 0.70%, 0.61%
+   * - port registers, mean arrival (SS)
+     - 215.3 ps
+     - 215.5 ps
+   * - clock slew (TT)
+     - 40.0 ps
+     - 36.7 ps
+   * - utilization, SLVT
+     - 54.8%, 6.9%
+     - 54.5%, 6.0%
+   * - hold buffers
+     - 3,456
+     - 2,783
+   * - cells synthesized, placed
+     - 23,817, 29,970
+     - 23,804, 29,215
+
+
+Netlist runs and the launch-on-capture bench
+--------------------------------------------
+
+On lp-route-1 the netlist runs passed zero-delay (scan shift of 16 chains, X,
+BIST of all 14 macros at 1 GHz through the TAP, TAP and ``WS_EXTEST``
+replays, launch-on-capture), but launch-on-capture on the layout's delays
+failed at SS and at FF (run lp-netlist-1)::
+
+    FATAL: tests/netlist/loc_netlist_tb.sv:228: LOC MISS the WIR reads back 001 after WP_EXTEST
+
+A probe of the TAP's flops showed the cause in the bench. Its second wrapper
+selection released ``trst_n`` in the same step as tck's first rising edge. On
+this layout the reset reached ``u_tap.state[1]`` after that edge, so the state
+went from Test-Logic-Reset to Capture-IR in place of Run-Test/Idle, the
+instruction register never took ``WIR_ACCESS``, and the read-back came from
+the bypass register. Release 1.3's layout passes the same bench on this
+machine, because there the reset arrived first. The bench now starts tck half
+a period after the release, and both runs passed on lp-route-1 (lp-netlist-2)
+and on lp-route-5 (lp-netlist-3).
