@@ -320,6 +320,45 @@ one each for ingress, slot table, filter and CSR, one for the TAP, BIST and
 wrapper control, and one for egress and the device port. None is used. Their
 names are those of release 1.1 (``spare_<unit>_<cluster>_<kind>_<index>``).
 
+Low-power grade (release 1.4)
+-----------------------------
+
+Release 1.4 is the 1 GHz grade with a clock gate on each macro clock pin
+(specification, Power recovery of the 1 GHz grade (release 1.4)).
+``make lp-handoff`` writes its views under ``build/lp/handoff`` with the same
+file names, and its tester files are those of release 1.3
+(``procedures/release-1.3/``), which the generator writes unchanged for it.
+
+What stays against release 1.3: the outline, keep-out and openings, pin shapes
+and pin order (frozen check against release 1.3's final DEF in run
+lp-full-2, and ``make grade-abstract`` on the two abstracts), the M8 and M9
+grid and the bump sites, the clocks, and ``ID`` and IDCODE, so release 1.4 is
+told apart by its marking only.
+
+What the top changes: the timing models, SDCs, netlist, SPEF and GDS, which
+are release 1.4's own, and its power and drop figures.
+
+.. list-table:: Power and drop of release 1.4 at the workload (run lp-full-2)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - power
+     - 120.9 mW
+     - 72.9 mW
+   * - ``VDD`` drop (block limit 1.48%)
+     - 1.25%, 8.73 mV
+     - 0.70%, 4.92 mV
+   * - ``VSS`` drop (block limit 1.13%)
+     - 1.01%, 7.07 mV
+     - 0.61%, 4.28 mV
+
+The mean ``clk_core`` arrival at the port registers is 215.5 ps at SS, 2.4 ps
+after the 213.1 ps that the top balances to. The macro clocks now pass through
+the gates and come about 14 ps later than in release 1.3, which is inside the
+block and does not reach the ports. CLOCK_TABLE
+
 Hand-off files
 --------------
 

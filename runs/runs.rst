@@ -781,6 +781,106 @@ the commit named, which holds the change they led to.
      - 0 (router), 0 (deck)
      - 4,444
      - 29,970
+   * - lp-study-1
+     - 7cf9eeb
+     - release 1.3's final layout signed off again for the power by kind and its macro enable screen: figures equal release-1.3's; frozen stopped with an error (release 1.2's DEF was being rebuilt)
+     - +56.0 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - n/a
+     - 4,444
+     - 29,970
+   * - lp-cts-1
+     - tree, 07191af
+     - tree with the macro clock gates fed at release 1.3's level: macro pins +21.5 ps, 2,591 hold buffers
+     - +45.7
+     - 0
+     - +10.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - lp-cts-2
+     - tree, 07191af
+     - the gates fed one level higher: macro pins -3.7 ps, 1,006 hold buffers
+     - +34.3
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - lp-route-1
+     - 07191af
+     - GDS of lp-cts-2 (DEF c8a4b7c3); lp-full-1: SIGNOFF PASS srob-1g-lp (29), 72.72 mW; port registers 224.9 ps (own check missed)
+     - +87.7 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,343
+     - 28,538
+   * - lp-route-2
+     - tree, e89ed88
+     - gates fed at release 1.3's level: port registers 217.5 ps, macro pins +22.5 ps, 55.0%
+     - +59.8
+     - 0
+     - +11.8
+     - 0
+     - 0 (router)
+     - n/a
+     - 30,088
+   * - lp-route-3
+     - tree, e89ed88
+     - gates fed one level higher through a BUFx2: port registers 214.2 ps, macro pins +23.2 ps, 54.7%
+     - +39.8
+     - 0
+     - +11.7
+     - 0
+     - 0 (router)
+     - n/a
+     - 29,262
+   * - lp-route-4
+     - tree, e89ed88
+     - through a BUFx8: port registers 215.5 ps, macro pins +14.4 ps, 54.5%; hand-off SPEF read-back missed 23 nets (name clash)
+     - +60.9
+     - 0
+     - +11.5
+     - 0
+     - 0 (router)
+     - n/a
+     - 29,215
+   * - lp-route-5
+     - c5cb9a5
+     - lp-route-4 with the feed nets renamed (DEF 3c1c1707); lp-full-2: SIGNOFF PASS srob-1g-lp (29) with --record, 72.89 mW
+     - +104.1 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,397
+     - 29,215
+   * - lp-proofs-1
+     - tree, be687b8
+     - gate-enable proofs 24 of 24, RTL equivalence with release 1.2 outside the wrappers, shadow macros in 12 bench runs and the BIST; each bad input failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - lp-netlist-1
+     - 07191af
+     - netlist runs of lp-route-1: launch-on-capture on SDF at SS and FF failed (bench released trst_n on a tck edge); lp-netlist-2 and -3 passed with the fixed bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
@@ -788,14 +888,16 @@ Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``eco-1.rst``, ``release-1.1.rst``, ``procedures-1.rst``,
 ``masks-1.rst``, ``metal-1.rst``, ``release-1.2.rst``, ``grade-screen-1.rst``,
 ``grade-ir-1.rst``, ``grade-full-1.rst``, ``grade-route-2.rst``,
-``grade-handoff-3.rst``, ``loc-period-bad-1.rst``, ``release-1.3.rst``.
+``grade-handoff-3.rst``, ``loc-period-bad-1.rst``, ``release-1.3.rst``,
+``lp-1.rst``.
 ``signoff.csv`` holds the figures that the last whole sign-off of each
 configuration recorded: signoff-closure for ``srob``, which release-1.0
 matched, eco-full-1 for ``srob-eco``, metal-full-1 for ``srob-metal`` and grade-full-2
-for ``srob-1g``. The ``--record`` of grade-full-2 wrote the other rows again,
+for ``srob-1g`` and lp-full-2 for ``srob-1g-lp``. The ``--record`` of grade-full-2 wrote the other rows again,
 rounded to six figures, and the record checks of release-1.3 passed on them.
 ``release-1.0-paths.txt`` holds
 the worst setup and hold path of each mode in release-1.0, and
-``release-1.1-paths.txt``, ``release-1.2-paths.txt`` and ``release-1.3-paths.txt``
-those of release-1.1, release-1.2 and release-1.3, written by
+``release-1.1-paths.txt``, ``release-1.2-paths.txt``, ``release-1.3-paths.txt``
+and ``release-1.4-paths.txt`` those of release-1.1, release-1.2, release-1.3
+and lp-full-2, written by
 ``scripts/signoff_paths.py``.
