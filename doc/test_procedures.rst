@@ -344,7 +344,7 @@ nothing else that the TAP reaches, so the SVF sets of the releases differ in
 the instruction at its end without a scan). The tester must replay the set of
 the part's release.
 
-.. list-table:: IDCODE by release (``make procedures-check-all``, runs procedures-1 and release-1.3)
+.. list-table:: IDCODE by release (``make procedures-check-all``, runs procedures-1, release-1.3 and lp-full-2)
    :header-rows: 1
 
    * - release
@@ -368,10 +368,16 @@ the part's release.
      - 0x25B0_B001
      - ``procedures/release-1.3/``, at a 1.000 ns core period
      - the same patched copy as release 1.2
+   * - 1.4 (low-power 1 GHz grade)
+     - 0x25B0_B001
+     - ``procedures/release-1.3/``, which the generator writes unchanged for
+       release 1.4
+     - release 1.4's patched copy (``build/lp/src/rtl``)
 
 A release 1.0 part and a release 1.1 part give the same IDCODE, so the tester
 cannot tell them apart through the TAP, and neither can it tell the two grades
-of release 1.2 apart. The tester must take the grade from the part marking and
+of release 1.2 or the revisions of the 1 GHz grade apart. Releases 1.3 and 1.4
+replay the same set. The tester must take the grade from the part marking and
 replay the set of that grade, since the BIST wait and the at-speed frames
 follow the core period.
 
