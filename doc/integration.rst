@@ -357,7 +357,28 @@ are release 1.4's own, and its power and drop figures.
 The mean ``clk_core`` arrival at the port registers is 215.5 ps at SS, 2.4 ps
 after the 213.1 ps that the top balances to. The macro clocks now pass through
 the gates and come about 14 ps later than in release 1.3, which is inside the
-block and does not reach the ports. CLOCK_TABLE
+block and does not reach the ports. The clock tree groups of the two sets of
+func models:
+
+.. list-table:: ``clk_core`` clock tree in the func models, 0 ps input transition (runs grade-handoff-3 and lp-handoff-2)
+   :header-rows: 1
+
+   * - corner
+     - release 1.3 (ps)
+     - release 1.4 (ps)
+   * - SS
+     - 171.3 to 251.9
+     - 189.8 to 232.0
+   * - TT
+     - 127.5 to 189.9
+     - 142.7 to 172.8
+   * - FF
+     - 103.0 to 155.7
+     - 115.4 to 145.3
+
+The shortest paths of release 1.3 were those to the macro clock pins, which
+release 1.4 clocks later through the gates, and the longest register paths
+are shorter in release 1.4's tree.
 
 Hand-off files
 --------------
