@@ -881,6 +881,26 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - lp-handoff-1
+     - c5cb9a5
+     - hand-off of lp-route-4: SPEF read-back missed 23 feed nets, whose buffers had the nets' names (renamed for lp-route-5)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - lp-handoff-2
+     - e89ed88
+     - hand-off of lp-route-5 with release 1.3's views: every view read back, abstract equal to release 1.3's, arrival 215.5 ps
+     - +60.9 (hand-off SDC)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
