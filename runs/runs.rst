@@ -882,7 +882,7 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
    * - lp-handoff-1
-     - c5cb9a5
+     - tree, 7569ea0
      - hand-off of lp-route-4: SPEF read-back missed 23 feed nets, whose buffers had the nets' names (renamed for lp-route-5)
      - n/a
      - n/a
