@@ -901,6 +901,16 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - ci-dry-10
+     - 19044ba
+     - CI in a clean clone with release 1.4's group as a fourth: exit 0 in 26 min 44 s, beside the release-1.4 run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
