@@ -210,6 +210,72 @@ later than in release 1.3.
      - 23,804, 29,215
 
 
+Power by kind, macro and gate (lp-full-2)
+-----------------------------------------
+
+``python3 scripts/power_kinds.py --instances`` on the sign-off runs of
+release 1.3 (lp-study-1) and release 1.4 (lp-full-2). Each macro's line gives
+its Liberty power, the fixed power added to it and its clock pins' share, in
+mW; each gate's line its own power. The clock wire into a gate is counted at
+the buffer that drives it::
+
+    kind (mW)                                  release 1.3   release 1.4
+    fixed macro power                                44.52         44.52
+    macro clock pins                                 64.56         16.77
+    macro data, address and enable pins               0.44          0.45
+    clock tree                                        2.09          2.09
+    of which macro clock gates                        0.00          0.02
+    flops                                             4.11          4.09
+    logic                                             3.36          3.12
+    leakage                                           1.85          1.84
+    total                                           120.94         72.89
+    clock pins u_filter_ram clk                      10.76          1.48
+    clock pins u_header_ram rclk                      5.38          2.02
+    clock pins u_header_ram wclk                      5.38          1.48
+    clock pins u_payload_ram rclk                    21.52          5.90
+    clock pins u_payload_ram wclk                    21.52          5.90
+    release 1.3: 24 macro clock pins, 0 macro clock gates
+    release 1.4: 24 macro clock pins, 24 macro clock gates
+    release 1.4: instance, cell, Liberty power (mW), fixed power (mW), clock pins (mW)
+    u_filter_ram_0.u_clk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0007
+    u_filter_ram_0.u_macro  fakeram_256x64  0.5139  2.78  0.380
+    u_filter_ram_1.u_clk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0007
+    u_filter_ram_1.u_macro  fakeram_256x64  0.5202  2.78  0.386
+    u_filter_ram_2.u_clk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0007
+    u_filter_ram_2.u_macro  fakeram_256x64  0.4899  2.78  0.357
+    u_filter_ram_3.u_clk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0007
+    u_filter_ram_3.u_macro  fakeram_256x64  0.4863  2.78  0.353
+    u_header_ram_0.u_macro  fakeregfile_128x64  1.9092  3.34  1.746
+    u_header_ram_0.u_rclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+    u_header_ram_0.u_wclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+    u_header_ram_1.u_macro  fakeregfile_128x64  1.9165  3.34  1.746
+    u_header_ram_1.u_rclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+    u_header_ram_1.u_wclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+    u_payload_ram_0.u_macro  fakeregfile_128x64  1.6522  3.34  1.475
+    u_payload_ram_0.u_rclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0009
+    u_payload_ram_0.u_wclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+    u_payload_ram_1.u_macro  fakeregfile_128x64  1.6528  3.34  1.475
+    u_payload_ram_1.u_rclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0009
+    u_payload_ram_1.u_wclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+    u_payload_ram_2.u_macro  fakeregfile_128x64  1.6432  3.34  1.475
+    u_payload_ram_2.u_rclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0009
+    u_payload_ram_2.u_wclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+    u_payload_ram_3.u_macro  fakeregfile_128x64  1.6417  3.34  1.475
+    u_payload_ram_3.u_rclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0009
+    u_payload_ram_3.u_wclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+    u_payload_ram_4.u_macro  fakeregfile_128x64  1.6570  3.34  1.475
+    u_payload_ram_4.u_rclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+    u_payload_ram_4.u_wclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+    u_payload_ram_5.u_macro  fakeregfile_128x64  1.6571  3.34  1.475
+    u_payload_ram_5.u_rclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0009
+    u_payload_ram_5.u_wclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+    u_payload_ram_6.u_macro  fakeregfile_128x64  1.6451  3.34  1.475
+    u_payload_ram_6.u_rclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+    u_payload_ram_6.u_wclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+    u_payload_ram_7.u_macro  fakeregfile_128x64  1.6437  3.34  1.475
+    u_payload_ram_7.u_rclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0009
+    u_payload_ram_7.u_wclk_gate.u_cell  ICGx1_ASAP7_75t_R  0.0010
+
 Netlist runs and the launch-on-capture bench
 --------------------------------------------
 

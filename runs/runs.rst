@@ -911,6 +911,16 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - release-1.4
+     - 6e46f54
+     - make signoff in a fresh clone, one command, nothing moved (86 min): five layouts, released DEFs equal, SIGNOFF PASS srob-1g-lp (30), netlist runs, gate and drop checks, hand-off with release 1.3's views
+     - +104.1 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,397
+     - 29,215
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
@@ -919,7 +929,7 @@ Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``masks-1.rst``, ``metal-1.rst``, ``release-1.2.rst``, ``grade-screen-1.rst``,
 ``grade-ir-1.rst``, ``grade-full-1.rst``, ``grade-route-2.rst``,
 ``grade-handoff-3.rst``, ``loc-period-bad-1.rst``, ``release-1.3.rst``,
-``lp-1.rst``.
+``lp-1.rst``, ``release-1.4.rst``.
 ``signoff.csv`` holds the figures that the last whole sign-off of each
 configuration recorded: signoff-closure for ``srob``, which release-1.0
 matched, eco-full-1 for ``srob-eco``, metal-full-1 for ``srob-metal`` and grade-full-2
