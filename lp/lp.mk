@@ -95,6 +95,39 @@ lp-stage-screen:
 
 .PHONY: lp-stage-screen
 
+# GATED MACRO PATHS AT SS AND FF
+# The worst path out of each macro's read data, into its enable, address, data and mask pins, and into
+# each gate's enable, at SS setup and FF hold in func and bist, one corner a session: releases 1.3 and
+# 1.4 after the tree (placement estimates) and routed (their final SPEF). A negative slack, an
+# unconstrained row or an unparsed line fails, as a copy with one slack made negative shows.
+LP_GATED_DIR = $(LP_DIR)/gated_paths
+LP_GATED_MODES = func bist
+# name, database and parasitics ('-': placement estimates) of each layout
+LP_GATED_LAYOUTS = release13_cts,$(GRADE_DIR)/cts.odb,- release14_cts,$(LP_DIR)/cts.odb,- \
+  release13_final,$(GRADE_FINAL).odb,$(GRADE_FINAL).spef release14_final,$(LP_FINAL).odb,$(LP_FINAL).spef
+LP_GATED_COMPARE = $(PYTHON) scripts/gated_paths.py --modes $(LP_GATED_MODES)
+
+lp-gated-paths:
+	@mkdir -p $(LP_GATED_DIR)
+	for layout in $(LP_GATED_LAYOUTS); do for mode in $(LP_GATED_MODES); do for corner in slow fast; do \
+	  echo $$layout | tr , ' '; echo " $$mode $$corner"; done; done; done | paste -d '' - - | \
+	  xargs -P 4 -L 1 sh -c 'out=$(LP_GATED_DIR)/$${0}_$${3}_$${4}; spef=$$2; [ "$$spef" = - ] && spef=; \
+	    DB=$$1 SPEF=$$spef SDC=constraints/mode_$${3}_1g.sdc CORNER=$$4 OUT=$$out.tsv \
+	    $(ROUTER) -threads 2 -no_init -exit scripts/gated_paths.tcl > $$out.log 2>&1 || { tail -5 $$out.log; exit 255; }'
+	$(LP_GATED_COMPARE) --names 'release 1.3 tree' 'release 1.4 tree' $(LP_GATED_DIR)/release13_cts $(LP_GATED_DIR)/release14_cts \
+	  | tee $(LP_GATED_DIR)/tree.txt
+	$(LP_GATED_COMPARE) --names 'release 1.3 routed' 'release 1.4 routed' $(LP_GATED_DIR)/release13_final $(LP_GATED_DIR)/release14_final \
+	  | tee $(LP_GATED_DIR)/routed.txt
+
+lp-gated-paths-bad:
+	@mkdir -p $(LP_GATED_DIR)/bad
+	for file in $(LP_GATED_DIR)/release14_final_*.tsv; do cp $$file $(LP_GATED_DIR)/bad/; done
+	sed -i '1s/\t[0-9.]*$$/\t-0.1/' $(LP_GATED_DIR)/bad/release14_final_bist_fast.tsv
+	$(call expect_miss,$(LP_GATED_COMPARE) --names 'release 1.3 routed' 'bad copy' $(LP_GATED_DIR)/release13_final $(LP_GATED_DIR)/bad/release14_final,$(LP_GATED_DIR)/bad.log,^MISS .*release14_final_bist_fast.tsv:1: .* misses by -0.1 ps)
+	@echo "lp-gated-paths-bad: a negative slack fails"
+
+.PHONY: lp-gated-paths lp-gated-paths-bad
+
 # CLOCK GATES IN THE LAYOUT
 # Each macro clock pin behind its own gate and buffer, in the final DEF. Release 1.3's final DEF, which
 # has no gates, and a copy of release 1.4's with a flop on one gate's output must fail.
@@ -132,7 +165,7 @@ LP_GRADE_CHECKS = GRADE_SIGNOFF_DIR=$(LP_SIGNOFF_DIR) GRADE_HANDOFF_DIR=$(LP_DIR
 lp-signoff: lp-layout grade-layout
 	status=0; \
 	$(MAKE) -k -j 2 --output-sync=target lp-signoff-run lp-netlist || status=1; \
-	$(MAKE) lp-gate-fanout lp-gate-fanout-bad || status=1; \
+	$(MAKE) lp-gate-fanout lp-gate-fanout-bad lp-gated-paths lp-gated-paths-bad || status=1; \
 	$(MAKE) grade-ir-rails grade-ir-rails-bad grade-clock-arrival-bad $(LP_GRADE_CHECKS) || status=1; \
 	$(MAKE) grade-clock-arrival ARRIVAL_MODELS= $(LP_GRADE_CHECKS) || status=1; \
 	exit $$status
