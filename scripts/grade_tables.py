@@ -105,7 +105,7 @@ def drops(release, nets):
     for net in nets:
         try:
             drop = read_drop(release.ir_dir, net)
-            cells.append(f"{net} {drop['percent']:.2f} % ({drop['millivolts']:.2f} mV)")
+            cells.append(f"{net} {drop['millivolts'] / 7.0:.3f} % ({drop['millivolts']:.3f} mV)")
         except DropUnreadable as error:
             cells.append(f"{net} {miss(f'{release.name}: {error}')}")
     return ", ".join(cells)

@@ -1,5 +1,18 @@
 #!/usr/bin/env python3
+"""Static drop of each supply rail from the sign-off's per-net reports, judged in millivolts.
+
+For each net, ir/NET.voltage.csv of the sign-off folder lists the voltage at every instance's supply
+pin in volts to the microvolt. The drop is the largest distance from the rail's supply (VSS: the
+highest voltage; VDD: the supply less the lowest), in mV. The log beside it (ir/NET.log) must name the
+net, give the supply, and give a worst-case drop that agrees with the list to its own three digits.
+A limit NET=PERCENT is a share of the nominal supply (--nominal-mv, 700 mV), so 1.13% is 7.91 mV, and
+the drop passes at the limit and fails above it. A missing file, an unparsed line, an empty list or a
+disagreement with the log fails.
+
+usage: ir_rails.py SIGNOFF_DIR NET=PERCENT ... [--show NET ...] [--nominal-mv 700]
+"""
 import argparse
+import csv
 import os
 import re
 import sys
@@ -7,7 +20,7 @@ import sys
 NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
 LINES = {
     "net": re.compile(r"^Net\s*:\s*(\S+)\s*$"),
-    "percent": re.compile(rf"^Percentage drop\s*:\s*({NUMBER})\s*%\s*$"),
+    "supply": re.compile(rf"^Supply voltage\s*:\s*({NUMBER})\s*V\s*$"),
     "worst": re.compile(rf"^Worstcase IR drop\s*:\s*({NUMBER})\s*V\s*$"),
 }
 
@@ -16,10 +29,7 @@ class Unreadable(Exception):
     pass
 
 
-# DROP OF ONE NET
-# The IR report of the log gives the drop in percent (two decimals) and in volts. A log that
-# repeats the report, as a rerun appends it, is judged on its largest drop.
-def read_drop(signoff_dir, net):
+def read_log(signoff_dir, net):
     path = os.path.join(signoff_dir, "ir", f"{net}.log")
     try:
         with open(path) as handle:
@@ -32,19 +42,49 @@ def read_drop(signoff_dir, net):
             match = pattern.match(line.strip())
             if match:
                 found[key].append(match.group(1))
-    if not found["percent"]:
-        raise Unreadable(f"{path} has no 'Percentage drop' line")
-    if not found["worst"]:
-        raise Unreadable(f"{path} has no 'Worstcase IR drop' line")
+    for key, text in (("supply", "Supply voltage"), ("worst", "Worstcase IR drop")):
+        if not found[key]:
+            raise Unreadable(f"{path} has no '{text}' line")
     others = sorted(set(found["net"]) - {net})
-    if others:
-        raise Unreadable(f"{path} reports net {', '.join(others)}, not {net}")
-    return {
-        "path": path,
-        "percent": max(float(value) for value in found["percent"]),
-        "millivolts": max(float(value) for value in found["worst"]) * 1000.0,
-        "reports": len(found["percent"]),
-    }
+    if others or not found["net"]:
+        raise Unreadable(f"{path} reports net {', '.join(others) or 'none'}, not {net}")
+    if len(set(found["supply"])) != 1 or len(set(found["worst"])) != 1:
+        raise Unreadable(f"{path} holds {len(found['worst'])} differing reports")
+    return path, float(found["supply"][0]), found["worst"][0]
+
+
+# DROP OF ONE NET
+def read_drop(signoff_dir, net):
+    log_path, supply, worst_text = read_log(signoff_dir, net)
+    path = os.path.join(signoff_dir, "ir", f"{net}.voltage.csv")
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.reader(handle))
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    if not rows or rows[0] != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+        raise Unreadable(f"{path} does not start with the per-instance header")
+    worst = None
+    for number, row in enumerate(rows[1:], 2):
+        try:
+            if len(row) != 6 or row[1] != net:
+                raise ValueError
+            voltage = float(row[5])
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: unparsed row {','.join(row)!r}")
+        drop = abs(supply - voltage) * 1000.0
+        if worst is None or drop > worst[0]:
+            worst = (drop, row[0])
+    if worst is None:
+        raise Unreadable(f"{path} lists no instance")
+    # The log gives the worst drop to three digits: the list must round to the same value.
+    log_mv = float(worst_text) * 1000.0
+    digits = len(worst_text.lower().split("e")[0].replace("-", "").replace(".", "")) - 1
+    exponent = int(worst_text.lower().split("e")[1]) if "e" in worst_text.lower() else 0
+    half_unit_mv = 0.5 * 10 ** (exponent - digits) * 1000.0
+    if abs(worst[0] - log_mv) > half_unit_mv + 1e-9:
+        raise Unreadable(f"{path} gives {worst[0]:.3f} mV, its log {log_path} {worst_text} V")
+    return {"path": path, "millivolts": worst[0], "instance": worst[1], "supply": supply}
 
 
 def parse_limits(words):
@@ -58,16 +98,17 @@ def parse_limits(words):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("signoff_dir")
     parser.add_argument("limits", nargs="+", metavar="NET=PERCENT")
     parser.add_argument("--show", nargs="+", default=[], metavar="NET", help="nets printed but not judged")
+    parser.add_argument("--nominal-mv", type=float, default=700.0, help="nominal supply of the percentages")
     args = parser.parse_args()
     limits = parse_limits(args.limits)
     shown = [net for net in args.show if net not in limits]
 
     misses = 0
-    print(f"{'net':5s} {'drop':>8s} {'worst':>9s} {'limit':>8s}")
+    print(f"{'net':5s} {'drop':>9s} {'share':>8s} {'limit':>18s}")
     for net in list(limits) + shown:
         try:
             drop = read_drop(args.signoff_dir, net)
@@ -75,17 +116,18 @@ def main():
             print(f"MISS {net}: {error}")
             misses += 1
             continue
-        limit = limits.get(net)
-        if limit is None:
-            verdict = "not judged here"
-            limit_text = "-"
+        share = drop["millivolts"] / args.nominal_mv * 100.0
+        percent = limits.get(net)
+        if percent is None:
+            verdict, limit_text = "not judged here", "-"
         else:
-            verdict = "pass" if drop["percent"] <= limit else "MISS"
-            limit_text = f"{limit:.2f} %"
-        print(f"{net:5s} {drop['percent']:6.2f} % {drop['millivolts']:6.2f} mV {limit_text:>8s}  {verdict}"
-              + (f"  ({drop['reports']} reports in the log, the largest taken)" if drop["reports"] > 1 else ""))
+            limit_mv = round(percent * args.nominal_mv / 100.0, 6)
+            verdict = "pass" if drop["millivolts"] <= limit_mv else "MISS"
+            limit_text = f"{limit_mv:.3f} mV ({percent:.2f} %)"
+        print(f"{net:5s} {drop['millivolts']:6.3f} mV {share:6.3f} % {limit_text:>18s}  {verdict}  at {drop['instance']}")
         if verdict == "MISS":
-            print(f"MISS {net}: {drop['percent']:.2f} % is over the limit of {limit:.2f} % ({drop['path']})")
+            print(f"MISS {net}: {drop['millivolts']:.3f} mV is over the limit of {limit_mv:.3f} mV "
+                  f"({percent:.2f} % of {args.nominal_mv:g} mV) at {drop['instance']} ({drop['path']})")
             misses += 1
 
     if misses:

@@ -79,27 +79,28 @@ IR_SHOWN ?= VDD
 grade-ir-rails:
 	$(PYTHON) scripts/ir_rails.py $(GRADE_SIGNOFF_DIR) $(IR_LIMITS) $(if $(IR_SHOWN),--show $(IR_SHOWN))
 
-# Copies of the rail's log at its limit, which must pass, 0.01% over it, without the percentage line
-# and without the log
+# Copies of the rail's reports with its worst drop at the limit in mV (1.13% of 700 mV: 7.91 mV),
+# which must pass, 0.01 mV over it, with the log disagreeing, and without the per-net list
 IR_BAD_NET ?= VSS
 IR_BAD = $(GRADE_CHECKS_BAD_DIR)/ir
 IR_BAD_LIMIT = $(patsubst $(IR_BAD_NET)=%,%,$(filter $(IR_BAD_NET)=%,$(IR_LIMITS)))
-IR_BAD_OVER = $(shell awk 'BEGIN { printf "%.2f", $(IR_BAD_LIMIT) + 0.01 }')
+IR_BAD_LIMIT_MV = $(shell awk 'BEGIN { printf "%.2f", $(IR_BAD_LIMIT) * 7 }')
+IR_BAD_OVER_MV = $(shell awk 'BEGIN { printf "%.2f", $(IR_BAD_LIMIT) * 7 + 0.01 }')
 IR_BAD_CHECK = $(PYTHON) scripts/ir_rails.py $(IR_BAD)_over $(IR_BAD_NET)=$(IR_BAD_LIMIT)
 
 grade-ir-rails-bad:
 	@test -n "$(IR_BAD_LIMIT)" || { echo "grade-ir-rails-bad: IR_LIMITS gives no limit for $(IR_BAD_NET)"; exit 1; }
 	$(PYTHON) tests/cases/ir_rail_over.py $(GRADE_SIGNOFF_DIR) $(IR_BAD)_at_limit \
-	  --net $(IR_BAD_NET) --percent $(IR_BAD_LIMIT)
+	  --net $(IR_BAD_NET) --millivolts $(IR_BAD_LIMIT_MV)
 	$(PYTHON) scripts/ir_rails.py $(IR_BAD)_at_limit $(IR_BAD_NET)=$(IR_BAD_LIMIT)
 	$(PYTHON) tests/cases/ir_rail_over.py $(GRADE_SIGNOFF_DIR) $(IR_BAD)_over \
-	  --net $(IR_BAD_NET) --percent $(IR_BAD_OVER)
-	$(call expect_miss,$(IR_BAD_CHECK),$(IR_BAD)_over.log,^MISS $(IR_BAD_NET): $(IR_BAD_OVER) % is over the limit of $(IR_BAD_LIMIT) %)
-	sed -i '/^Percentage drop/d' $(IR_BAD)_over/ir/$(IR_BAD_NET).log
-	$(call expect_miss,$(IR_BAD_CHECK),$(IR_BAD)_no_line.log,^MISS $(IR_BAD_NET): .* has no .Percentage drop. line)
-	rm $(IR_BAD)_over/ir/$(IR_BAD_NET).log
+	  --net $(IR_BAD_NET) --millivolts $(IR_BAD_OVER_MV)
+	$(call expect_miss,$(IR_BAD_CHECK),$(IR_BAD)_over.log,^MISS $(IR_BAD_NET): $(IR_BAD_OVER_MV)0 mV is over the limit of $(IR_BAD_LIMIT_MV)0 mV)
+	sed -i 's/^\(Worstcase IR drop *: *\)[^ ]*/\11.00e-03/' $(IR_BAD)_over/ir/$(IR_BAD_NET).log
+	$(call expect_miss,$(IR_BAD_CHECK),$(IR_BAD)_disagree.log,^MISS $(IR_BAD_NET): .* gives $(IR_BAD_OVER_MV)0 mV$(comma) its log)
+	rm $(IR_BAD)_over/ir/$(IR_BAD_NET).voltage.csv
 	$(call expect_miss,$(IR_BAD_CHECK),$(IR_BAD)_missing.log,^MISS $(IR_BAD_NET): cannot read)
-	@echo "grade-ir-rails-bad: $(IR_BAD_NET) passes at its limit, and fails over it, without its percentage and without its log"
+	@echo "grade-ir-rails-bad: $(IR_BAD_NET) passes at $(IR_BAD_LIMIT_MV) mV and fails at $(IR_BAD_OVER_MV) mV, with its log disagreeing and without its list"
 
 # ABSTRACT
 # The grade drops into release 1.2's place in the top, so its abstract must match release 1.2's in
