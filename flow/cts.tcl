@@ -12,6 +12,8 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lift 2             ;# levels above the register leaves at which the macro clock buffers are fed
 set macro_clock_gates 0            ;# 1 where a clock gate drives each macro clock pin (release 1.4)
 set macro_clock_tap_buffer ""      ;# a buffer beside the tap that drives each gate's clock wire, if given
+set macro_clock_branch_buffer ""   ;# if given, one buffer a tap, beside the tap's driver and fed from its
+                                   ;# input, that drives the clock wires of all gates on that tap
 set setup_margin 85
 set hold_margin 15
 apply_grade_settings
@@ -109,6 +111,7 @@ foreach root [lsort -unique [lmap pair $macro_clocks {lindex $pair 1}]] {
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set index 0
+set branches [dict create]
 foreach pair $macro_clocks {
   lassign $pair iterm root gate
   set macro [$iterm getInst]
@@ -144,7 +147,25 @@ foreach pair $macro_clocks {
     $gate_net setSigType CLOCK
     [$buffer findITerm A] connect $gate_net
     $iterm disconnect
-    if {$macro_clock_tap_buffer eq ""} {
+    if {$macro_clock_branch_buffer ne ""} {
+      # a branch of the tree's own level: the gates' wires hang on a buffer of their own beside the
+      # tap's driver, which the net above feeds, so that the tree below the tap keeps its load
+      if {![dict exists $branches [$tap getName]]} {
+        set tap_driver [net_driver $tap]
+        set branch_index [dict size $branches]
+        set branch [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_branch_buffer] "macro_clock_branch_$branch_index"]
+        set branch_net [odb::dbNet_create $block "macro_clock_branch_net_$branch_index"]
+        $branch_net setSigType CLOCK
+        [$branch findITerm A] connect [buffer_input $tap_driver]
+        [$branch findITerm Y] connect $branch_net
+        lassign [$tap_driver getLocation] tap_x tap_y
+        $branch setLocation $tap_x $tap_y
+        $branch setPlacementStatus PLACED
+        dict set branches [$tap getName] $branch_net
+        puts [format "macro clock branch: %s beside %s drives %s" [$branch getName] [$tap_driver getName] [$branch_net getName]]
+      }
+      [$gate findITerm CLK] connect [dict get $branches [$tap getName]]
+    } elseif {$macro_clock_tap_buffer eq ""} {
       [$gate findITerm CLK] connect $tap
     } else {
       # the wire to the gate hangs on a small buffer beside the tap, not on the tree above it

@@ -55,7 +55,7 @@ KINDS = [
 ]
 KIND_NAMES = [
     ("gate", r"u_\w+_ram_\d+\.u_\w*clk_gate\."),
-    ("clock", r"clkbuf|clkload|clknet|macro_clock_buffer|macro_clock_tap"),
+    ("clock", r"clkbuf|clkload|clknet|macro_clock_buffer|macro_clock_tap|macro_clock_branch"),
     ("hold", r"hold\d"),
     ("repair", r"rebuffer|load_slew|port_buffer|remap|split|wire\d|max_length|fanout|input\d|output\d|scan_lockup|ANTENNA"),
 ]
