@@ -4,8 +4,9 @@
 Reads the files that scripts/gated_paths.tcl writes, one per layout, mode and corner, named
 NAME_MODE_CORNER.tsv in each folder given, and prints the worst slack of each class (read data,
 macro inputs, gate enables) in each mode at SS setup and FF hold, for the reference layout and the
-new one. A missing file, an unparsed line, an empty class, an unconstrained row or a negative slack
-fails (exit 1).
+new one, and how the latest clock arrival at each macro clock pin moved (mean, least and most, in
+the functional mode). A missing file, an unparsed line, an empty class, an unconstrained row or a
+negative slack fails (exit 1).
 
 usage: gated_paths.py --modes func bist --names 'release 1.3' 'release 1.4' REF_DIR/STAGE NEW_DIR/STAGE
 """
@@ -13,6 +14,7 @@ import argparse
 import sys
 
 CLASSES = ("read_data", "macro_inputs", "gate_enable")
+ARRIVAL = "clock_arrival"
 CORNERS = (("slow", "SS setup"), ("fast", "FF hold"))
 
 
@@ -27,6 +29,12 @@ def read(path, misses):
         misses.append(f"{path} is empty")
     for number, line in enumerate(lines, 1):
         fields = line.split("\t")
+        if len(fields) == 5 and fields[0] == ARRIVAL:
+            try:
+                rows.setdefault(ARRIVAL, {})[fields[1]] = float(fields[4])
+            except ValueError:
+                misses.append(f"{path}:{number}: unparsed arrival {fields[4]!r}")
+            continue
         if len(fields) != 5 or fields[0] not in CLASSES:
             misses.append(f"{path}:{number}: unparsed line: {line!r}")
             continue
@@ -71,6 +79,16 @@ def main():
                 cells = [f"{w[0]:>8.1f} {w[1][:22]:>22}" if w else f"{'-':>31}" for w in worst]
                 change = f"{worst[1][0] - worst[0][0]:+7.1f}" if worst[0] and worst[1] else f"{'':>7}"
                 print(f"{mode:6} {label:9} {kind:13} " + " ".join(cells) + "  " + change)
+            if mode == args.modes[0]:
+                arrivals = [table.get(ARRIVAL, {}) for table in tables]
+                pins = sorted(set(arrivals[0]) & set(arrivals[1]))
+                if not pins or set(arrivals[0]) != set(arrivals[1]):
+                    misses.append(f"macro clock arrivals in {mode} at {label}: the two layouts list different pins")
+                else:
+                    moves = [arrivals[1][pin] - arrivals[0][pin] for pin in pins]
+                    print(f"    macro clock pins ({mode}, {label.split()[0]}): {len(pins)} pins, {args.names[1]} against "
+                          f"{args.names[0]}: mean {sum(moves) / len(moves):+.1f} ps, from {min(moves):+.1f} to "
+                          f"{max(moves):+.1f} ps")
             for name, table in zip(args.names, tables):
                 if "gate_enable" in table:
                     value, obj, start, end = min(table["gate_enable"])

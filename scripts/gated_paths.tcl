@@ -5,6 +5,7 @@
 #   read_data    from a macro's read data pins into the logic
 #   macro_inputs into a macro's enable, address, data and mask pins
 #   gate_enable  into the enable of a clock gate that drives a macro clock pin through one buffer
+#   clock_arrival the latest rising arrival of clk_core at each macro clock pin (in place of a slack)
 # scripts/gated_paths.py compares two layouts' files.
 set corners [list $::env(CORNER)]
 source [file join [file dirname [info script]] .. flow setup.tcl]
@@ -55,6 +56,14 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
   if {[llength $outputs] == 0 || [llength $inputs] == 0} { error "macro $name has no connected data pins" }
   worst read_data $name [get_pins $outputs] ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    set pin_name [$mterm getName]
+    if {$pin_name ni {clk rclk wclk}} { continue }
+    set arrival [get_property [get_pins "$name/$pin_name"] arrival_max_rise]
+    if {![string is double -strict $arrival]} { error "no clock arrival at $name/$pin_name" }
+    puts $handle [format "clock_arrival\t%s/%s\tclk_core\t%s/%s\t%.1f" $name $pin_name $name $pin_name $arrival]
+    incr rows
+  }
   worst macro_inputs $name "" [get_pins $inputs]
   incr macros
 }
