@@ -78,7 +78,13 @@ grade-netlist: metal-sources
 	status=0; \
 	$(MAKE) netlist-checks $(GRADE_CHECKS) || status=1; \
 	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(GRADE_CHECKS) || status=1; \
+	$(MAKE) grade-loc-period || status=1; \
 	exit $$status
+
+# The period test of launch-on-capture on the grade's own final layout: one capture path of its SDF at
+# FF stretched to land between 1.000 and 1.111 ns must fail at 1.000 ns and pass at 1.111 ns.
+grade-loc-period: metal-sources
+	$(MAKE) loc-netlist-period-bad $(GRADE_CHECKS)
 
 # make handoff writes the grade's views after those of releases 1.0 to 1.2, whose calls in their own
 # folders must not repeat it.
@@ -100,7 +106,7 @@ grade-handoff-views: metal-sources
 	  HANDOFF_ODB=$(GRADE_FINAL).odb HANDOFF_GDS=$(GRADE_FINAL).gds HANDOFF_LAYOUT_SDC=$(GRADE_FINAL).sdc \
 	  HANDOFF_SCAN_CHAINS=$(GRADE_DIR)/scan_chains.txt
 
-.PHONY: grade-signoff grade-netlist grade-handoff grade-handoff-views
+.PHONY: grade-signoff grade-netlist grade-loc-period grade-handoff grade-handoff-views
 
 # PICTURE
 # doc/placement_1g.png is the grade's placement, drawn from its final DEF and committed. The grade's

@@ -178,7 +178,14 @@ lp-netlist: lp-sources
 	status=0; \
 	$(MAKE) netlist-checks $(LP_CHECKS) || status=1; \
 	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(LP_CHECKS) || status=1; \
+	$(MAKE) lp-loc-period || status=1; \
 	exit $$status
+
+# The period test of launch-on-capture on release 1.4's own final layout, as for release 1.3. In this
+# layout the data pin of u_release.r4_be[17] is fed through a hold buffer, which the stretch does not
+# take, so bit 0 of the same register is stretched.
+lp-loc-period: lp-sources
+	$(MAKE) loc-netlist-period-bad $(LP_CHECKS) LOC_PERIOD_FLOP='u_release.r4_be[0]'
 
 # Views of release 1.4 in its own folder, with the grade's entry files of the constraints, and its
 # abstract and timing models against release 1.3's, whose views are written first
@@ -189,7 +196,7 @@ lp-handoff: lp-sources grade-handoff-views
 	  HANDOFF_SCAN_CHAINS=$(LP_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory grade-clock-arrival grade-abstract $(LP_GRADE_CHECKS)
 
-.PHONY: lp-signoff lp-signoff-run lp-netlist lp-handoff
+.PHONY: lp-signoff lp-signoff-run lp-netlist lp-loc-period lp-handoff
 
 # PICTURE
 # doc/placement_lp.png is release 1.4's placement, drawn from its final DEF and committed. Its flow
