@@ -76,30 +76,69 @@ early: $(FLOW_DIR)/place.def
 FINAL_CHECKS = NETLIST=$(FLOW_FINAL).v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
   LAYOUT_DEF=$(FLOW_FINAL).def LAYOUT_SPEF=$(FLOW_FINAL).spef FIGURES_STAGE=final
 
-# The layouts of release 1.0 and its two ECOs are built in turn, beside those of the 1 GHz grade and its
-# low-power revision. make signoff checks that releases 1.0 to 1.3 rebuild to their released DEFs and
-# judges release 1.4 with its netlist runs and hand-off views. make signoff-all judges every release,
-# one sign-off at a time, and writes the hand-off views of all five.
+# make signoff builds the five layouts (release 1.0 and its two ECOs in turn, beside the 1 GHz grade
+# and its low-power revision), checks that releases 1.0 to 1.3 rebuild to their released DEFs, and
+# then judges the five releases side by side, each in a chain of its own: its whole sign-off with its
+# own output folder, its netlist runs and its own checks. Each sign-off takes a fifth of the cores and
+# each netlist run two threads, so the five together keep the cores busy without oversubscribing them. The hand-off views of all five are
+# written after the chains, in turn, since release 1.4's compare reads release 1.3's. A sampler logs
+# the load and the memory in use every 30 s beside the run, and the summary prints their peaks.
+SIGNOFF_CHAINS = signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
+SIGNOFF_CHAIN_JOBS ?= $(shell n=$$(( $$(nproc) / 5 )); echo $$(( n > 0 ? n : 1 )))
+SIGNOFF_USAGE = $(SIGNOFF_OUT)/usage.log
+
 signoff: signoff-layouts
-	status=0; \
-	$(MAKE) released-layouts-check released-layouts-check-bad || status=1; \
-	$(MAKE) lp-signoff || status=1; \
+	@mkdir -p $(SIGNOFF_OUT)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) released-layouts-check released-layouts-check-bad usage-summary-bad || status=1; \
+	scripts/usage_sampler.sh $(SIGNOFF_USAGE) 30 & sampler=$$!; \
+	$(MAKE) -k -j 5 $(SIGNOFF_CHAINS) JOBS=$(SIGNOFF_CHAIN_JOBS) SIM_THREADS=2 || status=1; \
+	kill $$sampler; wait $$sampler 2>/dev/null; \
+	$(PYTHON) scripts/usage_summary.py $(SIGNOFF_USAGE) || status=1; \
+	$(MAKE) handoff test-procedures $(FINAL_CHECKS) || status=1; \
 	$(MAKE) lp-handoff || status=1; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_CHAINS:%=$(SIGNOFF_OUT)/%.log) || status=1; \
+	echo "make signoff: sign-offs, netlist runs and hand-offs in $$(( ($$(date +%s) - start) / 60 )) min, exit $$status"; \
 	exit $$status
 
-signoff-all: signoff-layouts
+# One chain: its output goes to a log of its own, and a line says how it ended and how long it took.
+define signoff_chain
+	@mkdir -p $(SIGNOFF_OUT)
+	@start=$$(date +%s); echo "$@: started at $$(date -u +%H:%M:%S) with $(JOBS) jobs, log $(SIGNOFF_OUT)/$@.log"; \
+	if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_OUT)/$@.log 2>&1; then result=passed; else result=FAILED; fi; \
+	echo "$@: $$result at $$(date -u +%H:%M:%S), $$(( ($$(date +%s) - start) / 60 )) min"; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$@.log; test $$result = passed
+endef
+
+signoff-release-1.0:
+	$(call signoff_chain,signoff-release-1.0-run)
+signoff-release-1.1:
+	$(call signoff_chain,eco-signoff)
+signoff-release-1.2:
+	$(call signoff_chain,metal-signoff)
+signoff-release-1.3:
+	$(call signoff_chain,grade-signoff)
+signoff-release-1.4:
+	$(call signoff_chain,lp-signoff)
+
+signoff-release-1.0-run: signoff-layout
 	status=0; \
-	$(MAKE) released-layouts-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) netlist-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(FINAL_CHECKS) || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) metal-signoff || status=1; \
-	$(MAKE) grade-signoff || status=1; \
-	$(MAKE) lp-signoff || status=1; \
-	$(MAKE) handoff test-procedures $(FINAL_CHECKS) || status=1; \
-	$(MAKE) lp-handoff || status=1; \
 	exit $$status
+
+.PHONY: $(SIGNOFF_CHAINS) signoff-release-1.0-run
+
+# The summary must fail on a log with a cut line.
+usage-summary-bad:
+	@mkdir -p $(SIGNOFF_OUT)
+	@if $(PYTHON) scripts/usage_summary.py tests/cases/usage_truncated.txt > $(SIGNOFF_OUT)/usage_bad.log 2>&1; then \
+	  cat $(SIGNOFF_OUT)/usage_bad.log; echo "usage-summary-bad: a cut line passed"; exit 1; fi
+	@grep -E '^MISS tests/cases/usage_truncated.txt:3: unparsed line' $(SIGNOFF_OUT)/usage_bad.log
+	@echo "usage-summary-bad: the cut line fails"
+
+.PHONY: usage-summary-bad
 
 signoff-layouts:
 	$(MAKE) -j 2 release-layouts grade-layouts
@@ -127,7 +166,7 @@ released-layouts-check-bad:
 	@grep -E '^build/srob/final/srob.def: FAILED$$' $(SIGNOFF_OUT)/released_layouts_bad.log
 	@echo "released-layouts-check-bad: the changed checksum fails"
 
-.PHONY: signoff-all signoff-layouts release-layouts grade-layouts released-layouts-check released-layouts-check-bad
+.PHONY: signoff-layouts release-layouts grade-layouts released-layouts-check released-layouts-check-bad
 
 
 # Launch-on-capture on the final layout's delays, at SS and at FF, each in a folder of its own
