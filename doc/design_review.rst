@@ -344,8 +344,8 @@ specification, section Power recovery of the 1 GHz grade (release 1.4).
        between gate and pin.
      - ``make lp-gate-fanout`` on the final DEF (each of the 24 gates drives
        its macro's buffer alone), seen failing on release 1.3's DEF and on a
-       gate with a second load; ``power_mw`` of the sign-off (72.89 mW in
-       lp-full-2); ``make released-layouts-check`` on the four released DEFs
+       gate with a second load; ``power_mw`` of the sign-off (72.77 mW in
+       lp-full-3); ``make released-layouts-check`` on the four released DEFs
      - passes
    * - P2
      - An ICGx1 into a 25 fF macro pin gives about 330 ps of slew at SS, and
@@ -354,12 +354,18 @@ specification, section Power recovery of the 1 GHz grade (release 1.4).
        utilization band.
      - blocks
      - The gate drives the existing BUFx4, and is fed one level higher than
-       release 1.3's buffer, through a BUFx8 beside the tap. The macro pins
-       come 14.4 ps later than release 1.3's on average and the port
-       registers 0.2 ps later (runs lp-route-1 to lp-route-5).
-     - the sign-off's clock slew (36.7 ps at TT against 40.0 ps); hold buffers
-       2,783 against 3,456 and utilization 54.5% against 54.8% (release
-       1.3, runs lp-full-2 and lp-route-5); the enable screen in the plan
+       release 1.3's buffer, from a branch of the tree's own level: a BUFx12f
+       beside the level-2 tree buffer, fed from the net above it
+       (``macro_clock_branch_buffer``). The macro pins come 1.9 ps earlier
+       than release 1.3's on average at SS (from 37.8 ps earlier to 26.6 ps
+       later) and the port registers 0.1 ps earlier (runs lp-route-1 to
+       lp-route-7; the BUFx8 feed of lp-route-4 had them 14.4 ps late).
+     - ``make lp-gated-paths`` (macro-pin arrival of both final layouts at SS
+       and FF, and the worst read-data, macro-input and gate-enable paths,
+       run lp-gated-1); the sign-off's clock slew (36.4 ps against 40.0 ps);
+       hold buffers 2,611 against 3,456 and utilization 54.4% against 54.8%
+       (release 1.3, runs lp-full-3 and lp-route-7); the enable screen in
+       the plan
      - passes
    * - P3
      - The header read and write enables are decided in the access cycle

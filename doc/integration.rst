@@ -331,14 +331,14 @@ file names, and its tester files are those of release 1.3
 
 What stays against release 1.3: the outline, keep-out and openings, pin shapes
 and pin order (frozen check against release 1.3's final DEF in run
-lp-full-2, and ``make grade-abstract`` on the two abstracts), the M8 and M9
+lp-full-3, and ``make grade-abstract`` on the two abstracts), the M8 and M9
 grid and the bump sites, the clocks, and ``ID`` and IDCODE, so release 1.4 is
 told apart by its marking only.
 
 What the top changes: the timing models, SDCs, netlist, SPEF and GDS, which
 are release 1.4's own, and its power and drop figures.
 
-.. list-table:: Power and drop of release 1.4 at the workload (run lp-full-2)
+.. list-table:: Power and drop of release 1.4 at the workload (run lp-full-3)
    :header-rows: 1
 
    * - figure
@@ -346,18 +346,23 @@ are release 1.4's own, and its power and drop figures.
      - release 1.4
    * - power
      - 120.9 mW
-     - 72.9 mW
+     - 72.8 mW
    * - ``VDD`` drop (block limit 1.48%)
      - 1.25%, 8.73 mV
-     - 0.70%, 4.92 mV
-   * - ``VSS`` drop (block limit 1.13%)
+     - 0.70%, 4.918 mV
+   * - ``VSS`` drop (block limit 1.13%, 7.91 mV)
      - 1.01%, 7.07 mV
-     - 0.61%, 4.28 mV
+     - 0.61%, 4.276 mV
 
-The mean ``clk_core`` arrival at the port registers is 215.5 ps at SS, 2.4 ps
+The top's own drop analysis reads the block at its new current: 72.8 mW at
+0.7 V is about 104 mA against release 1.3's 173 mA, drawn through the same
+bump sites.
+
+The mean ``clk_core`` arrival at the port registers is 215.2 ps at SS, 2.1 ps
 after the 213.1 ps that the top balances to. The macro clocks now pass through
-the gates and come about 14 ps later than in release 1.3, which is inside the
-block and does not reach the ports. The clock tree groups of the two sets of
+the gates and come on average 1.9 ps earlier than in release 1.3 (from 37.8 ps
+earlier to 26.6 ps later by macro), which is inside the block and does not
+reach the ports. The clock tree groups of the two sets of
 func models:
 
 .. list-table:: ``clk_core`` clock tree in the func models, 0 ps input transition (runs grade-handoff-3 and lp-handoff-2)

@@ -1620,22 +1620,31 @@ functional mode.
 The higher tap has a cost that only the routed layout showed. Its nets drive
 large parts of the tree, and the 24 wires to the gates slowed them, so the port
 registers came 11.8 ps past the 213.1 ps that the top balances to, over the
-10 ps allowed (run lp-route-1). Release 1.4 therefore feeds each gate through
-a BUFx8 placed beside the tap (``macro_clock_tap_buffer``), which carries the
-wire to the gate and leaves the tree with one small input. The macro pins then
-come 14.4 ps later than release 1.3's on average (lp-route-4), which costs no
-hold buffers against release 1.3 (2,783 against 3,456), and the port
-registers stay within the bound (runs/lp-1.rst).
+10 ps allowed (run lp-route-1). Fed through a BUFx8 placed beside the tap, one
+a gate (``macro_clock_tap_buffer``), the tree kept its speed, but the BUFx8 and
+its wire put the macro pins 14.4 ps later than release 1.3's on average
+(lp-route-4).
+
+The tap three levels up is the output of one of the tree's three level-2
+buffers (BUFx12f). Release 1.4 gives the gates a branch of that level
+(``macro_clock_branch_buffer``): a BUFx12f beside each level-2 buffer that
+feeds gates, fed from the same net above it, drives the clock wires of those
+gates alone. The tree below the tap keeps its load, and the gates get the
+tap's arrival behind a buffer of the tree's own size. On the routed layout
+(lp-route-7) the macro pins come 1.9 ps earlier than release 1.3's on average
+at SS (from 37.8 ps earlier to 26.6 ps later, since the gates of a quadrant
+share one branch), the port registers at 215.2 ps, and the layout needs 2,611
+hold buffers against release 1.3's 3,456 (runs/lp-1.rst).
 
 Results
 ~~~~~~~
 
-Release 1.4's whole sign-off (run lp-full-2, layout of lp-route-5) passed at
-72.89 mW, 48.05 mW under release 1.3 and 17.1 mW under the goal. The macro
+Release 1.4's whole sign-off (run lp-full-3, layout of lp-route-7) passed at
+72.77 mW, 48.17 mW under release 1.3 and 17.2 mW under the goal. The macro
 clock pins dropped from 64.56 to 16.77 mW, as the study expected. The rest of
 the block is within 0.3 mW of release 1.3.
 
-.. list-table:: Workload power as the sign-off reports it (mW, runs lp-study-1 and lp-full-2)
+.. list-table:: Workload power as the sign-off reports it (mW, runs lp-study-1 and lp-full-3)
    :header-rows: 1
 
    * - figure
@@ -1643,31 +1652,31 @@ the block is within 0.3 mW of release 1.3.
      - release 1.4
    * - ``power_mw``
      - 120.94
-     - 72.89
+     - 72.77
    * - ``macro_power_mw`` (fixed power included)
      - 111.33
      - 63.55
    * - ``internal_power_mw``
      - 70.29
-     - 22.46
+     - 22.39
    * - ``switching_power_mw``
      - 4.28
-     - 4.06
+     - 4.00
    * - ``leakage_power_mw``
      - 1.85
-     - 1.84
+     - 1.85
    * - ``clock_power_mw``
      - 2.09
-     - 2.10
+     - 1.97
    * - ``sequential_power_mw``
      - 4.11
-     - 4.10
+     - 4.14
    * - ``combinational_power_mw``
      - 3.40
-     - 3.15
+     - 3.11
    * - energy of the workload (2,188 ns, 600 stores)
      - 264.6 nJ, 441.0 pJ a store
-     - 159.5 nJ, 265.8 pJ a store
+     - 159.2 nJ, 265.4 pJ a store
 
 By kind (``scripts/power_kinds.py``), the macro clock pins take 5.90 mW on
 each payload port, 2.02 mW on the header reads, 1.48 mW on the header writes
@@ -1677,9 +1686,10 @@ two covering enables of the header macros open about 12% more edges than
 exact enables would, worth about 2 mW. Each gate itself takes about 1 uW; its
 clock wire is counted at the buffer that drives it.
 
-Every other figure of release 1.3 holds: setup +104.1 ps at SS (worst, a
-filter bank's read data into ``u_filter``, whose macro clock came later) and
-hold +10.7 ps at FF in all five modes, the port budgets, IR 0.70% on VDD and
-0.61% on VSS, the mean port-register arrival 215.5 ps, clock slew 36.7 ps,
-utilization 54.5% with 6.0% SLVT cells, 16 chains of 374 flops, 23,804
-synthesized and 29,215 placed cells, 3 cycles a store and 8 cycles of latency.
+Every other figure of release 1.3 holds: setup +77.6 ps at SS (worst, a scan
+input into a boundary cell, as in release 1.3; the gated read data keep
++131.1 ps) and hold +11.5 ps at FF in all five modes, the port budgets, IR
+0.70% on VDD and 0.61% on VSS, the mean port-register arrival 215.2 ps, clock
+slew 36.4 ps, utilization 54.4% with 6.0% SLVT cells, 16 chains of 374 flops,
+23,804 synthesized and 28,886 placed cells, 3 cycles a store and 8 cycles of
+latency.

@@ -668,11 +668,30 @@ A run at 1.000 ns must fail where a capture path takes between 1.000 and
 the run at 1.000 ns failed on that flop alone, and the run at 1.111 ns passed
 (``runs/loc-period-bad-1.rst``).
 
+``make signoff`` runs the same period test on the 1 GHz netlists of
+releases 1.3 and 1.4 (``make grade-loc-period``, ``make lp-loc-period``),
+each stretching a capture path of its own SDF at FF: bit 17 of
+``u_release.r4_be`` in release 1.3, and bit 0 in release 1.4, whose layout
+puts a hold buffer before bit 17's data pin, which the stretch does not take.
+
+Timing checks on the layout's delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every netlist run on an SDF (launch-on-capture at SS and FF and the period
+runs) has the simulator write each timing-check violation to a report
+beside the log, with its instance, check and time. ``scripts/timing_checks.py``
+prints each violation and fails on any that
+``tests/netlist/timing_checks_explained.tsv`` does not explain in writing, on
+a report whose rows differ from the count in the log, and on a log without
+that count. The file explains none, so any violation fails its run. The bad
+input is a third run of the period test with the same capture path stretched
+into the flop's setup window at 1.000 ns (``loc-netlist-period-window``):
+its timing checks must fail and name that flop. Run tchk-1 made such a run by
+hand on release 1.4's first candidate layout: 22 setup violations on
+``u_release.r4_be[0]``, each in the report.
+
 Not checked for the grade: the ``clk_axi`` paths at speed (as in the other
-releases), the two timing-check counts of the simulator in the 1.000 ns
-runs at FF, which it reports without names, and the launch-on-capture period
-test on the grade's own SDF, since the stretch is chosen on release 1.2's
-netlist.
+releases).
 
 
 Gated macro clocks (release 1.4)
@@ -720,11 +739,19 @@ and treats asynchronous resets as next-state logic. In the workload the gates
 passed 30,910 of 159,552 clock pin edges, 27,472 of them with the pin's enable
 high; the rest are opened by the two covering enables of the header macros.
 
+Static timing of the gated paths is screened by ``make lp-gated-paths``
+(run lp-gated-1, ``runs/lp-1.rst``): the worst path out of each macro's read
+data, into its enable, address, data and mask pins, and into each gate's
+enable, at SS setup and FF hold in func and bist, after the tree and routed,
+beside release 1.3's layout, with the clock arrival at each macro clock pin.
+A negative slack, an unconstrained row or an unparsed line fails it, as a copy
+with one slack made negative shows.
+
 Not checked for release 1.4:
 
 - The shadow runs are zero-delay RTL runs with the kit's gate model, so enable
   timing into the gate's latch and skew between gated and ungated pins rest on
-  static timing.
+  static timing (the sign-off and the screen above).
 - ``scan_en`` is low in every shadow run, so the gates' test enable is shown
   only by the netlist scan shift and launch-on-capture runs.
 - The shadow compares X with X as equal, so words never written match

@@ -202,7 +202,7 @@ lp-handoff: lp-sources grade-handoff-views
 # doc/placement_lp.png is release 1.4's placement, drawn from its final DEF and committed. Its flow
 # settings go with it, since the picture's rule would otherwise rebuild the layout from release 1.0's
 # inputs in its folder.
-LP_PICTURE_LABEL = release 1.4, the low-power 1 GHz grade (run lp-route-5)
+LP_PICTURE_LABEL = release 1.4, the low-power 1 GHz grade (run lp-route-7)
 
 lp-picture:
 	$(MAKE) --no-print-directory placement-image $(LP_FLOW) PLACEMENT_LABEL='$(LP_PICTURE_LABEL)'

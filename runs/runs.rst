@@ -911,9 +911,9 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
-   * - release-1.4
+   * - release-1.4-rc1
      - 6e46f54
-     - make signoff in a fresh clone, one command, nothing moved (86 min): five layouts, released DEFs equal, SIGNOFF PASS srob-1g-lp (30), netlist runs, gate and drop checks, hand-off with release 1.3's views
+     - first release candidate (BUFx8 feed): make signoff in a fresh clone, one command, nothing moved (86 min): five layouts, released DEFs equal, SIGNOFF PASS srob-1g-lp (30), netlist runs, gate and drop checks, hand-off with release 1.3's views; superseded
      - +104.1 (sign-off)
      - 0
      - +10.7 (sign-off)
@@ -921,6 +921,66 @@ the commit named, which holds the change they led to.
      - 0 (router), 0 (deck)
      - 4,397
      - 29,215
+   * - lp-cts-3
+     - tree, aac23b5
+     - gates fed four levels up (the net below the root): macro pins from 104.8 ps, a level ahead of their registers; not taken on
+     - +40.1
+     - 0
+     - +9.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - lp-route-6
+     - tree, aac23b5
+     - branch feed through a BUFx8 beside each level-2 tree buffer: macro pins +9.0 ps at the tree, 3,149 hold buffers
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
+   * - lp-route-7
+     - tree, aac23b5
+     - branch feed through a BUFx12f: macro pins -1.9 ps (routed, SS), port registers 215.2 ps (lp-clocks-7), 2,611 hold buffers, 54.4%; DEF 1468a73d
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0 (router)
+     - 4,380
+     - 28,886
+   * - lp-full-3
+     - aac23b5
+     - whole sign-off of lp-route-7 with --record: SIGNOFF PASS srob-1g-lp (29), 72.77 mW; own checks passed (arrival 215.2 ps, VSS 4.276 mV, gate fanout 24 of 24)
+     - +77.6 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,380
+     - 28,886
+   * - lp-gated-1
+     - tree, 64362de
+     - gated-path screen of releases 1.3 and 1.4 after the tree and routed, SS setup and FF hold, func and bist: every class met; macro pins -1.9 ps at SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - tchk-1
+     - tree, a2bf1ee
+     - launch-on-capture on release 1.4-rc1's SDF at FF with a capture path stretched into the setup window: 22 setup violations on u_release.r4_be[0], each written to the timing-check report
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
@@ -929,15 +989,15 @@ Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``masks-1.rst``, ``metal-1.rst``, ``release-1.2.rst``, ``grade-screen-1.rst``,
 ``grade-ir-1.rst``, ``grade-full-1.rst``, ``grade-route-2.rst``,
 ``grade-handoff-3.rst``, ``loc-period-bad-1.rst``, ``release-1.3.rst``,
-``lp-1.rst``, ``release-1.4.rst``.
+``lp-1.rst``, ``release-1.4-rc1.rst``, ``release-1.4.rst``.
 ``signoff.csv`` holds the figures that the last whole sign-off of each
 configuration recorded: signoff-closure for ``srob``, which release-1.0
 matched, eco-full-1 for ``srob-eco``, metal-full-1 for ``srob-metal`` and grade-full-2
-for ``srob-1g`` and lp-full-2 for ``srob-1g-lp``. The ``--record`` of grade-full-2 wrote the other rows again,
+for ``srob-1g`` and lp-full-3 for ``srob-1g-lp``. The ``--record`` of grade-full-2 wrote the other rows again,
 rounded to six figures, and the record checks of release-1.3 passed on them.
 ``release-1.0-paths.txt`` holds
 the worst setup and hold path of each mode in release-1.0, and
 ``release-1.1-paths.txt``, ``release-1.2-paths.txt``, ``release-1.3-paths.txt``
 and ``release-1.4-paths.txt`` those of release-1.1, release-1.2, release-1.3
-and lp-full-2, written by
+and lp-full-3, written by
 ``scripts/signoff_paths.py``.

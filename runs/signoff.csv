@@ -40,21 +40,21 @@ srob-1g-lp,bench_cycles_per_store,3
 srob-1g-lp,bench_head_to_egress_cycles,8
 srob-1g-lp,bench_power_window_end_ns,6520
 srob-1g-lp,bench_power_window_start_ns,4332
-srob-1g-lp,cell_area_um2,4396.69
+srob-1g-lp,cell_area_um2,4380.2
 srob-1g-lp,core_area_um2,19477.5
 srob-1g-lp,die_area_um2,20119.7
 srob-1g-lp,die_aspect_ratio,1.4
 srob-1g-lp,excepted_endpoints,9028
 srob-1g-lp,exceptions,14
-srob-1g-lp,hold_slack_ns,0.010683
+srob-1g-lp,hold_slack_ns,0.011506
 srob-1g-lp,max_delays_ns,13
 srob-1g-lp,period_ns,1
-srob-1g-lp,power_mw,72.8881
-srob-1g-lp,setup_slack_ns,0.104133
+srob-1g-lp,power_mw,72.7702
+srob-1g-lp,setup_slack_ns,0.077606
 srob-1g-lp,store_rate_per_us,333.333
 srob-1g-lp,synth_cells,23804
 srob-1g-lp,timed_endpoints,83215
-srob-1g-lp,wire_length_um,280505
+srob-1g-lp,wire_length_um,280474
 srob-eco,bench_cycles_per_store,3
 srob-eco,bench_head_to_egress_cycles,8
 srob-eco,bench_power_window_end_ns,7243.7

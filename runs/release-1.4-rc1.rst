@@ -1,7 +1,10 @@
-release-1.4: make signoff in a fresh clone
-==========================================
+release-1.4-rc1: make signoff in a fresh clone, first release candidate
+=======================================================================
 
-Release 1.4 is commit 6e46f54. It was cloned into an empty folder with an
+The first release candidate of release 1.4, commit 6e46f54, fed the macro
+clock gates through a BUFx8 each (lp-route-5). The branch feed of lp-route-7
+superseded it, and release 1.4's release run is ``release-1.4.rst``. The
+candidate was cloned into an empty folder with an
 empty build folder, and ``make signoff`` ran there as one command, with nothing
 moved during the run (15:12 to 16:37, 86 minutes, exit 0). It built the
 layouts of all five releases, those of release 1.0 and its two ECOs in turn
