@@ -132,6 +132,7 @@ loc-netlist-period-long: $(LOC_PERIOD_SDF)
 # which no line explains: the run's timing checks must fail and name the flop. The run's own compare
 # is not judged here.
 LOC_WINDOW_SDF = $(LOC_DIR)/$(FLOW_TOP)_$(LOC_PERIOD_CORNER)_in_window.sdf
+LOC_WINDOW_MISS = ^TCHK MISS .*$(subst [,\[,$(subst ],\],$(LOC_PERIOD_FLOP)))
 LOC_WINDOW_PERIODS = $(shell awk 'BEGIN { print 0.99 * $(LOC_PERIOD_SHORT_NS), 1.01 * $(LOC_PERIOD_SHORT_NS) }')
 
 $(LOC_WINDOW_SDF): $(LOC_PERIOD_SDF)
@@ -145,8 +146,7 @@ loc-netlist-period-window: private export SIM_TCHK_REPORT = $(TEST_DIR)/loc_netl
 loc-netlist-period-window: $(LOC_WINDOW_SDF)
 	-$(NETLIST_SIM) loc_netlist_tb,loc_netlist_access $(LOC_PERIOD_SOURCES) $(call loc_periods,$(LOC_PERIOD_SHORT_NS)) \
 	  +delays=layout > $(TEST_DIR)/loc_netlist_period_window.log 2>&1
-	$(call expect_miss,$(call tchk_check,loc_netlist_period_window),$(TEST_DIR)/loc_netlist_period_window_tchk.log,\
-	  ^TCHK MISS .*$(subst [,\[,$(subst ],\],$(LOC_PERIOD_FLOP))))
+	$(call expect_miss,$(call tchk_check,loc_netlist_period_window),$(TEST_DIR)/loc_netlist_period_window_tchk.log,$(LOC_WINDOW_MISS))
 
 loc-netlist-period-bad:
 	$(MAKE) --no-print-directory -j 3 loc-netlist-period-short loc-netlist-period-long loc-netlist-period-window \
