@@ -365,7 +365,7 @@ earlier to 26.6 ps later by macro), which is inside the block and does not
 reach the ports. The clock tree groups of the two sets of
 func models:
 
-.. list-table:: ``clk_core`` clock tree in the func models, 0 ps input transition (runs grade-handoff-3 and lp-handoff-2)
+.. list-table:: ``clk_core`` clock tree in the func models, 0 ps input transition (run release-1.4)
    :header-rows: 1
 
    * - corner
@@ -373,17 +373,18 @@ func models:
      - release 1.4 (ps)
    * - SS
      - 171.3 to 251.9
-     - 189.8 to 232.0
+     - 181.0 to 234.0
    * - TT
      - 127.5 to 189.9
-     - 142.7 to 172.8
+     - 133.7 to 178.3
    * - FF
      - 103.0 to 155.7
-     - 115.4 to 145.3
+     - 105.4 to 147.6
 
 The shortest paths of release 1.3 were those to the macro clock pins, which
-release 1.4 clocks later through the gates, and the longest register paths
-are shorter in release 1.4's tree.
+release 1.4 clocks through the gates from a higher level of the tree, and the
+longest register paths are shorter in release 1.4's tree. Each model was
+written in a session of its own corner, from an SDC without driving cells.
 
 Hand-off files
 --------------

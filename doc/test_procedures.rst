@@ -344,7 +344,7 @@ nothing else that the TAP reaches, so the SVF sets of the releases differ in
 the instruction at its end without a scan). The tester must replay the set of
 the part's release.
 
-.. list-table:: IDCODE by release (``make procedures-check-all``, runs procedures-1, release-1.3 and lp-full-2)
+.. list-table:: IDCODE by release (``make procedures-check-all``, runs procedures-1, release-1.3 and release-1.4)
    :header-rows: 1
 
    * - release

@@ -1,5 +1,5 @@
 lp-study-1 to lp-full-3: gated macro clocks of release 1.4
-=========================================================
+==========================================================
 
 Release 1.4 puts a clock gate on each of the 24 macro clock pins of the 1 GHz
 grade. These runs measured where release 1.3's power goes, screened its macro

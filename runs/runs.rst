@@ -981,6 +981,16 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - release-1.4
+     - 84405ba
+     - make signoff in a fresh clone, one command, nothing moved (178 min): five layouts, released DEFs equal, the five releases side by side (128 min), SIGNOFF PASS on all five with netlist runs and own checks, hand-offs of all five; then --release alone on srob-1g-lp: SIGNOFF PASS (30), pending empty, 18 min
+     - +77.6 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,380
+     - 28,886
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
