@@ -991,6 +991,16 @@ the commit named, which holds the change they led to.
      - 0 (router), 0 (deck)
      - 4,380
      - 28,886
+   * - ci-dry-11
+     - 84405ba
+     - CI in a clean clone with an empty home folder, alone on the machine after the release run: exit 0 in 15 min 12 s (912 s), four groups
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
