@@ -927,8 +927,9 @@ Clocks and resets
      - active low, asserted at any time, held for at least four cycles of the
        domain's clock
    * - ``trst_n``
-     - active low, asserted before the TAP is first used (or ``tms`` high for
-       five ``tck`` cycles)
+     - active low, asserted at every power-up, at least four ``clk_core``
+       cycles before the first core reset ends, also where the TAP is never
+       used
    * - ``scan_en``, ``scan_mode``
      - low in function
 
@@ -1129,8 +1130,9 @@ The block relies on these rules of the interface note, which a top must keep:
 - The fabric returns egress credits only while ``egr_active`` is high. When
   ``egr_active`` falls it discards its credit state and the writes it has not
   accepted, and once it rises it returns its full buffer depth, which must be
-  4 to 32 credits (``PENDING_ENTRIES + 4`` keeps the full rate while every
-  table entry waits).
+  4 to 32 credits. ``PENDING_ENTRIES + 4`` leaves four credits to passing
+  stores however many table entries wait. With every entry waiting, release
+  stops until one commits.
 - The device grants invalidation credits only while ``dev_ack_ready`` is high,
   at most 16 outstanding. When ``dev_ack_ready`` falls in a core reset it drops
   its cache, discards every acknowledge not yet sent and zeroes its invalidation
@@ -1139,9 +1141,15 @@ The block relies on these rules of the interface note, which a top must keep:
   evicted, whatever its notices are doing. For a line with a fill outstanding
   it acknowledges only after the fill returns, and drops that fill. An
   invalidation that arrives between an allocate notice and the return of its
-  credit is acknowledged at once.
+  credit is acknowledged at once. An invalidation that arrives after the
+  credit has returned, but before the read is sent, is acknowledged at once,
+  and the device sends no read for that line.
 - The device reads a line only after the credit of its allocate notice has
   returned.
+- ``trst_n`` is asserted at every power-up, at least four ``clk_core`` cycles
+  before the first core reset ends, also where the TAP is never used. The WIR
+  has no other reset at power-up, and one that powers up holding ``WS_EXTEST``
+  closes the boundary-cell clock and keeps every port dead.
 - ``clk_core`` runs at nine times ``tck`` or more during serial access, the core
   domain is held in reset during a ``WS_EXTEST`` access, and a core reset
   follows every BIST run and every stopped BIST.

@@ -163,7 +163,10 @@ The block holds a credit counter that is zero after a core reset. Each write
 spends one credit. The fabric returns credits only while ``egr_active`` is high.
 When ``egr_active`` falls, the fabric discards its credit state and the writes
 it has not accepted, and once it rises the fabric returns its full buffer depth.
-A credit returned while ``egr_active`` is low is ignored. The buffer depth must
+A credit returned while ``egr_active`` is low is ignored. The fabric ignores
+``egr_valid`` while ``egr_active`` is low, because the output register can
+still show a write at the first edge after ``rst_core_n`` falls and in the
+first edges after power-up. The buffer depth must
 be at least four for the full rate, because a credit is out for at least ten
 cycles, and at most 32, the size of the block's credit counter. Writes that left the egress are ordered by the fabric ahead of any
 device read of that line sent later.
@@ -220,8 +223,10 @@ Every device pin is registered at the boundary.
   invalidation for each credit received. The device grants credits only while
   ``dev_ack_ready`` is high, and at most 16 outstanding.
 * ``dev_ack_ready`` is low in a core reset and during the filter clear, and high
-  otherwise, so an acknowledge never waits behind a notice. An acknowledge for a
-  tag that is not waiting is counted and ignored.
+  otherwise, so an acknowledge never waits behind a notice. An entry waits for
+  its acknowledge from the edge at which its invalidation is sent. An
+  acknowledge for a tag that is not waiting sets ``ERROR`` bit 1 and is
+  otherwise ignored.
 * The block grants four notice credits when the filter clear ends. It returns a
   notice's credit when that notice has been written to the filter, in arrival
   order. The device must not read a line before the credit of its allocate
@@ -236,7 +241,12 @@ The device must follow these rules, which the message model relies on:
   read, which it sends only after its allocate notice's credit has returned.
   An invalidation that arrives between an allocate notice and the return of
   its credit is acknowledged at once, because holding it would wait on an
-  allocate that waits on this invalidation's entry.
+  allocate that waits on this invalidation's entry. An invalidation that
+  arrives after the credit has returned, but before the read is sent, is
+  acknowledged at once, and the device sends no read for that line.
+* It ignores ``dev_inv_valid`` while ``dev_ack_ready`` is low, because the
+  output register can still show a request at the first edge after
+  ``rst_core_n`` falls and in the first edges after power-up.
 * When ``dev_ack_ready`` falls in a core reset, the device drops its cache,
   discards every acknowledge it has not yet sent, and zeroes its invalidation
   and notice credit counts. It grants invalidation credits again only after
@@ -263,16 +273,16 @@ way 1 bits ``[63:32]``.
      - way w holds X, valid
    * - allocate X into way w
      - valid
-     - counted as allocate over a valid way, overwritten with X
+     - sets ``ERROR`` bit 3, overwritten with X
    * - evict X from way w
      - valid with X
      - way w invalid
    * - evict X from way w
      - invalid
-     - ignored, not counted
+     - ignored, no error
    * - evict X from way w
      - valid with another line
-     - counted as evict mismatch, ignored
+     - sets ``ERROR`` bit 2, ignored
    * - clear of way w with tag T
      - valid with T
      - way w invalid
@@ -284,8 +294,8 @@ Lookups of released stores have priority on a bank. Notices and clears use the
 cycles that lookups leave, as a read and a later write, one at a time. Clears
 are served ahead of notices, and notices are served in arrival order. Because a
 clear writes only a way that still holds its tag, the order of a clear against
-a notice of another line changes no filter state. It shows only in the error
-counters when the device breaks its own rules (an allocate over a valid way, or
+a notice of another line changes no filter state. It shows only in ``ERROR``
+when the device breaks its own rules (an allocate over a valid way, or
 an evict of a line that the way does not hold). An allocate notice for line X
 starts its filter read only when no store to X is between release (R0) and its
 egress write, pending-table entries included. While an allocate waits, and from
@@ -314,10 +324,10 @@ cycles). Ingress, acknowledges and notices take nothing until the clear ends.
 Pending table
 ~~~~~~~~~~~~~
 
-A released store that hits the filter, and matches no entry, allocates an entry
-(``PENDING_ENTRIES`` entries, tags 0 up). The entry number is the tag of the
-invalidation. Later released stores to the same line merge into the entry: the
-store's enabled bytes overwrite the entry's bytes, and the entry's byte
+A released store that hits the filter, and matches no entry, allocates any free
+entry (``PENDING_ENTRIES`` entries, tags 0 up). The entry number is the tag of
+the invalidation. Later released stores to the same line merge into the entry:
+the store's enabled bytes overwrite the entry's bytes, and the entry's byte
 enables become the OR of both. The entry keeps matching until its commit read
 is granted. After the acknowledge and the filter clear, the entry's line is
 written to the egress with its merged byte enables.
@@ -340,8 +350,9 @@ written to the egress with its merged byte enables.
      - the merge lands; the commit reads after the merge write
    * - two entries of one line
      - commit in allocation order
-   * - acknowledge for a tag that is not waiting, or a duplicate acknowledge
-     - counted as unexpected, ignored
+   * - acknowledge for a tag that is not waiting (also one that comes before
+       its invalidation is sent), or a duplicate acknowledge
+     - sets ``ERROR`` bit 1, ignored
    * - allocate notice for X while a store to X is in flight or pending
      - waits; nothing new is released until it is written
 
@@ -360,7 +371,8 @@ AXI4-Lite slave on ``clk_axi``: ``axi_awvalid``, ``axi_awready``,
 kind is served at a time. A write needs both address and data; it completes
 with OKAY, or SLVERR at an unmapped address. A read of an unmapped address
 returns zero with SLVERR. Write strobes are ignored (registers are written
-whole). Address bits ``[1:0]`` are ignored.
+whole). Address bits ``[1:0]`` are ignored. Bits that the tables do not name
+read 0, and writing them changes nothing.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -460,7 +472,8 @@ three revisions are told apart by their marking alone.
    * - n
      - counts
    * - 0
-     - headers taken
+     - headers taken into a slot (duplicates and replays count in
+       ``COUNT[10]`` and ``COUNT[9]`` only)
    * - 1
      - stores released
    * - 2
@@ -472,9 +485,9 @@ three revisions are told apart by their marking alone.
    * - 5
      - acknowledges taken (expected ones)
    * - 6
-     - notices written
+     - notices served, ignored ones included
    * - 7
-     - filter hits
+     - lookups that hit, merging stores included
    * - 8
      - cycles in which the head was ready but held for an egress credit or a
        table entry
@@ -487,7 +500,8 @@ three revisions are told apart by their marking alone.
 
 A slot is in use from its header until it is free again. An entry is in use from
 allocation until its commit write leaves. ``CLEAR`` and ``FREEZE`` act in the
-core domain within four core cycles of the write response. A clear in the same
+core domain within four core cycles of the write response, and written
+together they act in the same core cycle. A clear in the same
 core cycle as an event wins, and that event is not counted. An error in the same
 cycle as a write of 1 to its ``ERROR`` bit stays set. Counters, high-water
 marks and ``ERROR`` reset with the core domain. ``CONTROL`` resets with the AXI
@@ -620,8 +634,11 @@ the pins. In ``WS_EXTEST`` Capture-DR the ``egr_addr``, ``egr_be`` and ``egr_dat
 cells hold their value, because their clock is gated by the load enable of the
 egress register. The ``egr_valid`` and ``egr_active`` cells capture the core's
 values, which are low while the core is in reset. ``trst_n`` must
-be asserted, or ``tms`` held high for five ``tck`` cycles, before the TAP is
-used, because an unknown WIR could close the boundary-cell clock.
+be asserted at every power-up, at least four ``clk_core`` cycles before the
+first core reset ends, also where the TAP is never used. The WIR has no other
+reset at power-up, and a WIR that powers up holding ``WS_EXTEST`` closes the
+boundary-cell clock, which keeps every port dead after the core and AXI
+resets.
 
 Memory BIST runs March C- on all 14 macros in parallel on ``clk_core``, and a
 second pass with alternating write-mask bits on the ten 1R1W macros when bit 1
@@ -650,7 +667,8 @@ Resets of one domain alone
        error status clear; the filter clears; ``ing_ready``,
        ``dev_ack_ready``, ``dev_ntc_credit`` and ``egr_active`` fall as the
        reset asserts and stay low until the clear ends; egress and
-       invalidation credits restart at zero
+       invalidation credits restart at zero; AXI reads complete with OKAY and
+       return 0 from every core-domain register
      - the link layer restarts its sequence numbers at 0; the device drops
        its cache and unsent acknowledges and grants credits only after
        ``dev_ack_ready`` rises; the fabric discards its credit state and

@@ -190,8 +190,12 @@ Snoop filter and device port
 The filter holds 1,024 sets of two ways in four single-port banks, with the
 field layout of the interface note (section Snoop filter). Lookups of released
 stores have priority on a bank. Notices and clears use the cycles that lookups
-leave, each as a read, a modify and a write, one at a time. Clears are served
-ahead of notices, and notices in arrival order. A clear writes only if the way
+leave, each as a read, a modify and a write, one at a time in one engine for the
+four banks. With the bank free the engine serves clears 4 cycles apart (start,
+read, modify, write), evicts 5 apart and allocates 7 apart. A notice leaves the
+queue in the cycle after its write, and an allocate then waits two cycles for
+its registered conflict check. Clears are served ahead of notices, and notices
+in arrival order. A clear writes only if the way
 still holds its tag, valid, so serving it early changes no filter state for
 another line. After a core reset the filter writes every set invalid, 256 cycles with
 the four banks in parallel.
@@ -212,21 +216,31 @@ write and miss X. The read starts only after the wait, so that it sees every
 clear that passed it.
 
 The pause is bounded because nothing that ends it depends on the notice
-channel. Released
-stores leave the pipeline in at most 8 cycles. Each entry of X needs its
-acknowledge, which the device sends whatever its notices are doing, and its
-clear, which passes the waiting notice and finds the bank free of lookups. The
-entries of X then commit back to back. For a device whose longest time from
-allocation at R4 to acknowledge at the pin is ``A`` cycles, credit waits
-included:
+channel. It starts when the allocate reaches the head of the queue. The last
+store of X to be released is then in R1 at the latest, and allocates at R4 at
+most 3 cycles later. Each entry of X needs its acknowledge, which the device
+sends whatever its notices are doing, and its clear, which passes the waiting
+notice and finds the bank free of lookups. An entry can commit from the cycle
+after both its acknowledge has reached the pin and its clear has been written.
+The clear starts in the cycle after the allocation and takes 4 cycles, after
+the ``Q`` clears served ahead of it. Commits are granted one a cycle. After the
+last grant, the commit passes R5 to R7, the conflict clears through two
+registers, and the notice starts, reads, modifies, writes and leaves the queue,
+so R0 releases again 11 cycles after that grant. For a device whose longest
+time from allocation at R4 to acknowledge at the pin is ``A`` cycles, credit
+waits included:
 
-``pause <= 8 + A + 3 * (Q + 1) + E + 3`` cycles
+``pause <= 3 + 1 + A + 4 * (Q + 1) + (E - 1) + 11 = A + 4 * (Q + 1) + E + 14`` cycles
 
-where ``Q`` is the number of clears queued ahead of the last clear of X on that
-bank (``Q + 1`` is at most ``PENDING_ENTRIES``) and ``E`` the number of entries
-of X. A clear takes three bank cycles. With one entry and nothing queued the
-pause is at most ``A + 15`` cycles, and at most ``A + 75`` with 16 entries. The link layer sees no back-pressure from a pause while the
-slots last. An empty buffer fills in 384 cycles at the full rate.
+where ``Q`` is the number of clears served ahead of the last clear of X
+(``Q + 1`` is at most ``PENDING_ENTRIES``) and ``E`` the number of entries
+granted up to the last entry of X, those of X included. The acknowledge and the
+clears run side by side, so adding them overstates the pause. With one entry and
+nothing queued the pause is at most ``A + 19`` cycles, and at most ``A + 94``
+with 16 entries. With no entry of X it is at most 14 cycles, and a lone allocate
+with nothing in its way holds R0 for 7. The link layer sees no back-pressure
+from a pause while the slots last. An empty buffer fills in 384 cycles at the
+full rate.
 
 Credits at the device port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,9 +253,12 @@ credits.
   stores hitting at the full rate an allocation comes every six cycles, so one
   credit keeps up. A device that returns credits more slowly must grant more.
 - Notices. The block grants four credits when the filter clear ends and returns
-  each when its notice has been written, in arrival order. The loop is about six
-  cycles (input register, queue, read, modify, write, output register), so four
-  credits allow about two notices every three cycles while the bank is free.
+  each when its notice has been written, in arrival order. With the bank free, a
+  lone evict's credit is at the pin 8 cycles after the notice was sampled
+  (queue, start, read, modify, write, pop, credit count, output register), and a
+  lone allocate's after 10, because of its conflict check. The engine serves at
+  most one evict in 5 cycles or one allocate in 7, so four credits cover the
+  loop and the engine sets the notice rate.
 - Acknowledges use ``dev_ack_ready``, which is low only in a core reset and
   during the filter clear.
 
@@ -324,9 +341,10 @@ cycles that needs ``ceil(10 / 3) = 4`` credits, which is the minimum fabric
 depth.
 
 Because an allocating store keeps its credit until its commit leaves, every
-waiting entry holds one credit. A fabric depth of ``PENDING_ENTRIES + 4`` keeps
-passing stores at the full rate while every entry waits. A depth of 4 meets the
-rate only with no filter hits.
+waiting entry holds one credit. A fabric depth of ``PENDING_ENTRIES + 4`` leaves
+four credits to passing stores however many entries wait. With every entry
+waiting, release stops until one commits, because R0 also reserves a table
+entry. A depth of 4 meets the rate only with no filter hits.
 
 ``egr_active`` is registered and low from the assertion of the core reset until
 the filter clear ends. The fabric discards its credit state while it is low and
@@ -493,8 +511,11 @@ placement. About 7,440 flops are scanned (the estimate less the flops on
 rest.
 
 A lockup latch sits wherever a chain passes between ``clk_core`` and
-``clk_axi``. The ``clk_axi`` flops are kept together at the tail of as few
-chains as placement allows, so that each such chain has one crossing. Clock
+``clk_axi``. Inside a chain the core flops are grouped by clock, so each chain
+has at most one crossing. A wrapper chain keeps the clock of its boundary cells
+first, and the other chains take their clocks in order of name, so their
+``clk_axi`` flops head the chain, ahead of the lockup latch and the
+``clk_core`` flops. Clock
 gates take ``scan_en`` on their test enable, and ``scan_mode`` bypasses the
 reset synchronizers. Shift runs at 100 MHz. Placement order makes neighbouring
 flops close, so hold at FF in shift needs buffers (about 2,000 cells, inside
@@ -508,8 +529,10 @@ Memory BIST
 
 ``srob_mbist`` runs March C- on all 14 macros in parallel at 900 MHz through the
 multiplexers in the macro wrappers. The ten 1R1W macros also run a pass with
-alternating write-mask bits. March C- takes ten operations a word, so the
-filter banks (256 words) set the run at about 2,560 cycles, 2.8 us. The run is
+alternating write-mask bits. Every address takes two cycles, a read and then a
+write, so March C- over the 256 words of the filter banks runs 3,072 cycles
+(3.4 us), and 4,864 with the mask pass over 128 words (5.4 us). Synchronizers
+and drain add about 8 cycles. The run is
 started and read through the TAP, and a core reset must follow it.
 
 Memories
