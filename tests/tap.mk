@@ -39,12 +39,14 @@ procedures-check:
 
 # Every committed set against the generator, each with the RTL of its release and its clk_core period:
 # folder, release, RTL, period in ns and, optionally, the release whose row of the interface note it
-# reads. Release 1.3 is the 1 GHz grade of release 1.2 and has a row of its own. Release 1.4 has a row
-# of its own too, and the generator writes release 1.3's files for it.
+# reads. Release 1.3 is the 1 GHz grade of release 1.2 and has a row of its own. Releases 1.4 to 1.6
+# have rows of their own too, and the generator writes release 1.2's files for release 1.5 and
+# release 1.3's for releases 1.4 and 1.6.
 PROCEDURES_SETS = procedures:1.0:rtl:1.111 procedures/release-1.2:1.2:$(METAL_SOURCES)/rtl:1.111 \
-  procedures/release-1.3:1.3:$(METAL_SOURCES)/rtl:1.0 procedures/release-1.3:1.4:$(LP_SOURCES)/rtl:1.0
+  procedures/release-1.3:1.3:$(METAL_SOURCES)/rtl:1.0 procedures/release-1.3:1.4:$(LP_SOURCES)/rtl:1.0 \
+  procedures/release-1.2:1.5:$(MEND_SOURCES)/rtl:1.111 procedures/release-1.3:1.6:$(MEND_1G_SOURCES)/rtl:1.0
 
-procedures-check-all: metal-sources lp-sources
+procedures-check-all: metal-sources lp-sources mend-sources
 	for set in $(PROCEDURES_SETS); do \
 	  IFS=: read folder release rtl period note <<< "$$set"; \
 	  $(MAKE) --no-print-directory procedures-check PROCEDURES_DIR=$$folder PROCEDURES_RELEASE=$$release \
