@@ -1,0 +1,89 @@
+# ALLOCATE WAIT TESTS OF RELEASES 1.5 AND 1.6
+# The two tests of the allocate wait run on each mended release at its own clk_core period, and on the
+# RTL of releases 1.2 and 1.4 with the same patched bench, which must fail them. Read after
+# mend/mend.mk and tests/metal.mk.
+
+MEND_BENCH_DIR = $(TEST_DIR)/mend_bench
+MEND_BENCH_TESTS = notice_latency notice_stream
+MEND_BENCH_THREADS = 2
+
+mend_core_period = $(shell $(PYTHON) -c 'import json, sys; \
+  print(*(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"))' $(1))
+
+MEND_PERIOD_NS = $(call mend_core_period,mend/design.json)
+MEND_1G_PERIOD_NS = $(call mend_core_period,mend/design_1g.json)
+MEND_METAL_PERIOD_NS = $(call mend_core_period,$(METAL_DESIGN))
+MEND_LP_PERIOD_NS = $(call mend_core_period,lp/design.json)
+
+# One test: RTL and macro models from folder $(1), bench from folder $(2), test $(3), clk_core period
+# $(4), log $(5). The exit status and the run time close the log.
+mend_run = start=$$(date +%s); \
+  SIM_THREADS=$(MEND_BENCH_THREADS) $(NETLIST_SIM) srob_tb $$(cat $(CELL_MODELS)/cells.f) $(addprefix $(1)/,$(MACRO_MODELS)) \
+    $(addprefix $(1)/rtl/,$(call metal_files,rtl)) $(addprefix $(2)/tb/,$(call metal_files,bench)) \
+    +test=$(3) +period_ns=$(4) > $(5) 2>&1; \
+  echo "exit $$? after $$(( $$(date +%s) - start )) s" >> $(5)
+
+# Both tests side by side on one release: RTL from $(1), bench from $(2), period $(3), log prefix $(4)
+mend_pair = $(foreach test,$(MEND_BENCH_TESTS),{ $(call mend_run,$(1),$(2),$(test),$(3),$(4)_$(test).log); } &) wait
+
+.PHONY: mend-bench mend-bench-old
+
+mend-bench: mend-sources $(CELL_MODELS)/cells.f
+	@mkdir -p $(MEND_BENCH_DIR)
+	@test -n "$(MEND_PERIOD_NS)" -a -n "$(MEND_1G_PERIOD_NS)" || { echo "mend_bench: no clk_core period in the design files"; exit 1; }
+	@$(call mend_pair,$(MEND_SOURCES),$(MEND_SOURCES),$(MEND_PERIOD_NS),$(MEND_BENCH_DIR)/release_1.5)
+	@$(call mend_pair,$(MEND_1G_SOURCES),$(MEND_1G_SOURCES),$(MEND_1G_PERIOD_NS),$(MEND_BENCH_DIR)/release_1.6)
+	@status=0; \
+	for run in 1.5:$(MEND_PERIOD_NS) 1.6:$(MEND_1G_PERIOD_NS); do \
+	  release=$${run%%:*}; \
+	  period=$$(printf '%.3f' $${run#*:}); \
+	  for test in $(MEND_BENCH_TESTS); do \
+	    log=$(MEND_BENCH_DIR)/release_$${release}_$$test.log; \
+	    if grep -q '^exit 0 ' $$log && grep -q '^BENCH PASS$$' $$log && grep -q "clk_core period $$period ns$$" $$log; then \
+	      echo "mend_bench release $$release $$test at $$period ns: BENCH PASS $$(grep '^exit' $$log | sed 's/^exit 0 //')"; \
+	      grep '^FIGURE' $$log | sed 's/^/  /'; \
+	    else \
+	      grep -E '^BENCH|rror|atal' $$log | head -40; \
+	      echo "mend_bench release $$release $$test at $$period ns failed, log in $$log"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# RELEASES 1.2 AND 1.4 AGAINST THE TESTS
+# An allocate notice of any line holds release in both, so the write of a store whose last flit comes
+# 1 to 8 edges after the notice leaves late, and a stream of allocates holds the stores back. Each run
+# must end in BENCH FAIL with its own miss, and every miss must be one of those below.
+MEND_OLD_LATENCY_MISS = ^BENCH ERROR edge [0-9]+: last flit at offset \+[0-9]+ from the allocate notice: write [0-9]+ edges after the last flit
+MEND_OLD_STREAM_MISS = ^BENCH ERROR edge [0-9]+: [0-9]+ of [0-9]+ stores left more than 8 edges after they were ready while the device allocated
+MEND_OLD_RATE_MISS = ^BENCH ERROR edge [0-9]+: [0-9.]+ cycles per store at the ingress while the device allocated
+
+mend-bench-old: mend-sources $(CELL_MODELS)/cells.f
+	@mkdir -p $(MEND_BENCH_DIR)
+	@test -n "$(MEND_METAL_PERIOD_NS)" -a -n "$(MEND_LP_PERIOD_NS)" || { echo "mend_bench_old: no clk_core period in the design files"; exit 1; }
+	@$(call mend_pair,$(METAL_SOURCES),$(MEND_SOURCES),$(MEND_METAL_PERIOD_NS),$(MEND_BENCH_DIR)/old_release_1.2)
+	@$(call mend_pair,$(LP_SOURCES),$(MEND_SOURCES),$(MEND_LP_PERIOD_NS),$(MEND_BENCH_DIR)/old_release_1.4)
+	@status=0; \
+	for run in 1.2:$(MEND_METAL_PERIOD_NS) 1.4:$(MEND_LP_PERIOD_NS); do \
+	  release=$${run%%:*}; \
+	  period=$$(printf '%.3f' $${run#*:}); \
+	  for test in $(MEND_BENCH_TESTS); do \
+	    log=$(MEND_BENCH_DIR)/old_release_$${release}_$$test.log; \
+	    if [ $$test = notice_latency ]; then miss='$(MEND_OLD_LATENCY_MISS)'; allowed="$$miss"; \
+	    else miss='$(MEND_OLD_STREAM_MISS)'; allowed="$$miss|$(MEND_OLD_RATE_MISS)"; fi; \
+	    if grep -q '^exit 0 ' $$log || grep -q '^BENCH PASS' $$log; then \
+	      echo "mend_bench_old release $$release $$test: passed, log in $$log"; status=1; \
+	    elif ! grep -q '^BENCH FAIL' $$log || ! grep -q "clk_core period $$period ns$$" $$log; then \
+	      tail -20 $$log; echo "mend_bench_old release $$release $$test: no verdict at $$period ns, log in $$log"; status=1; \
+	    elif ! grep -q -E "$$miss" $$log; then \
+	      grep '^BENCH' $$log | head -20; echo "mend_bench_old release $$release $$test: failed without the expected miss, log in $$log"; status=1; \
+	    elif grep '^BENCH ERROR' $$log | grep -v -E "$$allowed"; then \
+	      echo "mend_bench_old release $$release $$test: failed on more than the allocate wait, log in $$log"; status=1; \
+	    else \
+	      echo "mend_bench_old release $$release $$test at $$period ns: BENCH FAIL with $$(grep -c '^BENCH ERROR' $$log) misses, $$(grep '^exit' $$log | sed 's/^exit [0-9]* //')"; \
+	      grep -m 1 -E "$$miss" $$log | sed 's/^/  /'; \
+	      grep '^FIGURE' $$log | sed 's/^/  /'; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
