@@ -74,14 +74,12 @@
    "+test=credits1",
    "+test=credits2",
    "+test=credits4",
-   "+test=notices",
+   "+test=notices +notice_rate",
    "+test=replays",
    "+test=resets",
    "+test=tap",
    "+test=random +seed=1",
-   "+test=csr +filter_fault_index=677 +filter_fault_bit=37 +filter_fault_index2=402 +filter_fault_bit2=5",
-   "+test=notice_latency",
-   "+test=notice_stream"
+   "+test=csr +filter_fault_index=677 +filter_fault_bit=37 +filter_fault_index2=402 +filter_fault_bit2=5"
   ],
   "seconds": 20
  },
