@@ -12,6 +12,9 @@ include eco/eco.mk
 include eco/metal/metal.mk
 include grade/grade.mk
 include lp/lp.mk
+include mend/mend.mk
+include tests/mend_bench.mk
+include tests/mend_mutants.mk
 include tests/metal.mk
 include tests/counters.mk
 include tests/masks.mk
@@ -25,11 +28,11 @@ SIGNOFF_OUT = build/signoff
 .PHONY: test function early signoff
 
 # CHECKS RUN IN CI
-# The checks of release 1.0's layout, those of the later releases' patches, those of the 1 GHz grade
-# and those of its low-power revision share no folder, so the four groups run side by side, each in
-# order. The last three keep their cell models apart.
-test: metal-sources lp-sources
-	$(MAKE) -j 4 --output-sync=recurse test-layout-run test-releases-run test-grade-run test-lp-run
+# The checks of release 1.0's layout, those of the later releases' patches, those of release 1.5 and
+# those of release 1.6 share no folder, so the four groups run side by side, each in order. The last
+# three keep their cell models apart.
+test: metal-sources lp-sources mend-sources
+	$(MAKE) -j 4 --output-sync=recurse test-layout-run test-releases-run test-mend-run test-mend-1g-run
 
 # Each group runs serially, since some of its targets take files that an earlier one writes.
 test-layout-run:
@@ -38,11 +41,11 @@ test-layout-run:
 test-releases-run:
 	$(MAKE) -j 1 test-releases TEST_DIR=build/tests_releases
 
-test-grade-run:
-	$(MAKE) -j 1 test-grade TEST_DIR=build/tests_grade
+test-mend-run:
+	$(MAKE) -j 1 test-mend TEST_DIR=build/tests_mend
 
-test-lp-run:
-	$(MAKE) -j 1 test-lp TEST_DIR=build/tests_lp
+test-mend-1g-run:
+	$(MAKE) -j 1 test-mend-1g TEST_DIR=build/tests_mend_1g
 
 test-layout: function decap-capacitance decap-capacitance-bad place check-floorplan check-floorplan-bad check-floorplan-swap \
   equiv-place early netlist-checks netlist-checks-bad
@@ -50,17 +53,18 @@ test-layout: function decap-capacitance decap-capacitance-bad place check-floorp
 test-releases: eco-function counters-bench counters-bench-old counters-mutants counters-mutants-bad \
   metal-function procedures-check-all metal-bench metal-bench-old metal-mutants metal-mutants-bad
 
-# The 1 GHz grade through placement, with its floorplan, pin and scan check, equivalence, early
-# sign-off, and the released bench at 1000 ps
-test-grade: grade-place grade-check-floorplan grade-equiv grade-early grade-function
+# Release 1.5 through placement with its floorplan, pin and scan check, equivalence and early
+# sign-off, its bench at 900 MHz, and the latency tests of the allocate wait on releases 1.5 and 1.6,
+# which releases 1.2 and 1.4 must fail
+test-mend: mend-place mend-check-floorplan mend-equiv mend-early mend-function mend-bench mend-bench-old
 
-# Release 1.4 through placement with its floorplan, pin and scan check, equivalence and early
-# sign-off, the released bench, the formal proofs of the gate enables, the equivalence with release
-# 1.2's RTL outside the wrappers, and the shadow-macro runs, each with its bad cases
-test-lp: lp-place lp-check-floorplan lp-equiv lp-early lp-function lp-gate-proof lp-gate-proof-bad \
-  lp-rtl-equiv lp-rtl-equiv-bad lp-shadow lp-shadow-bad
+# Release 1.6 through placement with its floorplan, pin and scan check, equivalence, early sign-off
+# and its bench at 1 GHz; then release 1.4's formal proofs of the gate enables, the equivalence with
+# release 1.2's RTL outside the wrappers, and the shadow-macro runs, each with its bad cases
+test-mend-1g: mend-1g-place mend-1g-check-floorplan mend-1g-equiv mend-1g-early mend-1g-function \
+  lp-gate-proof lp-gate-proof-bad lp-rtl-equiv lp-rtl-equiv-bad lp-shadow lp-shadow-bad
 
-.PHONY: test-layout-run test-releases-run test-grade-run test-lp-run test-layout test-releases test-grade test-lp
+.PHONY: test-layout-run test-releases-run test-mend-run test-mend-1g-run test-layout test-releases test-mend test-mend-1g
 
 # Bench, coverage and mutants on the RTL
 function:
@@ -76,15 +80,16 @@ early: $(FLOW_DIR)/place.def
 FINAL_CHECKS = NETLIST=$(FLOW_FINAL).v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
   LAYOUT_DEF=$(FLOW_FINAL).def LAYOUT_SPEF=$(FLOW_FINAL).spef FIGURES_STAGE=final
 
-# make signoff builds the five layouts (release 1.0 and its two ECOs in turn, beside the 1 GHz grade
-# and its low-power revision), checks that releases 1.0 to 1.3 rebuild to their released DEFs, and
-# then judges the five releases side by side, each in a chain of its own: its whole sign-off with its
-# own output folder, its netlist runs and its own checks. Each sign-off takes a fifth of the cores and
-# each netlist run two threads, so the five together keep the cores busy without oversubscribing them. The hand-off views of all five are
-# written after the chains, in turn, since release 1.4's compare reads release 1.3's. A sampler logs
-# the load and the memory in use every 30 s beside the run, and the summary prints their peaks.
-SIGNOFF_CHAINS = signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
-SIGNOFF_CHAIN_JOBS ?= $(shell n=$$(( $$(nproc) / 5 )); echo $$(( n > 0 ? n : 1 )))
+# make signoff builds the layouts of releases 1.5 and 1.6 beside release 1.3's, whose final DEF is the
+# reference of their frozen floorplan and must rebuild to its release's, and then judges the two
+# releases side by side, each in a chain of its own: its whole sign-off with its own output folder, its
+# netlist runs and its own checks. Each sign-off takes half of the cores and each netlist run two
+# threads. The hand-off views of both are written after the chains, in turn, since both compare their
+# abstract with release 1.3's. A sampler logs the load and the memory in use every 30 s beside the
+# run, and the summary prints their peaks. Releases 1.0 to 1.4 are built and judged by make signoff
+# at the commit that the README names.
+SIGNOFF_CHAINS = signoff-release-1.5 signoff-release-1.6
+SIGNOFF_CHAIN_JOBS ?= $(shell n=$$(( $$(nproc) / 2 )); echo $$(( n > 0 ? n : 1 )))
 SIGNOFF_USAGE = $(SIGNOFF_OUT)/usage.log
 
 signoff: signoff-layouts
@@ -92,11 +97,11 @@ signoff: signoff-layouts
 	@start=$$(date +%s); status=0; \
 	$(MAKE) released-layouts-check released-layouts-check-bad usage-summary-bad || status=1; \
 	scripts/usage_sampler.sh $(SIGNOFF_USAGE) 30 & sampler=$$!; \
-	$(MAKE) -k -j 5 $(SIGNOFF_CHAINS) JOBS=$(SIGNOFF_CHAIN_JOBS) SIM_THREADS=2 || status=1; \
+	$(MAKE) -k -j 2 $(SIGNOFF_CHAINS) JOBS=$(SIGNOFF_CHAIN_JOBS) SIM_THREADS=2 || status=1; \
 	kill $$sampler; wait $$sampler 2>/dev/null; \
 	$(PYTHON) scripts/usage_summary.py $(SIGNOFF_USAGE) || status=1; \
-	$(MAKE) handoff test-procedures $(FINAL_CHECKS) || status=1; \
-	$(MAKE) lp-handoff || status=1; \
+	$(MAKE) mend-handoff || status=1; \
+	$(MAKE) mend-1g-handoff || status=1; \
 	grep -h '^SIGNOFF ' $(SIGNOFF_CHAINS:%=$(SIGNOFF_OUT)/%.log) || status=1; \
 	echo "make signoff: sign-offs, netlist runs and hand-offs in $$(( ($$(date +%s) - start) / 60 )) min, exit $$status"; \
 	exit $$status
@@ -110,25 +115,12 @@ define signoff_chain
 	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$@.log; test $$result = passed
 endef
 
-signoff-release-1.0:
-	$(call signoff_chain,signoff-release-1.0-run)
-signoff-release-1.1:
-	$(call signoff_chain,eco-signoff)
-signoff-release-1.2:
-	$(call signoff_chain,metal-signoff)
-signoff-release-1.3:
-	$(call signoff_chain,grade-signoff)
-signoff-release-1.4:
-	$(call signoff_chain,lp-signoff)
+signoff-release-1.5:
+	$(call signoff_chain,mend-signoff)
+signoff-release-1.6:
+	$(call signoff_chain,mend-1g-signoff)
 
-signoff-release-1.0-run: signoff-layout
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) netlist-checks $(FINAL_CHECKS) || status=1; \
-	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(FINAL_CHECKS) || status=1; \
-	exit $$status
-
-.PHONY: $(SIGNOFF_CHAINS) signoff-release-1.0-run
+.PHONY: $(SIGNOFF_CHAINS)
 
 # The summary must fail on a log with a cut line.
 usage-summary-bad:
@@ -141,32 +133,29 @@ usage-summary-bad:
 .PHONY: usage-summary-bad
 
 signoff-layouts:
-	$(MAKE) -j 2 release-layouts grade-layouts
-
-release-layouts:
-	$(MAKE) signoff-layout
-	$(MAKE) eco-layout
-	$(MAKE) metal-layout
-
-grade-layouts:
+	$(MAKE) -j 2 mend-layout mend-1g-layout
 	$(MAKE) grade-layout
-	$(MAKE) lp-layout
 
 # RELEASED LAYOUTS
-# Releases 1.0 to 1.3 must rebuild to the final DEFs of their release runs, listed in
-# signoff/released_layouts.sha256. A copy of the list with one checksum changed must fail.
-released-layouts-check:
-	sha256sum -c signoff/released_layouts.sha256
+# Release 1.3 must rebuild to the final DEF of its release run, listed with those of releases 1.0 to
+# 1.2 in signoff/released_layouts.sha256. A copy of its line with the checksum changed must fail.
+RELEASED_LAYOUTS = build/grade/final/srob.def
 
-released-layouts-check-bad:
+released-layouts-check:
 	@mkdir -p $(SIGNOFF_OUT)
-	sed '1s/^./0/; 1s/^00/11/' signoff/released_layouts.sha256 > $(SIGNOFF_OUT)/released_layouts_bad.sha256
+	grep -F -f <(printf '  %s\n' $(RELEASED_LAYOUTS)) signoff/released_layouts.sha256 > $(SIGNOFF_OUT)/released_layouts.sha256
+	@test $$(wc -l < $(SIGNOFF_OUT)/released_layouts.sha256) -eq $(words $(RELEASED_LAYOUTS)) || \
+	  { echo "released-layouts-check: signoff/released_layouts.sha256 lacks a line of $(RELEASED_LAYOUTS)"; exit 1; }
+	sha256sum -c $(SIGNOFF_OUT)/released_layouts.sha256
+
+released-layouts-check-bad: released-layouts-check
+	sed '1s/^./0/; 1s/^00/11/' $(SIGNOFF_OUT)/released_layouts.sha256 > $(SIGNOFF_OUT)/released_layouts_bad.sha256
 	@if sha256sum -c $(SIGNOFF_OUT)/released_layouts_bad.sha256 > $(SIGNOFF_OUT)/released_layouts_bad.log 2>&1; then \
 	  echo "released-layouts-check-bad: a changed checksum passed"; exit 1; fi
-	@grep -E '^build/srob/final/srob.def: FAILED$$' $(SIGNOFF_OUT)/released_layouts_bad.log
+	@grep -E '^$(firstword $(RELEASED_LAYOUTS)): FAILED$$' $(SIGNOFF_OUT)/released_layouts_bad.log
 	@echo "released-layouts-check-bad: the changed checksum fails"
 
-.PHONY: signoff-layouts release-layouts grade-layouts released-layouts-check released-layouts-check-bad
+.PHONY: signoff-layouts released-layouts-check released-layouts-check-bad
 
 
 # Launch-on-capture on the final layout's delays, at SS and at FF, each in a folder of its own

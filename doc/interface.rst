@@ -291,18 +291,24 @@ way 1 bits ``[63:32]``.
      - ignored
 
 Lookups of released stores have priority on a bank. Notices and clears use the
-cycles that lookups leave, as a read and a later write, one at a time. Clears
-are served ahead of notices, and notices are served in arrival order. Because a
-clear writes only a way that still holds its tag, the order of a clear against
-a notice of another line changes no filter state. It shows only in ``ERROR``
-when the device breaks its own rules (an allocate over a valid way, or
-an evict of a line that the way does not hold). An allocate notice for line X
-starts its filter read only when no store to X is between release (R0) and its
-egress write, pending-table entries included. While an allocate waits, and from
-its read until its write, the release pipeline releases nothing new. Stores
-already in R0 and R1 count, because their lookups would otherwise read the bank
-between the notice's read and its write and miss X. The notice's read starts
-only when its wait has ended, so that it sees every clear queued ahead of it.
+cycles that lookups leave, as a read and a later write, one at a time. A notice
+that is ready to start and the clears take turns, and notices are served in
+arrival order. Because a clear writes only a way that still holds its tag, the
+order of a clear against a notice of another line changes no filter state. It
+shows only in ``ERROR`` when the device breaks its own rules (an allocate over a
+valid way, or an evict of a line that the way does not hold).
+
+An allocate notice for line X starts its filter read only when no pending-table
+entry of X made before the notice reached the head of the notice queue is left,
+and while such an entry is left the release pipeline releases nothing new. In
+every other case stores of every line are released and written as with no
+notice. A store to X that looks up the filter before the notice's write misses X
+and passes, and the block returns the notice's credit only after that store's
+egress write has left. Every entry made for X while the notice is at the head of
+the queue, or before its credit has been returned, sends its invalidation only
+after that credit, so the device drops the line's fill (device rules above). The
+notice's read starts only when its wait has ended, so that it sees every clear
+queued ahead of it.
 An entry commits only after its clear has been written.
 
 A lookup that reads a way with a parity error (odd parity over its 32 bits)
@@ -353,8 +359,14 @@ written to the egress with its merged byte enables.
    * - acknowledge for a tag that is not waiting (also one that comes before
        its invalidation is sent), or a duplicate acknowledge
      - sets ``ERROR`` bit 1, ignored
-   * - allocate notice for X while a store to X is in flight or pending
-     - waits; nothing new is released until it is written
+   * - allocate notice for X while an entry of X is pending
+     - waits, and nothing new is released until the entry has committed
+   * - allocate notice for X while a store to X is in flight
+     - the store misses X and passes; the notice's credit is returned after
+       the store's write has left
+   * - store to X hits while an allocate notice for X is at the head of the
+       notice queue or its credit has not been returned
+     - its entry sends the invalidation after the notice's credit
 
 Writes on the egress for one line leave in sequence order of the stores they
 carry, and the data of a line write is that of the youngest store for each
@@ -458,13 +470,26 @@ field.
      - 0x5A0B_0102
      - 0x25B0_B001
      - the 1 GHz grade with gated macro clocks
+   * - 1.5
+     - 0x5A0B_0102
+     - 0x25B0_B001
+     - release 1.2 with the allocate wait of section Snoop filter
+   * - 1.6
+     - 0x5A0B_0102
+     - 0x25B0_B001
+     - release 1.4 with the allocate wait of section Snoop filter
 
 Release 1.3 is a second implementation of release 1.2 with ``clk_core`` at
 1 GHz. The two grades read the same ``ID`` and IDCODE and differ only by their
 part marking, so software and the tester must take the grade from the marking.
 Release 1.4 is a low-power revision of release 1.3 with the same function,
 clocks, pins and registers. It also reads the same ``ID`` and IDCODE, so the
-three revisions are told apart by their marking alone.
+three revisions are told apart by their marking alone. Releases 1.5 (900 MHz)
+and 1.6 (1 GHz) replace releases 1.2 and 1.4 with the allocate wait of section
+Snoop filter, and read the same ``ID`` and IDCODE too. In releases 1.0 to 1.4
+the release pipeline releases nothing new while an allocate notice stands at
+the head of the notice queue, whatever its line, clears are served ahead of
+every notice, and a notice's credit is returned two cycles earlier.
 
 .. list-table:: Counters
    :header-rows: 1

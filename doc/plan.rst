@@ -194,10 +194,10 @@ leave, each as a read, a modify and a write, one at a time in one engine for the
 four banks. With the bank free the engine serves clears 4 cycles apart (start,
 read, modify, write), evicts 5 apart and allocates 7 apart. A notice leaves the
 queue in the cycle after its write, and an allocate then waits two cycles for
-its registered conflict check. Clears are served ahead of notices, and notices
-in arrival order. A clear writes only if the way
-still holds its tag, valid, so serving it early changes no filter state for
-another line. After a core reset the filter writes every set invalid, 256 cycles with
+its registered conflict check. Clears and notices that are ready to start take
+turns, and notices are served in arrival order (section Allocate wait). A clear
+writes only if the way still holds its tag, valid, so serving it before or after
+a notice of another line changes no filter state for that line. After a core reset the filter writes every set invalid, 256 cycles with
 the four banks in parallel.
 
 A notice or clear waits for lookups at most while a backlog drains. A backlog
@@ -207,40 +207,65 @@ full arrival rate, so the wait is at most about 200 cycles.
 Allocate wait
 ~~~~~~~~~~~~~
 
-An allocate notice for line X starts its filter read only while no store to X
-is between release (R0) and its egress write, pending entries included. When it
-reaches its turn and finds such a store, it waits and R0 releases nothing new.
-R0 also releases nothing from the notice's read to its write. Stores in R0 and
-R1 count, because their lookups would otherwise fall between the read and the
-write and miss X. The read starts only after the wait, so that it sees every
-clear that passed it.
+An allocate notice for line X starts its filter read once no pending entry of
+X made before the notice reached the head of the queue is left, and R0 releases
+nothing new while such an entry is left. The check arrives through two
+registers, so the notice can start in its third cycle at the head. The read
+starts only after the wait, so that it sees every clear that passed it. In every
+other case release goes on for every line while a notice waits and while it is
+served, so the latency and rate targets hold while the device allocates.
 
-The pause is bounded because nothing that ends it depends on the notice
-channel. It starts when the allocate reaches the head of the queue. The last
-store of X to be released is then in R1 at the latest, and allocates at R4 at
-most 3 cycles later. Each entry of X needs its acknowledge, which the device
-sends whatever its notices are doing, and its clear, which passes the waiting
-notice and finds the bank free of lookups. An entry can commit from the cycle
-after both its acknowledge has reached the pin and its clear has been written.
-The clear starts in the cycle after the allocation and takes 4 cycles, after
-the ``Q`` clears served ahead of it. Commits are granted one a cycle. After the
-last grant, the commit passes R5 to R7, the conflict clears through two
-registers, and the notice starts, reads, modifies, writes and leaves the queue,
-so R0 releases again 11 cycles after that grant. For a device whose longest
-time from allocation at R4 to acknowledge at the pin is ``A`` cycles, credit
-waits included:
+Stores of X are not held. A store of X that looks up the filter before the
+notice's write misses X and passes. Its lookup in R2 is at latest in the cycle
+before the write, since lookups have priority on the bank, and its egress write
+is sampled six edges after its lookup, so five edges after the write's cycle.
+Every notice credit is held back two cycles, which puts an allocate's credit at
+the device pin six edges after its write, one edge after the last such egress
+write. The fabric orders that write ahead of the device's read of X, which the
+device sends only after the credit.
+
+A store of X hits from the notice's write on, and earlier only on a way with a
+parity error. Every entry made for X while the notice is at the head of the
+queue, or while its credit is held back, holds its invalidation until the
+credit has gone to the device. The invalidation then reaches the device after
+the credit, while the fill is outstanding or before the read is sent, so the
+device drops the line (Stockerau-ROB interface, Device port), and the entry
+commits after its acknowledge as usual. The entry's clear may be written before
+or after the notice's write, and either way X ends up outside the device, with
+at worst a spare invalidation later. The notice does not wait for these
+entries, which wait for its credit.
+
+A notice that is ready takes turns with the clears: after a clear has started,
+a ready notice goes before the next one. An allocate that waits for an entry of
+its line is not ready, so that entry's clear still goes first, and a stream of
+clears from hits on other lines cannot hold a ready notice back by more than
+one clear.
+
+The wait is bounded because nothing that ends it depends on the notice channel,
+and R0 is stopped while it lasts. The entries of X that the notice waits for
+were made before it reached the head. Each needs its acknowledge, which the
+device sends whatever its notices are doing, and its clear. An entry can commit
+from the cycle after both its acknowledge has reached the pin and its clear has
+been written. The clear starts in the cycle after the allocation and takes 4
+cycles, after the ``Q`` clears served ahead of it. Commits are granted one a
+cycle. After the last grant, the commit passes R5 to R7, the conflict clears
+through two registers, and the notice starts, reads, modifies, writes and leaves
+the queue, so R0 releases again 11 cycles after that grant. For a device whose
+longest time from allocation at R4 to acknowledge at the pin is ``A`` cycles,
+credit waits included, the stop lasts:
 
 ``pause <= 3 + 1 + A + 4 * (Q + 1) + (E - 1) + 11 = A + 4 * (Q + 1) + E + 14`` cycles
 
 where ``Q`` is the number of clears served ahead of the last clear of X
 (``Q + 1`` is at most ``PENDING_ENTRIES``) and ``E`` the number of entries
-granted up to the last entry of X, those of X included. The acknowledge and the
+granted up to the last entry of X, those of X included. The first 3 cycles
+allow for a store of X released just before the stop. The acknowledge and the
 clears run side by side, so adding them overstates the pause. With one entry and
 nothing queued the pause is at most ``A + 19`` cycles, and at most ``A + 94``
-with 16 entries. With no entry of X it is at most 14 cycles, and a lone allocate
-with nothing in its way holds R0 for 7. The link layer sees no back-pressure
-from a pause while the slots last. An empty buffer fills in 384 cycles at the
-full rate.
+with 16 entries. With no entry of X a notice leaves the queue 7 cycles after it
+reaches the head if the bank is free, and R0 does not stop. The link layer sees
+no back-pressure from a pause while the slots last. An empty buffer fills in 384
+cycles at the full rate.
 
 Credits at the device port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,9 +279,10 @@ credits.
   credit keeps up. A device that returns credits more slowly must grant more.
 - Notices. The block grants four credits when the filter clear ends and returns
   each when its notice has been written, in arrival order. With the bank free, a
-  lone evict's credit is at the pin 8 cycles after the notice was sampled
-  (queue, start, read, modify, write, pop, credit count, output register), and a
-  lone allocate's after 10, because of its conflict check. The engine serves at
+  lone evict's credit is at the pin 10 cycles after the notice was sampled
+  (queue, start, read, modify, write, pop, two cycles held back, credit count,
+  output register), and a lone allocate's after 12, because of its conflict
+  check. The engine serves at
   most one evict in 5 cycles or one allocate in 7, so four credits cover the
   loop and the engine sets the notice rate.
 - Acknowledges use ``dev_ack_ready``, which is low only in a core reset and
