@@ -54,14 +54,16 @@ test-releases: eco-function counters-bench counters-bench-old counters-mutants c
   metal-function procedures-check-all metal-bench metal-bench-old metal-mutants metal-mutants-bad
 
 # Release 1.5 through placement with its floorplan, pin and scan check, equivalence and early
-# sign-off, its bench at 900 MHz, and the latency tests of the allocate wait on releases 1.5 and 1.6,
-# which releases 1.2 and 1.4 must fail
-test-mend: mend-place mend-check-floorplan mend-equiv mend-early mend-function mend-bench mend-bench-old
+# sign-off, its bench at 900 MHz, the tests of the allocate wait on releases 1.5 and 1.6 (those that
+# releases 1.2 and 1.4 must fail run on them too), and the hand mutants of the allocate wait
+test-mend: mend-place mend-check-floorplan mend-equiv mend-early mend-function mend-bench mend-bench-old \
+  mend-mutants mend-mutants-bad
 
-# Release 1.6 through placement with its floorplan, pin and scan check, equivalence, early sign-off
-# and its bench at 1 GHz; then release 1.4's formal proofs of the gate enables, the equivalence with
-# release 1.2's RTL outside the wrappers, and the shadow-macro runs, each with its bad cases
-test-mend-1g: mend-1g-place mend-1g-check-floorplan mend-1g-equiv mend-1g-early mend-1g-function \
+# Release 1.6 through placement with its floorplan, pin and scan check, equivalence, early sign-off,
+# its bench at 1 GHz and the proof of its gate enables; then release 1.4's proofs of the gate enables,
+# its equivalence with release 1.2's RTL outside the wrappers, and its shadow-macro runs, each with
+# its bad cases
+test-mend-1g: mend-1g-place mend-1g-check-floorplan mend-1g-equiv mend-1g-early mend-1g-function mend-1g-gate-proof \
   lp-gate-proof lp-gate-proof-bad lp-rtl-equiv lp-rtl-equiv-bad lp-shadow lp-shadow-bad
 
 .PHONY: test-layout-run test-releases-run test-mend-run test-mend-1g-run test-layout test-releases test-mend test-mend-1g

@@ -152,17 +152,20 @@ mend-signoff-run:
 mend-1g-signoff-run:
 	signoff run $(MEND_1G_SIGNOFF_CONFIG) -j $(JOBS) --out $(MEND_1G_SIGNOFF_DIR)
 
-# Netlist runs: zero delay, then launch-on-capture on the layout's delays at SS and FF
+# Netlist runs: zero delay, then launch-on-capture on the layout's delays at SS and FF, and its
+# period test on one stretched capture path of the layout's own delays
 mend-netlist: mend-sources
 	status=0; \
 	$(MAKE) netlist-checks $(MEND_CHECKS) || status=1; \
 	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(MEND_CHECKS) || status=1; \
+	$(MAKE) loc-netlist-period-bad $(MEND_CHECKS) || status=1; \
 	exit $$status
 
 mend-1g-netlist: mend-sources
 	status=0; \
 	$(MAKE) netlist-checks $(MEND_1G_CHECKS) || status=1; \
 	$(MAKE) -j 2 loc-netlist-layout-ss loc-netlist-layout-ff $(MEND_1G_CHECKS) || status=1; \
+	$(MAKE) loc-netlist-period-bad $(MEND_1G_CHECKS) || status=1; \
 	exit $$status
 
 # Views of each release in its own folder, and its abstract against release 1.3's, whose views are
@@ -183,3 +186,11 @@ mend-1g-handoff: mend-sources grade-handoff-views
 
 .PHONY: mend-signoff mend-1g-signoff mend-signoff-run mend-1g-signoff-run mend-netlist mend-1g-netlist \
   mend-handoff mend-1g-handoff
+
+# GATE ENABLES OF RELEASE 1.6
+# Release 1.4's proof that each macro clock pin's enable implies its gate's enable, on release 1.6's
+# sources, where the header read gate's term alloc_hold carries the new release stop.
+mend-1g-gate-proof: mend-sources
+	$(call gate_proof,$(MEND_1G_SOURCES),$(GATES_DIR)/gates_1.6,)
+
+.PHONY: mend-1g-gate-proof
