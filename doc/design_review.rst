@@ -379,3 +379,138 @@ specification, section Power recovery of the 1 GHz grade (release 1.4).
        bench runs and the BIST), each seen failing on a wrong gate enable
        (run lp-proofs-1)
      - passes
+
+Review of the allocate wait
+---------------------------
+
+Releases 1.2 to 1.4 stop release for every store while an allocate notice
+stands at the head of the notice queue, whatever its line (N1). The plan's
+section Allocate wait was rewritten for releases 1.5 and 1.6 and read against
+the requirements and the rest of the plan. N2 to N6 were found in the first
+form, which sent a started allocate back to wait on a lookup of its line and
+stopped release after 32 cycles at the head. That form was not built. N7 to N12
+were found in the second form, which is built, and each fix is in the
+Stockerau-ROB specification, section Allocate wait, and in the Stockerau-ROB
+interface note, section Snoop filter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 14 6
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - N1
+     - An allocate of a line that no store uses is sampled at edge N, and
+       the last flit of a store to another line transfers at N+1. The write
+       leaves 15 edges after it, and 1,500 stores against a device that
+       allocates on every credit take 12.3 cycles each.
+     - degrades
+     - The notice waits only for pending entries of its own line, and stops
+       release only while it does.
+     - ``make mend-bench`` (notice_latency and notice_stream, also in the
+       sign-off's notices run) on releases 1.5 and 1.6, and
+       ``make mend-bench-old``, which releases 1.2 and 1.4 fail
+     - passes
+   * - N2
+     - Stores of X released one in three keep a notice of X from ever
+       finding a quiet window, so the 32-cycle stop holds release, and a
+       store of another line with no hit leaves after 17 cycles.
+     - degrades
+     - No wait for stores of X at all. A store of X that misses passes, and
+       each notice credit is held back two cycles so that its egress write
+       leaves first.
+     - notice_line_mix
+     - passes
+   * - N3
+     - The models and the decisions they forced still describe the old
+       stop.
+     - blocks
+     - The pipeline model takes the new rule with the credit and
+       invalidation paths and a parity hit, and the decisions are rewritten.
+     - ``make model`` and ``make model-faults``
+     - open
+   * - N4
+     - No release carries the change, and the header read gate of release
+       1.4 still takes ``~alloc_hold``: if that kept its old meaning, a
+       store released under a waiting allocate would read no header.
+     - blocks
+     - Releases 1.5 and 1.6, each a patch with its own layout and sign-off.
+       ``alloc_hold`` now carries the new stop in both the release term and
+       the gate's covering term.
+     - ``make mend-1g-gate-proof`` (24 of 24 pins) and the sign-offs of
+       both releases
+     - passes
+   * - N5
+     - Clears queued behind the last clear of X are left out of the pause
+       bound.
+     - minor
+     - A ready notice takes turns with the clears, and release resumes when
+       the last entry of X frees, before the notice starts.
+     - notice_clears (each allocate's credit within one clear of its
+       turn); notice_pending (the stop against the bound)
+     - passes
+   * - N6
+     - A started allocate whose write is deferred by lookups sees no abort
+       for a lookup after its planned write cycle.
+     - minor
+     - No abort in the form built.
+     - none needed
+     - closed
+   * - N7
+     - With a parity error on a way of X, a store of X hits and allocates
+       just after the notice reaches the head. A level compare of the head
+       line against the table then both waits for that entry and holds its
+       invalidation for the notice's credit, which deadlocks.
+     - blocks
+     - Each entry of X belongs to the wait or is held, decided once in its
+       R4 cycle by whether the notice then stood at the head.
+     - notice_deferred (entries made three cycles before the head wait,
+       those from two cycles before are held); the pipeline model's parity
+       hit
+     - passes
+   * - N8
+     - A store of X hits the way just written and allocates after the pop
+       but before the credit is counted out. Its invalidation can reach the
+       device on the credit's edge, which the device takes as before the
+       credit, and the fill installs data without the store.
+     - blocks
+     - The hold lasts until the credit has been counted out to its output
+       register, so the invalidation reaches the device at least two edges
+       after the credit.
+     - notice_deferred and notice_same_line; the pipeline model
+     - passes
+   * - N9
+     - The plan's section on the model check lists the old decisions.
+     - blocks
+     - Rewritten from the new model runs.
+     - ``make model``
+     - open
+   * - N10
+     - The gate enable of release 1.4 names ``alloc_hold``, whose meaning
+       changes.
+     - blocks
+     - As N4.
+     - ``make mend-1g-gate-proof``
+     - passes
+   * - N11
+     - The pause bound says release resumes 11 cycles after the last grant,
+       after the pop, against "while such an entry is left".
+     - minor
+     - Release resumes 5 cycles after the last grant, when the entry has
+       freed and the conflict register has cleared.
+     - the bound in the specification
+     - closed
+   * - N12
+     - The hold-back rests on the fabric ordering a write that left the
+       egress ahead of the device's later read, with one edge to spare, and
+       the plan does not cite the rule.
+     - minor
+     - Cited from the interface note's Egress section, and the edge gap is
+       measured.
+     - notice_same_line (egress write of a store that missed against the
+       credit at the device)
+     - passes

@@ -209,10 +209,13 @@ Allocate wait
 
 An allocate notice for line X starts its filter read once no pending entry of
 X made before the notice reached the head of the queue is left, and R0 releases
-nothing new while such an entry is left. The check arrives through two
-registers, so the notice can start in its third cycle at the head. The read
-starts only after the wait, so that it sees every clear that passed it. In every
-other case release goes on for every line while a notice waits and while it is
+nothing new while such an entry is left. An entry belongs to the notice's wait
+if it was allocated at R4 before the notice's first cycle at the head, and is
+held back (below) if it was allocated from that cycle on, so every entry of X
+is in exactly one of the two sets. The check arrives through two registers, so
+the notice can start in its third cycle at the head. The read starts only after
+the wait, so that it sees every clear that passed it. With no entry of X
+pending, release goes on for every line while a notice waits and while it is
 served, so the latency and rate targets hold while the device allocates.
 
 Stores of X are not held. A store of X that looks up the filter before the
@@ -221,19 +224,20 @@ before the write, since lookups have priority on the bank, and its egress write
 is sampled six edges after its lookup, so five edges after the write's cycle.
 Every notice credit is held back two cycles, which puts an allocate's credit at
 the device pin six edges after its write, one edge after the last such egress
-write. The fabric orders that write ahead of the device's read of X, which the
-device sends only after the credit.
+write. The fabric orders that write ahead of the device's read of X
+(Stockerau-ROB interface, Egress), and the device reads only after the credit.
 
 A store of X hits from the notice's write on, and earlier only on a way with a
-parity error. Every entry made for X while the notice is at the head of the
-queue, or while its credit is held back, holds its invalidation until the
-credit has gone to the device. The invalidation then reaches the device after
-the credit, while the fill is outstanding or before the read is sent, so the
-device drops the line (Stockerau-ROB interface, Device port), and the entry
-commits after its acknowledge as usual. The entry's clear may be written before
-or after the notice's write, and either way X ends up outside the device, with
-at worst a spare invalidation later. The notice does not wait for these
-entries, which wait for its credit.
+parity error or a stale copy of X. Every entry allocated for X from the
+notice's first cycle at the head until its credit has been counted out to the
+output register holds its invalidation until then. The invalidation then
+reaches the device at least two edges after the credit, while the fill is
+outstanding or before the read is sent, so the device drops the line
+(Stockerau-ROB interface, Device port), and the entry commits after its
+acknowledge as usual. The entry's clear may be written before or after the
+notice's write, and either way X ends up outside the device, with at worst a
+spare invalidation later. The notice does not wait for these entries, which
+wait for its credit, and the credit never waits for an entry.
 
 A notice that is ready takes turns with the clears: after a clear has started,
 a ready notice goes before the next one. An allocate that waits for an entry of
@@ -241,27 +245,24 @@ its line is not ready, so that entry's clear still goes first, and a stream of
 clears from hits on other lines cannot hold a ready notice back by more than
 one clear.
 
-The wait is bounded because nothing that ends it depends on the notice channel,
-and R0 is stopped while it lasts. The entries of X that the notice waits for
-were made before it reached the head. Each needs its acknowledge, which the
-device sends whatever its notices are doing, and its clear. An entry can commit
-from the cycle after both its acknowledge has reached the pin and its clear has
-been written. The clear starts in the cycle after the allocation and takes 4
-cycles, after the ``Q`` clears served ahead of it. Commits are granted one a
-cycle. After the last grant, the commit passes R5 to R7, the conflict clears
-through two registers, and the notice starts, reads, modifies, writes and leaves
-the queue, so R0 releases again 11 cycles after that grant. For a device whose
-longest time from allocation at R4 to acknowledge at the pin is ``A`` cycles,
-credit waits included, the stop lasts:
+The stop is bounded because nothing that ends it depends on the notice channel,
+and no entry is made while it lasts. Each entry of X that the notice waits for
+needs its acknowledge, which the device sends whatever its notices are doing,
+and its clear. An entry can commit from the cycle after both its acknowledge
+has reached the pin and its clear has been written. A clear takes 4 cycles,
+after the ``Q`` clears served ahead of it, and commits are granted one a cycle.
+The last commit passes R5 to R7, its entry frees, and the conflict clears
+through its register, so R0 releases again 5 cycles after the last grant. For a
+device whose longest time from allocation at R4 to acknowledge at the pin is
+``A`` cycles, credit waits included, the stop lasts:
 
-``pause <= 3 + 1 + A + 4 * (Q + 1) + (E - 1) + 11 = A + 4 * (Q + 1) + E + 14`` cycles
+``pause <= A + 4 * (Q + 1) + E + 5`` cycles
 
 where ``Q`` is the number of clears served ahead of the last clear of X
 (``Q + 1`` is at most ``PENDING_ENTRIES``) and ``E`` the number of entries
-granted up to the last entry of X, those of X included. The first 3 cycles
-allow for a store of X released just before the stop. The acknowledge and the
+granted up to the last entry of X, those of X included. The acknowledge and the
 clears run side by side, so adding them overstates the pause. With one entry and
-nothing queued the pause is at most ``A + 19`` cycles, and at most ``A + 94``
+nothing queued the pause is at most ``A + 10`` cycles, and at most ``A + 85``
 with 16 entries. With no entry of X a notice leaves the queue 7 cycles after it
 reaches the head if the bank is free, and R0 does not stop. The link layer sees
 no back-pressure from a pause while the slots last. An empty buffer fills in 384

@@ -756,3 +756,86 @@ Not checked for release 1.4:
   only by the netlist scan shift and launch-on-capture runs.
 - The shadow compares X with X as equal, so words never written match
   trivially, and the last half cycle of a run is not compared.
+
+Allocate wait (releases 1.5 and 1.6)
+------------------------------------
+
+Releases 1.5 and 1.6 change the allocate wait (Stockerau-ROB interface, Snoop
+filter). The main bench gains seven tests through ``mend/tb.patch``, written
+from the interface note. The notices run of the sign-off's bench takes the
+first two after its own (``+notice_rate``, with a core reset between), and
+``make mend-bench`` runs all seven on both releases at their clocks.
+``make mend-bench-old`` runs the same bench on the RTL of releases 1.2 and 1.4,
+which must fail the first five.
+
+.. list-table:: Tests of the allocate wait (run mend-bench-2)
+   :header-rows: 1
+
+   * - test
+     - what it drives and checks
+     - releases 1.5 and 1.6
+     - releases 1.2 and 1.4
+   * - notice_latency
+     - an allocate of an unused line against a lone store to another line
+       whose last flit is 8 edges before to 12 edges after the notice, in the
+       store's bank and in another; the write at most 8 edges after the flit
+     - 8 edges at every offset
+     - 15 down to 9 edges at +1 to +7
+   * - notice_stream
+     - 1,500 stores back to back while the device allocates on every credit;
+       3 cycles a store, every write at most 8 edges after its store was
+       ready, no hit, invalidation or error
+     - 3.000 cycles, 8 edges, 630 allocates
+     - 12.3 cycles, 325 stores late
+   * - notice_same_line
+     - an allocate of Y against one store to Y at -8 to +12 edges, the fill as
+       short as the device model allows; a store that missed is written before
+       the device sees the credit, one that hit is invalidated after it, and
+       no copy is stale
+     - misses at -8 to +4, hits at +5 to +12
+     - the store at +1 is held and then hits
+   * - notice_line_mix
+     - one store in three to a line that the device is allocating; the other
+       stores still at 3 cycles a store and 8 edges, no stale copy
+     - 3.000 cycles, 0 late of 400 cold stores
+     - 184 of 400 late, 26.8 cycles a store
+   * - notice_deferred
+     - stores to Y that hit after the allocate's write, and on a way with a
+       parity error before it (a fault in the filter macro's model); their
+       invalidations sampled after the credit, entries from before the head
+       waited for
+     - 22 invalidations, the closest 2 edges after the credit
+     - parity hits just before the head are waited for
+   * - notice_pending
+     - a pending entry of Y older than the allocate of Y, with a slow
+       acknowledge and stores merging into it; release stops and resumes
+       within the specification's bound
+     - stopped 67 cycles with an acknowledge time of 63
+     - not run
+   * - notice_clears
+     - sustained hits on other lines with fast acknowledges while the device
+       allocates; each allocate's credit within one clear of its turn
+     - 161 allocates against 160 hits, worst 36 edges from notice to credit
+     - not run
+
+``make mend-mutants`` applies 13 hand mutants of the change in
+``tests/cases/mend_mutant_*.patch`` to copies of release 1.5's sources and
+runs the tests named in each. All 13 are caught: the credit hold-back removed
+or cut to one cycle, ``credits_settled`` ignoring it, the hold of
+invalidations removed, ended at the pop or missing at the head, held entries
+counted in the wait, the stop removed, put back on every allocate or raised for
+an evict, the wait for older entries removed, and clears always first.
+``make mend-mutants-bad`` gives the runner an equivalent mutant, which it must
+report as a survivor. ``make mend-1g-gate-proof`` proves release 1.6's 24 gate
+enables, since the header read gate's covering term takes ``alloc_hold``.
+
+Not checked for releases 1.5 and 1.6:
+
+- Each test runs one seed, and notice_same_line only the shortest fill.
+- Release 1.6 is not mutated, since the patch is the same.
+- Four checks of these tests were never seen failing on a bad input: a late
+  missed store in notice_same_line, cold-line invalidations in
+  notice_line_mix, the credit bound of notice_pending and its commit count in
+  notice_clears.
+- The bench cannot see lookups, so notice_clears allows two cycles for them
+  from the bank pattern that it drives.

@@ -194,3 +194,16 @@ mend-1g-gate-proof: mend-sources
 	$(call gate_proof,$(MEND_1G_SOURCES),$(GATES_DIR)/gates_1.6,)
 
 .PHONY: mend-1g-gate-proof
+
+# PICTURE
+# doc/placement_mend.png is release 1.5's placement, drawn from its final DEF and committed, with the
+# flow settings of the release so that the picture's rule cannot rebuild the folder from release
+# 1.0's inputs.
+MEND_PICTURE_LABEL = release 1.5, 900 MHz (run mend-route-2)
+
+mend-picture:
+	rm -f $(MEND_DIR)/placement.png
+	$(MAKE) --no-print-directory placement-image $(MEND_FLOW) PLACEMENT_LABEL='$(MEND_PICTURE_LABEL)'
+	cp $(MEND_DIR)/placement.png doc/placement_mend.png
+
+.PHONY: mend-picture

@@ -73,6 +73,31 @@ srob-eco,setup_slack_ns,0.158288
 srob-eco,synth_cells,23640
 srob-eco,timed_endpoints,83071
 srob-eco,wire_length_um,282757
+srob-mend,bench_cycles_per_store,3
+srob-mend,bench_head_to_egress_cycles,8
+srob-mend,bench_notice_latency_worst_edges,8
+srob-mend,bench_notice_stream_allocates,630
+srob-mend,bench_notice_stream_cycles_per_store,3
+srob-mend,bench_notice_stream_evicts,0
+srob-mend,bench_notice_stream_flit_to_egress_edges,8
+srob-mend,bench_notice_stream_late_stores,0
+srob-mend,bench_notice_stream_ready_to_egress_edges,8
+srob-mend,bench_power_window_end_ns,7245.9
+srob-mend,bench_power_window_start_ns,4815.1
+srob-mend,cell_area_um2,4408.44
+srob-mend,core_area_um2,19477.5
+srob-mend,die_area_um2,20119.7
+srob-mend,die_aspect_ratio,1.4
+srob-mend,excepted_endpoints,9164
+srob-mend,exceptions,14
+srob-mend,hold_slack_ns,0.012657
+srob-mend,max_delays_ns,13.333
+srob-mend,period_ns,1.111
+srob-mend,power_mw,108.645
+srob-mend,setup_slack_ns,0.139665
+srob-mend,synth_cells,23938
+srob-mend,timed_endpoints,83445
+srob-mend,wire_length_um,273777
 srob-metal,bench_cycles_per_store,3
 srob-metal,bench_head_to_egress_cycles,8
 srob-metal,bench_power_window_end_ns,7243.7
