@@ -55,6 +55,32 @@ srob-1g-lp,store_rate_per_us,333.333
 srob-1g-lp,synth_cells,23804
 srob-1g-lp,timed_endpoints,83215
 srob-1g-lp,wire_length_um,280474
+srob-1g-lp-mend,bench_cycles_per_store,3
+srob-1g-lp-mend,bench_head_to_egress_cycles,8
+srob-1g-lp-mend,bench_notice_latency_worst_edges,8
+srob-1g-lp-mend,bench_notice_stream_allocates,630
+srob-1g-lp-mend,bench_notice_stream_cycles_per_store,3
+srob-1g-lp-mend,bench_notice_stream_evicts,0
+srob-1g-lp-mend,bench_notice_stream_flit_to_egress_edges,8
+srob-1g-lp-mend,bench_notice_stream_late_stores,0
+srob-1g-lp-mend,bench_notice_stream_ready_to_egress_edges,8
+srob-1g-lp-mend,bench_power_window_end_ns,6522
+srob-1g-lp-mend,bench_power_window_start_ns,4334
+srob-1g-lp-mend,cell_area_um2,4444.8
+srob-1g-lp-mend,core_area_um2,19477.5
+srob-1g-lp-mend,die_area_um2,20119.7
+srob-1g-lp-mend,die_aspect_ratio,1.4
+srob-1g-lp-mend,excepted_endpoints,9164
+srob-1g-lp-mend,exceptions,14
+srob-1g-lp-mend,hold_slack_ns,0.010986
+srob-1g-lp-mend,max_delays_ns,13
+srob-1g-lp-mend,period_ns,1
+srob-1g-lp-mend,power_mw,72.8455
+srob-1g-lp-mend,setup_slack_ns,0.044642
+srob-1g-lp-mend,store_rate_per_us,333.333
+srob-1g-lp-mend,synth_cells,23441
+srob-1g-lp-mend,timed_endpoints,83589
+srob-1g-lp-mend,wire_length_um,280444
 srob-eco,bench_cycles_per_store,3
 srob-eco,bench_head_to_egress_cycles,8
 srob-eco,bench_power_window_end_ns,7243.7
