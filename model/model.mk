@@ -14,13 +14,20 @@ MODEL_FAULTS := \
   srob_messages:FIX_FILL_ACK:false \
   srob_messages:FIX_ACK_INDEPENDENT:false \
   srob_messages:DEFER_ACK_FROM_NOTICE:true \
+  srob_messages:FIX_CREDIT_HOLD_BACK:false \
+  srob_messages:FIX_HOLD_INVALIDATION:false \
+  srob_messages:FIX_HOLD_PAST_POP:false \
+  srob_messages:FIX_NO_READ_AFTER_INV:false \
   srob_pipeline:FIX_MATCH_UNTIL_GRANT:false \
   srob_pipeline:FIX_GRANT_AFTER_MERGE:false \
   srob_pipeline:FIX_ENTRY_KEEPS_CREDIT:false \
   srob_pipeline:FIX_RELEASE_PAUSE:false \
-  srob_pipeline:CLEAR_PASSING:0 \
-  srob_pipeline:CLEAR_PASSING:1 \
-  srob_pipeline:CHECK_AT_WRITE:false
+  srob_pipeline:FIX_WAIT_OLD_ONLY:false \
+  srob_pipeline:FIX_HOLD_INVALIDATION:false \
+  srob_pipeline:FIX_HOLD_PAST_POP:false \
+  srob_pipeline:FIX_CLEAR_PASSES_WAIT:false \
+  srob_pipeline:FIX_CLEAR_TURNS:false \
+  srob_pipeline:CREDIT_HOLD_BACK:0
 
 .PHONY: model model-faults
 

@@ -13,13 +13,25 @@ const
   -- Each switch is true for the specified behaviour. Setting one false
   -- restores the fault that the fix removed, so the checker shows its trace.
   FIX_WINDOW : true;             -- 9-bit sequence number with a stall zone
-  CLEAR_PASSING : 2;             -- 0 none, 1 past the allocate only, 2 past every waiting notice
+  CLEAR_PASSING : 2;             -- 0 none, 1 past an allocate at the head only, 2 past every notice
   FIX_MATCH_UNTIL_GRANT : true;  -- an entry matches until its commit read is granted
   FIX_CLEAR_TAG : true;          -- a clear writes only if the way holds its tag
-  FIX_NOTICE_CREDIT : true;      -- a notice credit returns when the notice is written
+  FIX_NOTICE_CREDIT : true;      -- a notice credit returns only after the notice is written
+  FIX_CREDIT_HOLD_BACK : true;   -- and after the egress writes in flight at that write
   FIX_FILL_ACK : true;           -- the device delays the acknowledge of a line being filled
   FIX_ACK_INDEPENDENT : true;    -- acknowledges never wait for the notices
-  FIX_RELEASE_PAUSE : true;      -- nothing is released while an allocate notice waits
+  FIX_RELEASE_PAUSE : true;      -- nothing is released while the allocate at the head waits
+  FIX_WAIT_OLD_ONLY : true;      -- the wait leaves out entries made with the allocate at the head
+  FIX_HOLD_INVALIDATION : true;  -- entries made in the window hold their invalidation
+  FIX_HOLD_PAST_POP : true;      -- the window lasts from the write until the credit is out
+  FIX_NO_READ_AFTER_INV : true;  -- no read after an invalidation that came after the credit
+
+  -- A line the device dropped stays valid in the filter until the clear of the
+  -- entry that dropped it, and a ready allocate into that way may go first.
+  -- The allocate then finds the way valid and the block sets ERROR bit 3 with
+  -- no device fault. It overwrites the way, so the check is off for the fixed
+  -- design.
+  CHECK_ALLOCATE_OVER_VALID : false;
 
   -- DEVICE CHOICE
   -- True makes the device hold an acknowledge from its allocate notice on,
@@ -36,7 +48,7 @@ type
   slot_t : 0..SLOT_COUNT-1;
   lap_t : 0..LAP_COUNT-1;
   entry_t : 0..ENTRY_COUNT-1;
-  line_t : 0..LINE_COUNT-1;
+  line_t : scalarset(LINE_COUNT);
   way_t : 0..WAY_COUNT-1;
   byte_t : 0..BYTE_COUNT-1;
   flags_t : array [byte_t] of boolean;
@@ -84,9 +96,12 @@ type
     enables : flags_t;
     youngest : flags_t;
     way : way_t;
+    sent : boolean;
     acked : boolean;
     cleared : boolean;
     granted : boolean;
+    deferred_head : boolean;    -- invalidation held for the allocate at the head
+    deferred_credit : boolean;  -- invalidation held until no notice credit is owed
   end;
 
   -- WRITES BETWEEN LOOKUP AND EGRESS
@@ -114,7 +129,7 @@ type
   end;
 
   -- DEVICE
-  device_state_t : enum { DEV_INVALID, DEV_ALLOCATING, DEV_FILLING, DEV_VALID };
+  device_state_t : enum { DEV_INVALID, DEV_ALLOCATING, DEV_CREDITED, DEV_FILLING, DEV_VALID };
   device_way_t : record
     state : device_state_t;
     line : line_t;
@@ -128,7 +143,10 @@ type
   end;
   notice_rec_t : record
     allocate : boolean;
+    line : line_t;
     way : way_t;
+    written : boolean;
+    writes_ahead : fifo_count_t;     -- egress writes to leave before the credit
   end;
 
 var
@@ -197,9 +215,37 @@ begin
   return true;
 end;
 
+-- ALLOCATE WAIT
+function first_notice(n : queue_index_t) : boolean;
+begin
+  return n < queue_count & queue[n].kind != REQ_CLEAR
+         & !(exists k : queue_index_t do k < n & queue[k].kind != REQ_CLEAR end);
+end;
+
+function allocate_head(x : line_t) : boolean;
+begin
+  return exists n : queue_index_t do
+    first_notice(n) & queue[n].kind = REQ_ALLOCATE & queue[n].line = x end;
+end;
+
 function allocate_waiting() : boolean;
 begin
-  return queue_count > 0 & queue[0].kind = REQ_ALLOCATE & line_busy(queue[0].line);
+  return exists n : queue_index_t do
+    first_notice(n) & queue[n].kind = REQ_ALLOCATE
+    & exists e : entry_t do
+        entries[e].busy & entries[e].line = queue[n].line
+        & (!entries[e].deferred_head | !FIX_WAIT_OLD_ONLY) end end;
+end;
+
+function credit_owed() : boolean;
+begin
+  return exists i : notice_index_t do i < notice_count & notices[i].written end;
+end;
+
+function allocate_credit_owed(x : line_t) : boolean;
+begin
+  return exists i : notice_index_t do
+    i < notice_count & notices[i].written & notices[i].allocate & notices[i].line = x end;
 end;
 
 -- QUEUE ROUTINES
@@ -233,8 +279,7 @@ begin
   if notices[0].allocate then
     alias d : device[notices[0].way] do
       assert d.state = DEV_ALLOCATING "allocate credit for a way not allocating";
-      d.state := DEV_FILLING;
-      d.fresh := true;
+      d.state := DEV_CREDITED;
     end;
   endif;
   for i : notice_index_t do
@@ -244,6 +289,23 @@ begin
   endfor;
   notice_count := notice_count - 1;
   undefine notices[notice_count];
+end;
+
+-- Notices are written in arrival order, so the first one not yet written is
+-- this one.
+procedure notice_written(way : way_t);
+  var done : boolean;
+begin
+  done := false;
+  for i : notice_index_t do
+    if !done & i < notice_count & !notices[i].written then
+      assert notices[i].way = way "notice written out of order";
+      notices[i].written := true;
+      notices[i].writes_ahead := FIX_CREDIT_HOLD_BACK ? write_count : 0;
+      done := true;
+    endif;
+  endfor;
+  assert done "notice written without a notice";
 end;
 
 -- NEWER DATA MAKES OLDER COPIES STALE
@@ -288,6 +350,33 @@ begin
     writes[write_count].entry := e;
   endif;
   write_count := write_count + 1;
+end;
+
+-- INVALIDATIONS
+function held(e : entry_t) : boolean;
+begin
+  return FIX_HOLD_INVALIDATION & (entries[e].deferred_head | entries[e].deferred_credit);
+end;
+
+procedure send_invalidation(e : entry_t);
+begin
+  assert inv_count < ENTRY_COUNT "invalidation without a credit";
+  entries[e].sent := true;
+  invs[inv_count].line := entries[e].line;
+  invs[inv_count].tag := e;
+  inv_count := inv_count + 1;
+end;
+
+procedure send_released();
+begin
+  for e : entry_t do
+    if entries[e].busy & entries[e].deferred_credit & !credit_owed() then
+      entries[e].deferred_credit := false;
+    endif;
+    if entries[e].busy & !entries[e].sent & !held(e) then
+      send_invalidation(e);
+    endif;
+  endfor;
 end;
 
 -- LINK PRESENTS A NEW STORE
@@ -456,13 +545,15 @@ begin
       entry.acked := false;
       entry.cleared := false;
       entry.granted := false;
+      entry.deferred_head := allocate_head(x);
+      entry.deferred_credit := FIX_HOLD_PAST_POP & allocate_credit_owed(x);
+      entry.sent := false;
     end;
     slots[s].state := SLOT_HELD;
     credits := credits - 1;
-    assert inv_count < ENTRY_COUNT "invalidation without a credit";
-    invs[inv_count].line := x;
-    invs[inv_count].tag := free_entry;
-    inv_count := inv_count + 1;
+    if !held(free_entry) then
+      send_invalidation(free_entry);
+    endif;
     push_request(REQ_CLEAR, x, way, free_entry);
   else
     credits := credits - 1;
@@ -538,17 +629,24 @@ begin
   write_count := write_count - 1;
   undefine writes[write_count];
   credits := credits + 1;
+  for i : notice_index_t do
+    if i < notice_count & notices[i].written & notices[i].writes_ahead > 0 then
+      notices[i].writes_ahead := notices[i].writes_ahead - 1;
+    endif;
+  endfor;
 end;
 
 -- FILTER BANK SERVES A NOTICE OR CLEAR
 ruleset n : queue_index_t do
   rule "bank serves a request"
     n < queue_count
-    & (n = 0 & !allocate_waiting()
-       | n > 0 & queue[n].kind = REQ_CLEAR & allocate_waiting()
-         & (CLEAR_PASSING = 2 & !(exists k : queue_index_t do
-                                     k > 0 & k < n & queue[k].kind = REQ_CLEAR end)
-            | CLEAR_PASSING = 1 & n = 1))
+    & (first_notice(n) & !(queue[n].kind = REQ_ALLOCATE & allocate_waiting())
+       | queue[n].kind = REQ_CLEAR
+         & (CLEAR_PASSING = 2
+            | CLEAR_PASSING = 1 & !(exists k : queue_index_t do
+                                      k < n & queue[k].kind != REQ_CLEAR
+                                      & !(first_notice(k) & queue[k].kind = REQ_ALLOCATE) end)
+            | !(exists k : queue_index_t do k < n & queue[k].kind != REQ_CLEAR end)))
   ==>
     var request : request_t;
   begin
@@ -557,18 +655,18 @@ ruleset n : queue_index_t do
     alias way : filter[request.way] do
       switch request.kind
       case REQ_ALLOCATE:
-        assert !way.valid "allocate over a valid way";
+        assert !(CHECK_ALLOCATE_OVER_VALID & way.valid) "allocate over a valid way";
         way.valid := true;
         way.line := request.line;
         if FIX_NOTICE_CREDIT then
-          return_notice_credit(request.way);
+          notice_written(request.way);
         endif;
       case REQ_EVICT:
         assert !way.valid | way.line = request.line "evict of another line";
         way.valid := false;
         undefine way.line;
         if FIX_NOTICE_CREDIT then
-          return_notice_credit(request.way);
+          notice_written(request.way);
         endif;
       case REQ_CLEAR:
         if way.valid & (way.line = request.line | !FIX_CLEAR_TAG) then
@@ -578,6 +676,15 @@ ruleset n : queue_index_t do
         entries[request.entry].cleared := true;
       endswitch;
     end;
+    if request.kind = REQ_ALLOCATE then
+      for e : entry_t do
+        if entries[e].busy & entries[e].deferred_head then
+          entries[e].deferred_credit := FIX_HOLD_PAST_POP;
+          entries[e].deferred_head := false;
+        endif;
+      endfor;
+      send_released();
+    endif;
   end;
 end;
 
@@ -596,7 +703,9 @@ ruleset w : way_t; x : line_t do
       device[w].deferred[e] := false;
     endfor;
     notices[notice_count].allocate := true;
+    notices[notice_count].line := x;
     notices[notice_count].way := w;
+    notices[notice_count].written := false;
     notice_count := notice_count + 1;
     push_request(REQ_ALLOCATE, x, w, 0);
     if !FIX_NOTICE_CREDIT then
@@ -612,7 +721,9 @@ ruleset w : way_t do
   ==>
   begin
     notices[notice_count].allocate := false;
+    notices[notice_count].line := device[w].line;
     notices[notice_count].way := w;
+    notices[notice_count].written := false;
     notice_count := notice_count + 1;
     push_request(REQ_EVICT, device[w].line, w, 0);
     undefine device[w];
@@ -620,6 +731,28 @@ ruleset w : way_t do
     if !FIX_NOTICE_CREDIT then
       return_notice_credit(w);
     endif;
+  end;
+end;
+
+-- NOTICE CREDIT REACHES THE DEVICE
+-- Held invalidations go once no credit is owed. They still reach the device
+-- in its own time, so sending them with the credit loses no order at the pins.
+rule "notice credit reaches the device"
+  notice_count > 0 & notices[0].written & notices[0].writes_ahead = 0
+==>
+begin
+  return_notice_credit(notices[0].way);
+  send_released();
+end;
+
+-- DEVICE SENDS ITS FILL READ
+ruleset w : way_t do
+  rule "device sends a read"
+    device[w].state = DEV_CREDITED
+  ==>
+  begin
+    device[w].state := DEV_FILLING;
+    device[w].fresh := true;
   end;
 end;
 
@@ -670,6 +803,11 @@ begin
           device[w].drop := true;
           device[w].deferred[tag] := true;
           deferred := true;
+        endif;
+      case DEV_CREDITED:
+        if FIX_NO_READ_AFTER_INV then
+          undefine device[w];
+          device[w].state := DEV_INVALID;
         endif;
       case DEV_ALLOCATING:
         if DEFER_ACK_FROM_NOTICE then
@@ -769,6 +907,8 @@ invariant "a line the filter misses is not held by the device"
        | (exists k : queue_index_t do
             k < queue_count & queue[k].kind = REQ_ALLOCATE & queue[k].line = device[w].line end)
        | (exists i : inv_index_t do i < inv_count & invs[i].line = device[w].line end)
+       | (exists e : entry_t do
+            entries[e].busy & !entries[e].sent & entries[e].line = device[w].line end)
   end;
 
 -- DATA

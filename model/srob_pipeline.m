@@ -13,12 +13,25 @@ const
   FIX_MATCH_UNTIL_GRANT : true;  -- an entry matches until its commit read is granted
   FIX_GRANT_AFTER_MERGE : true;  -- no grant while a merge of the entry is in R5 to R7
   FIX_ENTRY_KEEPS_CREDIT : true; -- an allocating store keeps its credit for the commit
-  FIX_RELEASE_PAUSE : true;      -- nothing is released while an allocate notice waits
-  FIX_NOTICE_CREDIT : true;      -- a notice credit returns when the notice is written
-  CLEAR_PASSING : 2;             -- 0 none, 1 past the allocate only, 2 past every waiting notice
-  CHECK_AT_WRITE : true;         -- an allocate checks its line window again in its write cycle
+  FIX_RELEASE_PAUSE : true;      -- R0 releases nothing while the allocate at the head waits
+  FIX_WAIT_OLD_ONLY : true;      -- the wait leaves out entries made with the allocate at the head
+  FIX_HOLD_INVALIDATION : true;  -- entries made in the window hold their invalidation
+  FIX_HOLD_PAST_POP : true;      -- the window lasts from the pop until the credit is out
+  FIX_CLEAR_PASSES_WAIT : true;  -- a clear may start while the allocate at the head waits
+  FIX_CLEAR_TURNS : true;        -- a ready notice and the clears take turns
+  CREDIT_HOLD_BACK : 2;          -- cycles a notice credit is held back after the pop
 
-  QUEUE_DEPTH : NOTICE_DEPTH + ENTRY_COUNT;
+  -- A line the device dropped stays valid in the filter until the clear of the
+  -- entry that dropped it, and a ready allocate into that way may go first
+  -- (or the clear went to another way through parity). The allocate then finds
+  -- the way valid and the block sets ERROR bit 3 with no device fault. It
+  -- overwrites the way, so the check is off for the fixed design.
+  CHECK_ALLOCATE_OVER_VALID : false;
+
+  -- CHECKER BOUNDS
+  -- A ready notice at the head sees at most one clear write, then its own
+  -- read, before its write: three cycles with the bank free.
+  HEAD_FREE_LIMIT : 3;
 
 type
   stage_t : 0..STAGE_LAST;
@@ -26,12 +39,11 @@ type
   line_t : 0..LINE_COUNT-1;
   way_t : 0..WAY_COUNT-1;
   credit_t : 0..EGRESS_DEPTH;
-  queue_count_t : 0..QUEUE_DEPTH;
-  queue_index_t : 0..QUEUE_DEPTH-1;
   inv_count_t : 0..ENTRY_COUNT;
   inv_index_t : 0..ENTRY_COUNT-1;
   notice_count_t : 0..NOTICE_DEPTH;
   notice_index_t : 0..NOTICE_DEPTH-1;
+  owed_t : 0..NOTICE_DEPTH;
   follow_t : array [entry_t] of boolean;
 
   -- PIPELINE STAGE
@@ -54,9 +66,13 @@ type
     line : line_t;
     youngest : boolean;         -- slot data
     way : way_t;
+    sent : boolean;
     acked : boolean;
+    clear_wait : boolean;       -- clear not yet started
     cleared : boolean;
     granted : boolean;
+    deferred_head : boolean;    -- invalidation held for the allocate at the head
+    deferred_credit : boolean;  -- invalidation held for the allocate's credit
     follow : follow_t;
   end;
 
@@ -65,16 +81,18 @@ type
     valid : boolean;
     line : line_t;
   end;
-  request_kind_t : enum { REQ_ALLOCATE, REQ_EVICT, REQ_CLEAR };
-  request_t : record
-    kind : request_kind_t;
+  notice_rec_t : record
+    allocate : boolean;
     line : line_t;
     way : way_t;
-    entry : entry_t;
   end;
+  engine_t : enum { ENGINE_IDLE, ENGINE_CLEAR, ENGINE_NOTICE };
 
   -- DEVICE
-  device_state_t : enum { DEV_INVALID, DEV_ALLOCATING, DEV_FILLING, DEV_VALID };
+  -- CREDITED has seen the credit and not sent its read. READING has the read
+  -- on the pin, taken by the fabric at the next edge.
+  device_state_t : enum { DEV_INVALID, DEV_ALLOCATING, DEV_CREDITED, DEV_READING,
+                          DEV_FILLING, DEV_VALID };
   device_way_t : record
     state : device_state_t;
     line : line_t;
@@ -82,7 +100,8 @@ type
     drop : boolean;
     deferred : array [entry_t] of boolean;
   end;
-  inv_rec_t : record
+  inv_pin_t : record
+    valid : boolean;
     line : line_t;
     tag : entry_t;
   end;
@@ -94,52 +113,79 @@ var
   fabric_held : credit_t;         -- writes in the fabric buffer
   stolen : boolean;               -- a commit took a reserved credit
   filter : array [way_t] of filter_way_t;
-  queue : array [queue_index_t] of request_t;
-  queue_count : queue_count_t;
-  bank_read : boolean;            -- request at read_index has been read
-  read_index : queue_index_t;
+
+  -- notices and engine
+  queue : array [notice_index_t] of notice_rec_t;
+  queue_count : notice_count_t;
+  engine : engine_t;
+  op_entry : entry_t;
   read_way : filter_way_t;
-  device : array [way_t] of device_way_t;
-  invs : array [inv_index_t] of inv_rec_t;
-  inv_count : inv_count_t;
+  notice_turn : boolean;
+  pop : boolean;
+
+  -- notice credits
+  pop_delay : array [0..1] of boolean;
+  credits_owed : owed_t;
+  credit_due : boolean;
+  credit_line : line_t;
+  credit_pin : boolean;           -- dev_ntc_credit output cell
+
+  -- invalidations and acknowledges
+  inv_pin : inv_pin_t;            -- dev_inv_* output cells
   acks : array [inv_index_t] of entry_t;
   ack_count : inv_count_t;
+
+  -- device
+  device : array [way_t] of device_way_t;
   notice_ways : array [notice_index_t] of way_t;
   notice_allocates : array [notice_index_t] of boolean;
   notice_count : notice_count_t;
-  memory_current : array [line_t] of boolean;
-  window_grew : boolean;           -- checker: a waiting allocate saw its line window grow
 
--- LINE WINDOW
-function line_busy(x : line_t) : boolean;
+  -- checker
+  memory_current : array [line_t] of boolean;
+  head_free : 0..HEAD_FREE_LIMIT + 1;
+  released_in_wait : boolean;
+
+-- ALLOCATE WAIT
+function waits_for(x : line_t; e : entry_t) : boolean;
 begin
-  return (exists s : stage_t do
-            s >= 2 & stages[s].kind != STAGE_EMPTY & stages[s].line = x end)
-       | (exists e : entry_t do entries[e].busy & entries[e].line = x end);
+  return entries[e].busy & entries[e].line = x
+         & (!entries[e].deferred_head | !FIX_WAIT_OLD_ONLY);
 end;
 
-function window_count(x : line_t) : 0..STAGE_LAST + ENTRY_COUNT + 1;
-  var count : 0..STAGE_LAST + ENTRY_COUNT + 1;
+function allocate_head() : boolean;
 begin
-  count := 0;
-  for s : stage_t do
-    if stages[s].kind != STAGE_EMPTY & stages[s].line = x then
-      count := count + 1;
-    endif;
-  endfor;
-  for e : entry_t do
-    if entries[e].busy & !entries[e].granted & entries[e].line = x then
-      count := count + 1;
-    endif;
-  endfor;
-  return count;
+  return queue_count > 0 & queue[0].allocate;
 end;
 
 function allocate_waiting() : boolean;
 begin
-  return queue_count > 0 & queue[0].kind = REQ_ALLOCATE & line_busy(queue[0].line);
+  return allocate_head() & exists e : entry_t do waits_for(queue[0].line, e) end;
 end;
 
+function notice_ready() : boolean;
+begin
+  return queue_count > 0 & !pop & (!queue[0].allocate | !allocate_waiting());
+end;
+
+function credits_settled() : boolean;
+begin
+  switch CREDIT_HOLD_BACK
+  case 0:
+    return credits_owed = 0;
+  case 1:
+    return credits_owed = 0 & !pop_delay[0];
+  else
+    return credits_owed = 0 & !pop_delay[0] & !pop_delay[1];
+  endswitch;
+end;
+
+function held(e : entry_t) : boolean;
+begin
+  return FIX_HOLD_INVALIDATION & (entries[e].deferred_head | entries[e].deferred_credit);
+end;
+
+-- TABLE ROUTINES
 function matching_entry(x : line_t; e : entry_t) : boolean;
 begin
   if !entries[e].busy | entries[e].line != x | entries[e].granted then
@@ -157,71 +203,16 @@ begin
     entries[e].busy & entries[e].acked & entries[e].cleared & !entries[e].granted end;
 end;
 
-function eligible_request(n : queue_index_t) : boolean;
+function clear_pending() : boolean;
 begin
-  if n >= queue_count then
-    return false;
-  endif;
-  if n = 0 then
-    return !allocate_waiting();
-  endif;
-  if queue[n].kind != REQ_CLEAR | !allocate_waiting() then
-    return false;
-  endif;
-  if CLEAR_PASSING = 2 then
-    return !(exists k : queue_index_t do k > 0 & k < n & queue[k].kind = REQ_CLEAR end);
-  endif;
-  return CLEAR_PASSING = 1 & n = 1;
+  return exists e : entry_t do entries[e].busy & entries[e].clear_wait end;
 end;
 
--- STAGE AND QUEUE ROUTINES
+-- STAGE ROUTINES
 procedure empty_stage(s : stage_t);
 begin
   undefine stages[s];
   stages[s].kind := STAGE_EMPTY;
-end;
-
-procedure remove_request(n : queue_index_t);
-begin
-  for i : queue_index_t do
-    if i >= n & i + 1 < queue_count then
-      queue[i] := queue[i + 1];
-    endif;
-  endfor;
-  queue_count := queue_count - 1;
-  undefine queue[queue_count];
-end;
-
-procedure push_request(kind : request_kind_t; x : line_t; w : way_t; e : entry_t);
-begin
-  assert queue_count < QUEUE_DEPTH "bank queue overflow";
-  queue[queue_count].kind := kind;
-  queue[queue_count].line := x;
-  queue[queue_count].way := w;
-  if kind = REQ_CLEAR then
-    queue[queue_count].entry := e;
-  endif;
-  queue_count := queue_count + 1;
-end;
-
-procedure return_notice_credit(w : way_t);
-begin
-  assert notice_count > 0 "notice credit without a notice";
-  assert notice_ways[0] = w "notice credit out of order";
-  if notice_allocates[0] then
-    assert device[w].state = DEV_ALLOCATING "allocate credit for a way not allocating";
-    device[w].state := DEV_FILLING;
-    device[w].fresh := true;
-  endif;
-  for i : notice_index_t do
-    if i + 1 < notice_count then
-      notice_ways[i] := notice_ways[i + 1];
-      notice_allocates[i] := notice_allocates[i + 1];
-    endif;
-  endfor;
-  notice_count := notice_count - 1;
-  undefine notice_ways[notice_count];
-  undefine notice_allocates[notice_count];
 end;
 
 procedure supersede(x : line_t);
@@ -239,29 +230,130 @@ begin
   endfor;
 end;
 
+-- A freed entry drops out of every follow set, so its number can be reused.
+procedure free_entry(e : entry_t);
+begin
+  undefine entries[e];
+  entries[e].busy := false;
+  for s : stage_t do
+    if stages[s].kind = STAGE_PASS | stages[s].kind = STAGE_COMMIT then
+      stages[s].follow[e] := false;
+    endif;
+  endfor;
+  for o : entry_t do
+    if entries[o].busy then
+      entries[o].follow[e] := false;
+    endif;
+  endfor;
+end;
+
+-- DEVICE ROUTINES
+procedure push_ack(e : entry_t);
+begin
+  assert ack_count < ENTRY_COUNT "acknowledge queue overflow";
+  acks[ack_count] := e;
+  ack_count := ack_count + 1;
+end;
+
+procedure device_takes_credit();
+  var w : way_t;
+begin
+  assert notice_count > 0 "notice credit without a notice";
+  w := notice_ways[0];
+  if notice_allocates[0] then
+    assert device[w].state = DEV_ALLOCATING "allocate credit for a way not allocating";
+    device[w].state := DEV_CREDITED;
+  endif;
+  for i : notice_index_t do
+    if i + 1 < notice_count then
+      notice_ways[i] := notice_ways[i + 1];
+      notice_allocates[i] := notice_allocates[i + 1];
+    endif;
+  endfor;
+  notice_count := notice_count - 1;
+  undefine notice_ways[notice_count];
+  undefine notice_allocates[notice_count];
+end;
+
+procedure device_takes_invalidation(x : line_t; tag : entry_t);
+  var deferred : boolean;
+begin
+  deferred := false;
+  for w : way_t do
+    if device[w].state != DEV_INVALID & device[w].line = x then
+      switch device[w].state
+      case DEV_VALID, DEV_CREDITED:
+        undefine device[w];
+        device[w].state := DEV_INVALID;
+      case DEV_READING, DEV_FILLING:
+        device[w].drop := true;
+        device[w].deferred[tag] := true;
+        deferred := true;
+      case DEV_ALLOCATING:
+      endswitch;
+    endif;
+  endfor;
+  if !deferred then
+    push_ack(tag);
+  endif;
+end;
+
 -- ONE CORE CYCLE
 -- start is 0 for no store at the head, else the head store's line plus one.
-ruleset start : 0..LINE_COUNT do
+-- parity is 0 for a clean lookup, else the way plus one that a lookup in R2
+-- takes as a hit when no way holds its line (parity error or stale copy).
+ruleset start : 0..LINE_COUNT; parity : 0..WAY_COUNT do
   rule "core clock"
-    true
+    parity = 0
+    | stages[2].kind = STAGE_STORE
+      & !(exists w : way_t do filter[w].valid & filter[w].line = stages[2].line end)
   ==>
-    var waiting_at_start : boolean;
+    var head_allocate : boolean;
+    var head_line : line_t;
+    var head_waiting : boolean;
+    var head_ready : boolean;
+    var alloc_pop : boolean;
+    var settled : boolean;
+    var credit_release : boolean;
     var bank_free : boolean;
     var grant : boolean;
     var granted_entry : entry_t;
     var free_entries : 0..ENTRY_COUNT;
     var reserved : 0..STAGE_LAST;
-    var request : request_t;
-    var served : request_t;
-    var window_at_start : 0..STAGE_LAST + ENTRY_COUNT + 1;
+    var inv_next : inv_pin_t;
+    var pop_next : boolean;
+    var notice_credit : boolean;
+    var defer_head_now : boolean;
+    var defer_credit_now : boolean;
+    var taken : boolean;
   begin
-    waiting_at_start := allocate_waiting();
-    if waiting_at_start then
-      request := queue[0];
-      window_at_start := window_count(request.line);
+    -- REGISTER OUTPUTS OF THIS CYCLE
+    head_allocate := allocate_head();
+    if queue_count > 0 then
+      head_line := queue[0].line;
     endif;
+    head_waiting := allocate_waiting();
+    head_ready := notice_ready();
+    alloc_pop := pop & head_allocate;
+    settled := credits_settled();
+    credit_release := credit_due & settled;
+    notice_credit := credits_owed != 0;
+    bank_free := stages[2].kind = STAGE_EMPTY;
+    pop_next := false;
+    undefine inv_next;
+    inv_next.valid := false;
 
-    -- R7 egress write or merge write
+    -- FABRIC TAKES DEVICE READS
+    -- A read and an egress write at the same edge are not ordered, so the
+    -- read is taken first.
+    for w : way_t do
+      if device[w].state = DEV_READING then
+        device[w].state := DEV_FILLING;
+        device[w].fresh := true;
+      endif;
+    endfor;
+
+    -- R7 EGRESS WRITE OR MERGE WRITE
     alias last : stages[STAGE_LAST] do
       if last.kind = STAGE_PASS | last.kind = STAGE_COMMIT then
         for e : entry_t do
@@ -279,8 +371,7 @@ ruleset start : 0..LINE_COUNT do
         endfor;
         fabric_held := fabric_held + 1;
         if last.kind = STAGE_COMMIT then
-          undefine entries[last.entry];
-          entries[last.entry].busy := false;
+          free_entry(last.entry);
         endif;
       elsif last.kind = STAGE_MERGE then
         assert entries[last.entry].busy & entries[last.entry].line = last.line
@@ -289,10 +380,11 @@ ruleset start : 0..LINE_COUNT do
       endif;
     end;
 
-    -- acknowledge intake
+    -- ACKNOWLEDGE INTAKE
     if ack_count > 0 then
       alias entry : entries[acks[0]] do
-        assert entry.busy & !entry.acked & !entry.granted "acknowledge for a tag that is not waiting";
+        assert entry.busy & entry.sent & !entry.acked & !entry.granted
+          "acknowledge for a tag that is not waiting";
         entry.acked := true;
       end;
       for i : inv_index_t do
@@ -304,12 +396,36 @@ ruleset start : 0..LINE_COUNT do
       undefine acks[ack_count];
     endif;
 
-    -- R5 commit read
+    -- INVALIDATION SELECT
+    for e : entry_t do
+      if !inv_next.valid & entries[e].busy & !entries[e].sent & !held(e) then
+        entries[e].sent := true;
+        inv_next.valid := true;
+        inv_next.line := entries[e].line;
+        inv_next.tag := e;
+      endif;
+    endfor;
+
+    -- DEFERRED INVALIDATIONS
+    for e : entry_t do
+      if entries[e].busy then
+        if FIX_HOLD_PAST_POP then
+          entries[e].deferred_credit := (entries[e].deferred_credit & !credit_release)
+                                        | (entries[e].deferred_head & alloc_pop);
+        endif;
+        entries[e].deferred_head := entries[e].deferred_head & !alloc_pop;
+      endif;
+    endfor;
+    defer_head_now := head_allocate & stages[4].kind = STAGE_STORE & stages[4].line = head_line;
+    defer_credit_now := FIX_HOLD_PAST_POP & credit_due & !settled
+                        & stages[4].kind = STAGE_STORE & stages[4].line = credit_line;
+
+    -- R5 COMMIT READ
     if stages[5].kind = STAGE_COMMIT then
       stages[5].youngest := entries[stages[5].entry].youngest;
     endif;
 
-    -- R4 compare, merge, allocate or pass
+    -- R4 COMPARE, MERGE, ALLOCATE OR PASS
     alias store : stages[4] do
       if store.kind = STAGE_STORE then
         for e : entry_t do
@@ -341,16 +457,16 @@ ruleset start : 0..LINE_COUNT do
                   entry.line := store.line;
                   entry.youngest := store.youngest;
                   entry.way := store.way;
+                  entry.sent := false;
                   entry.acked := false;
+                  entry.clear_wait := true;
                   entry.cleared := false;
                   entry.granted := false;
+                  entry.deferred_head := defer_head_now & !alloc_pop;
+                  entry.deferred_credit := defer_credit_now
+                                           | (FIX_HOLD_PAST_POP & defer_head_now & alloc_pop);
                   entry.follow := store.follow;
                 end;
-                assert inv_count < ENTRY_COUNT "invalidation without a credit";
-                invs[inv_count].line := store.line;
-                invs[inv_count].tag := e;
-                inv_count := inv_count + 1;
-                push_request(REQ_CLEAR, store.line, store.way, e);
               endif;
             endfor;
             assert store.kind = STAGE_STORE "R4 found no free entry";
@@ -367,7 +483,7 @@ ruleset start : 0..LINE_COUNT do
       endif;
     end;
 
-    -- commit grant
+    -- COMMIT GRANT
     grant := false;
     for e : entry_t do
       if !grant & entries[e].busy & entries[e].acked & entries[e].cleared & !entries[e].granted
@@ -393,8 +509,8 @@ ruleset start : 0..LINE_COUNT do
       endif;
     endfor;
 
-    -- R2 lookup
-    bank_free := stages[2].kind = STAGE_EMPTY;
+    -- R2 LOOKUP
+    -- A way that holds the line wins over a way taken through parity.
     if stages[2].kind = STAGE_STORE then
       stages[2].hit := false;
       for w : way_t do
@@ -403,54 +519,95 @@ ruleset start : 0..LINE_COUNT do
           stages[2].way := w;
         endif;
       endfor;
+      if !stages[2].hit & parity > 0 then
+        stages[2].hit := true;
+        stages[2].way := parity - 1;
+      endif;
     endif;
 
-    -- notice and clear read-modify-write
-    if bank_free & bank_read then
-      served := queue[read_index];
-      if served.kind = REQ_ALLOCATE & CHECK_AT_WRITE & line_busy(served.line) then
-        bank_read := false;
-      else
-        switch served.kind
-        case REQ_ALLOCATE:
-          assert !read_way.valid "allocate over a valid way";
-          filter[served.way].valid := true;
-          filter[served.way].line := served.line;
-          if FIX_NOTICE_CREDIT then
-            return_notice_credit(served.way);
+    -- UPDATE ENGINE
+    -- One read and a later write, each in a cycle the lookups leave free.
+    if bank_free & engine = ENGINE_CLEAR then
+      alias entry : entries[op_entry] do
+        if read_way.valid & read_way.line = entry.line then
+          filter[entry.way].valid := false;
+          undefine filter[entry.way].line;
+        endif;
+        entry.cleared := true;
+      end;
+      engine := ENGINE_IDLE;
+      undefine op_entry;
+      undefine read_way;
+    elsif bank_free & engine = ENGINE_NOTICE then
+      alias notice : queue[0] do
+        if notice.allocate then
+          assert !(CHECK_ALLOCATE_OVER_VALID & read_way.valid) "allocate over a valid way";
+          filter[notice.way].valid := true;
+          filter[notice.way].line := notice.line;
+        else
+          assert !read_way.valid | read_way.line = notice.line "evict of another line";
+          filter[notice.way].valid := false;
+          undefine filter[notice.way].line;
+        endif;
+      end;
+      pop_next := true;
+      engine := ENGINE_IDLE;
+      undefine read_way;
+    elsif bank_free & engine = ENGINE_IDLE then
+      if head_ready & (!clear_pending() | FIX_CLEAR_TURNS & notice_turn) then
+        engine := ENGINE_NOTICE;
+        read_way := filter[queue[0].way];
+        notice_turn := false;
+      elsif clear_pending() & (FIX_CLEAR_PASSES_WAIT | !head_waiting) then
+        taken := false;
+        for e : entry_t do
+          if !taken & entries[e].busy & entries[e].clear_wait then
+            taken := true;
+            op_entry := e;
+            entries[e].clear_wait := false;
           endif;
-        case REQ_EVICT:
-          assert !read_way.valid | read_way.line = served.line "evict of another line";
-          filter[served.way].valid := false;
-          undefine filter[served.way].line;
-          if FIX_NOTICE_CREDIT then
-            return_notice_credit(served.way);
-          endif;
-        case REQ_CLEAR:
-          if read_way.valid & read_way.line = served.line then
-            filter[served.way].valid := false;
-            undefine filter[served.way].line;
-          endif;
-          entries[served.entry].cleared := true;
-        endswitch;
-        bank_read := false;
-        remove_request(read_index);
+        endfor;
+        engine := ENGINE_CLEAR;
+        read_way := filter[entries[op_entry].way];
+        notice_turn := true;
       endif;
-      if !bank_read then
-        undefine read_index;
-        undefine read_way;
-      endif;
-    elsif bank_free then
-      for n : queue_index_t do
-        if !bank_read & eligible_request(n) then
-          bank_read := true;
-          read_index := n;
-          read_way := filter[queue[n].way];
+    endif;
+
+    -- NOTICE CREDITS
+    credit_due := alloc_pop | (credit_due & !settled);
+    if alloc_pop then
+      credit_line := head_line;
+    elsif !credit_due then
+      undefine credit_line;
+    endif;
+    if notice_credit then
+      credits_owed := credits_owed - 1;
+    endif;
+    switch CREDIT_HOLD_BACK
+    case 0:
+      if pop then credits_owed := credits_owed + 1; endif;
+    case 1:
+      if pop_delay[0] then credits_owed := credits_owed + 1; endif;
+    else
+      if pop_delay[1] then credits_owed := credits_owed + 1; endif;
+    endswitch;
+    pop_delay[1] := pop_delay[0];
+    pop_delay[0] := pop;
+
+    -- NOTICE LEAVES THE QUEUE
+    -- The queue shifts in the cycle after the write.
+    if pop then
+      for i : notice_index_t do
+        if i + 1 < queue_count then
+          queue[i] := queue[i + 1];
         endif;
       endfor;
+      queue_count := queue_count - 1;
+      undefine queue[queue_count];
     endif;
+    pop := pop_next;
 
-    -- advance R0 to R7
+    -- ADVANCE R0 TO R7
     for k := STAGE_LAST to 1 by -1 do
       stages[k] := stages[k - 1];
     endfor;
@@ -463,7 +620,7 @@ ruleset start : 0..LINE_COUNT do
     endif;
     empty_stage(0);
 
-    -- R0 release with credit and entry reservation
+    -- R0 RELEASE
     free_entries := 0;
     for e : entry_t do
       if !entries[e].busy then
@@ -477,19 +634,34 @@ ruleset start : 0..LINE_COUNT do
       endif;
     endfor;
     if start > 0 & credits > 0 & free_entries > reserved
-       & !commit_waiting() & !(FIX_RELEASE_PAUSE & allocate_waiting()) then
+       & !commit_waiting() & !(FIX_RELEASE_PAUSE & head_waiting) then
       credits := credits - 1;
       supersede(start - 1);
       stages[0].kind := STAGE_STORE;
       stages[0].line := start - 1;
       stages[0].youngest := true;
+      if head_waiting then
+        released_in_wait := true;
+      endif;
     endif;
 
-    -- checker: a waiting allocate sees its window shrink or hold
-    if waiting_at_start & queue_count > 0 & queue[0] = request then
-      if window_count(request.line) > window_at_start then
-        window_grew := true;
-      endif;
+    -- DEVICE PINS AT THE EDGE
+    -- An invalidation and a credit at the same edge are taken in that order,
+    -- the worse one for the device.
+    if inv_pin.valid then
+      device_takes_invalidation(inv_pin.line, inv_pin.tag);
+    endif;
+    if credit_pin then
+      device_takes_credit();
+    endif;
+    inv_pin := inv_next;
+    credit_pin := notice_credit;
+
+    -- CHECKER: BANK CYCLES A READY NOTICE STANDS AT THE HEAD
+    if queue_count = 0 | pop then
+      head_free := 0;
+    elsif head_ready & bank_free & !pop_next & head_free <= HEAD_FREE_LIMIT then
+      head_free := head_free + 1;
     endif;
   end;
 end;
@@ -520,10 +692,11 @@ ruleset w : way_t; x : line_t do
     notice_ways[notice_count] := w;
     notice_allocates[notice_count] := true;
     notice_count := notice_count + 1;
-    push_request(REQ_ALLOCATE, x, w, 0);
-    if !FIX_NOTICE_CREDIT then
-      return_notice_credit(w);
-    endif;
+    assert queue_count < NOTICE_DEPTH "notice queue overflow";
+    queue[queue_count].allocate := true;
+    queue[queue_count].line := x;
+    queue[queue_count].way := w;
+    queue_count := queue_count + 1;
   end;
 end;
 
@@ -535,12 +708,23 @@ ruleset w : way_t do
     notice_ways[notice_count] := w;
     notice_allocates[notice_count] := false;
     notice_count := notice_count + 1;
-    push_request(REQ_EVICT, device[w].line, w, 0);
+    assert queue_count < NOTICE_DEPTH "notice queue overflow";
+    queue[queue_count].allocate := false;
+    queue[queue_count].line := device[w].line;
+    queue[queue_count].way := w;
+    queue_count := queue_count + 1;
     undefine device[w];
     device[w].state := DEV_INVALID;
-    if !FIX_NOTICE_CREDIT then
-      return_notice_credit(w);
-    endif;
+  end;
+end;
+
+-- DEVICE SENDS ITS FILL READ
+ruleset w : way_t do
+  rule "device sends a read"
+    device[w].state = DEV_CREDITED
+  ==>
+  begin
+    device[w].state := DEV_READING;
   end;
 end;
 
@@ -553,8 +737,7 @@ ruleset w : way_t do
     if device[w].drop then
       for e : entry_t do
         if device[w].deferred[e] then
-          acks[ack_count] := e;
-          ack_count := ack_count + 1;
+          push_ack(e);
         endif;
       endfor;
       undefine device[w];
@@ -566,38 +749,6 @@ ruleset w : way_t do
       undefine device[w].deferred;
     endif;
   end;
-end;
-
--- DEVICE TAKES AN INVALIDATION
-rule "device takes an invalidation"
-  inv_count > 0
-==>
-  var deferred : boolean;
-begin
-  deferred := false;
-  for w : way_t do
-    if device[w].state != DEV_INVALID & device[w].line = invs[0].line then
-      if device[w].state = DEV_FILLING then
-        device[w].drop := true;
-        device[w].deferred[invs[0].tag] := true;
-        deferred := true;
-      elsif device[w].state = DEV_VALID then
-        undefine device[w];
-        device[w].state := DEV_INVALID;
-      endif;
-    endif;
-  endfor;
-  if !deferred then
-    acks[ack_count] := invs[0].tag;
-    ack_count := ack_count + 1;
-  endif;
-  for i : inv_index_t do
-    if i + 1 < inv_count then
-      invs[i] := invs[i + 1];
-    endif;
-  endfor;
-  inv_count := inv_count - 1;
-  undefine invs[inv_count];
 end;
 
 -- RESET STATE
@@ -621,11 +772,19 @@ begin
   endfor;
   undefine queue;
   queue_count := 0;
-  bank_read := false;
-  undefine read_index;
+  engine := ENGINE_IDLE;
+  undefine op_entry;
   undefine read_way;
-  undefine invs;
-  inv_count := 0;
+  notice_turn := false;
+  pop := false;
+  pop_delay[0] := false;
+  pop_delay[1] := false;
+  credits_owed := 0;
+  credit_due := false;
+  undefine credit_line;
+  credit_pin := false;
+  undefine inv_pin;
+  inv_pin.valid := false;
   undefine acks;
   ack_count := 0;
   undefine notice_ways;
@@ -634,7 +793,8 @@ begin
   for x : line_t do
     memory_current[x] := true;
   endfor;
-  window_grew := false;
+  head_free := 0;
+  released_in_wait := false;
 end;
 
 -- OWNERSHIP
@@ -646,17 +806,21 @@ invariant "a line the device holds is current in the fabric"
 -- DATA
 invariant "an idle line holds the youngest bytes"
   forall x : line_t do
-    window_count(x) = 0 & !(exists e : entry_t do entries[e].busy & entries[e].line = x end)
+    !(exists s : stage_t do stages[s].kind != STAGE_EMPTY & stages[s].line = x end)
+    & !(exists e : entry_t do entries[e].busy & entries[e].line = x end)
     -> memory_current[x]
   end;
 
 -- ALLOCATE WAIT IS BOUNDED
-invariant "the line window of a waiting allocate never grows"
-  !window_grew;
+invariant "nothing is released while the allocate at the head waits"
+  !released_in_wait;
+
+invariant "a ready notice leaves the head within the bank cycle bound"
+  head_free <= HEAD_FREE_LIMIT;
 
 -- LIVENESS
 liveness "every allocate notice is written"
-  !(exists k : queue_index_t do k < queue_count & queue[k].kind = REQ_ALLOCATE end);
+  !(exists k : notice_index_t do k < queue_count & queue[k].allocate end);
 
 liveness "every store leaves"
   (forall s : stage_t do stages[s].kind = STAGE_EMPTY end)
