@@ -1,8 +1,10 @@
 # HAND MUTANTS OF THE ALLOCATE WAIT
 # Each patch in tests/cases applies with patch -p1 to its own copy of release 1.5's sources, and the
 # tests named on its "Tests:" line run on it at release 1.5's period, MEND_BENCH_JOBS at a time. A
-# mutant is caught when one of its tests ends in BENCH FAIL. A survivor, a patch that does not apply
-# or names no test, or a run with no verdict fails the target. Read after tests/mend_bench.mk.
+# mutant is caught when one of its tests ends in BENCH FAIL. Where the patch has an "Expect:" line, an
+# extended regex, one of the BENCH ERROR lines of those tests must also match it. A survivor, a failure
+# without the expected error, a patch that does not apply or names no test, or a run with no verdict
+# fails the target. Read after tests/mend_bench.mk.
 MEND_MUTANTS = $(filter-out %_equivalent_hold.patch,$(sort $(wildcard tests/cases/mend_mutant_*.patch)))
 MEND_MUTANT_DIR = $(TEST_DIR)/mend_mutants
 
@@ -15,7 +17,7 @@ MEND_MUTANT_LOGS = $(foreach patch,$(MEND_MUTANTS),$(addprefix $(MEND_MUTANT_DIR
 $(MEND_MUTANT_DIR)/%.log: mend-bench-force
 	@$(call mend_run,$(MEND_MUTANT_DIR)/$(*D),$(MEND_MUTANT_DIR)/$(*D),$(*F),$(MEND_PERIOD_NS),$@)
 
-.PHONY: mend-mutants mend-mutants-bad
+.PHONY: mend-mutants mend-mutants-bad mend-mutants-expect-bad
 
 mend-mutants: mend-sources $(CELL_MODELS)/cells.f
 	@test -n "$(MEND_MUTANTS)" || { echo "no mutants given"; exit 1; }
@@ -34,6 +36,7 @@ mend-mutants: mend-sources $(CELL_MODELS)/cells.f
 	  name=$$(basename $$patch .patch); \
 	  copy=$(MEND_MUTANT_DIR)/$$name; \
 	  tests=$$(sed -n 's/^Tests: //p' $$patch); \
+	  expect=$$(sed -n 's/^Expect: //p' $$patch); \
 	  total=$$((total + 1)); \
 	  if [ -e $$copy/not_applied ]; then \
 	    cat $$copy/patch.log; echo "$$name: does not apply"; status=1; continue; \
@@ -41,13 +44,14 @@ mend-mutants: mend-sources $(CELL_MODELS)/cells.f
 	  if [ -z "$$tests" ]; then \
 	    echo "$$name: names no test"; status=1; continue; \
 	  fi; \
-	  failed=""; open=""; first=""; \
+	  failed=""; open=""; first=""; matched=""; \
 	  for test in $$tests; do \
 	    log=$$copy/$$test.log; \
 	    if [ -f $$log ] && grep -q '^exit 0 ' $$log && grep -q '^BENCH PASS$$' $$log; then :; \
 	    elif [ -f $$log ] && grep -q '^exit [1-9]' $$log && grep -q '^BENCH FAIL' $$log; then \
 	      failed="$$failed $$test ($$(grep -c '^BENCH ERROR' $$log))"; \
 	      [ -n "$$first" ] || first=$$(grep -m 1 '^BENCH ERROR' $$log); \
+	      [ -z "$$expect" ] || [ -n "$$matched" ] || matched=$$(grep '^BENCH ERROR' $$log | grep -m 1 -E -- "$$expect"); \
 	    else \
 	      open="$$open $$test"; \
 	    fi; \
@@ -56,6 +60,10 @@ mend-mutants: mend-sources $(CELL_MODELS)/cells.f
 	    echo "$$name: no verdict in$$open, logs in $$copy"; status=1; \
 	  elif [ -z "$$failed" ]; then \
 	    echo "$$name: survived $$tests"; status=1; \
+	  elif [ -n "$$expect" ] && [ -z "$$matched" ]; then \
+	    echo "$$name: failed$$failed without the expected error ($$expect), first: $$first"; status=1; \
+	  elif [ -n "$$expect" ]; then \
+	    echo "$$name: caught by$$failed, expected: $$matched"; caught=$$((caught + 1)); \
 	  else \
 	    echo "$$name: caught by$$failed, first: $$first"; caught=$$((caught + 1)); \
 	  fi; \
@@ -74,3 +82,14 @@ mend-mutants-bad: mend-sources $(CELL_MODELS)/cells.f
 	@grep -m 1 -E '^mend_mutant_equivalent_hold: survived' $(MEND_BENCH_DIR)/mend_mutants_bad.log || \
 	  { cat $(MEND_BENCH_DIR)/mend_mutants_bad.log; echo "mend-mutants-bad: failed without reporting the survivor"; exit 1; }
 	@echo "mend-mutants-bad: the runner reported the survivor and failed"
+
+# A mutant that is caught, but not by the error that its Expect: line names, must fail the runner.
+mend-mutants-expect-bad: mend-sources $(CELL_MODELS)/cells.f
+	@mkdir -p $(MEND_BENCH_DIR)
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory mend-mutants \
+	    MEND_MUTANTS=tests/cases/mend_expect_unmet.patch MEND_MUTANT_DIR=$(TEST_DIR)/mend_mutants_expect_bad \
+	    > $(MEND_BENCH_DIR)/mend_mutants_expect_bad.log 2>&1; then \
+	  cat $(MEND_BENCH_DIR)/mend_mutants_expect_bad.log; echo "mend-mutants-expect-bad: the runner passed a mutant without its expected error"; exit 1; fi
+	@grep -m 1 -E '^mend_expect_unmet: failed notice_pending \([0-9]+\) without the expected error' $(MEND_BENCH_DIR)/mend_mutants_expect_bad.log || \
+	  { cat $(MEND_BENCH_DIR)/mend_mutants_expect_bad.log; echo "mend-mutants-expect-bad: failed without reporting the missing error"; exit 1; }
+	@echo "mend-mutants-expect-bad: the runner reported the missing error and failed"
