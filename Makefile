@@ -55,9 +55,10 @@ test-releases: eco-function counters-bench counters-bench-old counters-mutants c
 
 # Release 1.5 through placement with its floorplan, pin and scan check, equivalence and early
 # sign-off, its bench at 900 MHz, the tests of the allocate wait on releases 1.5 and 1.6 (those that
-# releases 1.2 and 1.4 must fail run on them too), and the hand mutants of the allocate wait
+# releases 1.2 and 1.4 must fail run on them too), and the hand mutants of the allocate wait on both
+# releases
 test-mend: mend-place mend-check-floorplan mend-equiv mend-early mend-function mend-bench mend-bench-old \
-  mend-mutants mend-mutants-bad mend-mutants-expect-bad
+  mend-mutants mend-1g-mutants mend-mutants-bad mend-mutants-expect-bad
 
 # Release 1.6 through placement with its floorplan, pin and scan check, equivalence, early sign-off,
 # its bench at 1 GHz and the proof of its gate enables; then release 1.4's proofs of the gate enables,
