@@ -818,24 +818,80 @@ which must fail the first five.
      - 161 allocates against 160 hits, worst 36 edges from notice to credit
      - not run
 
-``make mend-mutants`` applies 13 hand mutants of the change in
+``make mend-mutants`` applies the hand mutants in
 ``tests/cases/mend_mutant_*.patch`` to copies of release 1.5's sources and
-runs the tests named in each. All 13 are caught: the credit hold-back removed
-or cut to one cycle, ``credits_settled`` ignoring it, the hold of
-invalidations removed, ended at the pop or missing at the head, held entries
-counted in the wait, the stop removed, put back on every allocate or raised for
-an evict, the wait for older entries removed, and clears always first.
+runs the tests named on each patch's ``Tests:`` line at 900 MHz. ``make
+mend-1g-mutants`` applies the same patches to copies of release 1.6's sources
+and runs them at 1 GHz. Where a patch has an ``Expect:`` line, the mutant counts
+as caught only if one of the BENCH ERROR lines of its tests matches that
+regex, and every log must name the release's period. In run mend-mutants-2
+all 17 patches applied to both releases unchanged, and all 17 mutants were
+caught on both, with the same error lines at the same edges.
+
+Thirteen of them are mutants of the change: the credit hold-back removed or
+cut to one cycle, ``credits_settled`` ignoring it, the hold of invalidations
+removed, ended at the pop or missing at the head, held entries counted in the
+wait, the stop removed, put back on every allocate or raised for an evict, the
+wait for older entries removed, and clears always first. The other four were
+written for checks that had never been seen failing, and each names its check
+on an ``Expect:`` line:
+
+.. list-table:: Mutants for the unseen checks (run mend-mutants-2, both releases)
+   :header-rows: 1
+
+   * - patch
+     - fault
+     - test
+     - error matched
+   * - ``release_stop_while_blocked``
+     - release stops while the allocate at the head may not start, so also in
+       its first two cycles there
+     - notice_same_line
+     - offset +1: the store missed and left 10 edges after its last flit,
+       more than 8
+   * - ``credit_after_quiet_lookups``
+     - each notice credit held back until no lookup has run for five cycles
+     - notice_pending
+     - the allocate's credit came 248 edges after the evict's, more than
+       A + 20 = 83 with A = 63
+   * - ``clear_select_short``
+     - the clear select skips entry 15
+     - notice_clears
+     - 148 of 160 stores committed
+   * - ``input_unlisted_stuck_cell``
+     - bad bench input: a cell of the filter macro's model stuck at 1 that the
+       bench was not told of (index 82, bit 40)
+     - notice_line_mix
+     - 2 invalidations of cold lines, expected none
+
+The last one is a bad input of the bench, not a design fault, because we found
+no design mutant that reaches the cold-line check of notice_line_mix. The
+reference model reports every cold-line invalidation first, as an invalidation
+of a line that the device never allocated, and the bench stops at 20 errors.
+In this test every allocate writes way 0 of an empty set and nothing else
+writes the filter, so a fault in what is written spoils a whole class of ways.
+An allocate parity that leaves out the valid bit, for example, stopped the run
+at 20 errors of the reference model by edge 1412, before the test's own checks
+ran. The stuck cell is placed where four cold stores of the test go with its
+one seed. The commit count of notice_clears is a stimulus check in the same
+way. A design fault reaches it only where few stores go without their commit,
+since the drain and the reference model report each of them first. With the
+short clear select it follows three errors of the drain.
+
 ``make mend-mutants-bad`` gives the runner an equivalent mutant, which it must
-report as a survivor. ``make mend-1g-gate-proof`` proves release 1.6's 24 gate
-enables, since the header read gate's covering term takes ``alloc_hold``.
+report as a survivor. ``make mend-mutants-expect-bad`` gives it the removed
+release stop with an ``Expect:`` line naming the credit bound of
+notice_pending, which that mutant does not break, so the runner must report
+the missing error and fail. ``make mend-1g-gate-proof`` proves release 1.6's
+24 gate enables, since the header read gate's covering term takes
+``alloc_hold``.
 
 Not checked for releases 1.5 and 1.6:
 
 - Each test runs one seed, and notice_same_line only the shortest fill.
-- Release 1.6 is not mutated, since the patch is the same.
-- Four checks of these tests were never seen failing on a bad input: a late
-  missed store in notice_same_line, cold-line invalidations in
-  notice_line_mix, the credit bound of notice_pending and its commit count in
-  notice_clears.
+- The cold-line check of notice_line_mix was seen failing only on a bad bench
+  input, placed for the test's one seed, and on no design mutant.
+- The 13 mutants of the change have no ``Expect:`` line, so any error of their
+  tests catches them.
 - The bench cannot see lookups, so notice_clears allows two cycles for them
   from the bank pattern that it drives.
