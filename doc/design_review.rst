@@ -389,9 +389,9 @@ section Allocate wait was rewritten for releases 1.5 and 1.6 and read against
 the requirements and the rest of the plan. N2 to N6 were found in the first
 form, which sent a started allocate back to wait on a lookup of its line and
 stopped release after 32 cycles at the head. That form was not built. N7 to N12
-were found in the second form, which is built, and each fix is in the
-Stockerau-ROB specification, section Allocate wait, and in the Stockerau-ROB
-interface note, section Snoop filter.
+were found in the second form, which is built, and N13 by its model runs. Each
+fix is in the Stockerau-ROB specification, section Allocate wait, and in the
+Stockerau-ROB interface note, section Snoop filter.
 
 .. list-table::
    :header-rows: 1
@@ -430,9 +430,11 @@ interface note, section Snoop filter.
        stop.
      - blocks
      - The pipeline model takes the new rule with the credit and
-       invalidation paths and a parity hit, and the decisions are rewritten.
-     - ``make model`` and ``make model-faults``
-     - open
+       invalidation paths and a parity hit, and the message model the held
+       credit and invalidations and the device's no-read rule.
+     - ``make model`` (no error) and ``make model-faults`` (22 of 22 give
+       their trace), run model-1
+     - passes
    * - N4
      - No release carries the change, and the header read gate of release
        1.4 still takes ``~alloc_hold``: if that kept its old meaning, a
@@ -486,9 +488,10 @@ interface note, section Snoop filter.
    * - N9
      - The plan's section on the model check lists the old decisions.
      - blocks
-     - Rewritten from the new model runs.
-     - ``make model``
-     - open
+     - Rewritten from the new model runs, with the ``ERROR`` bit 3 case
+       that the models show and the interface note now states.
+     - ``make model``, run model-1
+     - passes
    * - N10
      - The gate enable of release 1.4 names ``alloc_hold``, whose meaning
        changes.
@@ -514,3 +517,17 @@ interface note, section Snoop filter.
      - notice_same_line (egress write of a store that missed against the
        credit at the device)
      - passes
+   * - N13
+     - A line that the device dropped on an invalidation stays valid in the
+       filter until that entry's clear is written. An allocate into its way
+       that is served first sets ``ERROR`` bit 3 with no device fault. Turns
+       with the clears widen the window, and an allocate sent before the
+       acknowledge gives the same in releases 1.0 to 1.4 (by reasoning
+       from their rule, not run).
+     - minor
+     - None in the design, since the allocate overwrites the way and the
+       filter ends up right. The interface note says that bit 3 alone does
+       not show a device fault.
+     - both models with ``CHECK_ALLOCATE_OVER_VALID`` switched on give the
+       trace, run model-1
+     - open

@@ -295,8 +295,13 @@ cycles that lookups leave, as a read and a later write, one at a time. A notice
 that is ready to start and the clears take turns, and notices are served in
 arrival order. Because a clear writes only a way that still holds its tag, the
 order of a clear against a notice of another line changes no filter state. It
-shows only in ``ERROR`` when the device breaks its own rules (an allocate over a
-valid way, or an evict of a line that the way does not hold).
+shows in ``ERROR`` when the device breaks its own rules (an allocate over a
+valid way, or an evict of a line that the way does not hold), and in one case
+where it does not. A line that the device dropped on an invalidation stays
+valid in the filter until the clear of that entry is written. An allocate into
+its way that is served before the clear finds the way valid, sets ``ERROR`` bit
+3 and overwrites the way, and the clear then finds another tag and is ignored.
+The filter ends up right, but bit 3 alone does not show a device fault.
 
 An allocate notice for line X starts its filter read only when no pending-table
 entry of X made before the notice reached the head of the notice queue is left,

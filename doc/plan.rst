@@ -304,16 +304,27 @@ Protocol model check
 
 Two Murphi models (``make model``) check the protocol at the smallest size at
 which requests collide. The message model has two slots, a sequence range of
-eight, two lines in one set, two ways, two table entries and one byte per line.
-The pipeline model steps R0 to R7 cycle by cycle with the slot head, the table,
-one filter bank with its queued clears and notices, and the reservations at
-R0. Both check ownership (the device never holds a line the fabric has newer
-data for), data (the youngest bytes reach the fabric), order (no write to a
-line leaves ahead of an older pending store), that every unexpected message is
-an error, that R4 never waits for a credit or entry, and that every store and
-every allocate notice eventually completes.
+eight, two lines in one set, two ways, two table entries, one byte per line,
+two fabric credits and two notice credits. The pipeline model steps R0 to R7
+cycle by cycle with the slot head, two table entries, one filter bank with its
+queued clears and notices, three notice credits, the reservations at R0, the
+credit hold-back and the hold of invalidations, and a lookup may read a way
+with a parity error. Both check:
 
-.. list-table:: Model runs (``make model``, four threads)
+- ownership: the device never holds a line that the fabric has newer data
+  for (and, in the message model, never a line that the filter misses);
+- data: an idle line holds the youngest bytes;
+- order: no write to a line leaves ahead of an older pending store;
+- that every unexpected message is an error, and that R4 never finds its
+  reserved credit or entry taken;
+- that every store and every allocate notice completes.
+
+The pipeline model also holds two bounds of the allocate wait as invariants:
+nothing is released while the allocate at the head waits for an older entry of
+its line, and a ready notice at the head leaves within three bank cycles with
+the bank free (at most one clear's write, then its own read).
+
+.. list-table:: Model runs (``make model``, four threads, run model-1)
    :header-rows: 1
 
    * - model
@@ -322,38 +333,70 @@ every allocate notice eventually completes.
      - time
      - result
    * - message model
-     - 5,857,133
-     - 27,210,340
-     - 141 s
+     - 7,301,940
+     - 37,331,182
+     - 145 s
      - no error
    * - pipeline model
-     - 300,375
-     - 1,268,343
-     - 24 s
+     - 1,999,024
+     - 8,543,300
+     - 178 s
      - no error
 
+The times were taken beside a sign-off run on the same machine.
 ``make model-faults`` switches each fix back to the faulty design and passes
-only when the checker reports an error. R1, R2, R3, R4, R5, R10, R12, R13, R20
-and R21 of the design review each give their counterexample there. The models
-forced three decisions, now in the interface note:
+only when the checker reports an error. All 22 give their counterexample (run
+model-1): R1, R2, R3, R4, R5, R10, R12, R13, R20 and R21 of the design
+review, and the ten faults below. The models forced these decisions, which
+are in section Allocate wait and in the interface note:
 
-- An allocate notice holds release from its read to its write, and stores in R0
-  and R1 count against it. Without this, two stores at R0 and R1 missed the
-  filter and the device installed stale data.
-- A clear passes every notice queued behind a waiting allocate, not only the
-  allocate itself. With three notice credits the narrower rule deadlocks. The
-  RTL serves every clear ahead of every notice.
-- The device acknowledges at once an invalidation that arrives between its
-  allocate notice and the return of that notice's credit. Holding it until a
-  fill deadlocks, because the fill waits for the credit.
+- An entry of the notice's line is either waited for, if it was made before
+  the notice reached the head, or holds its invalidation for the notice's
+  credit, and R4 decides which once. Waiting also for the entries made at the
+  head deadlocks, since they wait for the credit.
+- The hold lasts until the credit has been counted out. Ended at the pop, the
+  invalidation can reach the device ahead of the credit, and the fill then
+  installs a line without the store.
+- The credit is held back after the pop. Without the hold-back the device
+  reads the line before the egress write of a store that missed it, and
+  installs stale data. One cycle is enough in the model (1,343,876 states, no
+  error), and the design holds back two for one edge of margin at the pins.
+- The device sends no read for a line whose invalidation came after the
+  credit and before the read. Otherwise the fill installs stale data.
+- A clear may start while an allocate waits at the head. Otherwise the
+  allocate waits for an entry whose clear waits for the allocate.
+- A ready notice takes turns with the clears. With clears always first, a
+  ready notice waits behind a stream of them, past the bound.
+- Release stops while the allocate waits for an older entry of its line.
+  Without the stop, stores that keep merging into that entry can put off its
+  commit grant without end. Reachability cannot show such a wait, so the stop
+  is checked as an invariant, which the model fails without it.
 
-The models leave out the core reset, parity errors, the AXI side, test modes,
-conflicts between banks and more than one byte per line (a two-byte run had
-reached 146 million states without error when it was stopped after 20
-minutes). The message model uses two notice credits and the pipeline model
-three, against four in the design. Liveness is checked as reachability of a
-good state from every state, so a livelock under a link that never pauses is
-not excluded. R5 is therefore also checked as an invariant.
+Two decisions of the first releases stay. A clear passes every notice queued
+behind a waiting allocate, and with no clear passing a notice the message
+model deadlocks. A clear that passes the allocate alone deadlocked in the
+first model with three notice credits, but passes in this one with two (run
+model-1), so that case rests on the earlier run. The device acknowledges at
+once an invalidation that arrives between its allocate notice and that
+notice's credit, since holding it until the fill deadlocks.
+
+One behaviour is allowed and visible. A line that the device dropped on an
+invalidation stays valid in the filter until that entry's clear is written,
+and an allocate into its way may be served first. It then sets ``ERROR`` bit
+3 with no device fault, as both models show with the check of a valid way
+switched on (``CHECK_ALLOCATE_OVER_VALID``, run model-1). The allocate
+overwrites the way, so the filter ends up right, and the interface note says
+that bit 3 alone does not show a device fault.
+
+The models leave out the core reset, the AXI side, test modes, conflicts
+between banks, more than one byte per line, and parity errors in the message
+model. They use two and three notice credits against four in the
+design. In the message model, counting held entries in the wait changes no
+state (7,301,940 states either way, run model-1), so the rule that R4 decides
+once is checked in the pipeline model only. Liveness is checked as reachability of a good state from
+every state, so a livelock under a link that never pauses, or the starvation of
+one store, is not excluded. The stop and the notice's time at the head are
+therefore also checked as invariants.
 
 Egress
 ------

@@ -29,7 +29,7 @@ MODEL_FAULTS := \
   srob_pipeline:FIX_CLEAR_TURNS:false \
   srob_pipeline:CREDIT_HOLD_BACK:0
 
-.PHONY: model model-faults
+.PHONY: model model-faults model-probes
 
 model:
 	@mkdir -p $(MODEL_DIR)
@@ -68,3 +68,41 @@ model-faults:
 	  grep -m1 "states, " $$variant.log; \
 	done; \
 	exit $$missed
+
+# PROBES
+# Switches that are no fault of the design. A trace probe must give an error trace: the check of an
+# allocate over a valid way, which a line dropped on an invalidation reaches with no device fault. A
+# pass probe must explore its whole space with no error: one cycle of credit hold-back, a clear that
+# passes the allocate alone, and held entries counted in the message model's wait.
+MODEL_TRACE_PROBES := \
+  srob_messages:CHECK_ALLOCATE_OVER_VALID:true \
+  srob_pipeline:CHECK_ALLOCATE_OVER_VALID:true
+MODEL_PASS_PROBES := \
+  srob_pipeline:CREDIT_HOLD_BACK:1 \
+  srob_messages:CLEAR_PASSING:1 \
+  srob_messages:FIX_WAIT_OLD_ONLY:false
+
+model-probes:
+	@mkdir -p $(MODEL_DIR)/probes
+	@failed=0; for probe in $(MODEL_TRACE_PROBES:%=trace:%) $(MODEL_PASS_PROBES:%=pass:%); do \
+	  expect=$${probe%%:*}; probe=$${probe#*:}; \
+	  name=$${probe%%:*}; rest=$${probe#*:}; constant=$${rest%%:*}; value=$${rest#*:}; \
+	  variant=$(MODEL_DIR)/probes/$$name-$$constant-$$value; \
+	  sed -E "s/^(  $$constant : )[^;]*;/\1$$value;/" model/$$name.m > $$variant.m; \
+	  if ! grep -Eq "^  $$constant : $$value;" $$variant.m; then \
+	    echo "probe $$probe: switch not found"; failed=1; continue; \
+	  fi; \
+	  rumur --threads $(MODEL_THREADS) --output $$variant.c $$variant.m \
+	    && cc -O2 -mcx16 -o $$variant $$variant.c -lpthread || { failed=1; continue; }; \
+	  status=0; \
+	  timeout $(MODEL_TIME_LIMIT) $$variant > $$variant.log 2>&1 || status=$$?; \
+	  if [ $$expect = trace ] && [ $$status -ne 124 ] && grep -q "error(s) found" $$variant.log; then \
+	    echo "probe $$probe: trace as expected, $$(grep -m1 -A2 'error trace for' $$variant.log | tail -n 1 | sed 's/^[[:space:]]*//')"; \
+	  elif [ $$expect = pass ] && [ $$status -eq 0 ] && grep -q "No error found" $$variant.log; then \
+	    echo "probe $$probe: no error, as expected"; \
+	  else \
+	    echo "probe $$probe: expected $$expect, got exit $$status, see $$variant.log"; failed=1; continue; \
+	  fi; \
+	  grep -m1 "states, " $$variant.log; \
+	done; \
+	exit $$failed
