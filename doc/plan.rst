@@ -346,9 +346,10 @@ the bank free (at most one clear's write, then its own read).
 The times were taken beside a sign-off run on the same machine.
 ``make model-faults`` switches each fix back to the faulty design and passes
 only when the checker reports an error. All 22 give their counterexample (run
-model-1): R1, R2, R3, R4, R5, R10, R12, R13, R20 and R21 of the design
-review, and the ten faults below. The models forced these decisions, which
-are in section Allocate wait and in the interface note:
+model-1), among them those of R1, R2, R3, R4, R5, R10, R12, R13, R20 and R21
+of the design review. The models forced these decisions of the allocate wait,
+which are in section Allocate wait and in the interface note, and each has a
+fault of its own:
 
 - An entry of the notice's line is either waited for, if it was made before
   the notice reached the head, or holds its invalidation for the notice's
