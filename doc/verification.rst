@@ -761,14 +761,22 @@ Allocate wait (releases 1.5 and 1.6)
 ------------------------------------
 
 Releases 1.5 and 1.6 change the allocate wait (Stockerau-ROB interface, Snoop
-filter). The main bench gains seven tests through ``mend/tb.patch``, written
-from the interface note. The notices run of the sign-off's bench takes the
-first two after its own (``+notice_rate``, with a core reset between), and
-``make mend-bench`` runs all seven on both releases at their clocks.
-``make mend-bench-old`` runs the same bench on the RTL of releases 1.2 and 1.4,
-which must fail the first five.
+filter). The main bench gains eight tests through ``mend/tb.patch``, written
+from the interface note, and ``make mend-bench`` runs all eight on both
+releases at their clocks. ``make mend-bench-old`` runs the same bench on the
+RTL of releases 1.2 and 1.4, which must fail the first five.
 
-.. list-table:: Tests of the allocate wait (run mend-bench-2)
+The notices run of the sign-off's bench (``+notice_rate``) takes five of the
+tests after its own, each after a core reset: notice_latency, notice_stream,
+notice_same_line, notice_clears and notice_hold_scope. notice_deferred stays
+out, because the parity fault that it needs in the filter macro's model must
+not reach the other tests. notice_line_mix and notice_pending run only in
+``make mend-bench``. The design files keep their 12 runs.
+``make mend-bench MEND_BENCH_TESTS=notices`` runs the whole notices run on both
+releases. In run mend-bench-3 it passed on both, in 13 s on release 1.5 and
+14 s on release 1.6, with the two runs side by side in the simulator.
+
+.. list-table:: Tests of the allocate wait (run mend-bench-3)
    :header-rows: 1
 
    * - test
@@ -785,7 +793,7 @@ which must fail the first five.
      - 1,500 stores back to back while the device allocates on every credit;
        3 cycles a store, every write at most 8 edges after its store was
        ready, no hit, invalidation or error
-     - 3.000 cycles, 8 edges, 630 allocates
+     - 3.000 cycles, 8 edges, 629 allocates
      - 12.3 cycles, 325 stores late
    * - notice_same_line
      - an allocate of Y against one store to Y at -8 to +12 edges, the fill as
@@ -817,6 +825,19 @@ which must fail the first five.
        allocates; each allocate's credit within one clear of its turn
      - 161 allocates against 160 hits, worst 36 edges from notice to credit
      - not run
+   * - notice_hold_scope
+     - the device holds Z and Y, allocated in that order, and evicts Z at -8
+       to +16 edges around the last flit of a store to Y, in the bank of Y
+       and in another. Y's invalidation may come no later than for a lone
+       store. Then Y is allocated against a store to Y at +3 to +7 edges
+       while 0 to 15 older entries of other lines wait, so that the entry of
+       Y takes every table entry in turn, and a hit must be invalidated at
+       least 2 edges after the credit (Stockerau-ROB specification,
+       Allocate wait)
+     - 7 edges in all 50 evict cases, as for a lone store. 48 hits made
+       before the credit over the 16 entries, the closest 2 edges after it
+     - passes (closest 5 edges after the credit), so not in
+       ``make mend-bench-old``
 
 ``make mend-mutants`` applies the hand mutants in
 ``tests/cases/mend_mutant_*.patch`` to copies of release 1.5's sources and
@@ -824,19 +845,20 @@ runs the tests named on each patch's ``Tests:`` line at 900 MHz. ``make
 mend-1g-mutants`` applies the same patches to copies of release 1.6's sources
 and runs them at 1 GHz. Where a patch has an ``Expect:`` line, the mutant counts
 as caught only if one of the BENCH ERROR lines of its tests matches that
-regex, and every log must name the release's period. In run mend-mutants-2
-all 17 patches applied to both releases unchanged, and all 17 mutants were
+regex, and every log must name the release's period. In run mend-mutants-3
+all 21 patches applied to both releases unchanged, and all 21 mutants were
 caught on both, with the same error lines at the same edges.
 
 Thirteen of them are mutants of the change: the credit hold-back removed or
 cut to one cycle, ``credits_settled`` ignoring it, the hold of invalidations
 removed, ended at the pop or missing at the head, held entries counted in the
 wait, the stop removed, put back on every allocate or raised for an evict, the
-wait for older entries removed, and clears always first. The other four were
+wait for older entries removed, and clears always first. Four more reproduce
+the survivors of the sign-off's mutation run (below). The last four were
 written for checks that had never been seen failing, and each names its check
 on an ``Expect:`` line:
 
-.. list-table:: Mutants for the unseen checks (run mend-mutants-2, both releases)
+.. list-table:: Mutants for the unseen checks (run mend-mutants-3, both releases)
    :header-rows: 1
 
    * - patch
@@ -878,6 +900,59 @@ way. A design fault reaches it only where few stores go without their commit,
 since the drain and the reference model report each of them first. With the
 short clear select it follows three errors of the drain.
 
+The sign-off's mutation run on release 1.5 left four survivors in the
+allocate wait, at a time when its notices run took only notice_latency and
+notice_stream after its own. Its mutant list names the cell that each one
+changes, and each hand patch changes the same term, with an ``Expect:`` line
+for the check that catches it.
+
+.. list-table:: Survivors of the sign-off's mutation run (run mend-mutants-3, both releases)
+   :header-rows: 1
+
+   * - mutant
+     - patch
+     - fault
+     - error matched
+   * - 2
+     - ``signoff_credit_due_held``
+     - ``credit_due`` never clears after the first allocate's pop, so an
+       entry of the last allocate's line holds its invalidation while any
+       later notice credit is held back, an evict's as well
+     - notice_hold_scope, offset +2 with Z in another bank: invalidation 10
+       edges after the last flit, later than the 7 edges of a lone store
+   * - 19
+     - ``signoff_entry_3_hold_dropped``
+     - in entry 3 alone, ``deferred_credit`` clears in the cycle after it is
+       set
+     - notice_hold_scope, entry 3 at offset +5: invalidation 1 edge after the
+       allocate's credit
+   * - 27
+     - ``signoff_entry_8_hold_misplaced``
+     - in entry 8 alone, the hold flags are written when entry 9 is allocated
+       and not when entry 8 is
+     - notice_hold_scope, entry 8 at offset +5: invalidation at the edge of
+       the allocate's credit, and a stale device copy
+   * - 98
+     - ``signoff_turn_never_given``
+     - a started clear never hands the turn to a ready notice
+     - notice_clears: 1 of 9 allocate credits came 754 edges past the
+       engine's own time
+
+Mutant 2 breaks the interface note, which holds an entry of Y only for Y's own
+allocate. It passed all seven earlier tests, and notice_hold_scope was written
+for it. Mutants 19 and 27 change one entry of the table each. The same changes
+made in every entry give the errors of ``credit_release_at_pop`` and
+``deferral_removed`` and are caught by notice_deferred and notice_same_line.
+The one-entry forms passed all seven earlier tests, because notice_same_line
+and notice_deferred start every case with an empty table, so the entry that
+they check is always entry 0. The second part of notice_hold_scope moves the
+entry of Y across the whole table for this reason. Mutant 19 sends the
+invalidation one edge early, still after the credit, so it breaks only the
+margin of 2 edges of the specification and not the interface rule. Mutant 98
+behaves like ``clears_first``. The notices run on each release's copies of the
+four patches ends in BENCH FAIL on all four (run mend-mutants-3), mutant 98
+through notice_clears and the other three through notice_hold_scope.
+
 ``make mend-mutants-bad`` gives the runner an equivalent mutant, which it must
 report as a survivor. ``make mend-mutants-expect-bad`` gives it the removed
 release stop with an ``Expect:`` line naming the credit bound of
@@ -893,5 +968,18 @@ Not checked for releases 1.5 and 1.6:
   input, placed for the test's one seed, and on no design mutant.
 - The 13 mutants of the change have no ``Expect:`` line, so any error of their
   tests catches them.
+- The sign-off's mutation run was not repeated. That its four survivors are
+  now caught is shown by hand patches of the RTL in the simulator, not by the
+  sign-off's own mutants of the netlist.
+- On the normal path, mutant 19 is caught only against the specification's
+  margin of 2 edges. From the RTL, its invalidation would come ahead of the
+  credit for an entry made while the allocate stands at the head. That needs
+  a parity fault, and notice_deferred tries it only in entry 0, so this was
+  not seen in a run.
+- The entry sweep of notice_hold_scope tries offsets +3 to +7 with the shortest
+  fill only.
+- Of the checks of notice_hold_scope, only the two in the mutant table above
+  were seen failing. That a store to Y commits, that a hit is invalidated at
+  all and that a miss is written ahead of the credit were not.
 - The bench cannot see lookups, so notice_clears allows two cycles for them
   from the bank pattern that it drives.
