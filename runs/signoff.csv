@@ -57,7 +57,24 @@ srob-1g-lp,timed_endpoints,83215
 srob-1g-lp,wire_length_um,280474
 srob-1g-lp-mend,bench_cycles_per_store,3
 srob-1g-lp-mend,bench_head_to_egress_cycles,8
+srob-1g-lp-mend,bench_notice_clears_allocates,161
+srob-1g-lp-mend,bench_notice_clears_commits,160
+srob-1g-lp-mend,bench_notice_clears_credit_excess_worst_edges,2
+srob-1g-lp-mend,bench_notice_clears_credit_worst_edges,36
+srob-1g-lp-mend,bench_notice_clears_late_credits,0
+srob-1g-lp-mend,bench_notice_hold_scope_cases,50
+srob-1g-lp-mend,bench_notice_hold_scope_credit_to_invalidation_least_edges,2
+srob-1g-lp-mend,bench_notice_hold_scope_entries_held,16
+srob-1g-lp-mend,bench_notice_hold_scope_held_hits,48
+srob-1g-lp-mend,bench_notice_hold_scope_lone_store_edges,7
+srob-1g-lp-mend,bench_notice_hold_scope_offsets,25
+srob-1g-lp-mend,bench_notice_hold_scope_worst_edges,7
 srob-1g-lp-mend,bench_notice_latency_worst_edges,8
+srob-1g-lp-mend,bench_notice_same_line_hits,8
+srob-1g-lp-mend,bench_notice_same_line_miss_flit_to_egress_edges,8
+srob-1g-lp-mend,bench_notice_same_line_miss_write_to_credit_edges,1
+srob-1g-lp-mend,bench_notice_same_line_misses,13
+srob-1g-lp-mend,bench_notice_same_line_notice_to_credit_edges,13
 srob-1g-lp-mend,bench_notice_stream_allocates,630
 srob-1g-lp-mend,bench_notice_stream_cycles_per_store,3
 srob-1g-lp-mend,bench_notice_stream_evicts,0
@@ -101,7 +118,24 @@ srob-eco,timed_endpoints,83071
 srob-eco,wire_length_um,282757
 srob-mend,bench_cycles_per_store,3
 srob-mend,bench_head_to_egress_cycles,8
+srob-mend,bench_notice_clears_allocates,161
+srob-mend,bench_notice_clears_commits,160
+srob-mend,bench_notice_clears_credit_excess_worst_edges,2
+srob-mend,bench_notice_clears_credit_worst_edges,36
+srob-mend,bench_notice_clears_late_credits,0
+srob-mend,bench_notice_hold_scope_cases,50
+srob-mend,bench_notice_hold_scope_credit_to_invalidation_least_edges,2
+srob-mend,bench_notice_hold_scope_entries_held,16
+srob-mend,bench_notice_hold_scope_held_hits,48
+srob-mend,bench_notice_hold_scope_lone_store_edges,7
+srob-mend,bench_notice_hold_scope_offsets,25
+srob-mend,bench_notice_hold_scope_worst_edges,7
 srob-mend,bench_notice_latency_worst_edges,8
+srob-mend,bench_notice_same_line_hits,8
+srob-mend,bench_notice_same_line_miss_flit_to_egress_edges,8
+srob-mend,bench_notice_same_line_miss_write_to_credit_edges,1
+srob-mend,bench_notice_same_line_misses,13
+srob-mend,bench_notice_same_line_notice_to_credit_edges,13
 srob-mend,bench_notice_stream_allocates,630
 srob-mend,bench_notice_stream_cycles_per_store,3
 srob-mend,bench_notice_stream_evicts,0
