@@ -386,6 +386,108 @@ release 1.4 clocks through the gates from a higher level of the tree, and the
 longest register paths are shorter in release 1.4's tree. Each model was
 written in a session of its own corner, from an SDC without driving cells.
 
+Releases 1.5 and 1.6
+--------------------
+
+Releases 1.5 and 1.6 replace releases 1.2 and 1.4 with the allocate wait of
+the Stockerau-ROB interface note, section Snoop filter. ``make mend-handoff``
+and ``make mend-1g-handoff`` write their views under ``build/mend/handoff``
+and ``build/mend_1g/handoff`` with the same file names. The tester files are
+those of release 1.2 (``procedures/release-1.2/``) for release 1.5 and of
+release 1.3 for release 1.6, which the generator writes unchanged for them.
+
+What stays, so that the top does not change:
+
+- the outline, keep-out and openings on M1 to M4, the pin shapes and the pin
+  order (the frozen check of both sign-offs against release 1.3's final DEF,
+  and ``make grade-abstract`` on the abstracts);
+- the M8 and M9 grid and the bump sites;
+- the clocks of each grade, the registers, ``ID`` and IDCODE, so each release
+  is told apart from the one it replaces by its marking only.
+
+What the device sees:
+
+- A lone notice's credit comes two cycles later than in releases 1.2 and 1.4:
+  10 cycles after an evict is sampled and 12 after an allocate, with the bank
+  free.
+- An invalidation of a line whose allocate notice is at the head of the queue,
+  or whose credit has not yet been returned, is sent only after that credit,
+  so it reaches the device between the credit and the read or while the fill
+  is outstanding. The device rules of the interface note (Device port) cover
+  both cases, and a device that follows them needs no change.
+- Release no longer stops for an allocate of a line that no store is pending
+  for, so stores reach the egress at the full rate while the device allocates.
+
+What the top changes: the timing models, SDCs, netlist, SPEF and GDS, which
+are each release's own, and its power and drop figures.
+
+.. list-table:: Power, drop and clock of releases 1.5 and 1.6 at the workload (run release-1.5b)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.5
+     - release 1.4
+     - release 1.6
+   * - power
+     - 108.9 mW
+     - 108.6 mW
+     - 72.8 mW
+     - 72.9 mW
+   * - ``VDD`` drop
+     - 1.58%
+     - 1.58%, 11.06 mV
+     - 0.70%, 4.918 mV
+     - 0.74%, 5.205 mV
+   * - ``VSS`` drop
+     - 1.26%
+     - 1.26%, 8.82 mV
+     - 0.61%, 4.276 mV
+     - 0.605%, 4.233 mV
+   * - mean ``clk_core`` arrival at the port registers, SS
+     - 213.1 ps
+     - 218.1 ps
+     - 215.2 ps
+     - 206.7 ps
+
+Both means stay within the 10 ps of 213.1 ps that the top's balance allows
+(``make grade-clock-arrival`` in each chain of run release-1.5b). The drop
+limits are those of each grade: 2.4% for the block at 900 MHz, and 1.48% on
+``VDD`` and 1.13% on ``VSS`` at 1 GHz. The figures of releases 1.2 and 1.4 are
+those of runs release-1.2 and lp-full-3. The clock tree groups of the func
+models:
+
+.. list-table:: ``clk_core`` clock tree in the func models, 0 ps input transition (runs release-1.2, release-1.4 and release-1.5b)
+   :header-rows: 1
+
+   * - corner
+     - release 1.2 (ps)
+     - release 1.5 (ps)
+     - release 1.4 (ps)
+     - release 1.6 (ps)
+   * - SS
+     - 165.1 to 240.5
+     - 185.3 to 246.1
+     - 181.0 to 234.0
+     - 164.4 to 223.1
+   * - TT
+     - 121.0 to 184.6
+     - 138.9 to 184.9
+     - 133.7 to 178.3
+     - 119.4 to 171.8
+   * - FF
+     - 95.8 to 153.7
+     - 111.1 to 149.9
+     - 105.4 to 147.6
+     - 92.1 to 144.8
+
+Both releases have new trees, since both were laid out anew from synthesis.
+Release 1.5's tree is its own and no longer release 1.0's, and release 1.6's
+shortest paths, to the macro clock gates, are 17 ps shorter at SS than release
+1.4's. The macro pins of release 1.6 are clocked through the gates as in
+release 1.4, and each gate drives its macro's buffer alone (24 of 24, ``make
+lp-gate-fanout`` in run release-1.5b).
+
 Hand-off files
 --------------
 

@@ -953,6 +953,13 @@ behaves like ``clears_first``. The notices run on each release's copies of the
 four patches ends in BENCH FAIL on all four (run mend-mutants-3), mutant 98
 through notice_clears and the other three through notice_hold_scope.
 
+The sign-off's own mutation run, repeated with the fuller notices run (run
+release-1.5c), caught 29 of 30 mutants on each release and 20 of 20 control
+mutants (before: 26 and 19). It drew the same mutants as before, and its list
+shows mutants 2, 19, 27 and 98 caught by the notices run. Its one survivor is
+the inverted clock at pending-table entry 4's field gate, as in every release
+since 1.0.
+
 ``make mend-mutants-bad`` gives the runner an equivalent mutant, which it must
 report as a survivor. ``make mend-mutants-expect-bad`` gives it the removed
 release stop with an ``Expect:`` line naming the credit bound of
@@ -968,9 +975,6 @@ Not checked for releases 1.5 and 1.6:
   input, placed for the test's one seed, and on no design mutant.
 - The 13 mutants of the change have no ``Expect:`` line, so any error of their
   tests catches them.
-- The sign-off's mutation run was not repeated. That its four survivors are
-  now caught is shown by hand patches of the RTL in the simulator, not by the
-  sign-off's own mutants of the netlist.
 - On the normal path, mutant 19 is caught only against the specification's
   margin of 2 edges. From the RTL, its invalidation would come ahead of the
   credit for an entry made while the allocate stands at the head. That needs
