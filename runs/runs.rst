@@ -1001,6 +1001,196 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - mend-bench-1
+     - tree, 0b36642
+     - latency tests on releases 1.2 and 1.4 at their periods: notice_latency 15 to 9 edges at +1 to +7, notice_stream 12.307 cycles a store, 325 stores late
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - mend-route-1
+     - 2128948
+     - first form of releases 1.5 and 1.6 (abort and 32-cycle stop), both routed: flow SS setup +108.5 and +49.9 ps, FF hold +11.9 and +7.3 ps; dropped after the plan reading (design review N2)
+     - +108.5, +49.9
+     - 0
+     - +11.9, +7.3
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - mend-full-1
+     - 2128948
+     - sign-off of mend-route-1's release 1.5: every check run passed but design, which allows 12 bench runs and found 14
+     - n/a (not judged)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - mend-route-2
+     - 6031565
+     - second form, both releases laid out anew: global route overflow 11 and 29 in the last pass, +95.3/+15.0 and +38.8/+10.0 ps there; routed; DEFs b898d36b and c67ed34c
+     - +106.0, +39.9
+     - 0
+     - +9.9, +4.9
+     - 0
+     - 0 (router)
+     - 4,408, 4,445
+     - 29,293, 29,459
+   * - mend-full-2
+     - tree, 6031565
+     - sign-off of mend-route-2 without coverage, mutants and record: 27 passed on each release
+     - +139.7, +44.6 (sign-off)
+     - 0
+     - +12.7, +11.0 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,408, 4,445
+     - 29,293, 29,459
+   * - mend-bench-2
+     - 974834b
+     - seven allocate-wait tests pass on releases 1.5 and 1.6; five fail on releases 1.2 and 1.4 with their expected misses; 13 hand mutants caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - mend-full-3
+     - 69631d6
+     - whole sign-off of release 1.5 with --record: SIGNOFF PASS srob-mend, 108.64 mW
+     - +139.7 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,408
+     - 29,293
+   * - mend-1g-full-3
+     - e7a7cc4
+     - whole sign-off of release 1.6 with --record: SIGNOFF PASS srob-1g-lp-mend, 72.85 mW; own checks passed (arrival 206.7 ps, VSS 4.233 mV, gate fanout 24 of 24)
+     - +44.6 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,445
+     - 29,459
+   * - release-1.5
+     - e7a7cc4
+     - make signoff in a fresh clone, one command (41 min, exit 0): three layouts, release 1.3's DEF at its checksum, releases 1.5 and 1.6 side by side, SIGNOFF PASS on both with netlist runs, own checks and hand-offs; then --release on each alone: SIGNOFF PASS, pending empty
+     - +139.7, +44.6 (sign-off)
+     - 0
+     - +12.7, +11.0 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,408, 4,445
+     - 29,293, 29,459
+   * - ci-dry-12
+     - e7a7cc4
+     - CI in a clean clone with an empty home folder: exit 0 in 584 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - model-1
+     - f6fff10 and d6c7c79
+     - protocol models of the allocate wait: both pass (7,301,940 and 1,999,024 states), 22 of 22 faults give traces, five probes as expected (the ERROR bit 3 trace with no device fault)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release-1.5b
+     - f6fff10
+     - make signoff repeated in a fresh clone on a new machine, sign-off command 1.6d (41 min, exit 0): same DEFs, SIGNOFF PASS on both with the same figures; then --release on each alone: SIGNOFF PASS, pending empty (935 s each)
+     - +139.7, +44.6 (sign-off)
+     - 0
+     - +12.7, +11.0 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,408, 4,445
+     - 29,293, 29,459
+   * - mend-mutants-2
+     - 334049c
+     - four hand mutants for allocate-wait checks never seen failing, each with an Expect: line; 17 of 17 caught on release 1.5 and on release 1.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - mend-bench-3
+     - 52f9f10
+     - notice_hold_scope added (7 edges in all 50 evict cases, 16 entries held, closest invalidation 2 edges after the credit); all eight tests pass on both releases; the notices run with five tests after its own passes in 13 and 14 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - mend-mutants-3
+     - 06d00e8
+     - the four survivors of the sign-off's mutation run as hand mutants: 21 of 21 caught on both releases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release-1.5c
+     - 6443a44
+     - make signoff in a fresh clone with the fuller notices run: every check passed but record, which found 17 new bench figures missing from runs/signoff.csv (29 of 30 on each); the sign-off's mutants 29 of 30 and control 20 of 20 (release-1.5b: 26 and 19)
+     - +139.7, +44.6 (sign-off)
+     - 0
+     - +12.7, +11.0 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,408, 4,445
+     - 29,293, 29,459
+   * - record-bench-1
+     - 6443a44
+     - the bench check alone with --record on both releases, which wrote the 17 new figures into runs/signoff.csv (105 s and 121 s); no recorded figure changed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release-1.5d
+     - 769af39
+     - make signoff in a fresh clone, one command (42 min, exit 0): three layouts, release 1.3's DEF at its checksum, releases 1.5 and 1.6 side by side, SIGNOFF PASS on both with netlist runs, own checks and hand-offs; then --release on each alone: SIGNOFF PASS, pending empty (902 s and 868 s)
+     - +139.7, +44.6 (sign-off)
+     - 0
+     - +12.7, +11.0 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,408, 4,445
+     - 29,293, 29,459
+   * - ci-dry-13
+     - 769af39
+     - CI in a clean clone with an empty home folder, beside the hand-offs and --release runs of release-1.5d: exit 0 in 462 s, four groups
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
@@ -1009,15 +1199,19 @@ Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``masks-1.rst``, ``metal-1.rst``, ``release-1.2.rst``, ``grade-screen-1.rst``,
 ``grade-ir-1.rst``, ``grade-full-1.rst``, ``grade-route-2.rst``,
 ``grade-handoff-3.rst``, ``loc-period-bad-1.rst``, ``release-1.3.rst``,
-``lp-1.rst``, ``release-1.4-rc1.rst``, ``release-1.4.rst``.
+``lp-1.rst``, ``release-1.4-rc1.rst``, ``release-1.4.rst``, ``mend-1.rst``,
+``model-1.rst``, ``release-1.5.rst``.
 ``signoff.csv`` holds the figures that the last whole sign-off of each
 configuration recorded: signoff-closure for ``srob``, which release-1.0
 matched, eco-full-1 for ``srob-eco``, metal-full-1 for ``srob-metal`` and grade-full-2
-for ``srob-1g`` and lp-full-3 for ``srob-1g-lp``. The ``--record`` of grade-full-2 wrote the other rows again,
+for ``srob-1g``, lp-full-3 for ``srob-1g-lp``, and mend-full-3 and
+mend-1g-full-3 for ``srob-mend`` and ``srob-1g-lp-mend``, with the bench
+figures of the fuller notices run added by record-bench-1. The ``--record`` of grade-full-2 wrote the other rows again,
 rounded to six figures, and the record checks of release-1.3 passed on them.
 ``release-1.0-paths.txt`` holds
 the worst setup and hold path of each mode in release-1.0, and
-``release-1.1-paths.txt``, ``release-1.2-paths.txt``, ``release-1.3-paths.txt``
-and ``release-1.4-paths.txt`` those of release-1.1, release-1.2, release-1.3
-and lp-full-3, written by
+``release-1.1-paths.txt``, ``release-1.2-paths.txt``, ``release-1.3-paths.txt``,
+``release-1.4-paths.txt``, ``release-1.5-paths.txt`` and
+``release-1.6-paths.txt`` those of release-1.1, release-1.2, release-1.3,
+lp-full-3 and release-1.5b (releases 1.5 and 1.6), written by
 ``scripts/signoff_paths.py``.
