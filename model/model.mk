@@ -4,7 +4,8 @@ MODEL_TIME_LIMIT := 300
 MODELS := srob_messages srob_pipeline
 
 # Each fault sets one switch of a model back to the faulty design and must
-# give an error trace: model:constant:value
+# give an error trace: model:constant:value. More constant:value pairs may
+# follow, for a fault whose trace needs a larger size than the model's own.
 MODEL_FAULTS := \
   srob_messages:FIX_WINDOW:false \
   srob_messages:CLEAR_PASSING:0 \
@@ -18,6 +19,7 @@ MODEL_FAULTS := \
   srob_messages:FIX_HOLD_INVALIDATION:false \
   srob_messages:FIX_HOLD_PAST_POP:false \
   srob_messages:FIX_NO_READ_AFTER_INV:false \
+  srob_messages:FIX_CLEAR_BEFORE_NOTICE:false \
   srob_pipeline:FIX_MATCH_UNTIL_GRANT:false \
   srob_pipeline:FIX_GRANT_AFTER_MERGE:false \
   srob_pipeline:FIX_ENTRY_KEEPS_CREDIT:false \
@@ -27,6 +29,7 @@ MODEL_FAULTS := \
   srob_pipeline:FIX_HOLD_PAST_POP:false \
   srob_pipeline:FIX_CLEAR_PASSES_WAIT:false \
   srob_pipeline:FIX_CLEAR_TURNS:false \
+  srob_pipeline:FIX_CLEAR_BEFORE_NOTICE:false:LINE_COUNT:3 \
   srob_pipeline:CREDIT_HOLD_BACK:0
 
 .PHONY: model model-faults model-probes
@@ -51,10 +54,16 @@ model:
 model-faults:
 	@mkdir -p $(MODEL_DIR)/faults
 	@missed=0; for fault in $(MODEL_FAULTS); do \
-	  name=$${fault%%:*}; rest=$${fault#*:}; constant=$${rest%%:*}; value=$${rest#*:}; \
-	  variant=$(MODEL_DIR)/faults/$$name-$$constant-$$value; \
-	  sed -E "s/^(  $$constant : )[^;]*;/\1$$value;/" model/$$name.m > $$variant.m; \
-	  if ! grep -Eq "^  $$constant : $$value;" $$variant.m; then \
+	  name=$${fault%%:*}; settings=$${fault#*:}; \
+	  variant=$(MODEL_DIR)/faults/$$name-$$(echo $$settings | tr ':' '-'); \
+	  cp model/$$name.m $$variant.m; found=1; \
+	  while [ -n "$$settings" ]; do \
+	    constant=$${settings%%:*}; settings=$${settings#*:}; value=$${settings%%:*}; \
+	    case $$settings in *:*) settings=$${settings#*:};; *) settings=;; esac; \
+	    sed -i -E "s/^(  $$constant : )[^;]*;/\1$$value;/" $$variant.m; \
+	    grep -Eq "^  $$constant : $$value;" $$variant.m || found=0; \
+	  done; \
+	  if [ $$found -eq 0 ]; then \
 	    echo "fault $$fault: switch not found"; missed=1; continue; \
 	  fi; \
 	  rumur --threads $(MODEL_THREADS) --output $$variant.c $$variant.m \
@@ -70,17 +79,19 @@ model-faults:
 	exit $$missed
 
 # PROBES
-# Switches that are no fault of the design. A trace probe must give an error trace: the check of an
-# allocate over a valid way, which a line dropped on an invalidation reaches with no device fault. A
-# pass probe must explore its whole space with no error: one cycle of credit hold-back, a clear that
-# passes the allocate alone, and held entries counted in the message model's wait.
+# Switches that are no fault of the design. A trace probe must give an error trace: each bound of
+# the wait for noted clears set below the largest wait the model reaches. A pass probe must explore
+# its whole space with no error: one cycle of credit hold-back, a clear that passes the allocate
+# alone, held entries counted in the message model's wait, and lookups with no parity error, where
+# an allocate over a valid way has no exception.
 MODEL_TRACE_PROBES := \
-  srob_messages:CHECK_ALLOCATE_OVER_VALID:true \
-  srob_pipeline:CHECK_ALLOCATE_OVER_VALID:true
+  srob_messages:NOTED_LIMIT:1 \
+  srob_pipeline:NOTED_WAIT_LIMIT:1
 MODEL_PASS_PROBES := \
   srob_pipeline:CREDIT_HOLD_BACK:1 \
   srob_messages:CLEAR_PASSING:1 \
-  srob_messages:FIX_WAIT_OLD_ONLY:false
+  srob_messages:FIX_WAIT_OLD_ONLY:false \
+  srob_pipeline:PARITY_HITS:false
 
 model-probes:
 	@mkdir -p $(MODEL_DIR)/probes

@@ -25,13 +25,10 @@ const
   FIX_HOLD_INVALIDATION : true;  -- entries made in the window hold their invalidation
   FIX_HOLD_PAST_POP : true;      -- the window lasts from the write until the credit is out
   FIX_NO_READ_AFTER_INV : true;  -- no read after an invalidation that came after the credit
+  FIX_CLEAR_BEFORE_NOTICE : true; -- a notice waits for the clears of its set requested before it
 
-  -- A line the device dropped stays valid in the filter until the clear of the
-  -- entry that dropped it, and a ready allocate into that way may go first.
-  -- The allocate then finds the way valid and the block sets ERROR bit 3 with
-  -- no device fault. It overwrites the way, so the check is off for the fixed
-  -- design.
-  CHECK_ALLOCATE_OVER_VALID : false;
+  -- CHECKER BOUNDS
+  NOTED_LIMIT : 2;               -- one queued clear for each entry
 
   -- DEVICE CHOICE
   -- True makes the device hold an acknowledge from its allocate notice on,
@@ -220,6 +217,31 @@ function first_notice(n : queue_index_t) : boolean;
 begin
   return n < queue_count & queue[n].kind != REQ_CLEAR
          & !(exists k : queue_index_t do k < n & queue[k].kind != REQ_CLEAR end);
+end;
+
+-- Every line is in the one filter set, and clears leave the queue as they
+-- start. The clears a notice noted when it was queued are therefore exactly
+-- the clears still queued ahead of it.
+function noted_clears(n : queue_index_t) : queue_count_t;
+  var count : queue_count_t;
+begin
+  count := 0;
+  for k : queue_index_t do
+    if FIX_CLEAR_BEFORE_NOTICE & k < n & queue[k].kind = REQ_CLEAR then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+function noted_waiting() : boolean;
+begin
+  return exists f : queue_index_t do first_notice(f) & noted_clears(f) > 0 end;
+end;
+
+function ahead_of_notices(n : queue_index_t) : boolean;
+begin
+  return !(exists k : queue_index_t do k < n & queue[k].kind != REQ_CLEAR end);
 end;
 
 function allocate_head(x : line_t) : boolean;
@@ -641,7 +663,8 @@ ruleset n : queue_index_t do
   rule "bank serves a request"
     n < queue_count
     & (first_notice(n) & !(queue[n].kind = REQ_ALLOCATE & allocate_waiting())
-       | queue[n].kind = REQ_CLEAR
+       & noted_clears(n) = 0
+       | queue[n].kind = REQ_CLEAR & (ahead_of_notices(n) | !noted_waiting())
          & (CLEAR_PASSING = 2
             | CLEAR_PASSING = 1 & !(exists k : queue_index_t do
                                       k < n & queue[k].kind != REQ_CLEAR
@@ -655,7 +678,7 @@ ruleset n : queue_index_t do
     alias way : filter[request.way] do
       switch request.kind
       case REQ_ALLOCATE:
-        assert !(CHECK_ALLOCATE_OVER_VALID & way.valid) "allocate over a valid way";
+        assert !way.valid "allocate over a valid way";
         way.valid := true;
         way.line := request.line;
         if FIX_NOTICE_CREDIT then
@@ -915,6 +938,11 @@ invariant "a line the filter misses is not held by the device"
 invariant "an idle line holds the youngest bytes"
   forall x : line_t do
     !line_busy(x) -> forall b : byte_t do memory_current[x][b] end
+  end;
+
+invariant "a notice waits for no more clears than there are entries"
+  forall n : queue_index_t do
+    n < queue_count & queue[n].kind != REQ_CLEAR -> noted_clears(n) <= NOTED_LIMIT
   end;
 
 -- LIVENESS

@@ -1,7 +1,7 @@
 const
   -- SIZES
   ENTRY_COUNT : 2;
-  LINE_COUNT : 2;        -- both lines map to one set of the bank
+  LINE_COUNT : 2;        -- every line maps to one set of the bank
   WAY_COUNT : 2;
   EGRESS_DEPTH : 2;
   NOTICE_DEPTH : 3;
@@ -19,19 +19,21 @@ const
   FIX_HOLD_PAST_POP : true;      -- the window lasts from the pop until the credit is out
   FIX_CLEAR_PASSES_WAIT : true;  -- a clear may start while the allocate at the head waits
   FIX_CLEAR_TURNS : true;        -- a ready notice and the clears take turns
+  FIX_CLEAR_BEFORE_NOTICE : true; -- a notice waits for the clears of its set requested before it
   CREDIT_HOLD_BACK : 2;          -- cycles a notice credit is held back after the pop
 
-  -- A line the device dropped stays valid in the filter until the clear of the
-  -- entry that dropped it, and a ready allocate into that way may go first
-  -- (or the clear went to another way through parity). The allocate then finds
-  -- the way valid and the block sets ERROR bit 3 with no device fault. It
-  -- overwrites the way, so the check is off for the fixed design.
-  CHECK_ALLOCATE_OVER_VALID : false;
+  -- LOOKUP FAULTS
+  PARITY_HITS : true;            -- a lookup may take a way with a parity error
 
   -- CHECKER BOUNDS
   -- A ready notice at the head sees at most one clear write, then its own
   -- read, before its write: three cycles with the bank free.
   HEAD_FREE_LIMIT : 3;
+  -- A notice waits for its noted clears at most 2 * ENTRY_COUNT - 1 cycles
+  -- with the bank free. A clear in progress is never noted, so either it
+  -- writes and one noted clear reads, or two noted clears read and the first
+  -- writes.
+  NOTED_WAIT_LIMIT : 3;
 
 type
   stage_t : 0..STAGE_LAST;
@@ -85,6 +87,7 @@ type
     allocate : boolean;
     line : line_t;
     way : way_t;
+    noted : array [entry_t] of boolean;  -- clears to start before this notice
   end;
   engine_t : enum { ENGINE_IDLE, ENGINE_CLEAR, ENGINE_NOTICE };
 
@@ -144,7 +147,9 @@ var
   -- checker
   memory_current : array [line_t] of boolean;
   head_free : 0..HEAD_FREE_LIMIT + 1;
+  noted_wait : 0..NOTED_WAIT_LIMIT + 1;
   released_in_wait : boolean;
+  stray : array [way_t] of boolean;  -- holds a dropped line that no clear will remove
 
 -- ALLOCATE WAIT
 function waits_for(x : line_t; e : entry_t) : boolean;
@@ -163,9 +168,15 @@ begin
   return allocate_head() & exists e : entry_t do waits_for(queue[0].line, e) end;
 end;
 
+function noted_waiting() : boolean;
+begin
+  return queue_count > 0 & exists e : entry_t do queue[0].noted[e] end;
+end;
+
 function notice_ready() : boolean;
 begin
-  return queue_count > 0 & !pop & (!queue[0].allocate | !allocate_waiting());
+  return queue_count > 0 & !pop & (!queue[0].allocate | !allocate_waiting())
+         & !noted_waiting();
 end;
 
 function credits_settled() : boolean;
@@ -247,6 +258,31 @@ begin
   endfor;
 end;
 
+-- NOTICE SAMPLED INTO THE QUEUE
+-- Every line is in the one filter set, so the notice notes every clear that
+-- has been requested and not started.
+procedure push_notice(allocate : boolean; x : line_t; w : way_t);
+begin
+  assert queue_count < NOTICE_DEPTH "notice queue overflow";
+  queue[queue_count].allocate := allocate;
+  queue[queue_count].line := x;
+  queue[queue_count].way := w;
+  for e : entry_t do
+    queue[queue_count].noted[e] := FIX_CLEAR_BEFORE_NOTICE
+                                   & entries[e].busy & entries[e].clear_wait;
+  endfor;
+  queue_count := queue_count + 1;
+end;
+
+-- CHECKER: A CLEAR WILL STILL REMOVE LINE X FROM WAY W
+function clear_coming(w : way_t; x : line_t) : boolean;
+begin
+  return exists e : entry_t do
+    entries[e].busy & entries[e].line = x & entries[e].way = w
+    & (entries[e].clear_wait
+       | engine = ENGINE_CLEAR & op_entry = e & read_way.valid & read_way.line = x) end;
+end;
+
 -- DEVICE ROUTINES
 procedure push_ack(e : entry_t);
 begin
@@ -281,6 +317,10 @@ begin
   deferred := false;
   for w : way_t do
     if device[w].state != DEV_INVALID & device[w].line = x then
+      if device[w].state != DEV_ALLOCATING & filter[w].valid & filter[w].line = x
+         & !clear_coming(w, x) then
+        stray[w] := true;
+      endif;
       switch device[w].state
       case DEV_VALID, DEV_CREDITED:
         undefine device[w];
@@ -305,13 +345,14 @@ end;
 ruleset start : 0..LINE_COUNT; parity : 0..WAY_COUNT do
   rule "core clock"
     parity = 0
-    | stages[2].kind = STAGE_STORE
+    | PARITY_HITS & stages[2].kind = STAGE_STORE
       & !(exists w : way_t do filter[w].valid & filter[w].line = stages[2].line end)
   ==>
     var head_allocate : boolean;
     var head_line : line_t;
     var head_waiting : boolean;
     var head_ready : boolean;
+    var head_noted : boolean;
     var alloc_pop : boolean;
     var settled : boolean;
     var credit_release : boolean;
@@ -334,6 +375,7 @@ ruleset start : 0..LINE_COUNT; parity : 0..WAY_COUNT do
     endif;
     head_waiting := allocate_waiting();
     head_ready := notice_ready();
+    head_noted := noted_waiting();
     alloc_pop := pop & head_allocate;
     settled := credits_settled();
     credit_release := credit_due & settled;
@@ -532,6 +574,7 @@ ruleset start : 0..LINE_COUNT; parity : 0..WAY_COUNT do
         if read_way.valid & read_way.line = entry.line then
           filter[entry.way].valid := false;
           undefine filter[entry.way].line;
+          stray[entry.way] := false;
         endif;
         entry.cleared := true;
       end;
@@ -541,13 +584,18 @@ ruleset start : 0..LINE_COUNT; parity : 0..WAY_COUNT do
     elsif bank_free & engine = ENGINE_NOTICE then
       alias notice : queue[0] do
         if notice.allocate then
-          assert !(CHECK_ALLOCATE_OVER_VALID & read_way.valid) "allocate over a valid way";
+          -- A parity hit can send a clear to the wrong way, or clear before
+          -- the line was written, and leave a line the device dropped valid.
+          -- Bit 3 may then follow bit 4 with no device fault.
+          assert !read_way.valid | PARITY_HITS & stray[notice.way] "allocate over a valid way";
           filter[notice.way].valid := true;
           filter[notice.way].line := notice.line;
+          stray[notice.way] := false;
         else
           assert !read_way.valid | read_way.line = notice.line "evict of another line";
           filter[notice.way].valid := false;
           undefine filter[notice.way].line;
+          stray[notice.way] := false;
         endif;
       end;
       pop_next := true;
@@ -561,10 +609,17 @@ ruleset start : 0..LINE_COUNT; parity : 0..WAY_COUNT do
       elsif clear_pending() & (FIX_CLEAR_PASSES_WAIT | !head_waiting) then
         taken := false;
         for e : entry_t do
-          if !taken & entries[e].busy & entries[e].clear_wait then
+          if !taken & entries[e].busy & entries[e].clear_wait
+             & (!head_noted | queue[0].noted[e]) then
             taken := true;
             op_entry := e;
             entries[e].clear_wait := false;
+          endif;
+        endfor;
+        assert taken "no clear to start";
+        for i : notice_index_t do
+          if i < queue_count then
+            queue[i].noted[op_entry] := false;
           endif;
         endfor;
         engine := ENGINE_CLEAR;
@@ -663,6 +718,15 @@ ruleset start : 0..LINE_COUNT; parity : 0..WAY_COUNT do
     elsif head_ready & bank_free & !pop_next & head_free <= HEAD_FREE_LIMIT then
       head_free := head_free + 1;
     endif;
+
+    -- CHECKER: BANK CYCLES A NOTICE WAITS FOR ITS NOTED CLEARS
+    if head_noted & bank_free & noted_wait <= NOTED_WAIT_LIMIT then
+      noted_wait := noted_wait + 1;
+    endif;
+    assert noted_wait <= NOTED_WAIT_LIMIT "a notice waited past its noted clears";
+    if !noted_waiting() then
+      noted_wait := 0;
+    endif;
   end;
 end;
 
@@ -692,11 +756,7 @@ ruleset w : way_t; x : line_t do
     notice_ways[notice_count] := w;
     notice_allocates[notice_count] := true;
     notice_count := notice_count + 1;
-    assert queue_count < NOTICE_DEPTH "notice queue overflow";
-    queue[queue_count].allocate := true;
-    queue[queue_count].line := x;
-    queue[queue_count].way := w;
-    queue_count := queue_count + 1;
+    push_notice(true, x, w);
   end;
 end;
 
@@ -708,11 +768,7 @@ ruleset w : way_t do
     notice_ways[notice_count] := w;
     notice_allocates[notice_count] := false;
     notice_count := notice_count + 1;
-    assert queue_count < NOTICE_DEPTH "notice queue overflow";
-    queue[queue_count].allocate := false;
-    queue[queue_count].line := device[w].line;
-    queue[queue_count].way := w;
-    queue_count := queue_count + 1;
+    push_notice(false, device[w].line, w);
     undefine device[w];
     device[w].state := DEV_INVALID;
   end;
@@ -794,7 +850,11 @@ begin
     memory_current[x] := true;
   endfor;
   head_free := 0;
+  noted_wait := 0;
   released_in_wait := false;
+  for w : way_t do
+    stray[w] := false;
+  endfor;
 end;
 
 -- OWNERSHIP
