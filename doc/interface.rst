@@ -291,17 +291,17 @@ way 1 bits ``[63:32]``.
      - ignored
 
 Lookups of released stores have priority on a bank. Notices and clears use the
-cycles that lookups leave, as a read and a later write, one at a time. A notice
-that is ready to start and the clears take turns, and notices are served in
-arrival order. Because a clear writes only a way that still holds its tag, the
-order of a clear against a notice of another line changes no filter state. It
-shows in ``ERROR`` when the device breaks its own rules (an allocate over a
-valid way, or an evict of a line that the way does not hold), and in one case
-where it does not. A line that the device dropped on an invalidation stays
-valid in the filter until the clear of that entry is written. An allocate into
-its way that is served before the clear finds the way valid, sets ``ERROR`` bit
-3 and overwrites the way, and the clear then finds another tag and is ignored.
-The filter ends up right, but bit 3 alone does not show a device fault.
+cycles that lookups leave, as a read and a later write, one at a time. Notices
+are served in arrival order. A notice waits for the clears of its own set (bank
+and set bits) that were requested before the block sampled it, and those clears
+are served first. Apart from them, a notice that is ready to start and the
+clears take turns. Because a clear writes only a way that still holds its tag,
+the order of a clear against a notice of another line changes no filter state.
+It shows in ``ERROR`` only when the device breaks its own rules (an allocate over
+a valid way, or an evict of a line that the way does not hold). An entry's clear
+is requested before its invalidation is sent, so a line that the device dropped
+on an invalidation is invalid in the filter before an allocate into its way is
+written.
 
 An allocate notice for line X starts its filter read only when no pending-table
 entry of X made before the notice reached the head of the notice queue is left,
@@ -327,7 +327,9 @@ The clear that follows invalidates the way, and removes the error, only if the
 way reads valid with the entry's tag. Otherwise the way keeps its error, and
 every later lookup of that set hits again until an allocate into that way or
 the clear after a core reset rewrites it. Notices do not check parity and act on
-the way as it reads.
+the way as it reads. After such a hit, a line that the device then drops can
+stay valid in a way that no clear reaches, and an allocate into that way sets
+``ERROR`` bit 3 as well.
 
 After a core reset the block writes every set of every bank invalid (256
 cycles). Ingress, acknowledges and notices take nothing until the clear ends.

@@ -239,11 +239,20 @@ notice's write, and either way X ends up outside the device, with at worst a
 spare invalidation later. The notice does not wait for these entries, which
 wait for its credit, and the credit never waits for an entry.
 
-A notice that is ready takes turns with the clears: after a clear has started,
-a ready notice goes before the next one. An allocate that waits for an entry of
-its line is not ready, so that entry's clear still goes first, and a stream of
-clears from hits on other lines cannot hold a ready notice back by more than
-one clear.
+When a notice is sampled into the queue, it notes the pending entries of its
+set (line bits ``[9:0]``) whose clears have been requested and not yet started,
+and it starts only after those clears, which the clear select takes first while
+it waits. An entry's clear is requested at its allocation, before its
+invalidation is sent, so an allocate that the device sends into a way freed by
+that invalidation finds the way already cleared. Apart from these clears, a
+notice that is ready takes turns with the clears: after a clear has started, a
+ready notice goes before the next one. An allocate that waits for an entry of
+its line is not ready, so that entry's clear still goes first. A ready notice
+therefore waits for at most the clears that it noted, at most
+``PENDING_ENTRIES``, and one more clear, and a stream of clears from later hits
+cannot hold it back further. The notes cost four ``PENDING_ENTRIES``-bit
+registers beside the notice queue and a compare of ten line bits in each
+pending-table entry.
 
 The stop is bounded because nothing that ends it depends on the notice channel,
 and no entry is made while it lasts. Each entry of X that the notice waits for
@@ -317,14 +326,18 @@ with a parity error. Both check:
 - order: no write to a line leaves ahead of an older pending store;
 - that every unexpected message is an error, and that R4 never finds its
   reserved credit or entry taken;
+- that an allocate never finds its way valid and an evict never names a line
+  that the way does not hold (``ERROR`` bits 3 and 2);
 - that every store and every allocate notice completes.
 
 The pipeline model also holds two bounds of the allocate wait as invariants:
 nothing is released while the allocate at the head waits for an older entry of
 its line, and a ready notice at the head leaves within three bank cycles with
-the bank free (at most one clear's write, then its own read).
+the bank free (at most one clear's write, then its own read). It also bounds
+the wait for the clears that a notice noted, at ``2 x ENTRY_COUNT - 1`` bank
+cycles, and the message model bounds their number by the number of entries.
 
-.. list-table:: Model runs (``make model``, four threads, run model-1)
+.. list-table:: Model runs (``make model``, four threads, run model-2)
    :header-rows: 1
 
    * - model
@@ -333,20 +346,20 @@ the bank free (at most one clear's write, then its own read).
      - time
      - result
    * - message model
-     - 7,301,940
-     - 37,331,182
-     - 145 s
+     - 6,541,844
+     - 31,948,622
+     - 122 s
      - no error
    * - pipeline model
-     - 1,999,024
-     - 8,543,300
-     - 178 s
+     - 2,090,938
+     - 8,862,382
+     - 140 s
      - no error
 
-The times were taken beside a sign-off run on the same machine.
+The times were taken with other jobs on the same machine.
 ``make model-faults`` switches each fix back to the faulty design and passes
-only when the checker reports an error. All 22 give their counterexample (run
-model-1), among them those of R1, R2, R3, R4, R5, R10, R12, R13, R20 and R21
+only when the checker reports an error. All 24 give their counterexample (run
+model-2), among them those of R1, R2, R3, R4, R5, R10, R12, R13, R20 and R21
 of the design review. The models forced these decisions of the allocate wait,
 which are in section Allocate wait and in the interface note, and each has a
 fault of its own:
@@ -364,6 +377,12 @@ fault of its own:
   error), and the design holds back two for one edge of margin at the pins.
 - The device sends no read for a line whose invalidation came after the
   credit and before the read. Otherwise the fill installs stale data.
+- A notice waits for the clears of its set that were requested before it was
+  sampled. Otherwise a device that drops a line on an invalidation and
+  allocates another line into that way can have its allocate written before
+  the clear, and the allocate finds the way valid. The pipeline model shows
+  this only at three lines, where a clear of another entry can give the
+  notice its turn (``LINE_COUNT`` 3, 4,052,311 states).
 - A clear may start while an allocate waits at the head. Otherwise the
   allocate waits for an entry whose clear waits for the allocate.
 - A ready notice takes turns with the clears. With clears always first, a
@@ -381,20 +400,23 @@ model-1), so that case rests on the earlier run. The device acknowledges at
 once an invalidation that arrives between its allocate notice and that
 notice's credit, since holding it until the fill deadlocks.
 
-One behaviour is allowed and visible. A line that the device dropped on an
-invalidation stays valid in the filter until that entry's clear is written,
-and an allocate into its way may be served first. It then sets ``ERROR`` bit
-3 with no device fault, as both models show with the check of a valid way
-switched on (``CHECK_ALLOCATE_OVER_VALID``, run model-1). The allocate
-overwrites the way, so the filter ends up right, and the interface note says
-that bit 3 alone does not show a device fault.
+One exception stands in the pipeline model. A lookup with a parity error can
+hit a way that does not hold its line, and a line that the device later drops
+on that entry's invalidation can then stay valid with no clear to remove it. An
+allocate into that way sets bit 3 after the lookup's bit 4, so the model
+accepts a valid way that such a drop left. With no parity error
+(``PARITY_HITS`` false, 470,040 states) it accepts none.
 
 The models leave out the core reset, the AXI side, test modes, conflicts
 between banks, more than one byte per line, and parity errors in the message
 model. They use two and three notice credits against four in the
 design. In the message model, counting held entries in the wait changes no
-state (7,301,940 states either way, run model-1), so the rule that R4 decides
-once is checked in the pipeline model only. Liveness is checked as reachability of a good state from
+state (6,541,844 states either way, run model-2), so the rule that R4 decides
+once is checked in the pipeline model only. Lines of other sets are not
+modelled, so the set compare of a notice's note is not checked, and neither
+model can tell the priority of noted clears, because at two entries a clear
+that was not noted cannot start twice while a noted one waits. At three lines
+the mend was checked for safety alone (20,883,174 states), not for liveness. Liveness is checked as reachability of a good state from
 every state, so a livelock under a link that never pauses, or the starvation of
 one store, is not excluded. The stop and the notice's time at the head are
 therefore also checked as invariants.
