@@ -7,6 +7,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_trunk_layer M5
 set clock_max_slew 50              ;# ps at SS, so the typical corner stays under 60
 set clock_max_skew 35              ;# ps, well inside the 55 ps that port registers may stray from the mean
+set clock_cluster_diameter ""      ;# um, largest span of a sink cluster; empty leaves it to the tree builder
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lift 2             ;# levels above the register leaves at which the macro clock buffers are fed
@@ -65,8 +66,12 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 # CLOCK TREES
 # Trunk wires are planned on M5, whose resistance is a third of the platform's clock estimate.
 set_wire_rc -clock -layer $clock_trunk_layer
+set cluster_options {}
+if {$clock_cluster_diameter ne ""} {
+  set cluster_options [list -sink_clustering_max_diameter $clock_cluster_diameter]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew
+  -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$cluster_options
 
 # MACROS ON THE REGISTER TREE
 # A macro clock pin loads 25 fF, as much as 50 flops, so each pin gets a buffer of its own beside it.

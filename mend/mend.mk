@@ -41,13 +41,14 @@ mend-sources: $(MEND_SOURCES)/patched $(MEND_1G_SOURCES)/patched
 # LAYOUT
 # Release 1.5 takes release 1.0's constraints, grid and repair margins at 900 MHz, with release 1.2's
 # pin shapes and release 1.1's spare clusters (mend/settings.tcl). Release 1.6 takes release 1.4's
-# constraints and settings at 1 GHz unchanged.
+# constraints and settings at 1 GHz, with a cluster span of its own for the clock tree
+# (mend/settings_1g.tcl).
 MEND_THREADS = 6
 MEND_SETTINGS_FILES = mend/settings.tcl grade/pins_release_1.2.txt
 MEND_FLOW = FLOW_DIR=$(MEND_DIR) FLOW_RTL_LIST=mend/design.json FLOW_SDC=constraints/flow.sdc \
   FLOW_SETTINGS=mend/settings.tcl FLOW_SETTINGS_FILES='$(MEND_SETTINGS_FILES)' THREADS=$(MEND_THREADS)
 MEND_1G_FLOW = FLOW_DIR=$(MEND_1G_DIR) FLOW_RTL_LIST=mend/design_1g.json FLOW_SDC=constraints/flow_1g.sdc \
-  FLOW_SETTINGS=lp/settings.tcl FLOW_SETTINGS_FILES='$(LP_SETTINGS_FILES)' THREADS=$(MEND_THREADS)
+  FLOW_SETTINGS=mend/settings_1g.tcl FLOW_SETTINGS_FILES='mend/settings_1g.tcl $(LP_SETTINGS_FILES)' THREADS=$(MEND_THREADS)
 MEND_SIGNOFF_CONFIG = signoff/srob_mend.toml
 MEND_1G_SIGNOFF_CONFIG = signoff/srob_1g_lp_mend.toml
 MEND_FINAL = $(MEND_DIR)/final/$(FLOW_TOP)
