@@ -5,14 +5,14 @@
 
 MEND_BENCH_DIR = $(TEST_DIR)/mend_bench
 MEND_BENCH_TESTS = notice_latency notice_stream notice_same_line notice_line_mix notice_deferred notice_pending \
-  notice_clears notice_hold_scope
+  notice_clears notice_hold_scope notice_way_reuse
 MEND_BENCH_THREADS = 2
 MEND_BENCH_JOBS = 4
 
 # notice_deferred needs a parity error in way 1 of one set (bit 40 is bit 8 of the way's tag)
 MEND_PLUSARGS_notice_deferred = +filter_fault_index=617 +filter_fault_bit=40
 
-# The notices run of the sign-off's bench, with five of these tests after its own, can be run here
+# The notices run of the sign-off's bench, with six of these tests after its own, can be run here
 # with make mend-bench MEND_BENCH_TESTS=notices.
 MEND_PLUSARGS_notices = +notice_rate
 
@@ -83,10 +83,12 @@ mend-bench: mend-sources $(CELL_MODELS)/cells.f
 # - notice_deferred: the allocate also waits for the entries of its line made while it stands at the
 #   head, so in the set with the parity error they commit before its credit.
 # Each run must end in BENCH FAIL with its own miss, and every miss must be one of those below. The
-# other three tests are not run here, because both releases pass them. They also stop release for an
+# other four tests are not run here. Both releases pass three of them: they also stop release for an
 # older entry of the allocated line (notice_pending), their release stop on every allocate keeps the
 # clears from building up (notice_clears), and they hold no invalidation for a notice, while a store
 # held for the allocate's write gets its invalidation 5 edges after the credit (notice_hold_scope).
+# They serve every clear ahead of every notice, so in notice_way_reuse an allocate into a freed way
+# waits behind every queued clear, and both fail its credit check.
 MEND_OLD_TESTS = notice_latency notice_stream notice_same_line notice_line_mix notice_deferred
 MEND_OLD_LATENCY_MISS = ^BENCH ERROR edge [0-9]+: last flit at offset \+[0-9]+ from the allocate notice: write [0-9]+ edges after the last flit
 MEND_OLD_STREAM_MISS = ^BENCH ERROR edge [0-9]+: [0-9]+ of [0-9]+ stores left more than 8 edges after they were ready while the device allocated
