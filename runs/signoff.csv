@@ -81,23 +81,34 @@ srob-1g-lp-mend,bench_notice_stream_evicts,0
 srob-1g-lp-mend,bench_notice_stream_flit_to_egress_edges,8
 srob-1g-lp-mend,bench_notice_stream_late_stores,0
 srob-1g-lp-mend,bench_notice_stream_ready_to_egress_edges,8
+srob-1g-lp-mend,bench_notice_way_reuse_allocates,476
+srob-1g-lp-mend,bench_notice_way_reuse_allocates_before_commit,476
+srob-1g-lp-mend,bench_notice_way_reuse_burst_noted_entries_position_0,16
+srob-1g-lp-mend,bench_notice_way_reuse_burst_noted_entries_position_1,16
+srob-1g-lp-mend,bench_notice_way_reuse_burst_noted_entries_position_2,16
+srob-1g-lp-mend,bench_notice_way_reuse_burst_noted_entries_position_3,12
+srob-1g-lp-mend,bench_notice_way_reuse_cases,138
+srob-1g-lp-mend,bench_notice_way_reuse_credit_excess_worst_edges,7
+srob-1g-lp-mend,bench_notice_way_reuse_error_cases,0
+srob-1g-lp-mend,bench_notice_way_reuse_late_credits,0
+srob-1g-lp-mend,bench_notice_way_reuse_noted_clears,476
 srob-1g-lp-mend,bench_power_window_end_ns,6522
 srob-1g-lp-mend,bench_power_window_start_ns,4334
-srob-1g-lp-mend,cell_area_um2,4444.8
+srob-1g-lp-mend,cell_area_um2,4497.86
 srob-1g-lp-mend,core_area_um2,19477.5
 srob-1g-lp-mend,die_area_um2,20119.7
 srob-1g-lp-mend,die_aspect_ratio,1.4
 srob-1g-lp-mend,excepted_endpoints,9164
 srob-1g-lp-mend,exceptions,14
-srob-1g-lp-mend,hold_slack_ns,0.010986
+srob-1g-lp-mend,hold_slack_ns,0.011473
 srob-1g-lp-mend,max_delays_ns,13
 srob-1g-lp-mend,period_ns,1
-srob-1g-lp-mend,power_mw,72.8455
-srob-1g-lp-mend,setup_slack_ns,0.044642
+srob-1g-lp-mend,power_mw,72.9535
+srob-1g-lp-mend,setup_slack_ns,0.064974
 srob-1g-lp-mend,store_rate_per_us,333.333
-srob-1g-lp-mend,synth_cells,23441
-srob-1g-lp-mend,timed_endpoints,83589
-srob-1g-lp-mend,wire_length_um,280444
+srob-1g-lp-mend,synth_cells,24481
+srob-1g-lp-mend,timed_endpoints,84293
+srob-1g-lp-mend,wire_length_um,288651
 srob-eco,bench_cycles_per_store,3
 srob-eco,bench_head_to_egress_cycles,8
 srob-eco,bench_power_window_end_ns,7243.7
@@ -142,22 +153,33 @@ srob-mend,bench_notice_stream_evicts,0
 srob-mend,bench_notice_stream_flit_to_egress_edges,8
 srob-mend,bench_notice_stream_late_stores,0
 srob-mend,bench_notice_stream_ready_to_egress_edges,8
+srob-mend,bench_notice_way_reuse_allocates,476
+srob-mend,bench_notice_way_reuse_allocates_before_commit,476
+srob-mend,bench_notice_way_reuse_burst_noted_entries_position_0,16
+srob-mend,bench_notice_way_reuse_burst_noted_entries_position_1,16
+srob-mend,bench_notice_way_reuse_burst_noted_entries_position_2,16
+srob-mend,bench_notice_way_reuse_burst_noted_entries_position_3,12
+srob-mend,bench_notice_way_reuse_cases,138
+srob-mend,bench_notice_way_reuse_credit_excess_worst_edges,7
+srob-mend,bench_notice_way_reuse_error_cases,0
+srob-mend,bench_notice_way_reuse_late_credits,0
+srob-mend,bench_notice_way_reuse_noted_clears,476
 srob-mend,bench_power_window_end_ns,7245.9
 srob-mend,bench_power_window_start_ns,4815.1
-srob-mend,cell_area_um2,4408.44
+srob-mend,cell_area_um2,4505.47
 srob-mend,core_area_um2,19477.5
 srob-mend,die_area_um2,20119.7
 srob-mend,die_aspect_ratio,1.4
 srob-mend,excepted_endpoints,9164
 srob-mend,exceptions,14
-srob-mend,hold_slack_ns,0.012657
+srob-mend,hold_slack_ns,0.012243
 srob-mend,max_delays_ns,13.333
 srob-mend,period_ns,1.111
-srob-mend,power_mw,108.645
-srob-mend,setup_slack_ns,0.139665
-srob-mend,synth_cells,23938
-srob-mend,timed_endpoints,83445
-srob-mend,wire_length_um,273777
+srob-mend,power_mw,108.765
+srob-mend,setup_slack_ns,0.111886
+srob-mend,synth_cells,24403
+srob-mend,timed_endpoints,84149
+srob-mend,wire_length_um,282760
 srob-metal,bench_cycles_per_store,3
 srob-metal,bench_head_to_egress_cycles,8
 srob-metal,bench_power_window_end_ns,7243.7
