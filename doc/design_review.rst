@@ -488,9 +488,8 @@ Stockerau-ROB interface note, section Snoop filter.
    * - N9
      - The plan's section on the model check lists the old decisions.
      - blocks
-     - Rewritten from the new model runs, with the ``ERROR`` bit 3 case
-       that the models show and the interface note now states.
-     - ``make model``, run model-1
+     - Rewritten from the new model runs.
+     - ``make model``, runs model-1 and model-2
      - passes
    * - N10
      - The gate enable of release 1.4 names ``alloc_hold``, whose meaning
@@ -518,16 +517,17 @@ Stockerau-ROB interface note, section Snoop filter.
        credit at the device)
      - passes
    * - N13
-     - A line that the device dropped on an invalidation stays valid in the
-       filter until that entry's clear is written. An allocate into its way
-       that is served first sets ``ERROR`` bit 3 with no device fault. Turns
-       with the clears widen the window, and an allocate sent before the
-       acknowledge gives the same in releases 1.0 to 1.4 (by reasoning
-       from their rule, not run).
-     - minor
-     - None in the design, since the allocate overwrites the way and the
-       filter ends up right. The interface note says that bit 3 alone does
-       not show a device fault.
-     - both models with ``CHECK_ALLOCATE_OVER_VALID`` switched on give the
-       trace, run model-1
-     - open
+     - The device drops line L of way 0 on an invalidation and at once
+       allocates X into way 0. A ready notice took turns even with clears
+       requested before it was sampled, so the allocate could be written
+       before the clear of L's entry, found the way valid and set ``ERROR``
+       bit 3 with no device fault. Releases 1.0 to 1.4 serve every clear
+       first and write that clear before the allocate.
+     - degrades
+     - A notice waits for the clears of its set requested before it was
+       sampled, and the clear select takes those first. Other clears still
+       take turns with a ready notice.
+     - notice_way_reuse (also in the sign-off's notices run) and the hand
+       mutant that takes the wait out; both models with the standing check
+       of ``ERROR`` bits 2 and 3, run model-2
+     - passes

@@ -417,6 +417,10 @@ What the device sees:
   both cases, and a device that follows them needs no change.
 - Release no longer stops for an allocate of a line that no store is pending
   for, so stores reach the egress at the full rate while the device allocates.
+- A notice waits for the clears of its own set that were requested before it
+  was sampled, so an allocate into a way that the device has just freed on an
+  invalidation finds the way cleared and sets no ``ERROR`` bit. Such a notice's
+  credit can come one clear later for each of those clears.
 
 What the top changes: the timing models, SDCs, netlist, SPEF and GDS, which
 are each release's own, and its power and drop figures.

@@ -761,22 +761,23 @@ Allocate wait (releases 1.5 and 1.6)
 ------------------------------------
 
 Releases 1.5 and 1.6 change the allocate wait (Stockerau-ROB interface, Snoop
-filter). The main bench gains eight tests through ``mend/tb.patch``, written
-from the interface note, and ``make mend-bench`` runs all eight on both
+filter). The main bench gains nine tests through ``mend/tb.patch``, written
+from the interface note, and ``make mend-bench`` runs all nine on both
 releases at their clocks. ``make mend-bench-old`` runs the same bench on the
 RTL of releases 1.2 and 1.4, which must fail the first five.
 
-The notices run of the sign-off's bench (``+notice_rate``) takes five of the
+The notices run of the sign-off's bench (``+notice_rate``) takes six of the
 tests after its own, each after a core reset: notice_latency, notice_stream,
-notice_same_line, notice_clears and notice_hold_scope. notice_deferred stays
+notice_same_line, notice_clears, notice_hold_scope and notice_way_reuse. notice_deferred stays
 out, because the parity fault that it needs in the filter macro's model must
 not reach the other tests. notice_line_mix and notice_pending run only in
 ``make mend-bench``. The design files keep their 12 runs.
 ``make mend-bench MEND_BENCH_TESTS=notices`` runs the whole notices run on both
-releases. In run mend-bench-3 it passed on both, in 13 s on release 1.5 and
-14 s on release 1.6, with the two runs side by side in the simulator.
+releases. In run order-bench-1 it passed on both, in 35 s on release 1.5 and
+39 s on release 1.6, with the two runs side by side in the simulator and a
+sign-off running beside them.
 
-.. list-table:: Tests of the allocate wait (run mend-bench-3)
+.. list-table:: Tests of the allocate wait (runs mend-bench-3 and order-bench-1)
    :header-rows: 1
 
    * - test
@@ -838,6 +839,25 @@ releases. In run mend-bench-3 it passed on both, in 13 s on release 1.5 and
        before the credit over the 16 entries, the closest 2 edges after it
      - passes (closest 5 edges after the credit), so not in
        ``make mend-bench-old``
+   * - notice_way_reuse
+     - 2 to 16 lines that the device holds, each in a set of its own, hit
+       back to back. The device drops each line at its invalidation and 0 to
+       2 edges after its acknowledge allocates another line of the set into
+       the freed way, in way 0 of bank 2 (45 cases) and spread over banks and
+       ways (45 cases). Then 48 bursts of 8 stores beside 0 to 15 older
+       entries held for their acknowledges put four allocates into freed
+       ways in the queue at once, so that their noted clears fall in every
+       table entry at queue positions 0 to 2. ``ERROR`` must read 0 after each
+       case, the new lines must hit and the dropped lines miss, and each
+       allocate's credit may come at most its noted clears and one more clear
+       past the engine's own time (Stockerau-ROB interface, Snoop filter)
+     - 476 allocates into freed ways, ``ERROR`` 0 in all 138 cases, worst
+       credit 7 edges past the engine's time against a bound of 14, noted
+       clears in all 16 entries at positions 0 to 2 and in 12 at position 3.
+       Releases 1.5 and 1.6 of commit 769af39 read ``ERROR`` 0x8 from the
+       case of 6 stores on (run way-reuse-old-1)
+     - ``ERROR`` 0, but the credit bound fails, since every clear goes first;
+       not in ``make mend-bench-old``
 
 ``make mend-mutants`` applies the hand mutants in
 ``tests/cases/mend_mutant_*.patch`` to copies of release 1.5's sources and
@@ -845,15 +865,18 @@ runs the tests named on each patch's ``Tests:`` line at 900 MHz. ``make
 mend-1g-mutants`` applies the same patches to copies of release 1.6's sources
 and runs them at 1 GHz. Where a patch has an ``Expect:`` line, the mutant counts
 as caught only if one of the BENCH ERROR lines of its tests matches that
-regex, and every log must name the release's period. In run mend-mutants-3
-all 21 patches applied to both releases unchanged, and all 21 mutants were
-caught on both, with the same error lines at the same edges.
+regex, and every log must name the release's period. In run order-mutants-1
+all 25 patches applied to both releases, and all 25 mutants were caught on
+both.
 
-Thirteen of them are mutants of the change: the credit hold-back removed or
+Sixteen of them are mutants of the change: the credit hold-back removed or
 cut to one cycle, ``credits_settled`` ignoring it, the hold of invalidations
 removed, ended at the pop or missing at the head, held entries counted in the
 wait, the stop removed, put back on every allocate or raised for an evict, the
-wait for older entries removed, and clears always first. Four more reproduce
+wait for older entries removed, clears always first, the wait for a notice's
+noted clears removed (notice_way_reuse, ``ERROR`` 0x8), the note taken over
+every set (notice_clears) and the noted clears not taken first
+(notice_way_reuse's credit bound, on an ``Expect:`` line). Five more reproduce
 the survivors of the sign-off's mutation run (below). The last four were
 written for checks that had never been seen failing, and each names its check
 on an ``Expect:`` line:
@@ -937,6 +960,11 @@ for the check that catches it.
      - a started clear never hands the turn to a ready notice
      - notice_clears: 1 of 9 allocate credits came 754 edges past the
        engine's own time
+   * - 4 (new RTL)
+     - ``signoff_note_bit_4``
+     - bit 4 of a held note inverted, at queue positions 0 to 2, so a notice
+       loses a noted clear in entry 4 or gains one
+     - notice_way_reuse, 6 stores in bank 2: ``ERROR`` reads 0x8
 
 Mutant 2 breaks the interface note, which holds an entry of Y only for Y's own
 allocate. It passed all seven earlier tests, and notice_hold_scope was written
@@ -956,9 +984,18 @@ through notice_clears and the other three through notice_hold_scope.
 The sign-off's own mutation run, repeated with the fuller notices run (run
 release-1.5c), caught 29 of 30 mutants on each release and 20 of 20 control
 mutants (before: 26 and 19). It drew the same mutants as before, and its list
-shows mutants 2, 19, 27 and 98 caught by the notices run. Its one survivor is
-the inverted clock at pending-table entry 4's field gate, as in every release
-since 1.0.
+shows mutants 2, 19, 27 and 98 caught by the notices run.
+
+On the RTL with the clear wait the draw changed. Runs order-full-1 and
+order-1g-full-1 caught 28 of 30 and 20 of 20 on each release. Besides the
+inverted clock at pending-table entry 4's field gate, which has survived in
+every release since 1.0, mutant 4 survived: bit 4 of a held note inverted in
+one of the first three queue positions, which the mutant list does not name.
+Probes of it at each position, on both releases, were caught at position 0 by
+notice_way_reuse, at position 1 only by notice_clears (one credit one edge
+past its bound) and at position 2 by no test. The bursts of notice_way_reuse
+now catch all three, position 2 in one case only, and the hand mutant
+inverts the bit at all three.
 
 ``make mend-mutants-bad`` gives the runner an equivalent mutant, which it must
 report as a survivor. ``make mend-mutants-expect-bad`` gives it the removed
@@ -973,8 +1010,8 @@ Not checked for releases 1.5 and 1.6:
 - Each test runs one seed, and notice_same_line only the shortest fill.
 - The cold-line check of notice_line_mix was seen failing only on a bad bench
   input, placed for the test's one seed, and on no design mutant.
-- The 13 mutants of the change have no ``Expect:`` line, so any error of their
-  tests catches them.
+- Fifteen of the 16 mutants of the change have no ``Expect:`` line, so any
+  error of their tests catches them.
 - On the normal path, mutant 19 is caught only against the specification's
   margin of 2 edges. From the RTL, its invalidation would come ahead of the
   credit for an entry made while the allocate stands at the head. That needs
@@ -987,3 +1024,19 @@ Not checked for releases 1.5 and 1.6:
   all and that a miss is written ahead of the credit were not.
 - The bench cannot see lookups, so notice_clears allows two cycles for them
   from the bank pattern that it drives.
+- The credit bound of notice_way_reuse catches the mutant whose noted clears
+  are not taken first only in the bank 2 cases of 10 to 16 stores, at closest
+  one edge past the bound. The bench counts the dropped line's clear as noted
+  unless it saw that entry's commit, which bounds the count from above and
+  never confirms it.
+- notice_way_reuse does not reach an allocate between the invalidation and its
+  acknowledge, the dropped line allocated again, an evict into the freed way,
+  acknowledge delays other than one edge, egress back-pressure, or a notice
+  sampled in the cycle in which a clear of its set is requested. In its spread
+  cases 158 of 450 drops found no notice credit free, so those ways were not
+  taken again. A design that waits for every queued clear keeps ``ERROR`` at 0
+  there, and only the credit bound and notice_clears time the turns.
+- The probe of mutant 4 at queue position 2 is caught by one burst case
+  only. A note that gains a clear it should not wait for costs at most one
+  clear, which the credit bound allows, so only a lost noted clear is seen.
+  Notes at queue position 3 reach 12 of the 16 entries and are not checked.

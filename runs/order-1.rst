@@ -1,0 +1,132 @@
+order-1: notices wait for the clears of their set
+=================================================
+
+Releases 1.5 and 1.6 as signed off at commit 769af39 set ``ERROR`` bit 3 when a
+device that follows its rules drops a line on an invalidation and at once
+allocates another line of the same set into the freed way. A ready notice took
+turns with every clear, also with clears requested before the notice was
+sampled. An entry's clear is requested when the entry is allocated, before its
+invalidation is sent, so the allocate into the freed way always arrives after
+that clear was requested, and its turn could put its write first. The
+allocate then read the way still valid with the dropped line, set bit 3 and
+overwrote it, and the clear found another tag and was ignored. The filter
+ended up right. Releases 1.0 to 1.4 serve every clear ahead of every notice and
+always write that clear first.
+
+Fix
+---
+
+Each of the four notice-queue entries keeps a note, one bit for each
+pending-table entry, of the entries of its filter set (line bits ``[9:0]``)
+whose clears wait when the notice is sampled. A bit drops when its clear
+starts. The head notice is not ready while its note holds a waiting clear, and
+the clear select then takes a noted clear first. Other clears still take turns
+with a ready notice. A ready notice therefore waits for at most its noted
+clears, at most ``PENDING_ENTRIES``, and one more clear. The change is in
+``mend/rtl.patch`` for both releases and costs 64 flops beside the notice queue
+and a 10-bit compare in each of the 16 table entries.
+
+Layouts
+-------
+
+order-route-1 laid out both releases anew from the new RTL with the settings
+of run mend-route-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow)
+     - release 1.5
+     - release 1.6
+   * - global route overflow, last pass
+     - 18
+     - 63
+   * - global route setup, hold
+     - +98.1 ps, +15.0 ps
+     - +44.2 ps, +10.2 ps
+   * - routed setup at SS, hold at FF
+     - +104.1 ps, +13.3 ps
+     - +51.9 ps, +9.7 ps
+   * - router markers
+     - 0
+     - 0
+   * - final DEF
+     - ``21c8807d...``
+     - ``125652b7...``
+
+A sign-off of both with the logic, layout, timing and deck checks (order-phys-1, four
+jobs each) passed all 22 on each. Our own check of the mean ``clk_core`` arrival
+at the port registers then failed on release 1.6::
+
+    MISS arrival: func SS clk_core mean 228.3 ps, +15.2 ps from the reference 213.1 ps (at most 10 ps)
+
+Release 1.5 gave 208.3 ps (-4.8 ps). The tree of release 1.6 had grown a
+level: path depth 6 to 7 against 5 to 6 in release 1.6's tree of commit
+769af39 (rebuilt to the clock tree stage for this comparison), latency 224.8 to
+239.9 ps against 199.2 to 224.9 ps. Its eight level-3 buffers stood side by
+side near (36, 63) um, each driving a single buffer, where the old tree spread
+them over the core and each drove six leaves. The new RTL adds 64 flops (the
+notes) to the clock's sinks, 6,015 against 5,951, and the placement changed
+with them. We did not find which change tipped the tree.
+
+order-cts-1 ran the clock tree stage alone on release 1.6's placement, four
+threads each, with one setting changed at a time. The baseline rebuilt the
+same tree (same CTS DEF checksum).
+
+.. list-table:: Clock tree stage on release 1.6's placement (latency of all registers, SS)
+   :header-rows: 1
+
+   * - change
+     - path depth
+     - latency (ps)
+   * - none
+     - 6 - 7
+     - 224.8 - 239.9
+   * - no BUFx4 in the tree
+     - 6 - 8
+     - 224.9 - 242.6
+   * - slew aim 40 ps
+     - 6 - 7
+     - 218.7 - 243.9
+   * - sink clusters of at most 40 um
+     - 6 - 7
+     - 221.6 - 242.7
+   * - sink clusters of at most 60 um
+     - 5 - 7
+     - 215.8 - 237.4
+   * - sink clusters of at most 80 um
+     - 6 - 7
+     - 220.1 - 242.8
+   * - sink clusters of at most 120 um
+     - 6 - 7
+     - 224.6 - 238.9
+   * - at most 32 sinks a cluster
+     - 6 - 7
+     - 230.8 - 250.7
+   * - 80 um between tree buffers
+     - 6 - 7
+     - 223.5 - 242.0
+   * - tree buffers BUFx16f
+     - 6 - 7
+     - 226.6 - 243.5
+   * - tree buffers BUFx16f, clusters of at most 60 um
+     - 6 - 7
+     - 226.4 - 240.2
+   * - tree buffers BUFx12f
+     - 6 - 8
+     - 216.3 - 238.5
+
+Only the 60 um cluster span brought the depth back to 5 on some paths. The
+answers do not follow the setting in one direction, so this is a choice among
+trees that the builder offers, not a trend. Release 1.6 takes it through
+``mend/settings_1g.tcl`` (flow setting ``clock_cluster_diameter``, empty for
+every other layout). Release 1.5's DEF and release 1.3's rebuild did not change
+with the new setting in ``flow/cts.tcl``.
+
+order-route-2 laid out release 1.6 again: path depth 5 to 7, global route
++39.3 ps and +10.2 ps with an overflow of 46, routed +57.5 ps and +11.8 ps
+after the ECO stage, no router marker, final DEF ``3c4daedf...``. The timing
+checks of the sign-off (timing-1g-2) passed, setup +65.0 ps, hold +11.5 ps,
+clock slew 40.0 ps, and the arrival check passed with 2.0 ps to spare::
+
+    PASS arrival: func SS clk_core mean 221.1 ps, +8.0 ps from the reference 213.1 ps (at most 10 ps)
