@@ -18,3 +18,13 @@ set spare_clusters {
   {u_tap u_mbist u_wrapper_control} test 1
   {u_egress u_device_port} ports 1
 }
+
+# TIMING REPAIR
+# The tree and global-route stages repair setup to 20 ps and hold to 10 ps, as in the 1 GHz grade.
+# With release 1.0's 85 ps and 15 ps, the repair and hold buffers put the layout with the clear notes
+# at 55.1% of the free core, over the utilization band. The flow's setup reads about 30 ps under the
+# sign-off's, and the ECO stage still repairs hold below 10 ps on the routed layout.
+if {$flow_stage in {cts global_route}} {
+  set setup_margin 20
+  set hold_margin 10
+}
