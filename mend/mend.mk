@@ -39,10 +39,10 @@ mend-sources: $(MEND_SOURCES)/patched $(MEND_1G_SOURCES)/patched
 .PHONY: mend-sources
 
 # LAYOUT
-# Release 1.5 takes release 1.0's constraints, grid and repair margins at 900 MHz, with release 1.2's
-# pin shapes and release 1.1's spare clusters (mend/settings.tcl). Release 1.6 takes release 1.4's
-# constraints and settings at 1 GHz, with a cluster span of its own for the clock tree
-# (mend/settings_1g.tcl).
+# Release 1.5 takes release 1.0's constraints and grid at 900 MHz, with the 1 GHz grade's repair
+# margins, release 1.2's pin shapes and release 1.1's spare clusters (mend/settings.tcl). Release 1.6
+# takes release 1.4's constraints and settings at 1 GHz, with a cluster span of its own for the clock
+# tree and a smaller setup repair margin (mend/settings_1g.tcl).
 MEND_THREADS = 6
 MEND_SETTINGS_FILES = mend/settings.tcl grade/pins_release_1.2.txt
 MEND_FLOW = FLOW_DIR=$(MEND_DIR) FLOW_RTL_LIST=mend/design.json FLOW_SDC=constraints/flow.sdc \

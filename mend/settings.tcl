@@ -1,6 +1,6 @@
 # RELEASE 1.5: SETTINGS OF THE LAYOUT
 # Read by every stage of the flow after its own settings (flow/setup.tcl, apply_grade_settings). The
-# grid, repair margins and constraints are release 1.0's at 900 MHz.
+# grid and constraints are release 1.0's at 900 MHz.
 
 # PINS
 # Release 1.2's pin shapes, as in the 1 GHz grade, so that the top floorplan does not change.
