@@ -130,3 +130,59 @@ checks of the sign-off (timing-1g-2) passed, setup +65.0 ps, hold +11.5 ps,
 clock slew 40.0 ps, and the arrival check passed with 2.0 ps to spare::
 
     PASS arrival: func SS clk_core mean 221.1 ps, +8.0 ps from the reference 213.1 ps (at most 10 ps)
+
+Release run and the utilization band
+------------------------------------
+
+Run release-1.5e was ``make signoff`` in a fresh clone at commit 9e5465d. It
+rebuilt the three layouts to the DEFs above, found release 1.3's DEF at its
+checksum, and gave SIGNOFF PASS on both releases (30 checks each) with every
+netlist run passing. Our own layout check then failed on both::
+
+    MISS utilization: 55.1% of 18577.5 um2 (core less the 30 x 30 um keep-out), target 54% +-1
+
+The clear notes and their compare add about 97 um2 of cells to release 1.5
+(4,408 to 4,505 um2) and 53 um2 to release 1.6, and 19.6 um2 and 12 um2 had to
+go. Of the cells that the flow adds, hold buffers took 262 um2 in release 1.5
+(3,069 cells) and repair buffers 70 um2, with release 1.0's margins of 85 ps
+setup and 15 ps hold at the tree and global route, while release 1.5 ends
+with over 100 ps of setup slack. The 1 GHz grade had met the same limit with
+20 ps and 10 ps (runs grade-route-2 to grade-route-4), and release 1.6 already
+takes those. order-route-3 laid out both from the same placements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - margins at the tree and global route
+     - utilization
+     - routed setup, hold (flow)
+   * - release 1.5 before
+     - 85 ps, 15 ps
+     - 55.1%
+     - +104.1 ps, +13.3 ps
+   * - release 1.5
+     - 20 ps, 10 ps
+     - 54.7%
+     - +100.3 ps, +11.8 ps
+   * - release 1.6 before
+     - 20 ps, 10 ps
+     - 55.1%
+     - +57.5 ps, +11.8 ps
+   * - release 1.6, hold 8 ps
+     - 20 ps, 8 ps
+     - 55.0% (over)
+     - +43.9 ps, +11.8 ps
+   * - release 1.6
+     - 10 ps, 10 ps
+     - 54.8%
+     - +26.5 ps, +11.6 ps
+   * - release 1.6, both
+     - 10 ps, 8 ps
+     - 54.7%
+     - +27.5 ps, +11.5 ps
+
+Release 1.6 takes the smaller setup margin alone, since the ECO stage puts
+back most of the hold buffers that a smaller hold margin saves. The repair
+follows the clock tree, so both trees stay as they were. The DEFs are
+``c990b67a...`` (release 1.5) and ``1ad04590...`` (release 1.6).

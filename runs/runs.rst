@@ -1191,6 +1191,136 @@ the commit named, which holds the change they led to.
      - n/a
      - n/a
      - n/a
+   * - model-2
+     - tree before fc6b252
+     - protocol models with the clear wait and standing checks of ERROR bits 2 and 3: both pass (6,541,844 and 2,090,938 states), 24 of 24 faults give traces, six probes as expected
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - order-route-1
+     - tree before be013b0
+     - both releases laid out anew from the RTL with the clear wait, through the ECO stage: routed +104.1 and +51.9 ps setup, +13.3 and +9.7 ps hold, DEFs 21c8807d and 125652b7
+     - +104.1, +51.9
+     - 0
+     - +13.3, +9.7
+     - 18, 63
+     - 0 (router)
+     - n/a
+     - n/a
+   * - order-phys-1
+     - tree before be013b0
+     - sign-off logic, layout, timing and deck checks on both: 22 of 22 passed each; own arrival check of release 1.6 failed at 228.3 ps (+15.2 ps)
+     - +111.9, +66.8 (sign-off)
+     - 0
+     - +12.2, +12.0 (sign-off)
+     - n/a
+     - 0 (router), 0 (deck)
+     - 4,505, 4,506
+     - 29,751, 29,976
+   * - order-cts-1
+     - tree before be013b0
+     - clock tree stage alone on release 1.6's placement, twelve settings one at a time: only sink clusters of at most 60 um gave path depth 5 (latency 215.8 to 237.4 ps against 224.8 to 239.9 ps)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - order-route-2
+     - be013b0
+     - release 1.6 laid out again with 60 um sink clusters: path depth 5 to 7, DEF 3c4daedf; release 1.5's DEF and release 1.3's rebuild unchanged
+     - +57.5
+     - 0
+     - +11.8
+     - 46
+     - 0 (router)
+     - n/a
+     - n/a
+   * - order-timing-1
+     - be013b0
+     - sign-off timing checks of release 1.6: 8 of 8 passed; own arrival check passed at 221.1 ps (+8.0 ps)
+     - +65.0 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - order-full-1, order-1g-full-1
+     - tree before 76bd8b2
+     - whole sign-off of each release with --record, one after the other outside the project folder (lock not applicable): SIGNOFF PASS with 28 checks each (775 s and 753 s); mutants 28 of 30 and 20 of 20 on each, survivor 4 a note bit
+     - +111.9, +65.0 (sign-off)
+     - 0
+     - +12.2, +11.5 (sign-off)
+     - n/a
+     - 0 (router), 0 (deck)
+     - 4,505, 4,498
+     - 29,751, 29,917
+   * - way-reuse-old-1
+     - 19eebeb with the bench of 76bd8b2
+     - notice_way_reuse on releases 1.5 and 1.6 as signed off at 769af39: BENCH FAIL, ERROR reads 0x8 from the case of 6 stores on
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - order-bench-1, order-mutants-1
+     - tree before a4ef655
+     - make mend-bench, the notices run and the hand mutants on both releases: 18 of 18 and 2 of 2 pass, 25 of 25 mutants caught on each, runner's bad inputs fail, releases 1.2 and 1.4 fail as listed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - order-bench-record-1
+     - 898c785
+     - --only bench --record on each release with the final notice_way_reuse: 17 of 17 items each, 11 new figures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release-1.5e
+     - 9e5465d
+     - make signoff in a fresh clone (38 min, exit 1): three layouts, release 1.3's DEF at its checksum, SIGNOFF PASS srob-mend and srob-1g-lp-mend (30 checks each), netlist runs and hand-offs passed; our own layout check failed on both at 55.1% utilization (54% +-1)
+     - +111.9, +65.0 (sign-off)
+     - 0
+     - +12.2, +11.5 (sign-off)
+     - n/a
+     - 0 (router), 0 (deck)
+     - 4,505, 4,498
+     - 29,751, 29,917
+   * - order-route-3
+     - 6069993
+     - both releases laid out again with smaller repair margins at the tree and global route (release 1.5: 20 ps and 10 ps, release 1.6: setup 10 ps): 54.7% and 54.8%, DEFs c990b67a and 1ad04590; trials of release 1.6 with a hold margin of 8 ps gave 55.0% and 54.7%
+     - +100.3, +26.5
+     - 0
+     - +11.8, +11.6
+     - n/a
+     - 0 (router)
+     - 4,434, 4,451
+     - n/a
+   * - order-rec-2
+     - 6069993
+     - logic, layout, timing and deck checks of each release with --record, side by side in two worktrees: 22 of 22 passed each; arrival at the port registers 207.6 and 221.6 ps
+     - +125.8, +63.1 (sign-off)
+     - 0
+     - +11.2, +11.8 (sign-off)
+     - n/a
+     - 0 (router), 0 (deck)
+     - 4,434, 4,451
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
@@ -1200,13 +1330,14 @@ Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``grade-ir-1.rst``, ``grade-full-1.rst``, ``grade-route-2.rst``,
 ``grade-handoff-3.rst``, ``loc-period-bad-1.rst``, ``release-1.3.rst``,
 ``lp-1.rst``, ``release-1.4-rc1.rst``, ``release-1.4.rst``, ``mend-1.rst``,
-``model-1.rst``, ``release-1.5.rst``.
+``model-1.rst``, ``release-1.5.rst``, ``model-2.rst``, ``order-1.rst``.
 ``signoff.csv`` holds the figures that the last whole sign-off of each
 configuration recorded: signoff-closure for ``srob``, which release-1.0
 matched, eco-full-1 for ``srob-eco``, metal-full-1 for ``srob-metal`` and grade-full-2
-for ``srob-1g``, lp-full-3 for ``srob-1g-lp``, and mend-full-3 and
-mend-1g-full-3 for ``srob-mend`` and ``srob-1g-lp-mend``, with the bench
-figures of the fuller notices run added by record-bench-1. The ``--record`` of grade-full-2 wrote the other rows again,
+for ``srob-1g``, lp-full-3 for ``srob-1g-lp``, and order-full-1 and
+order-1g-full-1 for ``srob-mend`` and ``srob-1g-lp-mend``, with the bench
+figures renewed by order-bench-record-1 and the logic, layout and timing
+figures by order-rec-2. The ``--record`` of grade-full-2 wrote the other rows again,
 rounded to six figures, and the record checks of release-1.3 passed on them.
 ``release-1.0-paths.txt`` holds
 the worst setup and hold path of each mode in release-1.0, and

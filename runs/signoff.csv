@@ -94,21 +94,21 @@ srob-1g-lp-mend,bench_notice_way_reuse_late_credits,0
 srob-1g-lp-mend,bench_notice_way_reuse_noted_clears,476
 srob-1g-lp-mend,bench_power_window_end_ns,6522
 srob-1g-lp-mend,bench_power_window_start_ns,4334
-srob-1g-lp-mend,cell_area_um2,4497.86
+srob-1g-lp-mend,cell_area_um2,4450.63
 srob-1g-lp-mend,core_area_um2,19477.5
 srob-1g-lp-mend,die_area_um2,20119.7
 srob-1g-lp-mend,die_aspect_ratio,1.4
 srob-1g-lp-mend,excepted_endpoints,9164
 srob-1g-lp-mend,exceptions,14
-srob-1g-lp-mend,hold_slack_ns,0.011473
+srob-1g-lp-mend,hold_slack_ns,0.011838
 srob-1g-lp-mend,max_delays_ns,13
 srob-1g-lp-mend,period_ns,1
-srob-1g-lp-mend,power_mw,72.9535
-srob-1g-lp-mend,setup_slack_ns,0.064974
+srob-1g-lp-mend,power_mw,72.9721
+srob-1g-lp-mend,setup_slack_ns,0.06311
 srob-1g-lp-mend,store_rate_per_us,333.333
 srob-1g-lp-mend,synth_cells,24481
 srob-1g-lp-mend,timed_endpoints,84293
-srob-1g-lp-mend,wire_length_um,288651
+srob-1g-lp-mend,wire_length_um,287437
 srob-eco,bench_cycles_per_store,3
 srob-eco,bench_head_to_egress_cycles,8
 srob-eco,bench_power_window_end_ns,7243.7
@@ -166,20 +166,20 @@ srob-mend,bench_notice_way_reuse_late_credits,0
 srob-mend,bench_notice_way_reuse_noted_clears,476
 srob-mend,bench_power_window_end_ns,7245.9
 srob-mend,bench_power_window_start_ns,4815.1
-srob-mend,cell_area_um2,4505.47
+srob-mend,cell_area_um2,4433.81
 srob-mend,core_area_um2,19477.5
 srob-mend,die_area_um2,20119.7
 srob-mend,die_aspect_ratio,1.4
 srob-mend,excepted_endpoints,9164
 srob-mend,exceptions,14
-srob-mend,hold_slack_ns,0.012243
+srob-mend,hold_slack_ns,0.011198
 srob-mend,max_delays_ns,13.333
 srob-mend,period_ns,1.111
-srob-mend,power_mw,108.765
-srob-mend,setup_slack_ns,0.111886
+srob-mend,power_mw,108.674
+srob-mend,setup_slack_ns,0.125764
 srob-mend,synth_cells,24403
 srob-mend,timed_endpoints,84149
-srob-mend,wire_length_um,282760
+srob-mend,wire_length_um,280138
 srob-metal,bench_cycles_per_store,3
 srob-metal,bench_head_to_egress_cycles,8
 srob-metal,bench_power_window_end_ns,7243.7
