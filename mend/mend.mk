@@ -200,7 +200,7 @@ mend-1g-gate-proof: mend-sources
 # doc/placement_mend.png is release 1.5's placement, drawn from its final DEF and committed, with the
 # flow settings of the release so that the picture's rule cannot rebuild the folder from release
 # 1.0's inputs.
-MEND_PICTURE_LABEL = release 1.5, 900 MHz (run order-route-1)
+MEND_PICTURE_LABEL = release 1.5, 900 MHz (run order-route-3)
 
 mend-picture:
 	rm -f $(MEND_DIR)/placement.png
