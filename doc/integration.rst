@@ -425,7 +425,7 @@ What the device sees:
 What the top changes: the timing models, SDCs, netlist, SPEF and GDS, which
 are each release's own, and its power and drop figures.
 
-.. list-table:: Power, drop and clock of releases 1.5 and 1.6 at the workload (run release-1.5b)
+.. list-table:: Power, drop and clock of releases 1.5 and 1.6 at the workload (run release-1.5f)
    :header-rows: 1
 
    * - figure
@@ -435,33 +435,33 @@ are each release's own, and its power and drop figures.
      - release 1.6
    * - power
      - 108.9 mW
-     - 108.6 mW
+     - 108.7 mW
      - 72.8 mW
-     - 72.9 mW
+     - 73.0 mW
    * - ``VDD`` drop
      - 1.58%
-     - 1.58%, 11.06 mV
+     - 1.58%, 11.07 mV
      - 0.70%, 4.918 mV
-     - 0.74%, 5.205 mV
+     - 0.705%, 4.933 mV
    * - ``VSS`` drop
      - 1.26%
-     - 1.26%, 8.82 mV
+     - 1.26%, 8.83 mV
      - 0.61%, 4.276 mV
-     - 0.605%, 4.233 mV
+     - 0.615%, 4.302 mV
    * - mean ``clk_core`` arrival at the port registers, SS
      - 213.1 ps
-     - 218.1 ps
+     - 207.6 ps
      - 215.2 ps
-     - 206.7 ps
+     - 221.6 ps
 
 Both means stay within the 10 ps of 213.1 ps that the top's balance allows
-(``make grade-clock-arrival`` in each chain of run release-1.5b). The drop
+(``make grade-clock-arrival`` in each chain of run release-1.5f). The drop
 limits are those of each grade: 2.4% for the block at 900 MHz, and 1.48% on
 ``VDD`` and 1.13% on ``VSS`` at 1 GHz. The figures of releases 1.2 and 1.4 are
 those of runs release-1.2 and lp-full-3. The clock tree groups of the func
 models:
 
-.. list-table:: ``clk_core`` clock tree in the func models, 0 ps input transition (runs release-1.2, release-1.4 and release-1.5b)
+.. list-table:: ``clk_core`` clock tree in the func models, 0 ps input transition (runs release-1.2, release-1.4 and release-1.5f)
    :header-rows: 1
 
    * - corner
@@ -471,26 +471,26 @@ models:
      - release 1.6 (ps)
    * - SS
      - 165.1 to 240.5
-     - 185.3 to 246.1
+     - 176.3 to 215.2
      - 181.0 to 234.0
-     - 164.4 to 223.1
+     - 180.6 to 235.1
    * - TT
      - 121.0 to 184.6
-     - 138.9 to 184.9
+     - 132.2 to 165.2
      - 133.7 to 178.3
-     - 119.4 to 171.8
+     - 131.9 to 181.5
    * - FF
      - 95.8 to 153.7
-     - 111.1 to 149.9
+     - 105.9 to 139.2
      - 105.4 to 147.6
-     - 92.1 to 144.8
+     - 104.2 to 152.8
 
 Both releases have new trees, since both were laid out anew from synthesis.
 Release 1.5's tree is its own and no longer release 1.0's, and release 1.6's
-shortest paths, to the macro clock gates, are 17 ps shorter at SS than release
-1.4's. The macro pins of release 1.6 are clocked through the gates as in
-release 1.4, and each gate drives its macro's buffer alone (24 of 24, ``make
-lp-gate-fanout`` in run release-1.5b).
+tree is built with sink clusters of at most 60 um (``runs/order-1.rst``). The
+macro pins of release 1.6 are clocked through the gates as in release 1.4, and
+each gate drives its macro's buffer alone (24 of 24, ``make lp-gate-fanout`` in
+run release-1.5f).
 
 Hand-off files
 --------------

@@ -186,3 +186,70 @@ Release 1.6 takes the smaller setup margin alone, since the ECO stage puts
 back most of the hold buffers that a smaller hold margin saves. The repair
 follows the clock tree, so both trees stay as they were. The DEFs are
 ``c990b67a...`` (release 1.5) and ``1ad04590...`` (release 1.6).
+
+Release run
+-----------
+
+Run release-1.5f was ``make signoff`` in a fresh clone at commit 593d229, with
+an empty build folder. It rebuilt the layouts of order-route-3 to the same
+DEFs and release 1.3's to its released checksum, judged both releases side by
+side and wrote both hand-offs::
+
+    signoff-release-1.5: passed at 00:55:18, 20 min
+    SIGNOFF PASS srob-mend: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff-release-1.6: passed at 00:57:37, 23 min
+    SIGNOFF PASS srob-1g-lp-mend: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff: sign-offs, netlist runs and hand-offs in 37 min, exit 0
+
+The whole command took 42 minutes with the layouts. Then ``signoff run ...
+--release`` on each configuration alone gave SIGNOFF PASS, with
+``signoff/pending`` empty::
+
+    srob_mend --release: SIGNOFF PASS srob-mend: 30 passed, exit 0 in 618 s
+    srob_1g_lp_mend --release: SIGNOFF PASS srob-1g-lp-mend: 30 passed, exit 0 in 669 s
+
+Our own checks passed on both, among them::
+
+    PASS utilization: 54.7% of 18577.5 um2 (core less the 30 x 30 um keep-out), target 54% +-1
+    PASS arrival: func SS clk_core mean 207.6 ps, -5.5 ps from the reference 213.1 ps (at most 10 ps)
+    PASS utilization: 54.8% of 18577.5 um2 (core less the 30 x 30 um keep-out), target 54% +-1
+    PASS arrival: func SS clk_core mean 221.6 ps, +8.5 ps from the reference 213.1 ps (at most 10 ps)
+    PASS gate fanout: 24 macro clock pins, each behind its own gate and buffer
+
+The sign-off's mutation run caught 29 of 30 and 20 of 20 on each release. The
+note bit of order-full-1 is now caught, and the survivor is the clock of
+pending-table entry 4's field gate, as since release 1.0.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - release 1.5, 769af39
+     - release 1.5
+     - release 1.6, 769af39
+     - release 1.6
+   * - ``ERROR`` in notice_way_reuse
+     - 0x8 from 6 stores on
+     - 0
+     - 0x8 from 6 stores on
+     - 0
+   * - setup, hold
+     - +139.7 ps, +12.7 ps
+     - +125.8 ps, +11.2 ps
+     - +44.6 ps, +11.0 ps
+     - +63.1 ps, +11.8 ps
+   * - power
+     - 108.64 mW
+     - 108.67 mW
+     - 72.85 mW
+     - 72.97 mW
+   * - cell area, utilization
+     - 4,408 um2, 54.6%
+     - 4,434 um2, 54.7%
+     - 4,445 um2, 54.8%
+     - 4,451 um2, 54.8%
+   * - port-register arrival, SS
+     - 218.1 ps
+     - 207.6 ps
+     - 206.7 ps
+     - 221.6 ps

@@ -1321,6 +1321,26 @@ the commit named, which holds the change they led to.
      - 0 (router), 0 (deck)
      - 4,434, 4,451
      - n/a
+   * - release-1.5f
+     - 593d229
+     - make signoff in a fresh clone, one command (42 min, exit 0): three layouts, release 1.3's DEF at its checksum, releases 1.5 and 1.6 side by side, SIGNOFF PASS on both (30 checks each) with netlist runs, own checks and hand-offs; then --release on each alone: SIGNOFF PASS, pending empty (618 s and 669 s)
+     - +125.8, +63.1 (sign-off)
+     - 0
+     - +11.2, +11.8 (sign-off)
+     - n/a
+     - 0 (router), 0 (deck)
+     - 4,434, 4,451
+     - 29,267, 29,690
+   * - ci-dry-14
+     - 86f59ab
+     - CI in a clean clone with an empty home folder, beside the hand-offs of release-1.5f: exit 0 in 514 s, four groups
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-2.rst``, ``cts-2.rst``, ``route-5.rst``,
 ``signoff-full-1.rst``, ``ir-1.rst``, ``bench-1.rst``, ``outline-1.rst``,
@@ -1344,5 +1364,5 @@ the worst setup and hold path of each mode in release-1.0, and
 ``release-1.1-paths.txt``, ``release-1.2-paths.txt``, ``release-1.3-paths.txt``,
 ``release-1.4-paths.txt``, ``release-1.5-paths.txt`` and
 ``release-1.6-paths.txt`` those of release-1.1, release-1.2, release-1.3,
-lp-full-3 and release-1.5b (releases 1.5 and 1.6), written by
+lp-full-3 and release-1.5f (releases 1.5 and 1.6), written by
 ``scripts/signoff_paths.py``.
